@@ -1,0 +1,481 @@
+Vasteras-XTC specification
+==========================
+
+Vasteras-XTC cancels reflections and crosstalk on four PAM4 receive lanes of a
+12.8 Tb/s switch. The receive macro delivers each lane 24 equalized 8-bit soft
+samples per cycle of a 1.125 GHz clock. Each lane subtracts scaled, delayed
+copies of earlier decisions (three reflection taps on its own decisions, two
+crosstalk taps on a neighbor's decisions), slices the result into 24 two-bit
+decisions and sends the 48-bit word to the PCS. Sign-sign LMS adapts every
+coefficient. A correlation search in each lane, and one across lanes in the
+top, finds the echo delays that software then programs.
+
+This document is the design's specification. Ports and registers are tabled in
+:doc:`interface`, and the review of the plan is kept in :doc:`design_review`.
+
+Levels and clocks
+-----------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Module
+     - Instances
+   * - Cluster top
+     - ``xtc_cluster``
+     - one
+   * - Lane partition, hardened
+     - ``xtc_lane``
+     - ``u_lane0`` to ``u_lane3``, one outline
+   * - Receive macro, black box
+     - ``rx_macro``
+     - ``u_rx``
+   * - Decision memory
+     - ``fakeregfile_64x64`` behind ``xtc_history_ram``
+     - 4 a lane, 11 in the top
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - Source
+     - Period
+     - Mode
+   * - ``clk``
+     - ``u_rx/clk_out``, from port ``rx_refclk``
+     - 0.888 ns
+     - func
+   * - ``ring_clk``
+     - port ``ring_clk``, asynchronous to ``clk``
+     - 4.0 ns
+     - func
+   * - ``scan_clk``
+     - port ``scan_clk``, through both clock muxes
+     - 5.0 ns
+     - shift
+
+The modes are ``func`` (``test_mode`` = 0) and ``shift`` (``test_mode`` = 1,
+``scan_en`` = 1). In shift both clock muxes in the top select ``scan_clk``, and
+the reset synchronizers pass their reset input straight through.
+
+Symbols and arithmetic
+----------------------
+
+A cycle's word holds 24 symbols. Symbol k (0 to 23) of cycle word m is unit
+interval t = 24m + k, so symbol 0 is the earliest. Samples are signed 8-bit
+numbers at ``rx_data[8k+7:8k]``. A decision is a 2-bit code at
+``dec_data[2k+1:2k]``:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Code
+     - Level
+     - Sign bit (code[1])
+   * - 00
+     - -3
+     - 0
+   * - 01
+     - -1
+     - 0
+   * - 10
+     - +1
+     - 1
+   * - 11
+     - +3
+     - 1
+
+Words are counted on valid only. Word m of a lane is the m-th word with
+``rx_valid`` high since the lane's ``clk`` domain left reset, starting at 0.
+All delays are in UI of valid words.
+
+For each symbol the lane forms a 14-bit signed sum in quarter sample units::
+
+   y = 4*x - sum over active taps j of c_j * level(d_j)
+
+where c_j is the tap's 9-bit signed coefficient and d_j the decision that the
+tap reads at its delay. A tap that is not active for the word adds nothing. The
+slicer compares y against the thresholds -8A, 0 and +8A, where A is the AMP
+register (default 32, so the PAM4 levels sit at -96, -32, +32 and +96 sample
+units)::
+
+   d = -3 if y < -8A,  -1 if y < 0,  +1 if y < 8A,  else +3
+
+The error is e = y - 4A * level(d), and ``err_sign`` bit k is 1 when e < 0.
+We take sign(e) as +1 when e >= 0 and -1 otherwise, and sign(d) from the sign
+bit.
+
+Taps and history
+----------------
+
+Each lane writes every decision word to four memories, 64 words of 48 bits
+each (1,536 UI). Word m sits at address m mod 64. A tap with delay D reads
+q = floor(D/24) words back and offsets by r = D mod 24. For word m it reads word
+m - q and keeps the word it read for the previous valid word (m - q - 1). Symbol
+k then takes::
+
+   d(t - D) = cur[k - r]        if k >= r
+            = prev[24 + k - r]  otherwise
+
+A reflection tap j is active for word m when all of these hold:
+
+- its enable bit is set,
+- its delay lies in 144 to 1559 UI,
+- m >= q + 1, so both words it reads were written since reset (the fill rule),
+- the previous valid word was read with the same delay register value.
+
+The last rule means that after a delay change the first word read at the new
+delay contributes nothing and does not adapt.
+
+Crosstalk tap t (0 or 1) of a lane is active for a word when its enable bit is
+set and the top asserts ``agg_valid[t]`` with that word's window on
+``agg_data[48t+47:48t]``. The top keeps the aggressor delay, the aligner and the
+fill count for it.
+
+Loop budgets
+------------
+
+The stage plan below counts rising edges of ``clk`` from the edge c at which
+the macro launches word m. Both loops are fixed by these stages, not by the
+tools.
+
+.. list-table:: Lane pipeline
+   :header-rows: 1
+
+   * - Edge
+     - Lane stage
+     - Top stage
+   * - c + 0.5 (falling)
+     - capture ``rx_data``, ``rx_valid``
+     - capture ``smp_valid``, form the common valid
+   * - c + 1
+     - retime to the rising edge (e0)
+     - read copies and search memories
+   * - c + 2
+     - read the tap and search memories (e1)
+     - align the copies
+   * - c + 3
+     - align the taps, register ``agg_data`` (e2)
+     -
+   * - c + 4
+     - products and partial sums (e3)
+     -
+   * - c + 5
+     - final sum y (e4)
+     -
+   * - c + 6
+     - decision register, ``dec_data`` (e5)
+     -
+   * - c + 7
+     - write the lane memories, ``err_sign`` (e6)
+     - register ``dec_data`` from the lanes
+   * - c + 8
+     - LMS count
+     - write the copies and search memories, register ``err_sign``
+   * - c + 9
+     - LMS accumulator
+     -
+   * - c + 10
+     - coefficient registers
+     -
+
+A memory read at the edge after a write of the same address returns the new
+word.
+
+In-lane loop. Word m - q is written at c_{m-q} + 7 and word m reads it at
+c_m + 2, so q >= 6 and the shortest reflection delay is 6 x 24 = 144 UI. The
+decision-to-decision loop is 6 cycles (decision, memory write, memory read,
+align, product and partial sum, final sum, then slice), which is the
+specification's limit.
+
+Cross-lane loop. Word m - q is written into a copy at c_{m-q} + 8 and word m
+reads it at c_m + 1, so q >= 8 with valid held high. The decision-to-decision
+loop is 8 cycles (decision, top input register, copy write, copy read, align,
+lane input register, product, final sum, slice), 3 cycles inside the limit of
+11. The crosstalk delays still start at the specification's 264 UI, so the 3
+spare cycles are left for wire stages.
+
+Longest delay
+~~~~~~~~~~~~~
+
+With a gap of four or more empty cycles ahead of word m, every word up to m - 1
+is written before word m's read, and word m - 1 can be written at the very edge
+of that read. Word m reads address (m - q) mod 64, which is overwritten by word
+m - q + 64. That word is written before or at the read exactly when
+m - q + 64 <= m - 1, that is q >= 65. So q <= 64 is safe with any valid pattern
+and q = 65 is not. The previous word m - q - 1 was read one valid word earlier,
+when it was still intact. The longest delay is therefore 64 x 24 + 23 = 1559 UI
+for the lane taps, the top's copies and both searches. The same bound holds in
+the top, where the copies are written at c + 8 and read at c + 1.
+
+.. list-table:: Delay ranges
+   :header-rows: 1
+
+   * - User
+     - Shortest
+     - Longest
+   * - Reflection tap
+     - 144 UI
+     - 1559 UI
+   * - Crosstalk copy
+     - 264 UI
+     - 1559 UI
+   * - Lane search group (base to base + 7)
+     - 144 UI
+     - 1559 UI
+   * - Crosstalk search group
+     - 264 UI
+     - 1559 UI
+
+LMS
+---
+
+Each tap has a 20-bit signed accumulator. Its coefficient is the top 9 bits
+(acc[19:11]). For every valid word in which the tap is active and not frozen,
+the lane counts the symbols whose error sign agrees with the tap's decision
+sign::
+
+   n = sum over k of sign(e_k) * sign(d_j(t_k - D))      (-24 to +24)
+   acc = saturate20(acc + n * 2**step)
+
+step is LMS_CTRL[3:0], and values above 11 act as 11. The stages are the LMS
+count at c + 8, the accumulator at c + 9 and the coefficient and its triple at
+c + 10. Products at c + 4 use the coefficient registers as they stand before
+that edge, so word m's products include word w's update when c_w <= c_m - 7
+(word m - 7 with valid held high). A ring write to COEF_j loads acc with
+{value[8:0], 11'b0}. If that load meets an update in the same cycle, the load
+wins and the update is dropped.
+
+Correlation search
+------------------
+
+The lane's fourth memory serves the search. A search sweeps groups of eight
+candidate delays B_g to B_g + 7, with B_g = SEARCH_BASE + 8g (the base's low
+three bits are taken as 0) and g from 0 to SEARCH_STEPS - 1. A group whose
+candidates leave the delay range ends the sweep. Within a group the search reads
+word m - q at B_g and keeps the previous read, as a tap does, so candidate i
+takes d(t - B_g - i) from the same 48-symbol window. Because B_g mod 24 is 0, 8
+or 16, every candidate stays within the two words.
+
+A group counts DWELL words, where DWELL is SEARCH_DWELL[9:0] + 1 with a
+minimum of 8. A valid word counts toward the group when it meets the fill rule
+for B_g + 7 (m >= q + 1 with q = floor(B_g / 24), and the previous word read at
+B_g). Words that fail it are skipped, so a search started at reset waits until
+its history is full. For each candidate i the group sums::
+
+   s_i = sum over counted words and symbols of sign(e) * sign(d(t - B_g - i))
+
+which stays within -24,576 to +24,576. At the end of a group the eight sums are
+offered in order of i to a list of four peaks kept in order of magnitude. A
+candidate enters above the first entry that is empty or has a strictly smaller
+magnitude, so of equal peaks the one found first stays ahead. The lowest entry
+drops out. When the last group is in, SEARCH_STATUS shows done.
+
+Writing SEARCH_CTRL.start starts a sweep. A start while a sweep runs restarts
+it: the peaks are cleared, words of the old sweep still in the pipeline are
+discarded, and group 0 begins with the first valid word read after the start.
+
+The top's crosstalk search works the same way on its three memories. Its row
+holds all four lanes' decision words (the bit map is below). It correlates the
+chosen victim lane's ``err_sign`` with the chosen aggressor lane's decisions,
+counts words on the common valid, and uses the crosstalk delay range.
+
+.. list-table:: Crosstalk search row
+   :header-rows: 1
+
+   * - Row bits
+     - Memory and bits
+     - Contents
+   * - 47:0
+     - 0, 47:0
+     - lane 0 decisions
+   * - 95:48
+     - 0, 63:48 and 1, 31:0
+     - lane 1 decisions
+   * - 143:96
+     - 1, 63:32 and 2, 15:0
+     - lane 2 decisions
+   * - 191:144
+     - 2, 63:16
+     - lane 3 decisions
+
+The top
+-------
+
+The top keeps two copies of each lane's decisions (copy c holds lane c / 2).
+Each copy has its own delay, enable, aligner and fill count, and works like a
+reflection tap. The crossbar gives victim input v (lane v / 2, crosstalk tap
+v mod 2) the aligned window of the copy that XBAR_SEL_v names. One copy may feed
+several victims. ``agg_valid`` of an input is high for a word when the named
+copy is active for it and the word is on the common valid.
+
+The four bits of ``smp_valid`` are equal in every cycle. The top forms the
+common valid as their AND, writes its copies and search row on it, and counts
+its words on it. A cycle in which the bits differ sets the sticky bit
+STATUS.valid_mismatch, and no lane gets a crosstalk window for that cycle.
+Crosstalk alignment is then not guaranteed until both resets have been applied,
+because the lanes and the top have counted different words.
+
+``top_pcs`` registers each lane's decision word to ``pcs_data[48L+47:48L]`` and
+``pcs_valid[L]``, two cycles after the lane's decision register.
+
+Register ring
+-------------
+
+The ring runs on ``ring_clk`` and passes through the top node and then lanes 0
+to 3, one register stage a node. A frame is four bytes with
+``ring_in_valid`` high in consecutive cycles. A cycle with valid low ends any
+frame, and a frame cut short that way is passed on and not acted on.
+
+.. list-table:: Frame
+   :header-rows: 1
+
+   * - Byte
+     - Bits
+     - Field
+   * - 0
+     - 7:5
+     - hop count, 0 addresses the node that receives it
+   * - 0
+     - 4
+     - 1 write, 0 read
+   * - 0
+     - 3
+     - accepted, set by the addressed node
+   * - 0
+     - 2:0
+     - 0, passed unchanged
+   * - 1
+     - 7:0
+     - register address
+   * - 2
+     - 7:0
+     - data bits 7:0
+   * - 3
+     - 7:0
+     - data bits 15:8
+
+Every node passes the frame on with the hop count less one (modulo 8), so the
+host addresses the top with 0 and lane L with L + 1. The addressed node sets the
+accepted bit when it takes the frame. A write is applied after byte 3. A read
+puts the register's value into bytes 2 and 3. A frame that nobody takes leaves
+with the bit clear, and the host sends it again. An addressed frame to an
+unmapped address is accepted, reads 0 and writes nothing.
+
+Registers of the ``clk`` domain are written through a crossing. The ring side
+holds the address and data, toggles a request, and the ``clk`` side applies the
+write and toggles an acknowledge. The ring side keeps a copy of every such
+register for reads, which it updates when the acknowledge arrives. Status
+crosses the other way: the ring side requests snapshots one after another, and
+reads return the last one that completed.
+
+A node leaves the accepted bit clear on a frame for a ``clk``-domain register
+(configuration or status) while the ``clk`` domain is in reset, while its write
+crossing is busy, and, for status, until the first snapshot after either reset
+has completed. Registers of the ring domain (ID and SCRATCH) are always taken.
+
+Resets
+------
+
+``rst_n`` resets the ``clk`` domain and ``ring_rst_n`` the ``ring_clk``
+domain. Every lane and the top synchronize each reset into its own domain and
+into the other one, with two flip-flops, and assert their registers'
+synchronous reset from the result. Each clock gate ORs its domain's
+synchronized reset into its enable, so gated registers see edges during reset.
+In shift the synchronizers are bypassed.
+
+.. list-table:: What each reset does
+   :header-rows: 1
+
+   * - Reset
+     - ``clk`` domain
+     - Ring domain
+   * - ``rst_n`` alone
+     - Everything is reset: pipeline valids, word and fill counts, LMS
+       accumulators and coefficients (0), configuration (reset values), search
+       state and peaks, the top's copies and the sticky bit. ``dec_valid``,
+       ``err_valid``, ``agg_valid`` and ``pcs_valid`` are low.
+     - The copies of ``clk``-domain registers, the status copies and both halves
+       of the crossings are reset. The node keeps passing frames and refuses
+       ``clk``-domain registers.
+   * - ``ring_rst_n`` alone
+     - Only the ``clk`` halves of the crossings are reset. The datapath,
+       coefficients and configuration keep running. A write whose request was
+       not yet applied is dropped.
+     - The node, SCRATCH, the status copies and the crossings are reset.
+       ``ring_out_valid`` is low, and frames arriving during the reset are
+       lost. The copies of ``clk``-domain registers are kept, since the
+       registers they mirror keep their values.
+
+Each reset must be held low for at least 24 ns, that is 6 ``ring_clk`` cycles
+or 27 ``clk`` cycles. The longest path to clear is the other domain's
+synchronizer (2 ``ring_clk`` cycles), its reset of the crossing (1 cycle) and
+the release of a busy handshake (3 cycles). No port takes a transfer while the
+logic behind it is in reset. The first valid word and the first frame in the
+cycle after a reset ends are taken.
+
+Macro interface
+---------------
+
+The macro launches samples 355 ps after the rising edge at ``clk_out`` and
+holds them for 60 ps. ``clk_out`` has a 50% duty cycle. The lanes and the top
+capture on the falling edge and retime to the rising edge half a cycle later.
+
+Let L be the insertion from ``u_rx/clk_out`` to a capture register at SS. With
+sign-off's 5% derates, hold at the falling edge needs::
+
+   444 + 1.05 L + 8 + 20 <= 888 + 0.95 x 60 + 0.95 x 10    so L <= 455 ps
+
+where 8 ps is the hold uncertainty, 20 ps the falling flop's hold time and
+10 ps the pin-to-flop wire. Setup needs 355 + 0.95 x 10 + 27 + setup below
+444 + 0.95 L, which holds for L above about -40 ps. Every register and memory
+clock pin is therefore placed in one window of 355 to 455 ps at SS, inside the
+specification's 595 ps insertion limit and 100 ps skew limit.
+
+The ``pcs_*`` budget of 400 ps counts from the mean clock arrival at the output
+registers, as the port budgets do in sign-off. The output register's insertion
+therefore cancels, and clock-to-output, the output buffer and the wire must fit
+in 888 - 400 - 27 = 461 ps.
+
+Floorplan
+---------
+
+A lane of about 24,000 cells at 0.15 um2, a fifth of them scan flops at
+0.36 um2, is about 3,600 um2 of cells. Its four memories add 4 x 8.36 x 28 =
+936 um2. At 52% utilization the outline is about 8,700 um2, which is 59 x 148 um
+at 1:2.5. The outline is fixed at RTL freeze from the measured utilization.
+
+The cluster runs south to north: the macro (240 x 45 um) on the south edge with
+a 5 um halo, the four lanes side by side on the halo line with 10 um channels,
+and a strip of about 32 um on the north edge for the top's logic and its 11
+memories. That gives about 272 x 234 um. The copies, the crossbar and the
+search memories sit at the strip's center, so 336 wires a side cross between
+the center and the lanes (96 decision, 48 error sign and 192 window bits). The
+lanes leave a third of their M6 tracks free over their whole height, about 770
+tracks a lane, for these buses and the clock.
+
+Within a lane the memories sit flush with the west and east core edges,
+mirrored so that their pins face the datapath. Samples enter on the south edge,
+decisions, error signs and windows use the north edge, and the ring enters west
+and leaves east.
+
+Power
+-----
+
+VDD and VSS come from bumps on M9, with an M8 and M9 mesh and M7 straps down to
+the lanes' M6 pins. VDDA has four bumps over the macro, alternating with VSS at
+a 60 um pitch, and its own straps. The VDD and VSS drop limit of 2.5% is split
+into 2.0% in the top and 0.5% in a lane, because the two drops add. VDDA is
+held to 2.0%. The memories are taken at the power that their Liberty view gives
+(about 6 mW each at 1.125 GHz), above the specification's 4 mW.
+
+Scan and clock gating
+---------------------
+
+Full scan uses ``SDFHx*`` and ``SDFLx*`` flops, swapped in after the floorplan
+and stitched by location. A lane has 4 chains and the top 20 ports, 16 of them
+passed to the lanes and 4 for its own chains. Falling-edge registers head their
+chains. Clock gates (``ICGx1`` behind ``xtc_clock_gate``) take ``scan_en`` as
+test enable. They gate the LMS accumulators, the search units and the
+configuration banks.
