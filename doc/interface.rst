@@ -323,7 +323,8 @@ Register map of the top
      - XS_CTRL
      - RW
      - clk
-     - 0 start (reads 0); 3:2 victim lane (0); 5:4 aggressor lane (0)
+     - 0 start (reads 0); 3:2 victim lane (0); 5:4 aggressor lane (0). A start
+       uses the lanes written with it.
    * - 0x21 to 0x24
      - XS_BASE, XS_STEPS, XS_DWELL, XS_STATUS
      - as the lane's

@@ -126,12 +126,14 @@ A reflection tap j is active for word m when all of these hold:
 - the previous valid word was read with the same delay register value.
 
 The last rule means that after a delay change the first word read at the new
-delay contributes nothing and does not adapt.
+delay contributes nothing and does not adapt. A tap's memory is read on every
+valid word whose delay lies in range, whether the tap is enabled or not, so
+enabling a tap with an unchanged delay makes it active at once.
 
 Crosstalk tap t (0 or 1) of a lane is active for a word when its enable bit is
 set and the top asserts ``agg_valid[t]`` with that word's window on
 ``agg_data[48t+47:48t]``. The top keeps the aggressor delay, the aligner and the
-fill count for it.
+fill count for it. ``agg_data`` carries no meaning while ``agg_valid`` is low.
 
 Loop budgets
 ------------
@@ -207,7 +209,9 @@ m - q + 64 <= m - 1, that is q >= 65. So q <= 64 is safe with any valid pattern
 and q = 65 is not. The previous word m - q - 1 was read one valid word earlier,
 when it was still intact. The longest delay is therefore 64 x 24 + 23 = 1559 UI
 for the lane taps, the top's copies and both searches. The same bound holds in
-the top, where the copies are written at c + 8 and read at c + 1.
+the top, where the copies are written at c + 8 and read at c + 1. There the
+worst case needs six or more empty cycles ahead of word m, and the bound is
+again q <= 64.
 
 .. list-table:: Delay ranges
    :header-rows: 1
@@ -262,7 +266,9 @@ A group counts DWELL words, where DWELL is SEARCH_DWELL[9:0] + 1 with a
 minimum of 8. A valid word counts toward the group when it meets the fill rule
 for B_g + 7 (m >= q + 1 with q = floor(B_g / 24), and the previous word read at
 B_g). Words that fail it are skipped, so a search started at reset waits until
-its history is full. For each candidate i the group sums::
+its history is full. In particular the first valid word after a start and the
+first word after each change of group are read but not counted, because the
+word before them was read at another base. For each candidate i the group sums::
 
    s_i = sum over counted words and symbols of sign(e) * sign(d(t - B_g - i))
 
@@ -270,7 +276,9 @@ which stays within -24,576 to +24,576. At the end of a group the eight sums are
 offered in order of i to a list of four peaks kept in order of magnitude. A
 candidate enters above the first entry that is empty or has a strictly smaller
 magnitude, so of equal peaks the one found first stays ahead. The lowest entry
-drops out. When the last group is in, SEARCH_STATUS shows done.
+drops out. When the last group is in, SEARCH_STATUS shows done. A sweep with
+SEARCH_STEPS = 0, or whose group 0 lies outside the range, ends at once with
+done set and no peaks.
 
 Writing SEARCH_CTRL.start starts a sweep. A start while a sweep runs restarts
 it: the peaks are cleared, words of the old sweep still in the pipeline are

@@ -1,0 +1,127 @@
+Design review
+=============
+
+The plan was reviewed against the requirements before design work, by working
+concrete cases through it. Each row gives the failing case, its severity, the
+fix now in :doc:`specification`, and the test or run that covers it. A row whose
+cover has not run yet says so.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 8 30 28
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - 1
+     - Lanes with their own valid: victim lane 1 idles at cycles 0 and 62,
+       aggressor lane 2 at 31 and 93, so half the time the crosstalk tap reads
+       a symbol 24 UI off and the search splits its peak.
+     - serious
+     - One valid for all four lanes. The top works on the AND of the bits, and
+       a cycle in which they differ gets no window and sets a sticky bit.
+     - Bench assertion on equal valid bits; cluster runs ``loops_gaps`` and
+       ``mismatch``.
+   * - 2
+     - Three search memories with bits 63:48 masked hold 144 of the 192 bits a
+       row needs, so one lane never reaches the search.
+     - serious
+     - ``xtc_history_ram`` takes a width, and the search row uses all 64 bits
+       with the bit map in the specification.
+     - Cluster run ``xsearch`` (each lane as aggressor).
+   * - 3
+     - Sample capture without the 5% derates: at L = 480 ps hold needs
+       976 ps against 954.5 ps and fails by 21 ps on 772 bits.
+     - serious
+     - One insertion window of 355 to 455 ps at SS for every register and
+       memory, a short ``refclk`` to ``clk_out`` arc and a 50% duty cycle.
+     - Sign-off hold at SS and FF and the insertion script. Not run yet.
+   * - 4
+     - From an all-ones start a register bank's gate enable is the ring write
+       decode, low during reset, so the bank never takes its reset.
+     - serious
+     - Every clock gate ORs its domain's synchronized reset into its enable.
+     - Gate-level runs from random and all-ones starts (sign-off gatesim) and
+       the four-state reset simulation. Not run yet.
+   * - 5
+     - A toggle request reset by ``ring_rst_n`` alone flips back after an odd
+       number of writes, and the ``clk`` side loads a reset value. The node
+       could accept ``clk`` registers during a ``clk`` reset.
+     - serious
+     - Each reset is synchronized into both domains and clears both halves of
+       every crossing. The node refuses ``clk`` registers while that domain is
+       in reset or its crossing is busy.
+     - Lane and cluster reset runs, each reset alone in mid-traffic, and an
+       access in the first cycle after each reset.
+   * - 6
+     - All four bumps over the macro are VDDA, so about 115 mA of VSS return
+       crosses 37 um of shared M9, about 2% before any digital current.
+     - serious
+     - The bump row over the macro alternates VDDA and VSS, and VSS is budgeted
+       as its own net.
+     - Sign-off ir on VSS at the top and the VDDA drop script. Not run yet.
+   * - 7
+     - The memories' Liberty gives 1.345 pJ an edge on each clock pin, about
+       6 mW a memory, and adding ``macro_mw`` would count about 10.6 mW.
+     - serious
+     - No ``macro_mw`` for the memories. A scaled run-time copy of the view is
+       used only if the drop misses because of the surplus.
+     - Sign-off power and ir. Not run yet.
+   * - 8
+     - At the lanes' north ends about 528 wires a side need 101 um of lane
+       height at a third of M6.
+     - serious
+     - Copies, crossbar and search memories at the strip's center, so 336 wires
+       cross a side, and the reserved third runs the whole lane height.
+     - The top's first global route and its congestion map. Not run yet.
+   * - 9
+     - The insertion plan was a 150 ps band against a 100 ps skew limit.
+     - minor
+     - One window of 355 to 455 ps.
+     - The insertion and skew script. Not run yet.
+   * - 10
+     - In shift both trees carry ``scan_clk`` unbalanced, so chains from
+       ``ring_clk`` flops at 200 ps to ``clk`` flops at 450 ps fail hold.
+     - minor
+     - The ``ring_clk`` tree is built to the same window, and a chain changes
+       tree only where a lockup latch or that balance holds.
+     - Shift-mode hold at FF in sign-off and the chain shift simulation. Not
+       run yet.
+   * - 11
+     - With the write four stages after the read, a three-cycle gap lets a
+       65-word tap read the address being written.
+     - minor
+     - The specification derives the longest delay with every stage empty:
+       q <= 64 words, 1559 UI.
+     - Lane run ``longest`` and cluster run ``longest``, with gaps of up to 6
+       cycles.
+   * - 12
+     - A search started at 1,000 UI within 40 words of reset accumulates words
+       never written, and a crosstalk tap reads a copy whose fill the lane
+       cannot see.
+     - minor
+     - Every history keeps a fill count, a search counts only words that meet
+       the fill rule, and ``agg_valid`` stays low until its copy is full.
+     - Lane run ``search`` (started at reset) and gate-level runs from random
+       starts.
+   * - 13
+     - The plan counted 209 memory pins against the LEF's 208.
+     - minor
+     - Fixed in the plan.
+     - Sign-off macros check on the memory's LEF and model.
+   * - 14
+     - A tap count other than 3 moves the memory count to 23 or 31 and the lane
+       outline by about 450 um2.
+     - minor
+     - The outline, grid and memory count are recomputed with the tap count.
+     - The first synthesis record in runs/.
+   * - 15
+     - The 400 ps ``pcs_*`` output delay read as counting from the clock
+       source would leave 88 ps after a 355 ps tree.
+     - none
+     - The budget counts from the mean clock arrival at the output registers
+       (``at_mean_arrival``), so insertion cancels and 461 ps remain for
+       clock-to-output, buffer and wire.
+     - Sign-off slack on ``pcs_*`` outputs at SS. Not run yet.

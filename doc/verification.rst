@@ -1,0 +1,184 @@
+Verification
+============
+
+Reference model and vectors
+---------------------------
+
+The reference model in ``model/`` is a bit-exact, cycle-accurate Python model
+of the cluster as :doc:`specification` and :doc:`interface` define it. It
+steps one macro launch at a time and sees every cycle's valid bits, so valid
+gaps, the top's common valid and the LMS update timing come out exactly. The
+lane benches and the cluster bench compare the RTL against the vectors that it
+writes. It uses the Python standard library only.
+
+.. list-table::
+   :header-rows: 1
+
+   * - File
+     - Contents
+   * - ``model/xtc_model.py``
+     - ``Lane``, ``Top``, ``Cluster``, ``Search`` and ``History``, with the
+       ring registers of each node
+   * - ``model/channel.py``
+     - the stimulus: seeded PAM4 symbols, echoes, noise and valid patterns
+   * - ``model/make_cases.py``
+     - builds, checks and writes every case into ``tests/cases/``
+   * - ``model/test_model.py``
+     - the model's own tests (``python3 -m pytest model``)
+
+Every history in the model remembers the cycle at which each word was
+launched, and every read is checked against the memory's timing (written at
+c + 7 and read at c + 2 in a lane, written at c + 8 and read at c + 1 in the
+top). A read of a word that was not yet written, or that was already
+overwritten, stops the model. This is how we check the specification's delay
+ranges for every case, gaps included. Note that in the top the worst case
+before word m is six empty cycles, not four, because its memories write three
+edges later than the lane's. The bound of 1559 UI is the same.
+
+The channel sends random PAM4 symbols on each lane at the levels -96, -32, +32
+and +96. An echo adds a delayed copy of the victim's own symbols (a reflection)
+or of another lane's symbols (crosstalk), scaled by an integer amplitude per
+level, so the coefficient that cancels it is four times the amplitude. Noise
+is uniform in -2 to +2 sample units, and the sum is clipped to 8 bits. Delays
+count the symbols of valid words, and the line is silent before traffic
+starts, so the word that a tap's fill rule excludes can hold an uncancelled
+echo. Every generator is a seeded splitmix64, so the cases do not change with
+the Python version.
+
+Where the specification leaves a choice, the model takes these readings:
+
+- A search reads at the group's base for every valid word and counts a word
+  only when the previous valid word was read at the same base. The first word
+  after a start, and the first word of every later group, is therefore read
+  but not counted. The next valid word after a group's last counted word is
+  read at the next base.
+- A sweep with SEARCH_STEPS = 0, or whose first group leaves the delay range,
+  ends at once with no peaks and shows done.
+- A tap's memory is read on every valid word whether or not the tap is
+  enabled, so the rule on the previous word's delay looks only at the delay
+  register.
+- In a lane case the aggressor windows come from a model of the top fed with
+  ideal aggressor lanes, whose decisions are their transmitted symbols. The
+  window on ``agg_data`` is 0 when ``agg_valid`` is low.
+- A crosstalk echo takes the aggressor's symbols at the aggressor's own word
+  count in the victim's cycle. The counts differ only after a cycle with unequal
+  valid bits.
+
+Cases
+~~~~~
+
+Each case is checked by the model before it is written. Decisions are compared
+with the transmitted symbols from the word at which the longest tap's fill rule
+is first met, and runs of the same case with taps disabled show that the echoes
+matter.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Case
+     - Stimulus
+     - What the model checks
+   * - ``lane_loop144``
+     - 144 UI reflection of amplitude 12, coefficient preloaded to 48 and
+       adapting at the reset step, valid held high
+     - decisions right from word 7, wrong without the tap
+   * - ``lane_loop144_gaps``
+     - the same with 425 valid cycles in 432 (seven single empty cycles)
+     - as above
+   * - ``lane_longest``
+     - reflection taps at 1559, 1558 and 1536 UI, random gaps of 1 to 6
+       cycles
+     - decisions right from word 65, and at least one word reads at 1559 UI
+       after four empty cycles
+   * - ``lane_adapt``
+     - three reflection and two crosstalk echoes, coefficients from 0, LMS
+       step 6, 425 valid cycles in 432
+     - every coefficient within 3 of its echo, decisions right over the second
+       half
+   * - ``lane_search``
+     - search started at reset over 1184 to 1263 UI, dwell 64, echo at
+       1237 UI
+     - first counted word is 50, strongest peak 1237 UI with 1536
+   * - ``cl_workload``
+     - valid held high, three reflection and two crosstalk echoes a lane,
+       coefficients preloaded 1 or 2 off and adapting, all four lane searches
+       and the crosstalk search running
+     - 24 symbols a cycle on every lane, decisions right, coefficients within 3,
+       every search done
+   * - ``cl_loops_gaps``
+     - each lane a 144 UI reflection (amplitude 12) and a 264 UI crosstalk echo
+       (amplitude 7) from the next lane, 425 valid cycles in 432
+     - decisions right from word 12, wrong without reflection taps, and error
+       signs of most words change without crosstalk taps
+   * - ``cl_loops_full``
+     - the same with valid held high
+     - as above
+   * - ``cl_longest``
+     - reflection taps and copies at 1559 UI and near it, random gaps of 1 to
+       6 cycles
+     - decisions right from word 65, and a word reads at 1559 UI after six
+       empty cycles
+   * - ``cl_xsearch_a0`` to ``cl_xsearch_a3``
+     - crosstalk search from lane a into lane (a + 1) mod 4 started at reset,
+       with a second echo from lane (a + 2) mod 4 13 UI later in the same range
+     - strongest peak at the first echo's delay, the second echo not in the top
+       two
+   * - ``cl_mismatch``
+     - cycles 400, 700 and 950 with unequal valid bits, short gaps elsewhere
+     - no crosstalk tap active in those cycles, STATUS.valid_mismatch reads 1
+
+The cluster cases stay at or under 3000 cycles and the lane cases at or under
+2000. The whole of ``tests/cases/`` is about 3.2 MB. A test in
+``model/test_model.py`` rebuilds every case and fails if the committed files
+differ from what the model writes.
+
+File format
+~~~~~~~~~~~
+
+Every file is for ``$readmemh``, one value a line, hex digits only.
+
+.. list-table::
+   :header-rows: 1
+
+   * - File
+     - Lines
+     - Digits
+     - Contents
+   * - ``meta.hex``
+     - 8
+     - 8
+     - N input cycles, W ring writes, R register reads, output words of lanes
+       0 to 3, flags (bit 0 lane case, bit 1 valid bits may differ)
+   * - ``ring.hex``
+     - W
+     - 8
+     - {hop[7:0], addr[7:0], data[15:0]}, written in order before traffic
+   * - ``samples.hex``
+     - N
+     - 193
+     - {valid[3:0], data[767:0]} launched at the n-th rising edge of
+       ``clk_out`` (cluster cases)
+   * - ``lane_in.hex``
+     - N
+     - 74
+     - {4'(rx_valid), 4'(agg_valid[1:0]), agg_data[95:0], rx_data[191:0]} of
+       the word launched at edge n (lane cases)
+   * - ``expect_lane<L>.hex``
+     - one a word
+     - 18
+     - {err_sign[23:0], dec_data[47:0]} of lane L's output words in order
+   * - ``regs.hex``
+     - R
+     - 8
+     - {hop[7:0], addr[7:0], data[15:0]}, the value a read must return
+
+The hop count is 0 for the top and L + 1 for lane L in a cluster case, and 0
+in a lane case. A bench asserts both resets together for at least the
+specification's minimum, issues the writes of ``ring.hex`` one after another
+(each repeated until it is accepted), waits 64 ``ring_clk`` cycles, and then
+drives one input line a ``clk`` cycle from line 0. In a lane case the
+``agg_*`` fields of line n are driven so that the lane registers them at edge
+n + 3. After the last line valid stays low, and after 64 ``clk`` and 16
+``ring_clk`` cycles the reads of ``regs.hex`` are issued and compared. An
+output word's ``err_sign`` appears one cycle after its ``dec_data``, and the
+bench pairs them by order.
