@@ -441,6 +441,16 @@ where 8 ps is the hold uncertainty, 20 ps the falling flop's hold time and
 clock pin is therefore placed in one window of 355 to 455 ps at SS, inside the
 specification's 595 ps insertion limit and 100 ps skew limit.
 
+The timer drops any arc that starts at an output pin, so the macro's timing
+views launch the samples from ``refclk``: 375 ps for a rising and 80 ps for a
+falling output, which is the 20 ps ``refclk`` to ``clk_out`` arc plus the
+specification's 355 and 60 ps. The timer takes the rising delay as the late
+arrival and the falling one as the early arrival. The arc through ``clk_out``
+then lies on the capture side only, and with the 5% derates this costs about
+2 ps of the window above. For the same reason the clock is created on the port
+``rx_refclk`` and not on ``u_rx/clk_out``, which would leave the sample
+launches unclocked.
+
 The ``pcs_*`` budget of 400 ps counts from the mean clock arrival at the output
 registers, as the port budgets do in sign-off. The output register's insertion
 therefore cancels, and clock-to-output, the output buffer and the wire must fit
