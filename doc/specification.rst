@@ -332,9 +332,11 @@ Register ring
 -------------
 
 The ring runs on ``ring_clk`` and passes through the top node and then lanes 0
-to 3, one register stage a node. A frame is four bytes with
-``ring_in_valid`` high in consecutive cycles. A cycle with valid low ends any
-frame, and a frame cut short that way is passed on and not acted on.
+to 3, one register stage a node, so a byte leaves a node one ``ring_clk``
+cycle after it enters and a frame crosses the cluster in five cycles. A frame is
+four bytes with ``ring_in_valid`` high in consecutive cycles. A cycle with
+valid low ends any frame, and a frame cut short that way is passed on and not
+acted on.
 
 .. list-table:: Frame
    :header-rows: 1
@@ -349,13 +351,13 @@ frame, and a frame cut short that way is passed on and not acted on.
      - 4
      - 1 write, 0 read
    * - 0
-     - 3
-     - accepted, set by the addressed node
-   * - 0
-     - 2:0
+     - 3:0
      - 0, passed unchanged
    * - 1
-     - 7:0
+     - 7
+     - accepted, set by the addressed node
+   * - 1
+     - 6:0
      - register address
    * - 2
      - 7:0
@@ -364,24 +366,31 @@ frame, and a frame cut short that way is passed on and not acted on.
      - 7:0
      - data bits 15:8
 
-Every node passes the frame on with the hop count less one (modulo 8), so the
-host addresses the top with 0 and lane L with L + 1. The addressed node sets the
-accepted bit when it takes the frame. A write is applied after byte 3. A read
-puts the register's value into bytes 2 and 3. A frame that nobody takes leaves
-with the bit clear, and the host sends it again. An addressed frame to an
-unmapped address is accepted, reads 0 and writes nothing.
+The accepted bit travels with the address, so a node decides on a frame while
+the address byte passes, with one register stage. Every node passes the frame
+on with the hop count less one (modulo 8), so the host addresses the top with 0
+and lane L with L + 1. The addressed node sets the accepted bit when it takes
+the frame. A write is applied after byte 3. A read puts the register's value
+into bytes 2 and 3. A frame that nobody takes leaves with the bit clear, and the
+host sends it again. An addressed frame to an unmapped address is accepted,
+reads 0 and writes nothing. A node never clears an accepted bit that arrives
+set.
 
 Registers of the ``clk`` domain are written through a crossing. The ring side
 holds the address and data, toggles a request, and the ``clk`` side applies the
-write and toggles an acknowledge. The ring side keeps a copy of every such
-register for reads, which it updates when the acknowledge arrives. Status
-crosses the other way: the ring side requests snapshots one after another, and
-reads return the last one that completed.
+write and toggles an acknowledge. Reads of ``clk``-domain registers,
+configuration and status alike, are served from a snapshot. The ring side
+requests snapshots one after another, the ``clk`` side captures every readable
+register into holding registers and acknowledges, and the ring side copies the
+holding registers. A snapshot completes every 4 to 6 ``ring_clk`` cycles. Because
+a read always shows what the ``clk`` side holds, a reset of either domain
+cannot leave a stale copy behind.
 
 A node leaves the accepted bit clear on a frame for a ``clk``-domain register
-(configuration or status) while the ``clk`` domain is in reset, while its write
-crossing is busy, and, for status, until the first snapshot after either reset
-has completed. Registers of the ring domain (ID and SCRATCH) are always taken.
+while the ``clk`` domain is in reset, while its write crossing is busy, and
+until a snapshot that started after the last applied write, and after the end
+of either reset, has completed. Registers of the ring domain (ID and SCRATCH)
+are always taken.
 
 Resets
 ------
@@ -392,6 +401,12 @@ into the other one, with two flip-flops, and assert their registers'
 synchronous reset from the result. Each clock gate ORs its domain's
 synchronized reset into its enable, so gated registers see edges during reset.
 In shift the synchronizers are bypassed.
+
+In the cluster the lanes take ``rst_n`` from the top's synchronizer, not from
+the port. All four lanes therefore leave reset in the same cycle, and the top's
+own ``clk`` logic passes its reset through two more stages so that it leaves
+reset together with them. The top and the lanes then count their words from the
+same valid word, which the crosstalk alignment needs.
 
 .. list-table:: What each reset does
    :header-rows: 1
@@ -404,17 +419,23 @@ In shift the synchronizers are bypassed.
        accumulators and coefficients (0), configuration (reset values), search
        state and peaks, the top's copies and the sticky bit. ``dec_valid``,
        ``err_valid``, ``agg_valid`` and ``pcs_valid`` are low.
-     - The copies of ``clk``-domain registers, the status copies and both halves
-       of the crossings are reset. The node keeps passing frames and refuses
-       ``clk``-domain registers.
+     - The snapshot and both halves of the crossings are reset. The node keeps
+       passing frames and refuses ``clk``-domain registers.
    * - ``ring_rst_n`` alone
      - Only the ``clk`` halves of the crossings are reset. The datapath,
        coefficients and configuration keep running. A write whose request was
        not yet applied is dropped.
-     - The node, SCRATCH, the status copies and the crossings are reset.
+     - The node, SCRATCH, the snapshot and the crossings are reset.
        ``ring_out_valid`` is low, and frames arriving during the reset are
-       lost. The copies of ``clk``-domain registers are kept, since the
-       registers they mirror keep their values.
+       lost. Reads of ``clk``-domain registers wait for the first snapshot
+       after the reset.
+
+A reset ends when the synchronizers release it. In a lane alone the first word
+taken is the one launched at the second rising edge of ``clk`` after ``rst_n``
+rises. In the cluster the lanes' reset passes the top's synchronizer first, so
+the first word taken is the one launched at the fourth rising edge. The first
+frame taken is the one whose byte 0 is sampled at the third rising edge of
+``ring_clk`` after ``ring_rst_n`` rises.
 
 Each reset must be held low for at least 24 ns, that is 6 ``ring_clk`` cycles
 or 27 ``clk`` cycles. The longest path to clear is the other domain's
