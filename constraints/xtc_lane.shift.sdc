@@ -1,0 +1,50 @@
+# xtc_lane, scan shift mode (ps, fF)
+
+# Clocks
+# In shift the top drives scan_clk into both clock ports.
+create_clock -name scan_clk -period 5000 [get_ports {clk ring_clk}]
+set_clock_uncertainty -setup 27 [all_clocks]
+set_clock_uncertainty -hold 8 [all_clocks]
+
+# Test controls
+# test_mode is 1 in shift, so the reset synchronizers pass their input straight through.
+set_case_analysis 1 [get_ports test_mode]
+# scan_en is 1 in shift, so every register loads its scan input.
+set_case_analysis 1 [get_ports scan_en]
+
+# Derates
+set_timing_derate -early 0.95
+set_timing_derate -late 1.05
+# The memory has only a typical view, so its delays take twice the usual derate.
+set_timing_derate -early -cell_delay 0.90 [get_lib_cells */fakeregfile_64x64]
+set_timing_derate -late -cell_delay 1.10 [get_lib_cells */fakeregfile_64x64]
+
+# Drivers and loads
+# The lane's timing views must be written without these driving cells, which would count into every arc.
+set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y [all_inputs]
+set_load 4 [all_outputs]
+
+source /opt/signoff/sdc.tcl
+set scan_edge [at_mean_arrival scan_clk]
+
+# Scan chains
+set_input_delay -max 2000 {*}$scan_edge [get_ports scan_in*]
+set_input_delay -min 0 {*}$scan_edge [get_ports scan_in*]
+set_output_delay -max 2000 {*}$scan_edge [get_ports scan_out*]
+set_output_delay -min 0 {*}$scan_edge [get_ports scan_out*]
+
+# Functional ports, held to the scan budget in shift
+set_input_delay -max 2000 {*}$scan_edge [get_ports {rx_data* rx_valid agg_data* agg_valid* ring_in_data* ring_in_valid}]
+set_input_delay -min 0 {*}$scan_edge [get_ports {rx_data* rx_valid agg_data* agg_valid* ring_in_data* ring_in_valid}]
+set_output_delay -max 2000 {*}$scan_edge [get_ports {dec_data* dec_valid err_sign* err_valid ring_out_data* ring_out_valid}]
+set_output_delay -min 0 {*}$scan_edge [get_ports {dec_data* dec_valid err_sign* err_valid ring_out_data* ring_out_valid}]
+
+# Resets
+# The resets are asynchronous. Their input delays only give the timer a start, one clk period
+# bounds every path from them, and their hold checks stay.
+set_input_delay 0 {*}$scan_edge [get_ports rst_n]
+set_input_delay 0 {*}$scan_edge [get_ports ring_rst_n]
+# rst_n is asynchronous and bypasses the synchronizers in shift, so one clk period bounds it.
+set_max_delay 888 -ignore_clock_latency -from [get_ports rst_n]
+# ring_rst_n is asynchronous and bypasses the synchronizers in shift, so one clk period bounds it.
+set_max_delay 888 -ignore_clock_latency -from [get_ports ring_rst_n]

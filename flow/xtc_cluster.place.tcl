@@ -1,0 +1,159 @@
+# Cluster placement: the top's scan chains, port buffers, timing-driven global placement, repair and legalization
+source flow/xtc_cluster.settings.tcl
+source flow/read_libraries.tcl
+read_lef views/rx_macro.lef
+read_lef $::env(LANE_LEF)
+read_liberty views/rx_macro_ss.lib
+if {[info exists ::env(LANE_LIB)]} {
+  read_liberty $::env(LANE_LIB)
+}
+read_db $::env(RESULTS_DIR)/floorplan.odb
+read_sdc $::env(SDC_FILE)
+source $platform/setRC.tcl
+set_dont_use $dont_use_cells
+
+set block [ord::get_db_block]
+set dbu [[[ord::get_db] getTech] getDbUnitsPerMicron]
+
+# First placement, for the chain order
+global_placement -density $place_density
+source flow/scan_stitch.tcl
+
+# Scan pins of the top's chains, on the north edge over the first and last flop of each
+set layer $pin_layer_horizontal_edges
+set die_top [expr {double([[$block getDieArea] yMax]) / $dbu}]
+set chain $scan_first_chain
+foreach ordered $chains {
+  foreach {port flop} [list "scan_in\[$chain\]" [lindex $ordered 0] "scan_out\[$chain\]" [lindex $ordered end]] {
+    set box [$flop getBBox]
+    set x [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}]
+    place_pin -pin_name $port -layer $layer -location [list $x $die_top] -force_to_die_boundary
+  }
+  incr chain
+}
+
+# Port buffers
+# buffer_ports passes over test_mode, which the constraints hold constant, so it gets its own.
+buffer_ports
+insert_buffer -net test_mode -buffer_cell BUFx2_ASAP7_75t_R -buffer_name test_mode_buffer -net_name test_mode_buffered
+
+# Timing-driven placement
+global_placement -timing_driven -density $place_density
+detailed_placement
+
+# Sample valid capture
+# The flops that take smp_valid are timed here against an ideal clock, without the insertion that
+# the tree will give them, so repair would pull them down the channels towards the macro. They
+# keep their places in the strip until the end of this stage, which also leaves the common valid
+# close to its loads.
+set capture {}
+foreach pin [get_fanout -from [get_pins u_rx/smp_valid*] -endpoints_only] {
+  set inst [$block findInst [get_full_name [get_cells -of_objects $pin]]]
+  if {$inst ne "NULL" && ![[$inst getMaster] isBlock] && [[$inst getMaster] isSequential]} {
+    $inst setPlacementStatus FIRM
+    lappend capture $inst
+  }
+}
+if {[llength $capture] != 4} {
+  error "smp_valid reaches [llength $capture] flops in the top, where four are expected"
+}
+
+# Channels open to buffers
+foreach blockage [$block getBlockages] {
+  $blockage setSoft
+}
+
+estimate_parasitics -placement
+repair_design
+repair_timing -setup -skip_pin_swap
+detailed_placement
+check_placement
+foreach inst $capture {
+  $inst setPlacementStatus PLACED
+}
+
+# Reports at SS
+estimate_parasitics -placement
+report_design_area > $::env(REPORTS_DIR)/place_area.txt
+report_worst_slack -max -digits 1 > $::env(REPORTS_DIR)/place_slack.txt
+report_tns -digits 1 >> $::env(REPORTS_DIR)/place_slack.txt
+report_worst_slack -min -digits 1 >> $::env(REPORTS_DIR)/place_slack.txt
+
+# Setup misses by kind
+# Paths from the receive macro are timed against an ideal capture clock, which lacks both the
+# macro's refclk to clk_out arc and the tree's insertion. Paths into a lane's rst_n meet the
+# setup of the lane's view. Both are reported apart from the rest.
+set kinds {}
+foreach path [find_timing_paths -path_delay max -group_path_count 100000 -endpoint_path_count 1 -slack_max 0] {
+  set start [get_full_name [get_property $path startpoint]]
+  set end [get_full_name [get_property $path endpoint]]
+  if {[string match u_rx/* $start]} {
+    set kind "from the receive macro"
+  } elseif {[string match u_lane*/rst_n $end]} {
+    set kind "into the lanes' rst_n"
+  } else {
+    set kind "other"
+  }
+  set slack [get_property $path slack]
+  if {![dict exists $kinds $kind]} {
+    dict set kinds $kind [list 0 0.0 0.0]
+  }
+  lassign [dict get $kinds $kind] count worst total
+  dict set kinds $kind [list [incr count] [expr {min($worst, $slack)}] [expr {$total + $slack}]]
+}
+set out [open $::env(REPORTS_DIR)/place_slack.txt a]
+foreach kind {"from the receive macro" "into the lanes' rst_n" "other"} {
+  lassign [expr {[dict exists $kinds $kind] ? [dict get $kinds $kind] : {0 0.0 0.0}}] count worst total
+  puts $out [format "%-24s %5d endpoints, worst %7.1f, tns %9.1f" $kind $count $worst $total]
+}
+close $out
+report_checks -path_delay max -group_path_count 20 -sort_by_slack -fields {slew cap fanout} -digits 1 \
+  > $::env(REPORTS_DIR)/place_paths.txt
+report_check_types -max_slew -max_capacitance -max_fanout -violators > $::env(REPORTS_DIR)/place_electrical.txt
+
+# Strip utilization
+# Cells over the free rows of the strip, and cells with the memories over the strip's core area.
+set strip_bottom 0
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] eq "xtc_lane"} {
+    set strip_bottom [expr {max($strip_bottom, [[$inst getBBox] yMax])}]
+  }
+}
+set row_area 0.0
+foreach row [$block getRows] {
+  set box [$row getBBox]
+  if {[$box yMin] >= $strip_bottom} {
+    set row_area [expr {$row_area + double([$box getDX]) * [$box getDY]}]
+  }
+}
+set cell_area 0.0
+set memory_area 0.0
+set outside 0
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  set box [$inst getBBox]
+  set area [expr {double([$box getDX]) * [$box getDY]}]
+  if {[$master getName] eq "fakeregfile_64x64"} {
+    set memory_area [expr {$memory_area + $area}]
+  } elseif {![$master isBlock] && [$master getType] ne "CORE_WELLTAP"} {
+    if {[$box yMin] >= $strip_bottom} {
+      set cell_area [expr {$cell_area + $area}]
+    } else {
+      incr outside
+    }
+  }
+}
+set core [$block getCoreArea]
+set strip_area [expr {double([$core getDX]) * ([$core yMax] - $strip_bottom)}]
+set out [open $::env(REPORTS_DIR)/place_strip.txt w]
+puts $out [format "strip rows %.0f um2, cells %.0f um2, utilization %.1f%%" \
+  [expr {$row_area / $dbu / $dbu}] [expr {$cell_area / $dbu / $dbu}] [expr {100 * $cell_area / $row_area}]]
+puts $out [format "strip core %.0f um2, cells and memories %.1f%%" \
+  [expr {$strip_area / $dbu / $dbu}] [expr {100 * ($cell_area + $memory_area) / $strip_area}]]
+puts $out "cells below the strip: $outside"
+close $out
+
+# Save
+write_db $::env(RESULTS_DIR)/placed.odb
+write_def $::env(RESULTS_DIR)/placed.def
+write_verilog -remove_cells $tap_cell $::env(RESULTS_DIR)/placed.v

@@ -1,0 +1,90 @@
+# Layout settings of the cluster top, by stage
+
+# Libraries
+set vt_flavours {R L SL}
+set dont_use_cells {
+  DFFHQx4_* DFFLQx4_* DFFASRHQNx1_* DHLx* DLLx* SDF*
+  *x1p*_ASAP7* *xp*_ASAP7*
+}
+
+# Floorplan
+set core_margin 1.08
+set side_margin 3.0
+# From the lanes' north edges to the die's north edge, for the top's logic and memories
+set strip_height 36.0
+# The receive macro's origin goes on a multiple of 0.24 um, where its M5 pins sit on M5 tracks
+# and its M8 supply stripes on M8 tracks.
+set macro_step 0.24
+set macro_halo 5.0
+# A lane's origin goes on one M5 track across and on both the M4 and M6 pitches up, so that its
+# pins and reserved bands sit on the top's tracks.
+set lane_step_x 0.048
+set lane_step_y 0.192
+set channel_limit 12.0
+set pin_layer_horizontal_edges M5
+set pin_layer_vertical_edges M4
+
+# Memories
+# Instance name prefixes, west to east along the north edge, in back-to-back pairs with their
+# pins facing outward. Each gap between pairs holds the logic on two pin edges, the copies'
+# aligners among it, and the memories' hold buffers.
+set memory_order {
+  u_history.g_copy[0] u_history.g_copy[1] u_history.g_copy[2] u_history.g_copy[3]
+  u_xsearch.g_memory[0] u_xsearch.g_memory[1] u_xsearch.g_memory[2]
+  u_history.g_copy[4] u_history.g_copy[5] u_history.g_copy[6] u_history.g_copy[7]
+}
+set memory_groups {2 2 2 1 2 2}
+set memory_gap 14.04
+set memory_halo 2.0
+set lane_halo 1.0
+
+# Routing layers
+set min_routing_layer M2
+set max_routing_layer M7
+
+# Taps
+set tap_cell TAPCELL_ASAP7_75t_R
+set tap_distance 25
+
+# Power grid
+set rail_width 0.018
+set rail_pitch 0.54
+set m5_strap_width 0.12
+set m5_strap_pitch 5.4
+set m5_strap_offset 0.3
+set m6_strap_width 0.288
+set m6_strap_spacing 0.096
+set m6_strap_pitch 8.64
+set m6_strap_offset 0.48
+set m7_strap_width 0.544
+set m7_strap_spacing 0.544
+set m7_strap_pitch 10.8
+set m7_strap_offset 2.0
+# M8 and M9 carry power alone. Straps of 1.6 um keep 1.0 um apart, as the wide-metal rule asks.
+set mesh_strap_width 1.6
+set mesh_strap_spacing 1.0
+set mesh_strap_pitch 10.0
+# Cut pitches that keep pdngen's via arrays inside the V6 and V8 spacing rules
+set v6_cut_pitch 0.078
+set v8_cut_pitch 0.114
+
+# Bumps
+# One bump a point, on M9. Rows are 60 um apart. The row over the receive macro alternates VDDA
+# and VSS 30 um apart, so that each rail has four bumps at a 60 um pitch and the macro's return
+# current leaves through VSS bumps beside its VDDA bumps. The rows above carry VDD and VSS in a
+# checkerboard of 60 um.
+set bump_pitch 60.0
+set bumps {
+  {VDDA  46.56  22.5} {VSS   76.56  22.5} {VDDA 106.56  22.5} {VSS  136.56  22.5}
+  {VDDA 166.56  22.5} {VSS  196.56  22.5} {VDDA 226.56  22.5}
+  {VDD   16.56  82.5} {VSS   76.56  82.5} {VDD  136.56  82.5} {VSS  196.56  82.5} {VDD  256.56  82.5}
+  {VSS   16.56 142.5} {VDD   76.56 142.5} {VSS  136.56 142.5} {VDD  196.56 142.5} {VSS  256.56 142.5}
+  {VDD   16.56 202.5} {VSS   76.56 202.5} {VDD  136.56 202.5} {VSS  196.56 202.5} {VDD  256.56 202.5}
+}
+
+# Placement
+set place_density 0.55
+set scan_chains 4
+set scan_first_chain 16
+set scan_band_height 4.32
+set synchronizer_first_stage {*.stage1$*}

@@ -1,0 +1,58 @@
+# Layout settings of the lane partition, by stage
+
+# Libraries
+set vt_flavours {R L SL}
+set dont_use_cells {
+  DFFHQx4_* DFFLQx4_* DFFASRHQNx1_* DHLx* DLLx* SDF*
+  *x1p*_ASAP7* *xp*_ASAP7*
+}
+
+# Floorplan
+set core_utilization 0.52
+set aspect_ratio 2.5
+set core_margin 1.08
+# Die width in steps of 8 sites, which is also 9 M5 tracks, so that lanes placed side by side keep their tracks
+set die_width_step 0.432
+# Die height in steps of 8 rows, which is also 45 M4 tracks
+set die_height_step 2.16
+set macro_halo 2.0
+set sample_pin_pitch 0.096
+set clock_pin_gap 1.0
+set pin_layer_horizontal_edges M5
+set pin_layer_vertical_edges M4
+
+# Routing layers
+set min_routing_layer M2
+set max_routing_layer M6
+
+# M6 kept free for the top: one band in every period, across the whole die
+set reserved_layer M6
+set reserved_period 8.64
+set reserved_band 2.88
+set reserved_offset 4.32
+
+# Taps
+set tap_cell TAPCELL_ASAP7_75t_R
+set tap_distance 25
+
+# Power grid
+# Two M6 pairs in every period, both clear of the reserved band
+set rail_width 0.018
+set rail_pitch 0.54
+set m5_strap_width 0.12
+set m5_strap_pitch 2.7
+set m5_strap_offset 0.3
+set memory_strap_pitch 1.08
+set m6_strap_width 0.288
+set m6_strap_spacing 0.096
+set m6_strap_pitch 8.64
+set m6_strap_offsets {0.48 2.48}
+
+# Scan
+set scan_chains 4
+set scan_first_chain 0
+set scan_band_height 4.32
+set synchronizer_first_stage {*.stage1$*}
+
+# Placement
+set place_density 0.60
