@@ -219,10 +219,10 @@ registers are always accepted, ``clk`` registers follow the rules in
      - LMS_CTRL
      - RW
      - clk
-     - 3:0 step (4); 8:4 freeze for taps 0 to 4 (0), with bit 4+j for
-       reflection tap j and bits 7 and 8 for crosstalk taps 0 and 1
+     - 3:0 step (4); 7:4 freeze for reflection taps 0 to 3, bit 4 + j for tap
+       j (0); 9:8 freeze for crosstalk taps 0 and 1 (0)
    * - 0x10 + j
-     - TAP_CTRL_j, j = 0 to 2
+     - TAP_CTRL_j, j = 0 to 3
      - RW
      - clk
      - 10:0 delay in UI (0); 15 enable (0)
@@ -278,10 +278,9 @@ registers are always accepted, ``clk`` registers follow the rules in
      - clk
      - 15:0 signed sum (0)
 
-With ``REFLECTION_TAPS`` other than 3, reflection taps use 0x10 to 0x13 and
-0x18 to 0x1B from j = 0 upward, and freeze bit 4 + j. The crosstalk taps keep
-their addresses and freeze bits 7 and 8 (with 4 reflection taps the freeze
-field grows to 9:4 and the crosstalk bits move to 8 and 9).
+The map is drawn for ``REFLECTION_TAPS`` = 4, the value the design uses. With
+fewer taps the addresses and freeze bits of the missing taps are unmapped, and
+the crosstalk taps keep theirs.
 
 Register map of the top
 -----------------------

@@ -4,7 +4,7 @@ Vasteras-XTC specification
 Vasteras-XTC cancels reflections and crosstalk on four PAM4 receive lanes of a
 12.8 Tb/s switch. The receive macro delivers each lane 24 equalized 8-bit soft
 samples per cycle of a 1.125 GHz clock. Each lane subtracts scaled, delayed
-copies of earlier decisions (three reflection taps on its own decisions, two
+copies of earlier decisions (four reflection taps on its own decisions, two
 crosstalk taps on a neighbor's decisions), slices the result into 24 two-bit
 decisions and sends the 48-bit word to the PCS. Sign-sign LMS adapts every
 coefficient. A correlation search in each lane, and one across lanes in the
@@ -33,7 +33,7 @@ Levels and clocks
      - ``u_rx``
    * - Decision memory
      - ``fakeregfile_64x64`` behind ``xtc_history_ram``
-     - 4 a lane, 11 in the top
+     - 5 a lane, 11 in the top, 31 in all
 
 .. list-table::
    :header-rows: 1
@@ -109,8 +109,13 @@ bit.
 Taps and history
 ----------------
 
-Each lane writes every decision word to four memories, 64 words of 48 bits
-each (1,536 UI). Word m sits at address m mod 64. A tap with delay D reads
+The number of reflection taps is the parameter ``REFLECTION_TAPS``, which
+the requirements accept from 2 to 4. The first synthesis gave 18,019, 20,490
+and 23,077 cells a lane for 2, 3 and 4 taps, so the design uses 4, the count
+nearest the planned 24,000. A lane then holds five memories and the cluster 31.
+
+Each lane writes every decision word to its memories, one for each reflection
+tap and one for the search, 64 words of 48 bits each (1,536 UI). Word m sits at address m mod 64. A tap with delay D reads
 q = floor(D/24) words back and offsets by r = D mod 24. For word m it reads word
 m - q and keeps the word it read for the previous valid word (m - q - 1). Symbol
 k then takes::
@@ -254,7 +259,7 @@ wins and the update is dropped.
 Correlation search
 ------------------
 
-The lane's fourth memory serves the search. A search sweeps groups of eight
+The lane's last memory serves the search. A search sweeps groups of eight
 candidate delays B_g to B_g + 7, with B_g = SEARCH_BASE + 8g (the base's low
 three bits are taken as 0) and g from 0 to SEARCH_STEPS - 1. A group whose
 candidates leave the delay range ends the sweep. Within a group the search reads
@@ -481,14 +486,15 @@ Floorplan
 ---------
 
 A lane of about 24,000 cells at 0.15 um2, a fifth of them scan flops at
-0.36 um2, is about 3,600 um2 of cells. Its four memories add 4 x 8.36 x 28 =
-936 um2. At 52% utilization the outline is about 8,700 um2, which is 59 x 148 um
-at 1:2.5. The outline is fixed at RTL freeze from the measured utilization.
+0.36 um2, is about 3,600 um2 of cells. Its five memories add 5 x 8.36 x 28 =
+1,170 um2. At 52% utilization the outline is about 9,200 um2, which is about
+61 x 152 um at 1:2.5. The flow sizes the outline from the synthesized cells at
+52% and keeps it until RTL freeze, when it is fixed.
 
 The cluster runs south to north: the macro (240 x 45 um) on the south edge with
 a 5 um halo, the four lanes side by side on the halo line with 10 um channels,
 and a strip of about 32 um on the north edge for the top's logic and its 11
-memories. That gives about 272 x 234 um. The copies, the crossbar and the
+memories. That gives about 290 x 240 um with the lane outline above. The copies, the crossbar and the
 search memories sit at the strip's center, so 336 wires a side cross between
 the center and the lanes (96 decision, 48 error sign and 192 window bits). The
 lanes leave a third of their M6 tracks free over their whole height, about 770
