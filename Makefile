@@ -6,39 +6,135 @@ export PLATFORM_DIR
 
 LANE_DIR = build/xtc_lane
 CLUSTER_DIR = build/xtc_cluster
+LANE_VIEWS = $(CLUSTER_DIR)/lane
 
 design_files = $(shell python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' $(1))
 LANE_RTL := $(call design_files,designs/xtc_lane.json)
 CLUSTER_RTL := $(call design_files,design.json)
 
+# Stage digests
+# A digest holds the checksums of a stage's inputs and is rewritten only when they change.
+# Stages depend on digests, not on source dates, so a fresh checkout over a kept build
+# folder redoes only the stages whose inputs changed.
+define write_digest
+@mkdir -p $(@D)
+@{ sha256sum $(filter-out FORCE,$^); echo "$(DIGEST_VARS)"; } | sha256sum > $@.new
+@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+endef
+
+.PHONY: FORCE
+FORCE:
+
 include tools/tools.mk
 
-.PHONY: synth-lane floorplan-lane place-lane check-floorplan equiv-lane synth-cluster
+DIGEST_VARS = $(SYNTH_VT) $(PLATFORM_DIR)
+
+.PHONY: all synth-lane floorplan-lane place-lane check-floorplan equiv-lane synth-cluster \
+  lane-views floorplan-cluster place-cluster check-cluster-floorplan check-views test-model ci
+
+all: place-lane check-floorplan equiv-lane place-cluster check-cluster-floorplan
 
 synth-lane: $(LANE_DIR)/synth.v
 floorplan-lane: $(LANE_DIR)/floorplan.odb
 place-lane: $(LANE_DIR)/placed.def
+equiv-lane: $(LANE_DIR)/equiv.pass
+synth-cluster: $(CLUSTER_DIR)/synth.v
+lane-views: $(LANE_VIEWS)/xtc_lane.lef
+floorplan-cluster: $(CLUSTER_DIR)/floorplan.odb
+place-cluster: $(CLUSTER_DIR)/placed.def
+
 check-floorplan: $(LANE_DIR)/placed.def
 	python3 scripts/check_floorplan.py --def $(LANE_DIR)/placed.def --settings flow/xtc_lane.settings.tcl \
 	  --floorplan-def $(LANE_DIR)/floorplan.def
-equiv-lane: $(LANE_DIR)/equiv.pass
-synth-cluster: $(CLUSTER_DIR)/synth.v
+
+check-cluster-floorplan: $(CLUSTER_DIR)/placed.def
+	python3 scripts/check_cluster_floorplan.py --def $(CLUSTER_DIR)/placed.def \
+	  --lef views/rx_macro.lef $(LANE_VIEWS)/xtc_lane.lef $(MEMORY_LEF) \
+	  $(foreach vt,R L SL,$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
+	  --settings flow/xtc_cluster.settings.tcl --chains $(CLUSTER_DIR)/reports/scan_chains.txt
+
+check-views:
+	python3 scripts/check_views.py
+
+test-model:
+	python3 -m pytest -q -p no:cacheprovider model
+
+# Synthesis inputs
+$(LANE_DIR)/synth.digest: $(LANE_RTL) constraints/xtc_lane.func.sdc tools/synth.tcl FORCE
+	$(write_digest)
+
+$(CLUSTER_DIR)/synth.digest: $(CLUSTER_RTL) constraints/xtc_cluster.func.sdc tools/synth.tcl \
+  views/rx_macro_ss.lib views/rx_macro.lef FORCE
+	$(write_digest)
+
+$(LANE_DIR)/equiv.digest: $(LANE_RTL) tools/eqcheck_lane.sh FORCE
+	$(write_digest)
 
 # Lane layout
-LANE_FLOW = flow/xtc_lane.settings.tcl flow/read_libraries.tcl
 LANE_ENV = NETLIST=$(LANE_DIR)/synth.v SDC_FILE=constraints/xtc_lane.func.sdc \
   RESULTS_DIR=$(LANE_DIR) REPORTS_DIR=$(LANE_DIR)/reports
 
-$(LANE_DIR)/floorplan.odb: $(LANE_DIR)/synth.v constraints/xtc_lane.func.sdc $(LANE_FLOW) \
-  flow/xtc_lane.floorplan.tcl flow/xtc_lane.pdn.tcl flow/scan_swap.tcl
+$(LANE_DIR)/floorplan.digest: constraints/xtc_lane.func.sdc flow/xtc_lane.settings.tcl flow/read_libraries.tcl \
+  flow/xtc_lane.floorplan.tcl flow/xtc_lane.pdn.tcl flow/scan_swap.tcl FORCE
+	$(write_digest)
+
+$(LANE_DIR)/floorplan.odb: $(LANE_DIR)/synth.v $(LANE_DIR)/floorplan.digest
 	mkdir -p $(LANE_DIR)/reports
 	$(LANE_ENV) $(LAYOUT) flow/xtc_lane.floorplan.tcl > $(LANE_DIR)/floorplan.log 2>&1 \
 	  || { tail -20 $(LANE_DIR)/floorplan.log; exit 1; }
 	grep -E '^outline|^Design area' $(LANE_DIR)/floorplan.log
 
-$(LANE_DIR)/placed.def: $(LANE_DIR)/floorplan.odb $(LANE_FLOW) flow/xtc_lane.place.tcl flow/scan_stitch.tcl
+$(LANE_DIR)/place.digest: flow/xtc_lane.settings.tcl flow/read_libraries.tcl flow/xtc_lane.place.tcl \
+  flow/scan_stitch.tcl FORCE
+	$(write_digest)
+
+$(LANE_DIR)/placed.def: $(LANE_DIR)/floorplan.odb $(LANE_DIR)/place.digest
 	$(LANE_ENV) $(LAYOUT) flow/xtc_lane.place.tcl > $(LANE_DIR)/place.log 2>&1 \
 	  || { tail -20 $(LANE_DIR)/place.log; exit 1; }
 	cat $(LANE_DIR)/reports/place_slack.txt $(LANE_DIR)/reports/place_area.txt
 
 $(LANE_DIR)/placed.v: $(LANE_DIR)/placed.def
+
+# Planning views of the lane from its placed database, until the routed lane writes its own
+$(LANE_VIEWS)/views.digest: constraints/xtc_lane.func.sdc flow/xtc_lane.settings.tcl flow/read_libraries.tcl \
+  flow/xtc_cluster.lane_abstract.tcl flow/cluster_lane_abstract.py FORCE
+	$(write_digest)
+
+$(LANE_VIEWS)/xtc_lane.lef: $(LANE_DIR)/placed.def $(LANE_VIEWS)/views.digest
+	mkdir -p $(LANE_VIEWS)
+	LANE_DB=$(LANE_DIR)/placed.odb LANE_SDC=constraints/xtc_lane.func.sdc LANE_VIEWS=$(LANE_VIEWS) \
+	  $(LAYOUT) flow/xtc_cluster.lane_abstract.tcl > $(LANE_VIEWS)/abstract.log 2>&1 \
+	  || { tail -20 $(LANE_VIEWS)/abstract.log; exit 1; }
+	python3 flow/cluster_lane_abstract.py --lef $(LANE_VIEWS)/xtc_lane.raw.lef \
+	  --settings flow/xtc_lane.settings.tcl --out $(LANE_VIEWS)/xtc_lane.lef
+
+$(LANE_VIEWS)/xtc_lane_ss.lib: $(LANE_VIEWS)/xtc_lane.lef
+
+# Cluster layout
+CLUSTER_ENV = NETLIST=$(CLUSTER_DIR)/synth.v SDC_FILE=constraints/xtc_cluster.func.sdc \
+  LANE_LEF=$(LANE_VIEWS)/xtc_lane.lef LANE_LIB=$(LANE_VIEWS)/xtc_lane_ss.lib \
+  RESULTS_DIR=$(CLUSTER_DIR) REPORTS_DIR=$(CLUSTER_DIR)/reports
+
+$(CLUSTER_DIR)/floorplan.digest: constraints/xtc_cluster.func.sdc flow/xtc_cluster.settings.tcl \
+  flow/read_libraries.tcl views/rx_macro.lef views/rx_macro_ss.lib flow/xtc_cluster.floorplan.tcl \
+  flow/xtc_cluster.pdn.tcl flow/scan_swap.tcl FORCE
+	$(write_digest)
+
+$(CLUSTER_DIR)/floorplan.odb: $(CLUSTER_DIR)/synth.v $(LANE_VIEWS)/xtc_lane.lef $(CLUSTER_DIR)/floorplan.digest
+	mkdir -p $(CLUSTER_DIR)/reports
+	$(CLUSTER_ENV) $(LAYOUT) flow/xtc_cluster.floorplan.tcl > $(CLUSTER_DIR)/floorplan.log 2>&1 \
+	  || { tail -20 $(CLUSTER_DIR)/floorplan.log; exit 1; }
+	grep -E '^outline|^channel|^pdn:|^clock mux|^Design area' $(CLUSTER_DIR)/floorplan.log
+
+$(CLUSTER_DIR)/place.digest: flow/xtc_cluster.settings.tcl flow/read_libraries.tcl flow/xtc_cluster.place.tcl \
+  flow/scan_stitch.tcl FORCE
+	$(write_digest)
+
+$(CLUSTER_DIR)/placed.def: $(CLUSTER_DIR)/floorplan.odb $(CLUSTER_DIR)/place.digest
+	$(CLUSTER_ENV) $(LAYOUT) flow/xtc_cluster.place.tcl > $(CLUSTER_DIR)/place.log 2>&1 \
+	  || { tail -20 $(CLUSTER_DIR)/place.log; exit 1; }
+	cat $(CLUSTER_DIR)/reports/place_slack.txt $(CLUSTER_DIR)/reports/place_strip.txt
+
+# Continuous integration: the checks that every landing runs
+ci:
+	scripts/ci.sh

@@ -14,6 +14,8 @@ set_case_analysis 0 [get_ports test_mode]
 # scan_en is 0 in functional operation. Left free, it would have to reach the scan enables of the
 # lanes' falling-edge sample registers within half a period of a clock edge at this port.
 set_case_analysis 0 [get_ports scan_en]
+# scan_clk stands still in functional operation, because the muxes pass the functional clocks.
+set_case_analysis 0 [get_ports scan_clk]
 
 # Derates
 set_timing_derate -early 0.95

@@ -7,7 +7,7 @@ set_clock_uncertainty -setup 27 [all_clocks]
 set_clock_uncertainty -hold 8 [all_clocks]
 
 # Test controls
-# test_mode is 1 in shift, so the clock muxes select scan_clk and the reset synchronizers pass their input straight through.
+# test_mode is 1 in shift, so the clock muxes select scan_clk and the reset synchronizers hold their outputs released.
 set_case_analysis 1 [get_ports test_mode]
 # scan_en is 1 in shift, so every register loads its scan input.
 set_case_analysis 1 [get_ports scan_en]
@@ -45,7 +45,7 @@ set_output_delay -min 0 {*}$scan_edge [get_ports {pcs_* ring_out_data* ring_out_
 # bounds every path from them, and their hold checks stay.
 set_input_delay 0 {*}$scan_edge [get_ports rst_n]
 set_input_delay 0 {*}$scan_edge [get_ports ring_rst_n]
-# rst_n is asynchronous and bypasses the synchronizers in shift, so one clk period bounds it.
+# rst_n reaches only the synchronizers' first stages, whose outputs are held released in shift.
 set_max_delay 888 -ignore_clock_latency -from [get_ports rst_n]
-# ring_rst_n is asynchronous and bypasses the synchronizers in shift, so one clk period bounds it.
+# ring_rst_n reaches only the synchronizers' first stages, whose outputs are held released in shift.
 set_max_delay 888 -ignore_clock_latency -from [get_ports ring_rst_n]

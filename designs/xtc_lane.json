@@ -51,10 +51,15 @@
     "data": [
       "tests/cases"
     ],
-    "seconds": 20,
+    "seconds": 10,
     "timescale": "1ns/1ps",
     "plusargs": [
-      "+test=loop144"
+      "+test=loop144",
+      "+test=longest",
+      "+test=adapt",
+      "+test=search",
+      "+test=resets",
+      "+test=delay"
     ]
   },
   "spec": "doc/specification.rst",

@@ -57,7 +57,7 @@ Levels and clocks
 
 The modes are ``func`` (``test_mode`` = 0) and ``shift`` (``test_mode`` = 1,
 ``scan_en`` = 1). In shift both clock muxes in the top select ``scan_clk``, and
-the reset synchronizers pass their reset input straight through.
+the reset synchronizers hold their outputs released.
 
 Symbols and arithmetic
 ----------------------
@@ -405,7 +405,9 @@ domain. Every lane and the top synchronize each reset into its own domain and
 into the other one, with two flip-flops, and assert their registers'
 synchronous reset from the result. Each clock gate ORs its domain's
 synchronized reset into its enable, so gated registers see edges during reset.
-In shift the synchronizers are bypassed.
+In test mode each synchronizer's output is held released, so scan shift and
+capture never see a reset, and in functional mode the raw reset reaches nothing
+but the first synchronizer stage.
 
 In the cluster the lanes take ``rst_n`` from the top's synchronizer, not from
 the port. All four lanes therefore leave reset in the same cycle, and the top's

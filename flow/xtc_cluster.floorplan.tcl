@@ -96,11 +96,13 @@ initialize_floorplan -site asap7sc7p5t -die_area [list 0 0 $die_width $die_heigh
 source $platform/openRoad/make_tracks.tcl
 set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $min_routing_layer-$max_routing_layer
 
+# Receive macro
 # place_macro keeps macros inside the core, which here ends above the receive macro.
 $receiver setOrient R0
 $receiver setOrigin [expr {round($receiver_x * $dbu)}] [expr {round($receiver_y * $dbu)}]
 $receiver setPlacementStatus FIRM
 
+# Lanes and channels
 set lane_boxes {}
 foreach name $lanes offset $lane_offsets {
   set x [expr {$receiver_x + $offset}]
@@ -122,13 +124,13 @@ foreach west [lrange $lane_boxes 0 end-1] east [lrange $lane_boxes 1 end] {
 set lanes_top [expr {$lane_y + $lane_height}]
 
 # Memories
-# The database keeps the netlist's escapes in bus indices, which the match leaves out.
 # They stand flush with the core's north edge in the middle of the strip, each pair back to back
 # (R0 then MY), so that every pin edge faces a gap of logic.
 set memories {}
 foreach prefix $memory_order {
   set found {}
   foreach inst [$block getInsts] {
+    # The database keeps the netlist's escapes in bus indices.
     set name [string map {\\ {}} [$inst getName]]
     if {[[$inst getMaster] isBlock] && [string first $prefix $name] == 0} {
       lappend found [$inst getName]
@@ -157,16 +159,13 @@ set x [snap_down [expr {($die_width - $row_width) / 2}] $site_width]
 set core_top [microns [[$block getCoreArea] yMax]]
 set memory_y [snap_down [expr {$core_top - $memory_height}] 0.048]
 set index 0
-set memory_boxes {}
 foreach size $memory_groups {
-  set group_x $x
   foreach orient [lrange {R0 MY} 0 [expr {$size - 1}]] {
     set name [lindex $memories $index]
     place_macro -macro_name $name -location [list $x $memory_y] -orientation $orient -exact
     set x [expr {$x + $memory_width}]
     incr index
   }
-  lappend memory_boxes [list $group_x $memory_y $x [expr {$memory_y + $memory_height}]]
   set x [snap_up [expr {$x + $memory_gap}] $site_width]
 }
 
@@ -210,16 +209,23 @@ proc pin_span {inst pattern} {
   return [list [microns $low] [microns $high]]
 }
 
+# Top ports wired straight to a lane's pins
+proc lane_ports {lane pattern} {
+  set names {}
+  foreach port [get_ports -of_objects [get_nets -of_objects [get_pins $lane/$pattern]]] {
+    lappend names [get_full_name $port]
+  }
+  return [lsort -dictionary $names]
+}
+
+set pcs_bits [expr {[llength [get_ports pcs_data*]] / [llength $lanes]}]
 foreach name $lanes box $lane_boxes {
   set lane [regsub {^u_lane} $name {}]
   set bits {}
-  for {set bit [expr {48 * $lane}]} {$bit < 48 * ($lane + 1)} {incr bit} {
+  for {set bit [expr {$pcs_bits * $lane}]} {$bit < $pcs_bits * ($lane + 1)} {incr bit} {
     lappend bits "pcs_data\[$bit\]"
   }
-  lappend bits "pcs_valid\[$lane\]"
-  for {set chain [expr {4 * $lane}]} {$chain < 4 * ($lane + 1)} {incr chain} {
-    lappend bits "scan_out\[$chain\]"
-  }
+  lappend bits "pcs_valid\[$lane\]" {*}[lane_ports $name scan_out*]
   set_io_pin_constraint -pin_names $bits -region top:[lindex $box 0]-[lindex $box 2]
 }
 
@@ -235,16 +241,17 @@ lassign [pin_span [$block findInst [lindex $lanes end]] ring_out_*] low high
 set_io_pin_constraint -pin_names [ports {ring_out_*}] -region right:[expr {$low - 5}]-[expr {$high + 5}]
 
 set low_band $core_margin-[expr {$lane_y - $core_margin}]
-set west_low {rx_refclk scan_clk rst_n test_mode scan_en}
-for {set chain 0} {$chain < 8} {incr chain} {
-  lappend west_low "scan_in\[$chain\]"
-}
-set_io_pin_constraint -pin_names [ports $west_low] -region left:$low_band
+set west_low [ports {rx_refclk scan_clk rst_n test_mode scan_en}]
 set east_low {}
-for {set chain 8} {$chain < 16} {incr chain} {
-  lappend east_low "scan_in\[$chain\]"
+foreach name $lanes box $lane_boxes {
+  if {[lindex $box 0] + $lane_width / 2 < $die_width / 2} {
+    lappend west_low {*}[lane_ports $name scan_in*]
+  } else {
+    lappend east_low {*}[lane_ports $name scan_in*]
+  }
 }
-set_io_pin_constraint -pin_names [ports $east_low] -region right:$low_band
+set_io_pin_constraint -pin_names $west_low -region left:$low_band
+set_io_pin_constraint -pin_names $east_low -region right:$low_band
 
 place_pins -hor_layers $pin_layer_vertical_edges -ver_layers $pin_layer_horizontal_edges
 
@@ -267,6 +274,43 @@ source flow/xtc_cluster.pdn.tcl
 
 # Scan flops
 source flow/scan_swap.tcl
+
+# Clock mux
+# The func/shift mux of clk takes u_rx/clk_out at the middle of the macro's north edge, so it
+# stands at the foot of the central channel, just above the halo, where the tree starts.
+set root [$receiver findITerm clk_out]
+set muxes {}
+foreach load [[$root getNet] getITerms] {
+  if {[$load getInst] ne $receiver} {
+    lappend muxes [$load getInst]
+  }
+}
+set muxes [lsort -unique $muxes]
+if {[llength $muxes] != 1} {
+  error "u_rx/clk_out drives [llength $muxes] cells, where the clock mux alone is expected"
+}
+set mux [lindex $muxes 0]
+set root_box [$root getBBox]
+set root_x [microns [expr {([$root_box xMin] + [$root_box xMax]) / 2}]]
+set foot {}
+foreach candidate [$block getRows] {
+  set box [$candidate getBBox]
+  if {[microns [$box xMin]] > $root_x || [microns [$box xMax]] < $root_x} continue
+  if {$foot eq {} || [$box yMin] < [[$foot getBBox] yMin]} {
+    set foot $candidate
+  }
+}
+if {$foot eq {}} {
+  error "no channel row stands over u_rx/clk_out"
+}
+set box [$foot getBBox]
+set site [expr {round($site_width * $dbu)}]
+set x [expr {([$box xMin] + [$box xMax] - [[$mux getMaster] getWidth]) / 2}]
+set x [expr {[$box xMin] + $site * (($x - [$box xMin]) / $site)}]
+$mux setOrient [$foot getOrient]
+$mux setLocation $x [$box yMin]
+$mux setPlacementStatus FIRM
+puts [format "clock mux: %s at %.3f %.3f um" [$mux getName] [microns $x] [microns [$box yMin]]]
 
 # Save
 report_design_area

@@ -28,7 +28,7 @@ add_pdn_stripe -grid core -layer M6 -width $m6_strap_width -spacing $m6_strap_sp
 add_pdn_stripe -grid core -layer M7 -width $m7_strap_width -spacing $m7_strap_spacing \
   -pitch $m7_strap_pitch -offset $m7_strap_offset -nets {VDD VSS}
 add_pdn_stripe -grid core -layer M8 -width $mesh_strap_width -spacing $mesh_strap_spacing \
-  -pitch $mesh_strap_pitch -offset 1.0 -nets {VDD VSS}
+  -pitch $mesh_strap_pitch -offset $m8_strap_offset -nets {VDD VSS}
 add_pdn_stripe -grid core -layer M9 -width $mesh_strap_width -spacing $mesh_strap_spacing \
   -pitch $mesh_strap_pitch -offset $mesh_offset -nets {VDD VSS}
 add_pdn_connect -grid core -layers {M1 M2}

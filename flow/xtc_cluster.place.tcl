@@ -20,10 +20,16 @@ global_placement -density $place_density
 source flow/scan_stitch.tcl
 
 # Scan pins of the top's chains, on the north edge over the first and last flop of each
+# The lanes' chains own the scan ports below scan_first_chain, so each of the top's chains is
+# held to end on its own scan_out port.
 set layer $pin_layer_horizontal_edges
 set die_top [expr {double([[$block getDieArea] yMax]) / $dbu}]
 set chain $scan_first_chain
 foreach ordered $chains {
+  set tail [[[lindex $ordered end] findITerm QN] getNet]
+  if {$tail ne [[$block findBTerm "scan_out\[$chain\]"] getNet]} {
+    error "the top's chain $chain does not end on scan_out\[$chain\]"
+  }
   foreach {port flop} [list "scan_in\[$chain\]" [lindex $ordered 0] "scan_out\[$chain\]" [lindex $ordered end]] {
     set box [$flop getBBox]
     set x [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}]
@@ -128,7 +134,8 @@ foreach row [$block getRows] {
 }
 set cell_area 0.0
 set memory_area 0.0
-set outside 0
+set buffers_below 0
+set others_below {}
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
   set box [$inst getBBox]
@@ -138,8 +145,10 @@ foreach inst [$block getInsts] {
   } elseif {![$master isBlock] && [$master getType] ne "CORE_WELLTAP"} {
     if {[$box yMin] >= $strip_bottom} {
       set cell_area [expr {$cell_area + $area}]
+    } elseif {[string match BUFx* [$master getName]]} {
+      incr buffers_below
     } else {
-      incr outside
+      lappend others_below [$inst getName]
     }
   }
 }
@@ -150,7 +159,7 @@ puts $out [format "strip rows %.0f um2, cells %.0f um2, utilization %.1f%%" \
   [expr {$row_area / $dbu / $dbu}] [expr {$cell_area / $dbu / $dbu}] [expr {100 * $cell_area / $row_area}]]
 puts $out [format "strip core %.0f um2, cells and memories %.1f%%" \
   [expr {$strip_area / $dbu / $dbu}] [expr {100 * ($cell_area + $memory_area) / $strip_area}]]
-puts $out "cells below the strip: $outside"
+puts $out "below the strip: $buffers_below buffers, [llength $others_below] other cells $others_below"
 close $out
 
 # Save

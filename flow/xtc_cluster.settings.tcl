@@ -33,6 +33,7 @@ set memory_order {
   u_xsearch.g_memory[0] u_xsearch.g_memory[1] u_xsearch.g_memory[2]
   u_history.g_copy[4] u_history.g_copy[5] u_history.g_copy[6] u_history.g_copy[7]
 }
+# Memories a group, in the same order
 set memory_groups {2 2 2 1 2 2}
 set memory_gap 14.04
 set memory_halo 2.0
@@ -64,16 +65,16 @@ set m7_strap_offset 2.0
 set mesh_strap_width 1.6
 set mesh_strap_spacing 1.0
 set mesh_strap_pitch 10.0
+set m8_strap_offset 1.0
 # Cut pitches that keep pdngen's via arrays inside the V6 and V8 spacing rules
 set v6_cut_pitch 0.078
 set v8_cut_pitch 0.114
 
 # Bumps
-# One bump a point, on M9. Rows are 60 um apart. The row over the receive macro alternates VDDA
-# and VSS 30 um apart, so that each rail has four bumps at a 60 um pitch and the macro's return
-# current leaves through VSS bumps beside its VDDA bumps. The rows above carry VDD and VSS in a
-# checkerboard of 60 um.
-set bump_pitch 60.0
+# Net, x and y in um, each a point on M9. Rows are 60 um apart. The row over the receive macro
+# alternates VDDA and VSS 30 um apart, so that VDDA has its four bumps at a 60 um pitch and the
+# macro's return current leaves through the VSS bumps between them. The rows above carry VDD and
+# VSS in a checkerboard of 60 um, in the columns of the macro row's VSS bumps.
 set bumps {
   {VDDA  46.56  22.5} {VSS   76.56  22.5} {VDDA 106.56  22.5} {VSS  136.56  22.5}
   {VDDA 166.56  22.5} {VSS  196.56  22.5} {VDDA 226.56  22.5}

@@ -1,5 +1,6 @@
 // Reset synchronizer: assertion reaches the output after two edges, and so does release.
-// In test mode the reset input passes straight through.
+// In test mode the output is held released, so that scan shift and capture never see a reset
+// and the raw reset input has no path around the two stages in functional mode.
 module xtc_reset_sync (
   input  logic clk,
   input  logic rst_n_in,
@@ -15,6 +16,6 @@ module xtc_reset_sync (
     stage2 <= stage1;
   end
 
-  assign rst_n_out = test_mode ? rst_n_in : stage2;
+  assign rst_n_out = stage2 | test_mode;
 
 endmodule

@@ -1,0 +1,62 @@
+#!/usr/bin/env bash
+# The checks that every landing runs. Each step's log is in build/ci/; the last line counts the steps.
+set -uo pipefail
+cd "$(dirname "$0")/.."
+mkdir -p build/ci
+logs=build/ci
+passed=0
+failed=0
+failures=()
+
+step() {
+  local name=$1
+  shift
+  local start=$SECONDS
+  if "$@" > "$logs/$name.log" 2>&1; then
+    passed=$((passed + 1))
+    echo "PASS  $name ($((SECONDS - start)) s)"
+  else
+    failed=$((failed + 1))
+    failures+=("$name")
+    echo "FAIL  $name ($((SECONDS - start)) s)"
+    tail -25 "$logs/$name.log"
+  fi
+}
+
+# A sign-off run passes on SIGNOFF PARTIAL or OPEN (failures all pending), and fails otherwise.
+signoff_step() {
+  local log=$1
+  shift
+  signoff run "$@" > "$log" 2>&1
+  local status=$?
+  tail -40 "$log"
+  [ "$status" -eq 0 ] && grep -Eq '^SIGNOFF (PARTIAL|OPEN|PASS)' "$log"
+}
+
+# Function checks of both levels run beside the flow, on their own cores.
+signoff_step "$logs/lane_function.out" signoff/xtc_lane.toml --only lock,design,bench,mutants \
+  --out build/signoff/ci-lane > /dev/null 2>&1 &
+lane_function=$!
+signoff_step "$logs/cluster_function.out" signoff/xtc_cluster.toml --only lock,design,bench,mutants \
+  --out build/signoff/ci-cluster > /dev/null 2>&1 &
+cluster_function=$!
+
+step model_tests make test-model
+step macro_views make check-views
+step lane_place make place-lane SYNTH_THREADS=4
+step lane_floorplan_check make check-floorplan
+step lane_equivalence make equiv-lane
+step lane_early signoff_step "$logs/lane_early.out" signoff/xtc_lane.toml --early build/xtc_lane/placed.def
+step cluster_synthesis make synth-cluster SYNTH_THREADS=4
+step cluster_early signoff_step "$logs/cluster_early.out" signoff/xtc_cluster.toml --early build/xtc_cluster/synth.v
+
+step lane_function wait "$lane_function"
+tail -15 "$logs/lane_function.out"
+step cluster_function wait "$cluster_function"
+tail -15 "$logs/cluster_function.out"
+
+if [ "$failed" -ne 0 ]; then
+  echo "failed: ${failures[*]}"
+fi
+echo "$passed passed, $failed failed"
+[ "$failed" -eq 0 ]

@@ -1,0 +1,68 @@
+include = "signoff/xtc_cluster.limits.toml"
+design = "design.json"
+
+[vars]
+lane_views = "build/xtc_lane/views"
+
+[files]
+synth = "build/xtc_cluster/synth.v"
+def = "build/xtc_cluster/final.def"
+gds = "build/xtc_cluster/final.gds"
+
+# The lane's views: from the routed lane, or planning views of the placed lane (-D lane_views=...)
+[[macro]]
+name = "xtc_lane"
+lef = "$lane_views/xtc_lane.lef"
+gds = "build/xtc_lane/final.gds"
+lib = { slow = "$lane_views/xtc_lane_ss.lib", typical = "$lane_views/xtc_lane_tt.lib", fast = "$lane_views/xtc_lane_ff.lib" }
+
+[[macro]]
+name = "rx_macro"
+lef = "views/rx_macro.lef"
+lib = { slow = "views/rx_macro_ss.lib", typical = "views/rx_macro_tt.lib", fast = "views/rx_macro_ff.lib" }
+model = ["models/rx_macro_feed.sv", "models/rx_macro.sv"]
+
+[[macro]]
+name = "fakeregfile_64x64"
+model = ["models/fakeregfile_64x64.sv"]
+
+[[mode]]
+name = "func"
+sdc = ["constraints/xtc_cluster.func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/xtc_cluster.shift.sdc"]
+
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops are swapped in after the floorplan and stitched after global placement"
+
+# Scan ports in func: scan_en is held low, and the budgets bound the idle paths into and out of the chains
+[[timing.port]]
+name = "scan_in*"
+modes = ["func"]
+input_ns = [0.0, 0.1]
+
+[[timing.port]]
+name = "scan_out*"
+modes = ["func"]
+output_ns = [0.0, 0.444]
+
+# Functional ports in shift, held to the scan budget
+[[timing.port]]
+name = "ring_in_*"
+modes = ["shift"]
+input_ns = [0.0, 2.0]
+
+[[timing.port]]
+name = "ring_out_*"
+modes = ["shift"]
+output_ns = [0.0, 2.0]
+
+[[timing.port]]
+name = "pcs_*"
+modes = ["shift"]
+output_ns = [0.0, 2.0]
