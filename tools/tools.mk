@@ -8,7 +8,7 @@ MEMORY_LIB = $(PLATFORM_DIR)/lib/NLDM/fakeregfile_64x64.lib
 MEMORY_LEF = $(PLATFORM_DIR)/lef/fakeregfile_64x64.lef
 
 # Synthesis of the lane, memories as macros
-$(LANE_DIR)/synth.v: $(LANE_RTL) constraints/xtc_lane.func.sdc tools/synth.tcl
+$(LANE_DIR)/synth.v: $(LANE_DIR)/synth.digest
 	mkdir -p $(LANE_DIR)
 	SYNTH_THREADS=$(SYNTH_THREADS) SYNTH_VT="$(SYNTH_VT)" \
 	SYNTH_FILES="$(LANE_RTL)" SYNTH_BLACKBOXES="" SYNTH_SDC=constraints/xtc_lane.func.sdc \
@@ -19,7 +19,7 @@ $(LANE_DIR)/synth.v: $(LANE_RTL) constraints/xtc_lane.func.sdc tools/synth.tcl
 	cat $(LANE_DIR)/synth_vt.txt
 
 # Synthesis of the cluster, the hardened lanes and the receive macro as black boxes
-$(CLUSTER_DIR)/synth.v: $(CLUSTER_RTL) constraints/xtc_cluster.func.sdc tools/synth.tcl
+$(CLUSTER_DIR)/synth.v: $(CLUSTER_DIR)/synth.digest
 	mkdir -p $(CLUSTER_DIR)
 	SYNTH_THREADS=$(SYNTH_THREADS) SYNTH_VT="$(SYNTH_VT)" \
 	SYNTH_FILES="$(CLUSTER_RTL)" SYNTH_BLACKBOXES="xtc_lane rx_macro" SYNTH_SDC=constraints/xtc_cluster.func.sdc \
@@ -32,7 +32,7 @@ $(CLUSTER_DIR)/synth.v: $(CLUSTER_RTL) constraints/xtc_cluster.func.sdc tools/sy
 
 # Equivalence of the placed lane with its RTL
 # eqcheck refuses paths through links, so it runs in the real build folder.
-$(LANE_DIR)/equiv.pass: $(LANE_DIR)/placed.v $(LANE_DIR)/synth.v tools/eqcheck_lane.sh
+$(LANE_DIR)/equiv.pass: $(LANE_DIR)/placed.v $(LANE_DIR)/equiv.digest
 	LANE_RTL="$(LANE_RTL)" SYNTH_VT="$(SYNTH_VT)" MEMORY_LIB=$(MEMORY_LIB) \
 	tools/eqcheck_lane.sh $(realpath $(LANE_DIR))
 	touch $@
