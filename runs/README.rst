@@ -1,0 +1,54 @@
+Runs
+====
+
+One row a run that decided something. Slack figures are at SS (0.63 V, 100 C)
+with 5% derates and the specification's uncertainty, ideal clocks unless the
+row says otherwise. Area is standard-cell area without memories.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Commit
+     - Level
+     - Stage reached
+     - WNS (ps)
+     - TNS (ps)
+     - Hold (ps)
+     - Overflow
+     - DRC
+     - Area, cells
+     - Record
+   * - s1
+     - 88c090e
+     - lane, cluster
+     - synthesis
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - lane 20,490 cells (3 taps), cluster 12,542
+     - :doc:`s1-first-synthesis`
+   * - p1
+     - 88c090e
+     - lane (3 taps)
+     - global placement
+     - +20.3
+     - 0
+     - +19.8
+     - not run
+     - not run
+     - 54% utilization
+     - :doc:`p1-lane-placement`
+   * - p2
+     - f72b7cd (RTL), 675bae6 (flow)
+     - cluster
+     - global placement
+     - -284.5
+     - -14,462
+     - +20.2
+     - none (trial global route)
+     - not run
+     - strip 47.3%
+     - :doc:`p2-cluster-placement`
