@@ -55,6 +55,15 @@ foreach module $::env(SYNTH_BLACKBOXES) {
 read_rtl -top $top {*}$blackboxes {*}$files
 read_sdc -read_dir /opt/signoff $::env(SYNTH_SDC)
 
+# Clock muxes
+# A clock made by gates is logic to synthesis, which would fold the inversion of a falling edge
+# into it and give the register a rising-edge cell behind an inverter. The muxes keep their
+# form, so registers behind them keep the edge that the RTL gives them.
+set clock_muxes [get_cells -quiet -hierarchical *clk_mux]
+if {[llength $clock_muxes] > 0} {
+  set_dont_touch $clock_muxes
+}
+
 synthesize -stages $out_dir/stages
 write_netlist $out_dir/synth.v
 
