@@ -30,7 +30,7 @@ include tools/tools.mk
 DIGEST_VARS = $(SYNTH_VT) $(PLATFORM_DIR)
 
 .PHONY: all synth-lane floorplan-lane place-lane check-floorplan equiv-lane synth-cluster \
-  lane-views floorplan-cluster place-cluster check-cluster-floorplan check-views test-model ci
+  lane-views floorplan-cluster place-cluster check-cluster-floorplan check-views pictures test-model ci
 
 all: place-lane check-floorplan equiv-lane place-cluster check-cluster-floorplan
 
@@ -100,15 +100,18 @@ $(LANE_VIEWS)/views.digest: constraints/xtc_lane.func.sdc flow/xtc_lane.settings
   flow/xtc_cluster.lane_abstract.tcl flow/cluster_lane_abstract.py FORCE
 	$(write_digest)
 
+# Each corner's view is written in a session of its own.
 $(LANE_VIEWS)/xtc_lane.lef: $(LANE_DIR)/placed.def $(LANE_VIEWS)/views.digest
 	mkdir -p $(LANE_VIEWS)
-	LANE_DB=$(LANE_DIR)/placed.odb LANE_SDC=constraints/xtc_lane.func.sdc LANE_VIEWS=$(LANE_VIEWS) \
-	  $(LAYOUT) flow/xtc_cluster.lane_abstract.tcl > $(LANE_VIEWS)/abstract.log 2>&1 \
-	  || { tail -20 $(LANE_VIEWS)/abstract.log; exit 1; }
+	for corner in ss tt ff; do \
+	  LANE_CORNER=$$corner LANE_DB=$(LANE_DIR)/placed.odb LANE_SDC=constraints/xtc_lane.func.sdc LANE_VIEWS=$(LANE_VIEWS) \
+	    $(LAYOUT) flow/xtc_cluster.lane_abstract.tcl > $(LANE_VIEWS)/abstract_$$corner.log 2>&1 \
+	    || { tail -20 $(LANE_VIEWS)/abstract_$$corner.log; exit 1; }; \
+	done
 	python3 flow/cluster_lane_abstract.py --lef $(LANE_VIEWS)/xtc_lane.raw.lef \
 	  --settings flow/xtc_lane.settings.tcl --out $(LANE_VIEWS)/xtc_lane.lef
 
-$(LANE_VIEWS)/xtc_lane_ss.lib: $(LANE_VIEWS)/xtc_lane.lef
+$(LANE_VIEWS)/xtc_lane_ss.lib $(LANE_VIEWS)/xtc_lane_tt.lib $(LANE_VIEWS)/xtc_lane_ff.lib: $(LANE_VIEWS)/xtc_lane.lef
 
 # Cluster layout
 CLUSTER_ENV = NETLIST=$(CLUSTER_DIR)/synth.v SDC_FILE=constraints/xtc_cluster.func.sdc \
@@ -134,6 +137,19 @@ $(CLUSTER_DIR)/placed.def: $(CLUSTER_DIR)/floorplan.odb $(CLUSTER_DIR)/place.dig
 	$(CLUSTER_ENV) $(LAYOUT) flow/xtc_cluster.place.tcl > $(CLUSTER_DIR)/place.log 2>&1 \
 	  || { tail -20 $(CLUSTER_DIR)/place.log; exit 1; }
 	cat $(CLUSTER_DIR)/reports/place_slack.txt $(CLUSTER_DIR)/reports/place_strip.txt
+
+# Pictures of the placed levels, drawn by OpenROAD from the DEF without a display
+PICTURE = QT_QPA_PLATFORM=offscreen openroad -exit -no_init flow/picture.tcl
+
+pictures: $(LANE_DIR)/placed.png $(CLUSTER_DIR)/placed.png
+
+$(LANE_DIR)/placed.png: $(LANE_DIR)/placed.def flow/picture.tcl
+	PICTURE_DEF=$< PICTURE_LEFS= PICTURE_PNG=$@ PICTURE_WIDTH=400 \
+	  $(PICTURE) > $(LANE_DIR)/picture.log 2>&1 || { tail -20 $(LANE_DIR)/picture.log; exit 1; }
+
+$(CLUSTER_DIR)/placed.png: $(CLUSTER_DIR)/placed.def $(LANE_VIEWS)/xtc_lane.lef flow/picture.tcl
+	PICTURE_DEF=$< PICTURE_LEFS="views/rx_macro.lef $(LANE_VIEWS)/xtc_lane.lef" PICTURE_PNG=$@ PICTURE_WIDTH=800 \
+	  $(PICTURE) > $(CLUSTER_DIR)/picture.log 2>&1 || { tail -20 $(CLUSTER_DIR)/picture.log; exit 1; }
 
 # Continuous integration: the checks that every landing runs
 ci:

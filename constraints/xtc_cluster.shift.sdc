@@ -20,6 +20,10 @@ set_timing_derate -late 1.05
 # The memory has only a typical view, so its delays take twice the usual derate.
 set_timing_derate -early -cell_delay 0.90 [get_lib_cells */fakeregfile_64x64]
 set_timing_derate -late -cell_delay 1.10 [get_lib_cells */fakeregfile_64x64]
+# The receive macro's views hold the specification's numbers at every corner, so they count as a
+# typical-only view and take the same derate.
+set_timing_derate -early -cell_delay 0.90 [get_lib_cells */rx_macro]
+set_timing_derate -late -cell_delay 1.10 [get_lib_cells */rx_macro]
 
 # Drivers and loads
 set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y [all_inputs]

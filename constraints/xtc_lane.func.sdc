@@ -21,8 +21,12 @@ set_timing_derate -early -cell_delay 0.90 [get_lib_cells */fakeregfile_64x64]
 set_timing_derate -late -cell_delay 1.10 [get_lib_cells */fakeregfile_64x64]
 
 # Drivers and loads
-# The lane's timing views must be written without these driving cells, which would count into every arc.
-set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y [all_inputs]
+set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y [all_inputs -no_clocks]
+# The session that writes the lane's timing views sets timing_view_session, and the clock ports
+# then get no driver, which write_timing_model would count into every arc.
+if {![info exists timing_view_session]} {
+  set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y [get_ports {clk ring_clk}]
+}
 set_load 4 [all_outputs]
 
 source /opt/signoff/sdc.tcl

@@ -379,7 +379,8 @@ the frame. A write is applied after byte 3. A read puts the register's value
 into bytes 2 and 3. A frame that nobody takes leaves with the bit clear, and the
 host sends it again. An addressed frame to an unmapped address is accepted,
 reads 0 and writes nothing. A node never clears an accepted bit that arrives
-set.
+set. The host sends its frames with the bit clear; whether an addressed node
+also acts on a frame whose bit arrives set is not defined.
 
 Registers of the ``clk`` domain are written through a crossing. The ring side
 holds the address and data, toggles a request, and the ``clk`` side applies the
@@ -442,7 +443,9 @@ taken is the one launched at the second rising edge of ``clk`` after ``rst_n``
 rises. In the cluster the lanes' reset passes the top's synchronizer first, so
 the first word taken is the one launched at the fourth rising edge. The first
 frame taken is the one whose byte 0 is sampled at the third rising edge of
-``ring_clk`` after ``ring_rst_n`` rises.
+``ring_clk`` after ``ring_rst_n`` rises. On assertion, ``pcs_valid`` may still
+show words at the first four rising edges after ``rst_n`` falls, and shows none
+from the fifth on.
 
 Each reset must be held low for at least 24 ns, that is 6 ``ring_clk`` cycles
 or 27 ``clk`` cycles. The longest path to clear is the other domain's
@@ -473,9 +476,12 @@ The timer drops any arc that starts at an output pin, so the macro's timing
 views launch the samples from ``refclk``: 375 ps for a rising and 80 ps for a
 falling output, which is the 20 ps ``refclk`` to ``clk_out`` arc plus the
 specification's 355 and 60 ps. The timer takes the rising delay as the late
-arrival and the falling one as the early arrival. The arc through ``clk_out``
-then lies on the capture side only, and with the 5% derates this costs about
-2 ps of the window above. For the same reason the clock is created on the port
+arrival and the falling one as the early one. The arc through ``clk_out`` then
+lies on the capture side only. The three views hold the same numbers, so the
+constraints derate the macro by 10% as a typical-only view. The early launch
+then drops to 72 ps and the capture arc grows to 22 ps, and hold needs
+L <= 452 ps. The window is therefore 355 to 452 ps, about 3 ps narrower than
+the figure above. For the same reason the clock is created on the port
 ``rx_refclk`` and not on ``u_rx/clk_out``, which would leave the sample
 launches unclocked.
 
@@ -490,13 +496,15 @@ Floorplan
 A lane of about 24,000 cells at 0.15 um2, a fifth of them scan flops at
 0.36 um2, is about 3,600 um2 of cells. Its five memories add 5 x 8.36 x 28 =
 1,170 um2. At 52% utilization the outline is about 9,200 um2, which is about
-61 x 152 um at 1:2.5. The flow sizes the outline from the synthesized cells at
+61 x 152 um at 1:2.5. With the synthesized four-tap lane the flow gives
+64.368 x 157.680 um (1:2.45). The flow sizes the outline from the synthesized cells at
 52% and keeps it until RTL freeze, when it is fixed.
 
 The cluster runs south to north: the macro (240 x 45 um) on the south edge with
-a 5 um halo, the four lanes side by side on the halo line with 10 um channels,
+a 5 um halo, the four lanes side by side on the halo line with 9.024 um channels,
 and a strip of about 32 um on the north edge for the top's logic and its 11
-memories. That gives about 290 x 240 um with the lane outline above. The copies, the crossbar and the
+memories. The lane pitch of 73.392 um (a whole number of M5 tracks) lines every
+lane's sample pins up with the macro's, and the die is 290.712 x 243.984 um. The copies, the crossbar and the
 search memories sit at the strip's center, so 336 wires a side cross between
 the center and the lanes (96 decision, 48 error sign and 192 window bits). The
 lanes leave a third of their M6 tracks free over their whole height, about 770

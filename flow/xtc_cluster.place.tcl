@@ -12,6 +12,19 @@ read_sdc $::env(SDC_FILE)
 source $platform/setRC.tcl
 set_dont_use $dont_use_cells
 
+# Estimated insertion
+# Until the tree is built, the clock pins on clk take the middle of the insertion window, so that
+# placement and repair see the real budget of the sample paths. The clock carries it too, for the
+# port budgets. The macro's refclk keeps none, since the samples launch from it, and a latency on
+# a pin holds for every pin behind it, so the sinks set theirs again. The clock tree stage must
+# read the constraints afresh, without this estimate.
+set clock_root [get_nets -of_objects [get_pins u_rx/clk_out]]
+set clock_mux [get_cells -of_objects [get_pins -of_objects $clock_root -filter "direction == input"]]
+set clock_net [get_nets -of_objects [get_pins -of_objects $clock_mux -filter "direction == output"]]
+set_clock_latency $estimated_clock_latency [get_clocks clk]
+set_clock_latency 0 [get_pins u_rx/refclk]
+set_clock_latency $estimated_clock_latency [get_pins -of_objects $clock_net -filter "direction == input"]
+
 set block [ord::get_db_block]
 set dbu [[[ord::get_db] getTech] getDbUnitsPerMicron]
 
@@ -44,25 +57,9 @@ buffer_ports
 insert_buffer -net test_mode -buffer_cell BUFx2_ASAP7_75t_R -buffer_name test_mode_buffer -net_name test_mode_buffered
 
 # Timing-driven placement
-global_placement -timing_driven -density $place_density
+# The placer's own buffering is left virtual, since repair below buffers the same long nets again.
+global_placement -timing_driven -keep_resize_below_overflow 0 -density $place_density
 detailed_placement
-
-# Sample valid capture
-# The flops that take smp_valid are timed here against an ideal clock, without the insertion that
-# the tree will give them, so repair would pull them down the channels towards the macro. They
-# keep their places in the strip until the end of this stage, which also leaves the common valid
-# close to its loads.
-set capture {}
-foreach pin [get_fanout -from [get_pins u_rx/smp_valid*] -endpoints_only] {
-  set inst [$block findInst [get_full_name [get_cells -of_objects $pin]]]
-  if {$inst ne "NULL" && ![[$inst getMaster] isBlock] && [[$inst getMaster] isSequential]} {
-    $inst setPlacementStatus FIRM
-    lappend capture $inst
-  }
-}
-if {[llength $capture] != 4} {
-  error "smp_valid reaches [llength $capture] flops in the top, where four are expected"
-}
 
 # Channels open to buffers
 foreach blockage [$block getBlockages] {
@@ -74,9 +71,6 @@ repair_design
 repair_timing -setup -skip_pin_swap
 detailed_placement
 check_placement
-foreach inst $capture {
-  $inst setPlacementStatus PLACED
-}
 
 # Reports at SS
 estimate_parasitics -placement
@@ -86,9 +80,8 @@ report_tns -digits 1 >> $::env(REPORTS_DIR)/place_slack.txt
 report_worst_slack -min -digits 1 >> $::env(REPORTS_DIR)/place_slack.txt
 
 # Setup misses by kind
-# Paths from the receive macro are timed against an ideal capture clock, which lacks both the
-# macro's refclk to clk_out arc and the tree's insertion. Paths into a lane's rst_n meet the
-# setup of the lane's view. Both are reported apart from the rest.
+# Paths from the receive macro rest on the estimated insertion, and paths into the lanes' rst_n on
+# the lane's view, so both are reported apart from the rest.
 set kinds {}
 foreach path [find_timing_paths -path_delay max -group_path_count 100000 -endpoint_path_count 1 -slack_max 0] {
   set start [get_full_name [get_property $path startpoint]]

@@ -85,6 +85,8 @@ set bumps {
 
 # Placement
 set place_density 0.55
+# Middle of the 355 to 455 ps insertion window at SS, in ps, which stands in for the clock tree until it is built
+set estimated_clock_latency 405
 set scan_chains 4
 set scan_first_chain 16
 set scan_band_height 4.32

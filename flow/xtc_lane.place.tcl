@@ -22,6 +22,7 @@ global_placement -timing_driven -density $place_density
 estimate_parasitics -placement
 # scan_en is held in the functional constraints, and its tree to every scan flop is built here all the same.
 repair_design -case_ports
+repair_timing -setup -skip_pin_swap
 detailed_placement
 
 # Checks

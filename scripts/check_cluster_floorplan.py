@@ -253,6 +253,12 @@ def main():
     blocks = {"xtc_lane", "rx_macro", "fakeregfile_64x64"}
     clock_net = next((net for net, item in design["nets"].items() if ("u_rx", "clk_out") in item["connections"]), None)
     clock_cells = {cell for cell, _ in design["nets"].get(clock_net, {"connections": []})["connections"]}
+    # The clock mux's own select logic stands with it: a cell whose output feeds nothing else
+    for item in design["nets"].values():
+        drivers = [cell for cell, pin in item["connections"] if pin == "Y"]
+        loads = [cell for cell, pin in item["connections"] if pin != "Y"]
+        if len(drivers) == 1 and loads and all(cell in clock_cells and cell != "u_rx" for cell in loads):
+            clock_cells.add(drivers[0])
     in_keepout, in_lanes, below = [], [], []
     for name, item in components.items():
         if item["master"] in blocks or item["at"] is None:
@@ -267,7 +273,7 @@ def main():
             below.append(name)
     report.check(not in_keepout, "macro halo", f"{len(in_keepout)} cells within {halo} um of the receive macro")
     report.check(not in_lanes, "lane keep-out", f"{len(in_lanes)} cells over the lanes")
-    report.check(not below, "strip", f"{len(below)} cells other than buffers and the clock mux below the strip"
+    report.check(not below, "strip", f"{len(below)} cells other than buffers and the clock mux with its select below the strip"
                  + (f" ({', '.join(below[:5])})" if below else ""))
 
     strip_rows = sum((row[2] - row[0]) * 0.27 for row in design["rows"] if row[1] >= lanes_top)

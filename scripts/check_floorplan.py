@@ -404,7 +404,7 @@ def check_scan(report, design, settings):
             master = components.get(owner, {}).get("master", "")
             if owner in flops and pin == "SI":
                 found.append((owner, pin))
-            elif re.match(r"(BUF|INV|HB)", master) and pin == "A" and owner not in seen:
+            elif re.match(r"(CK)?(BUF|INV)|HB", master) and pin == "A" and owner not in seen:
                 seen.add(owner)
                 output = net_of.get((owner, "Y"))
                 if output:

@@ -19,9 +19,9 @@ OBSTRUCTED = ["M1", "M2", "M3", "M4", "M5", "M6", "M7"]
 
 LANES = 4
 LANE_BITS = 192
-LANE_CENTER = 16.5
-LANE_STEP = 69.0
-LANE_SPAN = 52.0
+# Lane width plus one channel, with the groups centered on the macro
+LANE_PITCH = 73.392
+LANE_SPAN = 18.432
 
 # Sample timing from the specification, in ps after clk_out rises
 SAMPLE_LATE = 355.0
@@ -317,11 +317,20 @@ def check_lanes(macro):
         places = [center(name) for name in names]
         if places != sorted(places):
             fail(f"LEF lane {lane} pins are not in ascending order west to east")
-        if places[-1] - places[0] > LANE_SPAN:
-            fail(f"LEF lane {lane} pins span {places[-1] - places[0]:.1f} um")
+        if places[-1] - places[0] > LANE_SPAN + 1e-6:
+            fail(f"LEF lane {lane} pins span {places[-1] - places[0]:.3f} um")
         middle = (places[0] + places[-1]) / 2
-        if abs(middle - (LANE_CENTER + LANE_STEP * lane)) > 0.5:
-            fail(f"LEF lane {lane} pins are centered at {middle:.3f} um")
+        expected = WIDTH / 2 + (lane - (LANES - 1) / 2) * LANE_PITCH
+        if abs(middle - expected) > 0.05:
+            fail(f"LEF lane {lane} pins are centered at {middle:.3f} um, not {expected:.3f} um")
+    groups = []
+    for lane in range(LANES):
+        name = f"smp_data[{LANE_BITS * lane}]"
+        if name in macro["pins"] and len(macro["pins"][name]["shapes"]) == 1:
+            groups.append(center(name))
+    steps = {round(later - earlier, 6) for earlier, later in zip(groups, groups[1:])}
+    if len(groups) == LANES and steps != {LANE_PITCH}:
+        fail(f"LEF lane groups step by {sorted(steps)} um, not the lane pitch of {LANE_PITCH} um")
 
 
 def check_liberty(name, view, stub_ports, reference):
