@@ -362,9 +362,10 @@ Where requests meet
    * - Frame for a ``clk`` register while the node's write crossing is busy
      - Not accepted, for reads and writes alike.
    * - Two frames back to back
-     - Both are handled. The second is accepted only if the first left the
-       crossing free, so a second ``clk``-domain write right behind a first is
-       refused and must be sent again.
+     - Both are handled. After a ``clk``-domain write, every frame for a
+       ``clk``-domain register is refused until the write has crossed and a
+       later snapshot has completed, about 8 to 10 ``ring_clk`` cycles, and
+       must be sent again. A read that is taken always shows the write.
    * - Unequal ``smp_valid`` bits
      - The sticky bit is set. The top writes no copy and sends no window for
        that cycle. A lane with its own valid high still decides the word with

@@ -112,7 +112,8 @@ Taps and history
 The number of reflection taps is the parameter ``REFLECTION_TAPS``, which
 the requirements accept from 2 to 4. The first synthesis gave 18,019, 20,490
 and 23,077 cells a lane for 2, 3 and 4 taps, so the design uses 4, the count
-nearest the planned 24,000. A lane then holds five memories and the cluster 31.
+nearest the planned 24,000 (23,578 cells once reads were served from the
+snapshot). A lane then holds five memories and the cluster 31.
 
 Each lane writes every decision word to its memories, one for each reflection
 tap and one for the search, 64 words of 48 bits each (1,536 UI). Word m sits at address m mod 64. A tap with delay D reads
@@ -451,8 +452,10 @@ Each reset must be held low for at least 24 ns, that is 6 ``ring_clk`` cycles
 or 27 ``clk`` cycles. The longest path to clear is the other domain's
 synchronizer (2 ``ring_clk`` cycles), its reset of the crossing (1 cycle) and
 the release of a busy handshake (3 cycles). No port takes a transfer while the
-logic behind it is in reset. The first valid word and the first frame in the
-cycle after a reset ends are taken.
+logic behind it is in reset. The first valid word in the cycle after a reset
+ends is taken, and so is the first frame if it is for ID, SCRATCH or an unmapped
+address. A frame for a ``clk``-domain register waits for the first snapshot
+after the reset, about five ``ring_clk`` cycles.
 
 Macro interface
 ---------------

@@ -9,8 +9,8 @@ import sys
 sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
 
 from channel import Channel, Echo, Generator, held_high, pattern_26g, random_gaps  # noqa: E402
-from xtc_model import (ENABLE, LANE_REGISTERS as LANE, TOP_REGISTERS as TOP, SYMBOLS,  # noqa: E402
-                       Cluster, Lane, Top, expect_line, pack_codes)
+from xtc_model import (ENABLE, LANE_REGISTERS as LANE, REFLECTION_TAPS,  # noqa: E402
+                       TOP_REGISTERS as TOP, SYMBOLS, Cluster, Lane, Top, expect_line, pack_codes)
 
 REPOSITORY = os.path.dirname(os.path.dirname(os.path.abspath(__file__)))
 DEFAULT_OUTPUT = os.path.join(REPOSITORY, "tests", "cases")
@@ -194,7 +194,8 @@ def lane_reads(hop, names):
     return [(hop, LANE[name]) for name in names]
 
 
-COEF_NAMES = ["COEF_0", "COEF_1", "COEF_2", "XCOEF_0", "XCOEF_1"]
+COEF_NAMES = [f"COEF_{j}" for j in range(REFLECTION_TAPS)] + ["XCOEF_0", "XCOEF_1"]
+CROSSTALK_TAP_0 = REFLECTION_TAPS
 PEAK_NAMES = [f"PEAK_{kind}_{k}" for k in range(4) for kind in ("DELAY", "VALUE")]
 XS_PEAK_NAMES = ["XS_" + name for name in PEAK_NAMES]
 
@@ -250,13 +251,13 @@ LANE_ADAPT_STEP = 6
 def lane_adapt():
     cycles = 2000
     valid = pattern_26g(cycles, 4)
-    reflections = [Echo(0, 200, 6), Echo(0, 610, -4), Echo(0, 1100, 3)]
+    reflections = [Echo(0, 200, 6), Echo(0, 610, -3), Echo(0, 1100, 2), Echo(0, 880, -2)]
     crosstalk = [Echo(0, 300, 4, source=1), Echo(0, 750, -3, source=2)]
     channel = Channel(13, valid, reflections + crosstalk)
     ring = [(0, LANE["LMS_CTRL"], LANE_ADAPT_STEP)]
     ring += [(0, LANE[f"TAP_CTRL_{j}"], ENABLE | e.delay) for j, e in enumerate(reflections)]
     ring += [(0, LANE[f"XTAP_CTRL_{t}"], ENABLE) for t in range(2)]
-    reads = lane_reads(0, ["LMS_CTRL", "TAP_CTRL_0", "TAP_CTRL_1", "TAP_CTRL_2",
+    reads = lane_reads(0, ["LMS_CTRL", "TAP_CTRL_0", "TAP_CTRL_1", "TAP_CTRL_2", "TAP_CTRL_3",
                            "XTAP_CTRL_0", "XTAP_CTRL_1"] + COEF_NAMES)
     copies = [(copy_of(1), 300), (copy_of(2), 750)]
     run = run_lane(channel, ring, reads, copies)
@@ -272,16 +273,18 @@ def lane_search():
     cycles = 1200
     valid = held_high(cycles, 4)
     echo = Echo(0, 1237, 8)
+    base = 1224
+    dwell = 299
     channel = Channel(14, valid, [echo])
-    ring = search_writes(0, 1184, 10, 63) + [(0, LANE["SEARCH_CTRL"], 1)]
+    ring = search_writes(0, base, 3, dwell) + [(0, LANE["SEARCH_CTRL"], 1)]
     reads = lane_reads(0, ["SEARCH_BASE", "SEARCH_STEPS", "SEARCH_DWELL", "SEARCH_STATUS"]
                        + PEAK_NAMES)
     run = run_lane(channel, ring, reads, [])
 
     search = run.model.search
     require(search.done, "search not done")
-    require(search.first_counted == first_active_word(1184), "fill rule not applied to the search")
-    require(search.peaks.entries[0] == (echo.delay, 64 * SYMBOLS),
+    require(search.first_counted == first_active_word(base), "fill rule not applied to the search")
+    require(search.peaks.entries[0] == (echo.delay, (dwell + 1) * SYMBOLS),
             f"strongest peak {search.peaks.entries[0]}, echo at {echo.delay}")
     require_right_decisions(run, channel, [0], 0)
     return channel, run
@@ -296,14 +299,14 @@ def cluster_ring_lane(lane, ring):
 def cl_workload():
     cycles = 3000
     valid = held_high(cycles)
-    amplitudes = [(6, -4, 3), (-5, 4, 3), (6, 3, -4), (-6, -3, 4)]
-    nudges = [1, -2, 2, -1, 1]
+    amplitudes = [(6, -4, 3, -2), (-5, 4, 3, 2), (6, 3, -4, -2), (-6, -3, 4, 2)]
+    nudges = [1, -2, 2, 1, -1, 1]
     echoes = []
     ring = []
     reads = []
     for lane in range(4):
         hop = lane + 1
-        delays = [150 + 11 * lane, 520 + 37 * lane, 1210 + 53 * lane]
+        delays = [150 + 11 * lane, 520 + 37 * lane, 1210 + 53 * lane, 900 + 31 * lane]
         reflections = [Echo(lane, d, a) for d, a in zip(delays, amplitudes[lane])]
         near = (lane + 1) % 4
         far = (lane + 3) % 4
@@ -316,7 +319,7 @@ def cl_workload():
                  (0, TOP[f"XBAR_SEL_{2 * lane + 1}"], copy_of(far, True))]
         ring += tap_writes(hop, [(j, e.delay, e.coefficient + nudges[j])
                                  for j, e in enumerate(reflections)])
-        ring += xtap_writes(hop, [(t, e.coefficient + nudges[3 + t])
+        ring += xtap_writes(hop, [(t, e.coefficient + nudges[REFLECTION_TAPS + t])
                                   for t, e in enumerate(crosstalk)])
         base = (delays[1] // 8) * 8 - 160
         ring += search_writes(hop, base, 40, 63) + [(hop, LANE["SEARCH_CTRL"], 1)]
@@ -421,7 +424,8 @@ def cl_longest():
     bare = run_cluster(channel, without_taps(ring), reads)
     require_wrong_decisions(bare, channel, range(4), "the echoes without taps")
     records = run.outputs[0]
-    require(any(record["cycle"] - previous["cycle"] >= 7 and {0, 3} <= set(record["active"])
+    require(any(record["cycle"] - previous["cycle"] >= 7
+                and {0, CROSSTALK_TAP_0} <= set(record["active"])
                 for previous, record in zip(records, records[1:])),
             "no word with six empty cycles ahead of it reads at 1559 UI")
     return channel, run
@@ -484,7 +488,8 @@ def cl_mismatch():
     for lane in range(4):
         for record in run.outputs[lane]:
             if record["cycle"] in MISMATCH_CYCLES:
-                require(3 not in record["active"], "crosstalk window in a mismatch cycle")
+                require(CROSSTALK_TAP_0 not in record["active"],
+                        "crosstalk window in a mismatch cycle")
         words = len(run.outputs[lane])
         require(words == sum(bits[lane] for bits in valid), "lost words")
     require_right_decisions(run, channel, range(4), first_active_word(300))
@@ -499,11 +504,11 @@ CASES = {
     "lane_longest": (LANE_CASE, lane_longest,
                      "reflection taps at 1559, 1558 and 1536 UI, random gaps of 1 to 6 cycles"),
     "lane_adapt": (LANE_CASE, lane_adapt,
-                   "three reflection and two crosstalk echoes, LMS from zero at step 6"),
+                   "four reflection and two crosstalk echoes, LMS from zero at step 6"),
     "lane_search": (LANE_CASE, lane_search,
-                    "search from reset over 1184 to 1263 UI, echo at 1237 UI"),
+                    "search from reset over 1224 to 1247 UI with 300-word dwells, echo at 1237 UI"),
     "cl_workload": (0, cl_workload,
-                    "valid held high, five echoes a lane, taps adapting, all searches running"),
+                    "valid held high, six echoes a lane, taps adapting, all searches running"),
     "cl_loops_gaps": (0, lambda: cl_loops(True),
                       "144 UI reflection and 264 UI crosstalk a lane, 425 valid cycles in 432"),
     "cl_loops_full": (0, lambda: cl_loops(False),

@@ -14,7 +14,7 @@ from xtc_model import (ENABLE, LANE_REGISTERS as LANE, LEVEL, SIGN, SYMBOLS,  # 
                        TOP_REGISTERS as TOP, Cluster, History, Lane, MemoryTimingError,
                        PeakList, slice_symbol)
 
-FREEZE_ALL = 0x1F0
+FREEZE_ALL = 0x3F0
 
 
 def run_lane(channel, ring, cycles=None):
@@ -90,7 +90,7 @@ def test_decisions_equal_symbols_on_clean_channel():
             symbols = channel.symbols(lane, record["word"])
             assert record["decisions"] == symbols
             assert record["sums"] == [128 * LEVEL[code] for code in symbols]
-            assert record["active"] == [0, 1, 4]
+            assert record["active"] == [0, 1, 5]
 
 
 def test_wrong_coefficient_is_caught():
@@ -212,7 +212,7 @@ def test_lms_update_reaches_word_seven_cycles_later(gaps):
 
 def test_lms_converges_from_zero():
     channel, run = make_cases.lane_adapt()
-    for name, target in zip(make_cases.COEF_NAMES, (24, -16, 12, 16, -12)):
+    for name, target in zip(make_cases.COEF_NAMES, (24, -12, 8, -8, 16, -12)):
         value = make_cases.signed16(make_cases.read_value(run, 0, LANE[name]))
         assert abs(value - target) <= 3
 
@@ -279,7 +279,7 @@ def test_valid_mismatch_sets_sticky_bit_and_drops_windows():
     assert cluster.read(0, TOP["STATUS"]) == 1
     assert cluster.top.count == 399
     by_cycle = {record["cycle"]: record for record in outputs[1]}
-    assert by_cycle[349]["active"] == [3]
+    assert by_cycle[349]["active"] == [4]
     assert by_cycle[350]["active"] == []
     cluster.write(0, TOP["STATUS"], 1)
     assert cluster.read(0, TOP["STATUS"]) == 0
@@ -293,7 +293,7 @@ def test_registers_read_back():
     assert lane.read(LANE["ID"]) == 0x584C
     assert lane.read(LANE["TAP_CTRL_0"]) == 0x87FF
     assert lane.read(LANE["COEF_1"]) == 0xFF23
-    assert lane.read(LANE["LMS_CTRL"]) == 0x01FF
+    assert lane.read(LANE["LMS_CTRL"]) == 0x03FF
     assert lane.read(LANE["AMP"]) == 32
     cluster = Cluster()
     cluster.write(0, TOP["XS_CTRL"], 0x3F)

@@ -12,6 +12,7 @@ SYMBOLS = 24
 HISTORY_WORDS = 64
 LONGEST_DELAY = HISTORY_WORDS * SYMBOLS + SYMBOLS - 1
 REFLECTION_SHORTEST = 144
+REFLECTION_TAPS = 4
 CROSSTALK_SHORTEST = 264
 
 LANE_ID = 0x584C
@@ -258,7 +259,7 @@ class Search:
 class Lane:
     """One lane partition: taps, slicer, LMS, search and its ring registers."""
 
-    def __init__(self, reflection_taps=3):
+    def __init__(self, reflection_taps=REFLECTION_TAPS):
         if not 2 <= reflection_taps <= 4:
             raise ValueError("reflection_taps must be 2 to 4")
         self.reflection_taps = reflection_taps
@@ -276,11 +277,11 @@ class Lane:
         self.count = 0
         self.words = []
 
-    # freeze bit of tap index (reflection taps first, then crosstalk taps)
+    # freeze bit of tap index (reflection taps first, then crosstalk taps at bits 8 and 9)
     def freeze_bit(self, index):
         if index < self.reflection_taps:
             return 4 + index
-        return max(7, 4 + self.reflection_taps) + index - self.reflection_taps
+        return 8 + index - self.reflection_taps
 
     def lms_mask(self):
         mask = 0xF
@@ -550,7 +551,7 @@ class Cluster:
 
     LANES = 4
 
-    def __init__(self, reflection_taps=3):
+    def __init__(self, reflection_taps=REFLECTION_TAPS):
         self.top = Top()
         self.lanes = [Lane(reflection_taps) for _ in range(self.LANES)]
 

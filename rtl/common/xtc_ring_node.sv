@@ -1,5 +1,5 @@
 // Register ring node: passes frames on with the hop count less one, takes the frames
-// addressed to it, carries their writes into clk and brings status snapshots back.
+// addressed to it, carries their writes into clk and brings snapshots of the clk side back.
 module xtc_ring_node #(
   parameter logic [15:0] ID           = 16'h0000,
   parameter int          STATUS_WIDTH = 16
@@ -14,11 +14,7 @@ module xtc_ring_node #(
   output logic                    ring_out_valid,
   output logic [7:0]              address,
   input  logic                    address_clk,
-  input  logic                    address_status,
   input  logic [15:0]             read_data,
-  output logic                    applied,
-  output logic [7:0]              applied_address,
-  output logic [15:0]             applied_data,
   output logic [STATUS_WIDTH-1:0] status_copy,
   output logic                    status_ready,
 
@@ -38,15 +34,12 @@ module xtc_ring_node #(
   logic             clear_ring;
   logic             clear_clk;
 
-  logic [7:0]       in_data;
-  logic             in_valid;
+  logic [1:0]       out_position;
   logic [1:0]       in_position;
-  logic [7:0]       middle_data;
-  logic             middle_valid;
-  logic [1:0]       middle_position;
+  logic             frame_addressed;
+  logic             frame_write;
 
-  logic             frame_start;
-  logic             addressed;
+  logic             address_byte;
   logic             own_register;
   logic             clk_register;
   logic             clk_ready;
@@ -66,6 +59,7 @@ module xtc_ring_node #(
   logic             acknowledge;
   logic             acknowledge_sync;
   logic             acknowledge_seen;
+  logic             applied;
   logic             request_sync;
   logic             busy;
 
@@ -74,7 +68,9 @@ module xtc_ring_node #(
   logic             snapshot_acknowledge;
   logic             snapshot_acknowledge_sync;
   logic             snapshot_seen;
+  logic             snapshot_issue;
   logic             snapshot_done;
+  logic             snapshot_fresh;
   logic             capture;
   logic [STATUS_WIDTH-1:0] status_hold;
 
@@ -82,54 +78,44 @@ module xtc_ring_node #(
   assign clear_ring = !ring_rst_n_ring || !rst_n_ring;
   assign clear_clk = !rst_n_clk || !ring_rst_n_clk;
 
-  // input stage, position counted within the run of valid bytes
+  // position of the input byte within its run of valid bytes
+  assign in_position = ring_out_valid ? out_position + 2'd1 : 2'd0;
+
   always_ff @(posedge ring_clk) begin
-    in_data <= ring_in_data;
+    out_position <= in_position;
     if (!ring_rst_n_ring) begin
-      in_valid <= 1'b0;
-      in_position <= 2'd0;
+      ring_out_valid <= 1'b0;
     end else begin
-      in_valid <= ring_in_valid;
-      if (ring_in_valid && in_valid) begin
-        in_position <= in_position + 2'd1;
-      end else begin
-        in_position <= 2'd0;
-      end
+      ring_out_valid <= ring_in_valid;
     end
   end
 
-  // Byte 0 waits here for one cycle, so that its accepted bit can follow from the
-  // address in byte 1, which is then in the input stage.
   always_ff @(posedge ring_clk) begin
-    middle_data <= in_data;
-    middle_position <= in_position;
-    if (!ring_rst_n_ring) begin
-      middle_valid <= 1'b0;
-    end else begin
-      middle_valid <= in_valid;
+    if (in_position == 2'd0) begin
+      frame_addressed <= (ring_in_data[7:5] == 3'd0);
+      frame_write <= ring_in_data[4];
     end
   end
 
-  // acceptance
-  assign address = in_data;
-  assign frame_start = middle_valid && (middle_position == 2'd0);
-  assign addressed = frame_start && (middle_data[7:5] == 3'd0) && in_valid && (in_position == 2'd1);
+  // acceptance, decided while the address byte passes
+  assign address = {1'b0, ring_in_data[6:0]};
+  assign address_byte = ring_in_valid && (in_position == 2'd1);
   assign own_register = (address == ADDRESS_ID) || (address == ADDRESS_SCRATCH);
   assign clk_register = address_clk && !own_register;
-  assign clk_ready = rst_n_ring && !busy && (!address_status || status_ready);
-  assign take = addressed && (!clk_register || clk_ready);
+  assign clk_ready = rst_n_ring && !busy && status_ready;
+  assign take = address_byte && frame_addressed && (!clk_register || clk_ready);
 
   always_ff @(posedge ring_clk) begin
     if (!ring_rst_n_ring) begin
       taken <= 1'b0;
-    end else if (frame_start) begin
+    end else if (address_byte) begin
       taken <= take;
     end
   end
 
   always_ff @(posedge ring_clk) begin
-    if (frame_start) begin
-      taken_write <= middle_data[4];
+    if (address_byte) begin
+      taken_write <= frame_write;
       taken_clk <= clk_register;
       taken_address <= address;
     end
@@ -147,36 +133,30 @@ module xtc_ring_node #(
     end
   end
 
-  // output stage
+  // output stage, the node's only register stage on the ring
   always_ff @(posedge ring_clk) begin
-    if (!ring_rst_n_ring) begin
-      ring_out_valid <= 1'b0;
-    end else begin
-      ring_out_valid <= middle_valid;
-    end
-  end
-
-  always_ff @(posedge ring_clk) begin
-    if (frame_start) begin
-      ring_out_data <= {middle_data[7:5] - 3'd1, middle_data[4], middle_data[3] || take, middle_data[2:0]};
-    end else if (taken && !taken_write && (middle_position == 2'd2)) begin
+    if (in_position == 2'd0) begin
+      ring_out_data <= {ring_in_data[7:5] - 3'd1, ring_in_data[4:0]};
+    end else if (in_position == 2'd1) begin
+      ring_out_data <= {ring_in_data[7] || take, ring_in_data[6:0]};
+    end else if (taken && !taken_write && (in_position == 2'd2)) begin
       ring_out_data <= read_hold[7:0];
-    end else if (taken && !taken_write && (middle_position == 2'd3)) begin
+    end else if (taken && !taken_write && (in_position == 2'd3)) begin
       ring_out_data <= read_hold[15:8];
     end else begin
-      ring_out_data <= middle_data;
+      ring_out_data <= ring_in_data;
     end
   end
 
-  // A write goes ahead only once bytes 2 and 3 have both arrived.
-  assign write_now = taken && taken_write && middle_valid && (middle_position == 2'd2)
-                     && in_valid && (in_position == 2'd3);
+  // A write goes ahead only once byte 3 arrives. Byte 2 of a write passes unchanged, so it
+  // is still in the output stage then.
+  assign write_now = taken && taken_write && ring_in_valid && (in_position == 2'd3);
 
   always_ff @(posedge ring_clk) begin
     if (!ring_rst_n_ring) begin
       scratch <= 16'd0;
     end else if (write_now && (taken_address == ADDRESS_SCRATCH)) begin
-      scratch <= {in_data, middle_data};
+      scratch <= {ring_in_data, ring_out_data};
     end
   end
 
@@ -184,7 +164,7 @@ module xtc_ring_node #(
   always_ff @(posedge ring_clk) begin
     if (write_now && taken_clk) begin
       hold_address <= taken_address;
-      hold_data <= {in_data, middle_data};
+      hold_data <= {ring_in_data, ring_out_data};
     end
   end
 
@@ -209,8 +189,6 @@ module xtc_ring_node #(
 
   assign busy = request ^ acknowledge_seen;
   assign applied = acknowledge_sync ^ acknowledge_seen;
-  assign applied_address = hold_address;
-  assign applied_data = hold_data;
 
   // write crossing, clk half
   xtc_sync u_request_sync (
@@ -232,7 +210,7 @@ module xtc_ring_node #(
   assign write_address = hold_address;
   assign write_data = hold_data;
 
-  // status snapshots, requested one after another
+  // snapshots, requested one after another
   xtc_sync u_snapshot_acknowledge_sync (
     .clk   (ring_clk),
     .clear (clear_ring),
@@ -240,19 +218,29 @@ module xtc_ring_node #(
     .q     (snapshot_acknowledge_sync)
   );
 
+  assign snapshot_issue = (snapshot_request == snapshot_seen);
   assign snapshot_done = snapshot_acknowledge_sync ^ snapshot_seen;
 
+  // Accesses wait for a snapshot requested after the last applied write and after both
+  // resets, so that no read returns a value from before them. The clk side has applied a
+  // write before its acknowledge arrives, so a request issued in that cycle already counts.
   always_ff @(posedge ring_clk) begin
     if (clear_ring) begin
       snapshot_request <= 1'b0;
       snapshot_seen <= 1'b0;
+      snapshot_fresh <= 1'b0;
       status_ready <= 1'b0;
     end else begin
       snapshot_seen <= snapshot_acknowledge_sync;
-      if (snapshot_request == snapshot_seen) begin
+      if (snapshot_issue) begin
         snapshot_request <= !snapshot_request;
+        snapshot_fresh <= 1'b1;
+      end else if (applied) begin
+        snapshot_fresh <= 1'b0;
       end
-      if (snapshot_done) begin
+      if (applied) begin
+        status_ready <= 1'b0;
+      end else if (snapshot_done && snapshot_fresh) begin
         status_ready <= 1'b1;
       end
     end

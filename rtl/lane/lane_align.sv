@@ -1,7 +1,7 @@
 // Tap windows: the word read for this word and the one read for the previous word,
 // shifted to the tap's symbol offset; the crosstalk windows come aligned from the top.
 module lane_align #(
-  parameter int REFLECTION_TAPS = 3
+  parameter int REFLECTION_TAPS = 4
 ) (
   input  logic                             clk,
   input  logic                             word_valid,

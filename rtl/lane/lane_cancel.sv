@@ -3,7 +3,7 @@
 // Each tap's term is selected by its decision code from the four that LMS keeps ready.
 // The error sign compares y with the level of its own decision.
 module lane_cancel #(
-  parameter int TAPS = 5
+  parameter int TAPS = 6
 ) (
   input  logic               clk,
   input  logic               rst_n_clk,

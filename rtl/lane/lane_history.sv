@@ -1,8 +1,8 @@
-// Decision history: word counts, the four memories and the read side of the reflection
+// Decision history: word counts, the memories and the read side of the reflection
 // taps. Each tap reads word m - q at its delay D = 24q + r and is active for word m only
 // when its delay is in range, m >= q + 1 and the previous valid word was read at the same delay.
 module lane_history #(
-  parameter int REFLECTION_TAPS = 3
+  parameter int REFLECTION_TAPS = 4
 ) (
   input  logic                         clk,
   input  logic                         rst_n_clk,

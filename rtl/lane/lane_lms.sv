@@ -4,7 +4,7 @@
 // Each coefficient c also leaves as its four terms -c * level (3c, c, -c, -3c by decision
 // code), so that the products are a plain select.
 module lane_lms #(
-  parameter int TAPS = 5
+  parameter int TAPS = 6
 ) (
   input  logic               clk,
   input  logic               rst_n_clk,

@@ -1,8 +1,7 @@
 // Lane ring node and register map. Configuration lives in clk behind the node's write
-// crossing, with ring-side copies for reads; coefficients, search status and peaks are
-// read from the node's status snapshot.
+// crossing, and every clk register is read from the node's snapshot.
 module lane_ring #(
-  parameter int REFLECTION_TAPS = 3
+  parameter int REFLECTION_TAPS = 4
 ) (
   input  logic                          ring_clk,
   input  logic                          ring_rst_n_ring,
@@ -37,12 +36,23 @@ module lane_ring #(
 );
 
   localparam int TAPS = REFLECTION_TAPS + 2;
-  localparam int CROSSTALK_FREEZE = (REFLECTION_TAPS + 4 > 7) ? REFLECTION_TAPS + 4 : 7;
-  localparam int STATUS_WIDTH = TAPS * 9 + 2 + 4 + 44 + 64;
+  localparam int CROSSTALK_FREEZE = 8;
+
+  // snapshot fields
   localparam int STATUS_SEARCH = TAPS * 9;
   localparam int STATUS_VALID = STATUS_SEARCH + 2;
   localparam int STATUS_DELAY = STATUS_VALID + 4;
   localparam int STATUS_VALUE = STATUS_DELAY + 44;
+  localparam int STATUS_AMP = STATUS_VALUE + 64;
+  localparam int STATUS_STEP = STATUS_AMP + 8;
+  localparam int STATUS_FREEZE = STATUS_STEP + 4;
+  localparam int STATUS_TAP_DELAY = STATUS_FREEZE + TAPS;
+  localparam int STATUS_TAP_ENABLE = STATUS_TAP_DELAY + REFLECTION_TAPS * 11;
+  localparam int STATUS_XTAP_ENABLE = STATUS_TAP_ENABLE + REFLECTION_TAPS;
+  localparam int STATUS_BASE = STATUS_XTAP_ENABLE + 2;
+  localparam int STATUS_STEPS = STATUS_BASE + 8;
+  localparam int STATUS_DWELL = STATUS_STEPS + 8;
+  localparam int STATUS_WIDTH = STATUS_DWELL + 10;
 
   localparam logic [7:0] AMP_ADDRESS           = 8'h04;
   localparam logic [7:0] LMS_CTRL_ADDRESS      = 8'h05;
@@ -59,11 +69,7 @@ module lane_ring #(
 
   logic [7:0]  address;
   logic        address_clk;
-  logic        address_status;
   logic [15:0] read_data;
-  logic        applied;
-  logic [7:0]  applied_address;
-  logic [15:0] applied_data;
   logic [STATUS_WIDTH-1:0] status;
   logic [STATUS_WIDTH-1:0] status_copy;
   logic        write_strobe;
@@ -71,17 +77,9 @@ module lane_ring #(
   logic [15:0] write_data;
   logic        config_clk;
 
-  logic [7:0]  amp_copy;
-  logic [3:0]  step_copy;
-  logic [TAPS-1:0] freeze_copy;
-  logic [10:0] delay_copy [REFLECTION_TAPS];
-  logic [REFLECTION_TAPS-1:0] enable_copy;
-  logic [1:0]  xtap_copy;
-  logic [7:0]  base_copy;
-  logic [7:0]  steps_copy;
-  logic [9:0]  dwell_copy;
-
-  assign status = {peak_value, peak_delay, peak_valid, search_done, search_busy, coefficient};
+  assign status = {search_dwell, search_steps, search_base, xtap_enable, tap_enable, tap_delay,
+                   lms_freeze, lms_step, amp,
+                   peak_value, peak_delay, peak_valid, search_done, search_busy, coefficient};
 
   xtc_ring_node #(
     .ID           (16'h584C),
@@ -96,11 +94,7 @@ module lane_ring #(
     .ring_out_valid  (ring_out_valid),
     .address         (address),
     .address_clk     (address_clk),
-    .address_status  (address_status),
     .read_data       (read_data),
-    .applied         (applied),
-    .applied_address (applied_address),
-    .applied_data    (applied_data),
     .status_copy     (status_copy),
     .status_ready    (),
     .clk             (clk),
@@ -176,86 +170,38 @@ module lane_ring #(
     end
   end
 
-  // ring-side copies, kept through a ring reset since the registers keep their values
-  always_ff @(posedge ring_clk) begin
-    if (!rst_n_ring) begin
-      amp_copy <= 8'd32;
-      step_copy <= 4'd4;
-      freeze_copy <= '0;
-      for (int j = 0; j < REFLECTION_TAPS; j++) begin
-        delay_copy[j] <= 11'd0;
-      end
-      enable_copy <= '0;
-      xtap_copy <= '0;
-      base_copy <= 8'd0;
-      steps_copy <= 8'd0;
-      dwell_copy <= 10'd0;
-    end else if (applied) begin
-      if (applied_address == AMP_ADDRESS) begin
-        amp_copy <= applied_data[7:0];
-      end
-      if (applied_address == LMS_CTRL_ADDRESS) begin
-        step_copy <= applied_data[3:0];
-        freeze_copy[REFLECTION_TAPS-1:0] <= applied_data[4 +: REFLECTION_TAPS];
-        freeze_copy[TAPS-1:REFLECTION_TAPS] <= applied_data[CROSSTALK_FREEZE +: 2];
-      end
-      for (int j = 0; j < REFLECTION_TAPS; j++) begin
-        if (applied_address == TAP_CTRL_ADDRESS + 8'(j)) begin
-          delay_copy[j] <= applied_data[10:0];
-          enable_copy[j] <= applied_data[15];
-        end
-      end
-      for (int t = 0; t < 2; t++) begin
-        if (applied_address == XTAP_CTRL_ADDRESS + 8'(t)) begin
-          xtap_copy[t] <= applied_data[15];
-        end
-      end
-      if (applied_address == SEARCH_BASE_ADDRESS) begin
-        base_copy <= applied_data[10:3];
-      end
-      if (applied_address == SEARCH_STEPS_ADDRESS) begin
-        steps_copy <= applied_data[7:0];
-      end
-      if (applied_address == SEARCH_DWELL_ADDRESS) begin
-        dwell_copy <= applied_data[9:0];
-      end
-    end
-  end
-
   // register map for reads and for the node's acceptance rules
   always_comb begin
     read_data = 16'd0;
     address_clk = 1'b0;
-    address_status = 1'b0;
     if (address == AMP_ADDRESS) begin
       address_clk = 1'b1;
-      read_data = {8'd0, amp_copy};
+      read_data[7:0] = status_copy[STATUS_AMP +: 8];
     end
     if (address == LMS_CTRL_ADDRESS) begin
       address_clk = 1'b1;
-      read_data[3:0] = step_copy;
-      read_data[4 +: REFLECTION_TAPS] = freeze_copy[REFLECTION_TAPS-1:0];
-      read_data[CROSSTALK_FREEZE +: 2] = freeze_copy[TAPS-1:REFLECTION_TAPS];
+      read_data[3:0] = status_copy[STATUS_STEP +: 4];
+      read_data[4 +: REFLECTION_TAPS] = status_copy[STATUS_FREEZE +: REFLECTION_TAPS];
+      read_data[CROSSTALK_FREEZE +: 2] = status_copy[STATUS_FREEZE + REFLECTION_TAPS +: 2];
     end
     for (int j = 0; j < REFLECTION_TAPS; j++) begin
       if (address == TAP_CTRL_ADDRESS + 8'(j)) begin
         address_clk = 1'b1;
-        read_data = {enable_copy[j], 4'd0, delay_copy[j]};
+        read_data = {status_copy[STATUS_TAP_ENABLE + j], 4'd0,
+                     status_copy[STATUS_TAP_DELAY + 11*j +: 11]};
       end
       if (address == COEF_ADDRESS + 8'(j)) begin
         address_clk = 1'b1;
-        address_status = 1'b1;
         read_data = 16'(signed'(status_copy[9*j +: 9]));
       end
     end
     for (int t = 0; t < 2; t++) begin
       if (address == XTAP_CTRL_ADDRESS + 8'(t)) begin
         address_clk = 1'b1;
-        read_data = {xtap_copy[t], 15'd0};
+        read_data = {status_copy[STATUS_XTAP_ENABLE + t], 15'd0};
       end
       if (address == XCOEF_ADDRESS + 8'(t)) begin
         address_clk = 1'b1;
-        address_status = 1'b1;
         read_data = 16'(signed'(status_copy[9*(REFLECTION_TAPS + t) +: 9]));
       end
     end
@@ -264,30 +210,27 @@ module lane_ring #(
     end
     if (address == SEARCH_BASE_ADDRESS) begin
       address_clk = 1'b1;
-      read_data = {5'd0, base_copy, 3'd0};
+      read_data[10:3] = status_copy[STATUS_BASE +: 8];
     end
     if (address == SEARCH_STEPS_ADDRESS) begin
       address_clk = 1'b1;
-      read_data = {8'd0, steps_copy};
+      read_data[7:0] = status_copy[STATUS_STEPS +: 8];
     end
     if (address == SEARCH_DWELL_ADDRESS) begin
       address_clk = 1'b1;
-      read_data = {6'd0, dwell_copy};
+      read_data[9:0] = status_copy[STATUS_DWELL +: 10];
     end
     if (address == SEARCH_STATUS_ADDRESS) begin
       address_clk = 1'b1;
-      address_status = 1'b1;
-      read_data = {14'd0, status_copy[STATUS_SEARCH +: 2]};
+      read_data[1:0] = status_copy[STATUS_SEARCH +: 2];
     end
     for (int k = 0; k < 4; k++) begin
       if (address == PEAK_ADDRESS + 8'(2 * k)) begin
         address_clk = 1'b1;
-        address_status = 1'b1;
         read_data = {status_copy[STATUS_VALID + k], 4'd0, status_copy[STATUS_DELAY + 11*k +: 11]};
       end
       if (address == PEAK_ADDRESS + 8'(2 * k + 1)) begin
         address_clk = 1'b1;
-        address_status = 1'b1;
         read_data = status_copy[STATUS_VALUE + 16*k +: 16];
       end
     end

@@ -1,4 +1,4 @@
-// Correlation search on the lane's fourth memory, behind its own clock gate
+// Correlation search on the lane's last memory, behind its own clock gate
 module lane_search (
   input  logic        clk,
   input  logic        rst_n_clk,

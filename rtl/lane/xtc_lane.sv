@@ -1,7 +1,7 @@
-// Lane partition: cancels three reflection and two crosstalk echoes, slices 24 PAM4
+// Lane partition: cancels four reflection and two crosstalk echoes, slices 24 PAM4
 // symbols a cycle, adapts the coefficients and searches for echo delays.
 module xtc_lane #(
-  parameter int REFLECTION_TAPS = 3
+  parameter int REFLECTION_TAPS = 4
 ) (
   input  logic         clk,
   input  logic         ring_clk,

@@ -1,6 +1,6 @@
 // The top's ring node and its registers. Configuration is written into a clock-gated bank on the
-// clk side, and the ring side keeps its own copy for reads. Copy delays are stored as whole words
-// and a symbol offset, so the history needs no divider, and a write that changes a delay is flagged.
+// clk side and read back through the node's snapshot. Copy delays are stored as whole words and a
+// symbol offset, so the history needs no divider, and a write that changes a delay is flagged.
 module top_ring (
   input  logic             ring_clk,
   input  logic             ring_rst_n_ring,
@@ -43,21 +43,31 @@ module top_ring (
   localparam logic [7:0] ADDRESS_XS_DWELL  = 8'h23;
   localparam logic [7:0] ADDRESS_XS_STATUS = 8'h24;
   localparam logic [7:0] ADDRESS_XS_PEAK   = 8'h28;
-  localparam int         STATUS_WIDTH      = 111;
+
+  // snapshot fields
+  localparam int STATUS_PEAK_VALID = 3;
+  localparam int STATUS_PEAK_DELAY = 7;
+  localparam int STATUS_PEAK_VALUE = 51;
+  localparam int STATUS_COPY_ENABLE = 111;
+  localparam int STATUS_COPY_WORDS = STATUS_COPY_ENABLE + 8;
+  localparam int STATUS_COPY_OFFSET = STATUS_COPY_WORDS + 56;
+  localparam int STATUS_CROSSBAR = STATUS_COPY_OFFSET + 40;
+  localparam int STATUS_XS_LANES = STATUS_CROSSBAR + 24;
+  localparam int STATUS_XS_BASE = STATUS_XS_LANES + 4;
+  localparam int STATUS_XS_STEPS = STATUS_XS_BASE + 8;
+  localparam int STATUS_XS_DWELL = STATUS_XS_STEPS + 8;
+  localparam int STATUS_WIDTH = STATUS_XS_DWELL + 10;
 
   logic [7:0]              address;
   logic                    address_clk;
-  logic                    address_status;
   logic [15:0]             read_data;
-  logic                    applied;
-  logic [7:0]              applied_address;
-  logic [15:0]             applied_data;
   logic [STATUS_WIDTH-1:0] status_copy;
   logic                    write_strobe;
   logic [7:0]              write_address;
   logic [15:0]             write_data;
   logic [STATUS_WIDTH-1:0] status;
   logic                    mismatch_sticky;
+  logic [3:0]              search_lanes;
 
   xtc_ring_node #(
     .ID           (16'h5854),
@@ -72,11 +82,7 @@ module top_ring (
     .ring_out_valid  (ring_out_valid),
     .address         (address),
     .address_clk     (address_clk),
-    .address_status  (address_status),
     .read_data       (read_data),
-    .applied         (applied),
-    .applied_address (applied_address),
-    .applied_data    (applied_data),
     .status_copy     (status_copy),
     .status_ready    (),
     .clk             (clk),
@@ -89,65 +95,25 @@ module top_ring (
   );
 
   // address decode
-  assign address_status = (address == ADDRESS_STATUS)
-                          || (address == ADDRESS_XS_STATUS)
-                          || (address[7:3] == ADDRESS_XS_PEAK[7:3]);
-  assign address_clk = address_status
+  assign address_clk = (address == ADDRESS_STATUS)
                        || (address[7:4] == ADDRESS_COPY[7:4])
                        || (address == ADDRESS_XS_CTRL)
                        || (address == ADDRESS_XS_BASE)
                        || (address == ADDRESS_XS_STEPS)
-                       || (address == ADDRESS_XS_DWELL);
-
-  // ring-side copy of the configuration, loaded when a write has been applied
-  logic              mirror_clk;
-  logic [7:0][11:0]  mirror_copy;
-  logic [7:0][2:0]   mirror_crossbar;
-  logic [3:0]        mirror_xs_lanes;
-  logic [7:0]        mirror_xs_base;
-  logic [7:0]        mirror_xs_steps;
-  logic [9:0]        mirror_xs_dwell;
-
-  xtc_clock_gate u_mirror_gate (
-    .clk         (ring_clk),
-    .enable      (applied || !rst_n_ring),
-    .test_enable (scan_en),
-    .gclk        (mirror_clk)
-  );
-
-  always_ff @(posedge mirror_clk) begin
-    if (!rst_n_ring) begin
-      mirror_copy <= '0;
-      mirror_crossbar <= '0;
-      mirror_xs_lanes <= '0;
-      mirror_xs_base <= '0;
-      mirror_xs_steps <= '0;
-      mirror_xs_dwell <= '0;
-    end else if (applied) begin
-      if (applied_address[7:3] == ADDRESS_COPY[7:3]) begin
-        mirror_copy[applied_address[2:0]] <= {applied_data[15], applied_data[10:0]};
-      end
-      if (applied_address[7:3] == ADDRESS_CROSSBAR[7:3]) begin
-        mirror_crossbar[applied_address[2:0]] <= applied_data[2:0];
-      end
-      if (applied_address == ADDRESS_XS_CTRL) begin
-        mirror_xs_lanes <= applied_data[5:2];
-      end
-      if (applied_address == ADDRESS_XS_BASE) begin
-        mirror_xs_base <= applied_data[10:3];
-      end
-      if (applied_address == ADDRESS_XS_STEPS) begin
-        mirror_xs_steps <= applied_data[7:0];
-      end
-      if (applied_address == ADDRESS_XS_DWELL) begin
-        mirror_xs_dwell <= applied_data[9:0];
-      end
-    end
-  end
+                       || (address == ADDRESS_XS_DWELL)
+                       || (address == ADDRESS_XS_STATUS)
+                       || (address[7:3] == ADDRESS_XS_PEAK[7:3]);
 
   // read data; unmapped addresses read 0
-  logic [1:0] peak_index;
+  logic [2:0]  read_copy;
+  logic [6:0]  read_words;
+  logic [4:0]  read_offset;
+  logic [1:0]  peak_index;
 
+  // A copy's delay reads back in UI: 24 x words + offset, or (3 x words + offset / 8) eighths.
+  assign read_copy = address[2:0];
+  assign read_words = status_copy[STATUS_COPY_WORDS + 7*read_copy +: 7];
+  assign read_offset = status_copy[STATUS_COPY_OFFSET + 5*read_copy +: 5];
   assign peak_index = address[2:1];
 
   always_comb begin
@@ -156,32 +122,34 @@ module top_ring (
       read_data[0] = status_copy[0];
     end
     if (address[7:3] == ADDRESS_COPY[7:3]) begin
-      read_data = {mirror_copy[address[2:0]][11], 4'd0, mirror_copy[address[2:0]][10:0]};
+      read_data[15] = status_copy[STATUS_COPY_ENABLE + int'(read_copy)];
+      read_data[10:3] = {1'b0, read_words} + {read_words, 1'b0} + {6'd0, read_offset[4:3]};
+      read_data[2:0] = read_offset[2:0];
     end
     if (address[7:3] == ADDRESS_CROSSBAR[7:3]) begin
-      read_data[2:0] = mirror_crossbar[address[2:0]];
+      read_data[2:0] = status_copy[STATUS_CROSSBAR + 3*read_copy +: 3];
     end
     if (address == ADDRESS_XS_CTRL) begin
-      read_data[5:2] = mirror_xs_lanes;
+      read_data[5:2] = status_copy[STATUS_XS_LANES +: 4];
     end
     if (address == ADDRESS_XS_BASE) begin
-      read_data[10:3] = mirror_xs_base;
+      read_data[10:3] = status_copy[STATUS_XS_BASE +: 8];
     end
     if (address == ADDRESS_XS_STEPS) begin
-      read_data[7:0] = mirror_xs_steps;
+      read_data[7:0] = status_copy[STATUS_XS_STEPS +: 8];
     end
     if (address == ADDRESS_XS_DWELL) begin
-      read_data[9:0] = mirror_xs_dwell;
+      read_data[9:0] = status_copy[STATUS_XS_DWELL +: 10];
     end
     if (address == ADDRESS_XS_STATUS) begin
       read_data[1:0] = status_copy[2:1];
     end
     if ((address[7:3] == ADDRESS_XS_PEAK[7:3]) && !address[0]) begin
-      read_data[15] = status_copy[3 + peak_index];
-      read_data[10:0] = status_copy[7 + 11*peak_index +: 11];
+      read_data[15] = status_copy[STATUS_PEAK_VALID + int'(peak_index)];
+      read_data[10:0] = status_copy[STATUS_PEAK_DELAY + 11*peak_index +: 11];
     end
     if ((address[7:3] == ADDRESS_XS_PEAK[7:3]) && address[0]) begin
-      read_data[15:1] = status_copy[51 + 15*peak_index +: 15];
+      read_data[15:1] = status_copy[STATUS_PEAK_VALUE + 15*peak_index +: 15];
     end
   end
 
@@ -193,7 +161,9 @@ module top_ring (
     assign peak_value_high[15*peak +: 15] = peak_value[16*peak + 1 +: 15];
   end
 
-  assign status = {peak_value_high, peak_delay, peak_valid, search_done, search_busy, mismatch_sticky};
+  assign status = {search_dwell, search_steps, search_base, search_lanes, crossbar_select, copy_offset,
+                   copy_words, copy_enable,
+                   peak_value_high, peak_delay, peak_valid, search_done, search_busy, mismatch_sticky};
 
   // A mismatch in the cycle of a clearing write keeps the bit set.
   always_ff @(posedge clk) begin
@@ -243,6 +213,7 @@ module top_ring (
       search_base <= '0;
       search_steps <= '0;
       search_dwell <= '0;
+      search_lanes <= '0;
     end else if (write_strobe) begin
       if (write_to_copy) begin
         copy_enable[write_copy] <= write_data[15];
@@ -251,6 +222,9 @@ module top_ring (
       end
       if (write_address[7:3] == ADDRESS_CROSSBAR[7:3]) begin
         crossbar_select[write_address[2:0]] <= write_data[2:0];
+      end
+      if (write_address == ADDRESS_XS_CTRL) begin
+        search_lanes <= write_data[5:2];
       end
       if (write_address == ADDRESS_XS_BASE) begin
         search_base <= write_data[10:3];

@@ -3,8 +3,10 @@ module xtc_cluster_tb;
 
   localparam int LANES = 4;
   localparam int NODES = 5;
+  localparam longint unsigned RING_LATENCY = 64'(NODES);
   localparam longint unsigned SLOTS = 32;
   localparam longint unsigned OUTPUT_LATENCY = 8;
+  localparam longint unsigned RESET_RELEASE_EDGES = 4;
   localparam int MAX_LINES = 4096;
   localparam int MAX_RING = 1024;
   localparam int FRAME_QUEUE = 64;
@@ -180,8 +182,11 @@ module xtc_cluster_tb;
   int           received_length [FRAME_QUEUE];
   int           received_head = 0;
   int           received_tail = 0;
+  longint unsigned received_edge [FRAME_QUEUE];
+  longint unsigned sent_edge [4];
   logic [31:0]  assembling = '0;
   int           assembling_length = 0;
+  longint unsigned assembling_edge = 0;
   longint unsigned ring_quiet_from = NEVER;
   longint unsigned ring_quiet_until = 0;
   longint unsigned ring_checks_from = NEVER;
@@ -218,7 +223,9 @@ module xtc_cluster_tb;
     for (int i = 0; i < FRAME_QUEUE; i++) begin
       received_frame[i] = '0;
       received_length[i] = 0;
+      received_edge[i] = 0;
     end
+    for (int i = 0; i < 4; i++) sent_edge[i] = 0;
   end
 
   // slicer with no active tap, as the specification defines it
@@ -371,6 +378,7 @@ module xtc_cluster_tb;
     end else begin
       received_frame[received_tail % FRAME_QUEUE] = assembling;
       received_length[received_tail % FRAME_QUEUE] = assembling_length;
+      received_edge[received_tail % FRAME_QUEUE] = assembling_edge;
       received_tail++;
     end
     assembling = '0;
@@ -386,6 +394,7 @@ module xtc_cluster_tb;
         fail($sformatf("ring_out_valid high during ring reset (ring edge %0d)", ring_cycle));
       end
       if (ring_out_valid === 1'b1) begin
+        if (assembling_length == 0) assembling_edge = ring_cycle;
         assembling[8*assembling_length +: 8] = ring_out_data;
         assembling_length++;
         if (assembling_length == 4) push_frame();
@@ -427,9 +436,10 @@ module xtc_cluster_tb;
     end
   endtask
 
-  // Resets. Each domain synchronizes its reset with two flip-flops, so the
-  // registers first see an assertion at the third rising edge after it. A word
-  // in flight may still reach pcs_* up to the fourth edge, and none after.
+  // Resets. In the cluster rst_n passes the top's synchronizer and then the
+  // lane's, four flip-flops in all, so the registers first see an assertion at
+  // the fifth rising edge after it. A word in flight may still reach pcs_* up
+  // to the fourth edge, and none after.
   task automatic assert_clk_reset();
     longint unsigned last_edge;
     last_edge = cycle;
@@ -442,11 +452,11 @@ module xtc_cluster_tb;
     if (checks_from == NEVER) checks_from = last_edge + 5;
   endtask
 
-  // The synchronized reset ends at the second rising edge after the release,
-  // so the word launched at that edge is the first one taken.
+  // The lanes leave reset at the fourth rising edge after the release, so the
+  // word launched at that edge is the first one taken.
   task automatic release_clk_reset();
     rst_n = 1'b1;
-    clk_resume_edge = cycle + 2;
+    clk_resume_edge = cycle + RESET_RELEASE_EDGES;
   endtask
 
   task automatic assert_ring_reset();
@@ -474,15 +484,17 @@ module xtc_cluster_tb;
 
   // ring host
   function automatic logic [31:0] make_frame(input int hop, input logic write, input logic [7:0] address,
-                                             input logic [15:0] data);
+                                             input logic [15:0] data, input logic accepted = 1'b0);
     logic [2:0] hop_field;
     hop_field = hop[2:0];
-    return {data, address, hop_field, write, 1'b0, 3'b000};
+    return {data, accepted, address[6:0], hop_field, write, 4'b0000};
   endfunction
 
+  // Byte 0 of each frame in the burst notes the edge count at which it is driven.
   task automatic ring_send(input int count);
     for (int i = 0; i < count; i++) begin
       @(negedge ring_clk);
+      if (i % 4 == 0) sent_edge[i / 4] = ring_cycle;
       ring_in_valid = 1'b1;
       ring_in_data = send_bytes[i];
     end
@@ -503,7 +515,7 @@ module xtc_cluster_tb;
     received_head = received_tail;
   endtask
 
-  task automatic ring_receive(output logic [31:0] frame, output int length);
+  task automatic ring_receive(output logic [31:0] frame, output int length, output longint unsigned arrival);
     int waited;
     waited = 0;
     while (frames_waiting() == 0 && waited < RETURN_TIMEOUT) begin
@@ -513,12 +525,22 @@ module xtc_cluster_tb;
     if (frames_waiting() == 0) begin
       frame = '0;
       length = 0;
+      arrival = NEVER;
     end else begin
       frame = received_frame[received_head % FRAME_QUEUE];
       length = received_length[received_head % FRAME_QUEUE];
+      arrival = received_edge[received_head % FRAME_QUEUE];
       received_head++;
     end
   endtask
+
+  // One register stage a node, so byte 0 leaves five ring_clk cycles after it entered.
+  function automatic void check_latency(input logic [31:0] sent, input int index, input longint unsigned arrival);
+    if (arrival != NEVER && arrival - sent_edge[index] != RING_LATENCY) begin
+      fail($sformatf("frame %h came back after %0d ring_clk cycles, expected %0d", sent,
+                     arrival - sent_edge[index], RING_LATENCY));
+    end
+  endfunction
 
   // A frame comes back with the hop count less one for each of the five nodes.
   function automatic void check_returned(input logic [31:0] sent, input logic [31:0] returned, input int length);
@@ -526,10 +548,10 @@ module xtc_cluster_tb;
     hop_back = sent[7:5] - 3'(NODES);
     if (length != 4) begin
       fail($sformatf("frame %h came back with %0d bytes", sent, length));
-    end else if (returned[7:5] !== hop_back || returned[4] !== sent[4] || returned[2:0] !== 3'b000 ||
-                 returned[15:8] !== sent[15:8]) begin
+    end else if (returned[7:5] !== hop_back || returned[4] !== sent[4] || returned[3:0] !== 4'b0000 ||
+                 returned[14:8] !== sent[14:8] || (sent[15] && returned[15] !== 1'b1)) begin
       fail($sformatf("frame %h came back as %h", sent, returned));
-    end else if ((sent[4] || !returned[3]) && returned[31:16] !== sent[31:16]) begin
+    end else if ((sent[4] || !returned[15]) && returned[31:16] !== sent[31:16]) begin
       fail($sformatf("frame %h came back with its data changed: %h", sent, returned));
     end
   endfunction
@@ -539,6 +561,7 @@ module xtc_cluster_tb;
     logic [31:0] frame;
     logic [31:0] returned;
     int length;
+    longint unsigned arrival;
     accepted = 1'b0;
     read_data = '0;
     if (frames_waiting() != 0) begin
@@ -548,14 +571,15 @@ module xtc_cluster_tb;
     frame = make_frame(hop, write, address, data);
     load_frame(0, frame);
     ring_send(4);
-    ring_receive(returned, length);
+    ring_receive(returned, length, arrival);
     if (length == 0) begin
       fail($sformatf("frame %h did not come back", frame));
       ring_broken = 1'b1;
       return;
     end
     check_returned(frame, returned, length);
-    accepted = returned[3];
+    check_latency(frame, 0, arrival);
+    accepted = returned[15];
     read_data = returned[31:16];
   endtask
 
@@ -618,7 +642,7 @@ module xtc_cluster_tb;
       if (address == REG_XS_CTRL) return 16'h003C;
     end else begin
       if (address == REG_AMP) return 16'h00FF;
-      if (address == REG_LMS_CTRL) return 16'h01FF;
+      if (address == REG_LMS_CTRL) return 16'h03FF;
       if (address >= REG_TAP_CTRL && address < REG_TAP_CTRL + 4) return 16'h87FF;
       if (address >= REG_XTAP_CTRL && address < REG_XTAP_CTRL + 2) return 16'h8000;
     end
@@ -717,8 +741,9 @@ module xtc_cluster_tb;
       if (case_regs[case_reads - 1] == 32'hFFFF_FFFF) fail($sformatf("%s: regs.hex missing or short", name));
     end
     for (int i = 0; i < case_writes; i++) begin
-      if (int'(case_ring[i][31:24]) > NODES - 1) begin
-        fail($sformatf("%s: ring.hex line %0d has hop %0d", name, i, case_ring[i][31:24]));
+      if (int'(case_ring[i][31:24]) > NODES - 1 || case_ring[i][23] !== 1'b0) begin
+        fail($sformatf("%s: ring.hex line %0d has hop %0d and address 0x%02h", name, i, case_ring[i][31:24],
+                       case_ring[i][23:16]));
       end
     end
   endtask
@@ -944,9 +969,12 @@ module xtc_cluster_tb;
     ring_write(4, REG_AMP, 16'hFF28);
     ring_check(4, REG_AMP, 16'h0028);
     ring_write(4, REG_LMS_CTRL, 16'hFFFF);
-    ring_check(4, REG_LMS_CTRL, 16'h01FF);
+    ring_check(4, REG_LMS_CTRL, 16'h03FF);
     ring_write(1, REG_XTAP_CTRL + 1, 16'hFFFF);
     ring_check(1, REG_XTAP_CTRL + 1, 16'h8000);
+    ring_write(1, REG_TAP_CTRL + 3, 16'h7FFF);
+    ring_check(1, REG_TAP_CTRL + 3, 16'h07FF);
+    ring_check(1, REG_XTAP_CTRL, 16'h0000);
     ring_write(2, REG_SEARCH_BASE, 16'hFFFF);
     ring_check(2, REG_SEARCH_BASE, 16'h07F8);
     ring_write(2, REG_SEARCH_DWELL, 16'hFFFF);
@@ -961,14 +989,28 @@ module xtc_cluster_tb;
     // coefficients read back sign-extended from 9 bits; no valid word, so no update
     ring_write(1, REG_COEF, 16'h01F0);
     ring_write(3, REG_XCOEF + 1, 16'hFE55);
+    ring_write(4, REG_COEF + 3, 16'h0100);
     wait_ring(32);
     ring_check(1, REG_COEF, 16'hFFF0);
     ring_check(3, REG_XCOEF + 1, 16'h0055);
+    ring_check(4, REG_COEF + 3, 16'hFF00);
+    ring_check(4, REG_XCOEF, 16'h0000);
+
+    // A read right behind an accepted write is refused until the new value
+    // shows, so the first read taken never returns the old one.
+    for (int i = 0; i < 6; i++) begin
+      ring_write(i % 4 + 1, REG_TAP_CTRL + 8'(i % 4), 16'h8100 + 16'(i));
+      ring_check(i % 4 + 1, REG_TAP_CTRL + 8'(i % 4), 16'h8100 + 16'(i));
+      ring_write(0, REG_COPY_CTRL + 8'(i), 16'h0200 + 16'(i));
+      ring_check(0, REG_COPY_CTRL + 8'(i), 16'h0200 + 16'(i));
+    end
+    for (int i = 0; i < 6; i++) ring_write(i % 4 + 1, REG_TAP_CTRL + 8'(i % 4), 16'h0000);
 
     // unmapped address taken, reads 0, keeps nothing; a frame for no node is not taken
     ring_expect_taken(2, 1'b1, REG_UNMAPPED, 16'hBEEF);
     ring_check(2, REG_UNMAPPED, 16'h0000);
     ring_expect_refused(6, 1'b0, REG_ID, 16'h0000);
+    send_preset_frame(make_frame(6, 1'b0, REG_ID, 16'h1357, 1'b1));
 
     // two ring-register writes back to back, then two reads
     load_frame(0, make_frame(0, 1'b1, REG_SCRATCH, 16'hC001));
@@ -1106,41 +1148,68 @@ module xtc_cluster_tb;
                                      input logic [31:0] second, input logic second_taken);
     logic [31:0] returned;
     int length;
-    ring_receive(returned, length);
+    longint unsigned arrival;
+    ring_receive(returned, length, arrival);
     check_returned(first, returned, length);
-    if (length == 4 && returned[3] !== first_taken) begin
-      fail($sformatf("first of two frames %h: accepted bit %b, expected %b", first, returned[3], first_taken));
+    check_latency(first, 0, arrival);
+    if (length == 4 && returned[15] !== first_taken) begin
+      fail($sformatf("first of two frames %h: accepted bit %b, expected %b", first, returned[15], first_taken));
     end
-    ring_receive(returned, length);
+    ring_receive(returned, length, arrival);
     check_returned(second, returned, length);
-    if (length == 4 && returned[3] !== second_taken) begin
-      fail($sformatf("second of two frames %h: accepted bit %b, expected %b", second, returned[3], second_taken));
+    check_latency(second, 1, arrival);
+    if (length == 4 && returned[15] !== second_taken) begin
+      fail($sformatf("second of two frames %h: accepted bit %b, expected %b", second, returned[15], second_taken));
     end
   endtask
 
   task automatic expect_back_to_back_reads(input logic [15:0] first_data, input logic [15:0] second_data);
     logic [31:0] returned;
     int length;
-    ring_receive(returned, length);
-    if (length != 4 || returned[3] !== 1'b1 || returned[31:16] !== first_data) begin
+    longint unsigned arrival;
+    ring_receive(returned, length, arrival);
+    if (length != 4 || returned[15] !== 1'b1 || returned[31:16] !== first_data) begin
       fail($sformatf("first of two reads came back as %h (%0d bytes)", returned, length));
     end
-    ring_receive(returned, length);
-    if (length != 4 || returned[3] !== 1'b1 || returned[31:16] !== second_data) begin
+    check_latency(returned, 0, arrival);
+    ring_receive(returned, length, arrival);
+    if (length != 4 || returned[15] !== 1'b1 || returned[31:16] !== second_data) begin
       fail($sformatf("second of two reads came back as %h (%0d bytes)", returned, length));
+    end
+    check_latency(returned, 1, arrival);
+  endtask
+
+  // A frame that arrives accepted leaves accepted, with its data untouched.
+  task automatic send_preset_frame(input logic [31:0] frame);
+    logic [31:0] returned;
+    int length;
+    longint unsigned arrival;
+    load_frame(0, frame);
+    ring_send(4);
+    ring_receive(returned, length, arrival);
+    check_returned(frame, returned, length);
+    check_latency(frame, 0, arrival);
+    if (length == 4 && returned[31:16] !== frame[31:16]) begin
+      fail($sformatf("frame %h that nobody takes came back as %h", frame, returned));
     end
   endtask
 
   task automatic send_cut_frame(input logic [31:0] frame, input int count);
     logic [31:0] returned;
     int length;
+    longint unsigned arrival;
     load_frame(0, frame);
     ring_send(count);
-    ring_receive(returned, length);
+    ring_receive(returned, length, arrival);
     if (length != count) begin
       fail($sformatf("frame %h cut after %0d bytes came back with %0d", frame, count, length));
     end
+    check_latency(frame, 0, arrival);
   endtask
+
+  // outcomes of the crossing run, by reset domain (0 ring, 1 clk)
+  int crossing_applied [2] = '{0, 0};
+  int crossing_dropped [2] = '{0, 0};
 
   // Resets during a write crossing: the write to lane 0's AMP is either
   // applied or dropped, and the value read back afterwards is the one that the
@@ -1170,13 +1239,15 @@ module xtc_cluster_tb;
         end
       end
     join
-    wait_ring(24);
+    wait_ring(int'(RING_LATENCY) + 2);
     flush_frames();
     ring_read(1, REG_AMP, data);
     if (data[7:0] !== lane_amp[0][0] && data[7:0] !== target) begin
       fail($sformatf("%s reset %0.1f ns into a write: AMP reads %0d, expected %0d or %0d",
                      clk_domain ? "clk" : "ring", offset_ns, data, lane_amp[0][0], target));
     end
+    if (data[7:0] === target) crossing_applied[clk_domain]++;
+    else crossing_dropped[clk_domain]++;
     lane_amp[0][0] = data[7:0];
     lane_amp[0][1] = data[7:0];
     current = data[7:0];
@@ -1194,6 +1265,8 @@ module xtc_cluster_tb;
     for (int step = 0; step < 48; step++) crossing_point(1'b0, real'(step), current);
     for (int step = 0; step < 48; step++) crossing_point(1'b1, real'(step), current);
     stop_traffic();
+    $display("ring reset into a write: applied %0d, dropped %0d", crossing_applied[0], crossing_dropped[0]);
+    $display("clk reset into a write: written value %0d, reset value %0d", crossing_applied[1], crossing_dropped[1]);
   endtask
 
   // watchdog

@@ -5,7 +5,8 @@ module xtc_lane_tb;
 
   localparam int MAX_CYCLES = 40000;
   localparam int MAX_LINES = 4096;
-  localparam int TAPS = 5;
+  localparam int REFLECTION_TAPS = 4;
+  localparam int TAPS = REFLECTION_TAPS + 2;
   localparam real RING_PERIOD = 4.0;
   localparam real LAUNCH_DELAY = 0.355;
   localparam real RESET_NS = 24.0;
@@ -16,6 +17,7 @@ module xtc_lane_tb;
   localparam logic [7:0] LMS_CTRL_ADDRESS = 8'h05;
   localparam logic [7:0] TAP_CTRL_ADDRESS = 8'h10;
   localparam logic [7:0] COEF_ADDRESS = 8'h18;
+  localparam logic [7:0] XCOEF_ADDRESS = 8'h1C;
   localparam logic [7:0] SEARCH_CTRL_ADDRESS = 8'h20;
   localparam logic [7:0] SEARCH_BASE_ADDRESS = 8'h21;
   localparam logic [7:0] SEARCH_STEPS_ADDRESS = 8'h22;
@@ -23,7 +25,7 @@ module xtc_lane_tb;
   localparam logic [7:0] SEARCH_STATUS_ADDRESS = 8'h24;
   localparam logic [7:0] PEAK_ADDRESS = 8'h28;
   localparam logic [15:0] ENABLE = 16'h8000;
-  localparam logic [15:0] FREEZE_ALL = 16'h01F0;
+  localparam logic [15:0] FREEZE_ALL = 16'h03F0;
 
   // clocks
   real  clk_period;
@@ -183,6 +185,12 @@ module xtc_lane_tb;
     repeat (count) @(posedge ring_clk);
   endtask
 
+  int ring_edges = 0;
+
+  always @(posedge ring_clk) begin
+    ring_edges = ring_edges + 1;
+  end
+
   task automatic run_traffic;
     line_next = 0;
     @(posedge clk);
@@ -214,7 +222,7 @@ module xtc_lane_tb;
                              input logic [15:0] data);
     logic [7:0] bytes [4];
     bytes[0] = {hop, write, 4'b0000};
-    bytes[1] = address;
+    bytes[1] = {1'b0, address[6:0]};
     bytes[2] = data[7:0];
     bytes[3] = data[15:8];
     for (int b = 0; b < 4; b++) begin
@@ -229,14 +237,15 @@ module xtc_lane_tb;
     ring_in_data = 8'h00;
   endtask
 
+  // a write and then a write or a read of the same address, with no gap between them
   task automatic drive_frames_back_to_back(input logic [7:0] address, input logic [15:0] first,
-                                          input logic [15:0] second);
+                                          input bit second_write, input logic [15:0] second);
     logic [7:0] bytes [8];
     bytes[0] = 8'b000_1_0000;
     bytes[1] = address;
     bytes[2] = first[7:0];
     bytes[3] = first[15:8];
-    bytes[4] = 8'b000_1_0000;
+    bytes[4] = {3'b000, second_write, 4'b0000};
     bytes[5] = address;
     bytes[6] = second[7:0];
     bytes[7] = second[15:8];
@@ -284,13 +293,13 @@ module xtc_lane_tb;
         if (frame[7:5] != frame_hop - 3'd1) begin
           fail($sformatf("frame to 0x%02h came back with hop %0d", frame_address, frame[7:5]));
         end
-        if ((frame[4] != frame_write) || (frame[15:8] != frame_address) || (frame[2:0] != 3'd0)) begin
+        if ((frame[4] != frame_write) || (frame[14:8] != frame_address[6:0]) || (frame[3:0] != 4'd0)) begin
           fail($sformatf("frame to 0x%02h came back changed: %08h", frame_address, frame));
         end
         if (frame_write && (frame[31:16] != frame_data)) begin
           fail($sformatf("write frame to 0x%02h came back with data %04h", frame_address, frame[31:16]));
         end
-        frame_accepted = frame[3];
+        frame_accepted = frame[15];
         frame_value = frame[31:16];
       end
       -> frame_done;
@@ -316,6 +325,7 @@ module xtc_lane_tb;
   logic [7:0]  access_address;
   logic [15:0] access_data;
   logic [15:0] access_value;
+  int          access_refusals = 0;
   event        access_go;
   event        access_done;
 
@@ -336,6 +346,7 @@ module xtc_lane_tb;
           taken = 1'b1;
           break;
         end
+        access_refusals++;
       end
       if (!taken) begin
         fail($sformatf("frame to 0x%02h never accepted", access_address));
@@ -591,8 +602,8 @@ module xtc_lane_tb;
   // an accumulator load at edge K reaches words launched at K - 2 or later and drops
   // the update of that edge, and word w's update reaches words launched at c_w + 7.
   typedef struct {
-    int delay [3];
-    bit enable [3];
+    int delay [REFLECTION_TAPS];
+    bit enable [REFLECTION_TAPS];
     int accumulator [TAPS];
     int amp;
     int freeze;
@@ -642,7 +653,7 @@ module xtc_lane_tb;
     int pending_edge [$];
     int pending_tap [$];
     int pending_delta [$];
-    int last_delay [3];
+    int last_delay [REFLECTION_TAPS];
     bit load_done;
     mismatches = 0;
     load_done = (change.kind != EVENT_LOAD);
@@ -652,15 +663,15 @@ module xtc_lane_tb;
     for (int j = 0; j < TAPS; j++) begin
       accumulator[j] = setup.accumulator[j];
     end
-    for (int j = 0; j < 3; j++) begin
+    for (int j = 0; j < REFLECTION_TAPS; j++) begin
       last_delay[j] = -1;
     end
 
     for (int c = first_cycle; c <= last_cycle; c++) begin
       int m;
       int limit;
-      logic [47:0] window [3];
-      bit active [3];
+      logic [47:0] window [REFLECTION_TAPS];
+      bit active [REFLECTION_TAPS];
       logic [47:0] decision;
       logic [23:0] error;
       if (!launched_valid[c]) begin
@@ -698,7 +709,7 @@ module xtc_lane_tb;
       end
 
       // tap windows from the lane's own history
-      for (int j = 0; j < 3; j++) begin
+      for (int j = 0; j < REFLECTION_TAPS; j++) begin
         int delay;
         bit enable;
         int q;
@@ -728,7 +739,7 @@ module xtc_lane_tb;
         int y;
         int code;
         y = 4 * int'($signed(launched_data[c][8*k +: 8]));
-        for (int j = 0; j < 3; j++) begin
+        for (int j = 0; j < REFLECTION_TAPS; j++) begin
           if (active[j]) begin
             y -= coefficient_of(accumulator[j]) * level(window[j][2*k +: 2]);
           end
@@ -755,7 +766,7 @@ module xtc_lane_tb;
       end
 
       // sign-sign LMS
-      for (int j = 0; j < 3; j++) begin
+      for (int j = 0; j < REFLECTION_TAPS; j++) begin
         if (active[j] && !setup.freeze[j]) begin
           int agree;
           agree = 0;
@@ -852,7 +863,7 @@ module xtc_lane_tb;
 
   function automatic setup_t default_setup();
     setup_t setup;
-    for (int j = 0; j < 3; j++) begin
+    for (int j = 0; j < REFLECTION_TAPS; j++) begin
       setup.delay[j] = 0;
       setup.enable[j] = 1'b0;
     end
@@ -1122,6 +1133,10 @@ module xtc_lane_tb;
         expect_register(SEARCH_STATUS_ADDRESS, 16'h0001);
         issued = cycle;
         ring_write(SEARCH_CTRL_ADDRESS, 16'd1);
+        // An odd value, which a decode that missed the address would take as a start. It
+        // goes in well after the restart, beyond the edges that the check below tries.
+        wait_clk(150);
+        ring_write(SEARCH_DWELL_ADDRESS, 16'd61);
       end
     join
     first_cycle = traffic_first_cycle;
@@ -1132,7 +1147,7 @@ module xtc_lane_tb;
     setup.delay[0] = 200;
     setup.enable[0] = 1'b1;
     setup.accumulator[0] = 40 <<< 11;
-    setup.freeze = 31;
+    setup.freeze = 63;
     reference_run(first_cycle, cycle - 12, setup, no_change(), 1'b1, mismatches);
     expect_register(SEARCH_STATUS_ADDRESS, 16'h0002);
     read_peaks(delay_register, value_register);
@@ -1171,6 +1186,7 @@ module xtc_lane_tb;
     if (value !== 16'd392) begin
       fail($sformatf("SEARCH_BASE reads %04h", value));
     end
+    expect_register(SEARCH_DWELL_ADDRESS, 16'd61);
   endtask
 
   // A delay change while the tap runs: words read before the change finish with the
@@ -1191,6 +1207,8 @@ module xtc_lane_tb;
     ring_write(TAP_CTRL_ADDRESS + 8'd1, ENABLE | 16'd1000);
     ring_write(COEF_ADDRESS + 8'd1, 16'h01E0);
     ring_write(LMS_CTRL_ADDRESS, FREEZE_ALL);
+    // With an amplitude that is not a multiple of 4, the low bits of the sum reach the error signs.
+    ring_write(AMP_ADDRESS, 16'd31);
     wait_ring(8);
     transmitted.delete();
     delays = {144, 1007};
@@ -1214,7 +1232,8 @@ module xtc_lane_tb;
     setup.delay[1] = 1000;
     setup.enable[1] = 1'b1;
     setup.accumulator[1] = -32 <<< 11;
-    setup.freeze = 31;
+    setup.freeze = 63;
+    setup.amp = 31;
     change.kind = EVENT_DELAY;
     change.tap = 1;
     change.value = 32'(ENABLE | 16'd1007);
@@ -1230,6 +1249,7 @@ module xtc_lane_tb;
   // first cycle after each one ends
   int  reset_assert_edge;
   int  reset_release_edge;
+  int  reset_release_ring_edges;
   real reset_release_time;
 
   task automatic wait_until_cycle(input int target);
@@ -1250,32 +1270,30 @@ module xtc_lane_tb;
     rst_n = 1'b1;
     ring_rst_n = 1'b1;
     reset_release_edge = cycle + 1;
+    reset_release_ring_edges = ring_edges;
   endtask
 
-  // a read frame driven so that its address byte reaches the node's acceptance in
-  // the first ring cycle after the node leaves reset
+  // A read frame driven so that its address byte reaches the node's acceptance in the
+  // first ring cycle after the node leaves reset. The ring reset clears the node itself,
+  // so byte 0 goes in at the third edge after release. The clk reset reaches the ring side
+  // two edges after release, so byte 0 goes in at the second edge and byte 1 at the third.
   task automatic first_frame_read(input bit ring_reset, input logic [7:0] address,
-                                  input logic [15:0] expected, input string what);
-    if (ring_reset) begin
-      // the input stage takes bytes from the second edge after the first one past release
-      @(posedge ring_clk);
-    end else begin
-      // the clk reset reaches the ring side two edges after release, and byte 1 is
-      // judged two cycles after byte 0 is driven, so byte 0 goes out before that edge
-      while ($realtime + RING_PERIOD <= reset_release_time) begin
-        @(posedge ring_clk);
-      end
-    end
+                                  input bit taken, input logic [15:0] expected, input string what);
+    @(posedge ring_clk);
     frames_out.delete();
     if (ring_reset) begin
       @(posedge ring_clk);
     end
     #1.0;
+    if (ring_edges + 1 != reset_release_ring_edges + (ring_reset ? 3 : 2)) begin
+      fail($sformatf("the first frame after the %s starts at edge %0d after release", what,
+                     ring_edges + 1 - reset_release_ring_edges));
+    end
     ring_in_valid = 1'b1;
     ring_in_data = 8'b000_0_0000;
     @(posedge ring_clk);
     #1.0;
-    ring_in_data = address;
+    ring_in_data = {1'b0, address[6:0]};
     @(posedge ring_clk);
     #1.0;
     ring_in_data = 8'h00;
@@ -1286,8 +1304,13 @@ module xtc_lane_tb;
     #1.0;
     ring_in_valid = 1'b0;
     wait_ring(6);
-    if ((frames_out.size() != 1) || !frames_out[0][3] || (frames_out[0][31:16] != expected)) begin
+    if (frames_out.size() != 1) begin
+      fail($sformatf("the first frame after the %s did not come back", what));
+    end else if (taken && (!frames_out[0][15] || (frames_out[0][31:16] != expected))) begin
       fail($sformatf("the first frame after the %s was not taken", what));
+    end else if (!taken && frames_out[0][15]) begin
+      fail($sformatf("the first frame after the %s was taken before a new snapshot (%04h)", what,
+                     frames_out[0][31:16]));
     end
   endtask
 
@@ -1301,6 +1324,8 @@ module xtc_lane_tb;
     int     amplitudes [$];
     bit     accepted;
     bit     returned;
+    int     refused;
+    int     writes_kept;
     logic [15:0] value;
 
     reset_both();
@@ -1310,15 +1335,34 @@ module xtc_lane_tb;
     expect_register(SCRATCH_ADDRESS, 16'hA5C3);
     expect_register(AMP_ADDRESS, 16'd32);
     expect_register(LMS_CTRL_ADDRESS, 16'd4);
-    expect_register(8'h13, 16'h0000);
-    ring_write(8'h13, 16'hFFFF);
-    expect_register(8'h13, 16'h0000);
+    ring_write(XCOEF_ADDRESS, 16'h01F0);
+    expect_register(XCOEF_ADDRESS, 16'hFFF0);
+
+    // During a clk reset a coefficient is refused and an unmapped address is taken.
+    frames_out.delete();
+    fork
+      pulse_reset(1'b1, 1'b0);
+      begin
+        #1.2;
+        drive_frame(3'd0, 1'b0, COEF_ADDRESS, 16'h0000);
+        drive_frame(3'd0, 1'b0, 8'h16, 16'h0000);
+      end
+    join
+    wait_ring(4);
+    if ((frames_out.size() != 2) || frames_out[0][15] || !frames_out[1][15]
+        || (frames_out[1][31:16] != 16'h0000)) begin
+      fail("a coefficient was taken, or an unmapped address refused, in a clk reset");
+    end
+    expect_register(XCOEF_ADDRESS, 16'h0000);
+    expect_register(8'h16, 16'h0000);
+    ring_write(8'h16, 16'hFFFF);
+    expect_register(8'h16, 16'h0000);
     ring_write(TAP_CTRL_ADDRESS, 16'hFFFF);
     expect_register(TAP_CTRL_ADDRESS, 16'h87FF);
     ring_write(TAP_CTRL_ADDRESS, ENABLE | 16'd144);
     ring_write(COEF_ADDRESS, 16'd48);
     ring_write(LMS_CTRL_ADDRESS, 16'hFFFF);
-    expect_register(LMS_CTRL_ADDRESS, 16'h01FF);
+    expect_register(LMS_CTRL_ADDRESS, 16'h03FF);
     ring_write(LMS_CTRL_ADDRESS, FREEZE_ALL);
     ring_write(SEARCH_BASE_ADDRESS, 16'hFFFF);
     expect_register(SEARCH_BASE_ADDRESS, 16'h07F8);
@@ -1350,15 +1394,100 @@ module xtc_lane_tb;
 
     // two clk-domain writes back to back: the second is refused
     frames_out.delete();
-    drive_frames_back_to_back(AMP_ADDRESS, 16'd30, 16'd31);
+    drive_frames_back_to_back(AMP_ADDRESS, 16'd30, 1'b1, 16'd31);
     wait_ring(8);
     if (frames_out.size() != 2) begin
       fail($sformatf("%0d frames came back from two back to back", frames_out.size()));
-    end else if (!frames_out[0][3] || frames_out[1][3]) begin
-      fail($sformatf("back to back writes accepted as %0d and %0d", frames_out[0][3], frames_out[1][3]));
+    end else if (!frames_out[0][15] || frames_out[1][15]) begin
+      fail($sformatf("back to back writes accepted as %0d and %0d", frames_out[0][15],
+                     frames_out[1][15]));
     end
     expect_register(AMP_ADDRESS, 16'd30);
     ring_write(AMP_ADDRESS, 16'd32);
+
+    // A read right behind a write is refused while the crossing is busy, and its retries
+    // until a snapshot taken after the write, so the first one taken shows the new value.
+    wait_ring(12);
+    frames_out.delete();
+    drive_frames_back_to_back(TAP_CTRL_ADDRESS + 8'd3, ENABLE | 16'd777, 1'b0, 16'h0000);
+    wait_ring(8);
+    if (frames_out.size() != 2) begin
+      fail($sformatf("%0d frames came back from a write and a read back to back", frames_out.size()));
+    end else if (!frames_out[0][15] || frames_out[1][15]) begin
+      fail($sformatf("a write and a read back to back accepted as %0d and %0d", frames_out[0][15],
+                     frames_out[1][15]));
+    end
+    refused = 0;
+    accepted = 1'b0;
+    while (!accepted && (refused < 40)) begin
+      ring_frame(3'd0, 1'b0, TAP_CTRL_ADDRESS + 8'd3, 16'h0000, accepted, value, returned);
+      if (!accepted) begin
+        refused++;
+      end
+    end
+    if (!accepted || (value !== (ENABLE | 16'd777))) begin
+      fail($sformatf("the read behind a write returned %04h after %0d refusals", value, refused));
+    end
+    $display("read behind a write: refused once busy, then %0d more times, then %04h", refused,
+             value);
+
+    // the same with the read sent 0 to 11 ring cycles after the write came back
+    refused = access_refusals;
+    for (int gap = 0; gap < 12; gap++) begin
+      logic [15:0] written;
+      written = ENABLE | 16'(300 + gap);
+      ring_write(TAP_CTRL_ADDRESS + 8'd3, written);
+      wait_ring(gap);
+      expect_register(TAP_CTRL_ADDRESS + 8'd3, written);
+    end
+    $display("reads 0 to 11 cycles behind a write: %0d refusals", access_refusals - refused);
+    ring_write(TAP_CTRL_ADDRESS + 8'd3, 16'h0000);
+
+    // A ring reset in every nanosecond around a write's crossing. The register must then
+    // read what the clk side holds, which a search start shows: with SEARCH_STEPS at 0 the
+    // sweep ends at once, and with no traffic it stays busy otherwise.
+    ring_write(SEARCH_BASE_ADDRESS, 16'd144);
+    writes_kept = 0;
+    for (int offset = 0; offset < 40; offset++) begin
+      logic [15:0] steps;
+      logic [15:0] status;
+      logic [15:0] held;
+      ring_write(SEARCH_STEPS_ADDRESS, 16'd0);
+      ring_write(SEARCH_CTRL_ADDRESS, 16'd1);
+      expect_register(SEARCH_STATUS_ADDRESS, 16'h0002);
+      wait_ring(12);
+      fork
+        drive_frame(3'd0, 1'b1, SEARCH_STEPS_ADDRESS, 16'd5);
+        begin
+          wait_ring(2 + offset / 4);
+          #(0.5 + 1.0 * (offset % 4));
+          ring_rst_n = 1'b0;
+          #(RESET_NS);
+          ring_rst_n = 1'b1;
+        end
+      join
+      wait_ring(4);
+      ring_read(SEARCH_STEPS_ADDRESS, steps);
+      ring_write(SEARCH_CTRL_ADDRESS, 16'd1);
+      ring_read(SEARCH_STATUS_ADDRESS, status);
+      held = (status == 16'h0001) ? 16'd5 : 16'd0;
+      if ((steps !== held) || ((status != 16'h0001) && (status != 16'h0002))) begin
+        fail($sformatf("ring reset %0d cycles and %0.1f ns after byte 0 of a write: %s %0d, %s %0d",
+                       offset / 4, 0.5 + 1.0 * (offset % 4), "SEARCH_STEPS reads", steps,
+                       "the clk side holds", held));
+      end
+      if (steps == 16'd5) begin
+        writes_kept++;
+      end
+    end
+    $display("ring resets across a write: %0d of 40 writes kept", writes_kept);
+    if ((writes_kept == 0) || (writes_kept == 40)) begin
+      fail($sformatf("%0d of 40 writes survived the ring resets", writes_kept));
+    end
+    ring_write(SEARCH_STEPS_ADDRESS, 16'd0);
+    ring_write(SEARCH_CTRL_ADDRESS, 16'd1);
+    ring_write(SEARCH_BASE_ADDRESS, 16'hFFFF);
+    ring_write(SCRATCH_ADDRESS, 16'hA5C3);
 
     transmitted.delete();
     delays = {144};
@@ -1374,6 +1503,7 @@ module xtc_lane_tb;
         fork
           pulse_reset(1'b0, 1'b1);
           begin
+            #1.2;
             wait_ring(1);
             drive_frame(3'd0, 1'b0, ID_ADDRESS, 16'h0000);
           end
@@ -1381,37 +1511,46 @@ module xtc_lane_tb;
         if (frames_out.size() != 0) begin
           fail("a frame came through the ring reset");
         end
-        first_frame_read(1'b1, ID_ADDRESS, 16'h584C, "ring reset");
+        first_frame_read(1'b1, ID_ADDRESS, 1'b1, 16'h584C, "ring reset");
         expect_register(SCRATCH_ADDRESS, 16'h0000);
         expect_register(TAP_CTRL_ADDRESS, ENABLE | 16'd144);
         expect_register(COEF_ADDRESS, 16'd48);
         ring_write(SCRATCH_ADDRESS, 16'h0F0F);
+        ring_write(SEARCH_BASE_ADDRESS, 16'd144);
+        ring_write(SEARCH_STEPS_ADDRESS, 16'd200);
+        ring_write(SEARCH_CTRL_ADDRESS, 16'd1);
+        expect_register(SEARCH_STATUS_ADDRESS, 16'h0001);
 
-        // clk reset alone: the datapath starts over with reset values, and the node
-        // passes frames, takes SCRATCH and refuses clk registers meanwhile
+        // clk reset alone: the datapath and the running search start over with reset
+        // values. The node passes frames, takes SCRATCH and refuses clk registers meanwhile,
+        // and after the reset until a new snapshot, so that no read shows the tap's setting
+        // from before it.
         wait_until_cycle(traffic_first_cycle + 1100);
+        frames_out.delete();
         fork
           pulse_reset(1'b1, 1'b0);
           begin
-            #8.0;
-            ring_frame(3'd0, 1'b0, AMP_ADDRESS, 16'h0000, accepted, value, returned);
-            if (!returned || accepted) begin
-              fail("a clk register was read during the clk reset");
-            end
+            #1.2;
+            drive_frame(3'd0, 1'b0, AMP_ADDRESS, 16'h0000);
           end
         join
+        if ((frames_out.size() != 1) || frames_out[0][15]) begin
+          fail("a clk register was read during the clk reset");
+        end
         epoch_last[0] = reset_assert_edge - 6;
         epoch_first[1] = reset_release_edge + 1;
-        first_frame_read(1'b0, AMP_ADDRESS, 16'd32, "clk reset");
-        expect_register(SCRATCH_ADDRESS, 16'h0F0F);
+        first_frame_read(1'b0, TAP_CTRL_ADDRESS, 1'b0, 16'h0000, "clk reset");
         expect_register(TAP_CTRL_ADDRESS, 16'h0000);
+        expect_register(SEARCH_STATUS_ADDRESS, 16'h0000);
+        expect_register(SCRATCH_ADDRESS, 16'h0F0F);
 
         // both together
         wait_until_cycle(traffic_first_cycle + 1800);
         pulse_reset(1'b1, 1'b1);
         epoch_last[1] = reset_assert_edge - 6;
         epoch_first[2] = reset_release_edge + 1;
-        first_frame_read(1'b1, AMP_ADDRESS, 16'd32, "reset of both domains");
+        first_frame_read(1'b1, ID_ADDRESS, 1'b1, 16'h584C, "reset of both domains");
+        expect_register(AMP_ADDRESS, 16'd32);
         expect_register(SCRATCH_ADDRESS, 16'h0000);
         expect_register(COEF_ADDRESS, 16'h0000);
       end
@@ -1424,7 +1563,7 @@ module xtc_lane_tb;
     setup.delay[0] = 144;
     setup.enable[0] = 1'b1;
     setup.accumulator[0] = 48 <<< 11;
-    setup.freeze = 31;
+    setup.freeze = 63;
     cleared = default_setup();
     reference_run(epoch_first[0], epoch_last[0], setup, no_change(), 1'b1, mismatches);
     if (decisions_wrong(0, 7) != 0) begin
