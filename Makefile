@@ -152,5 +152,5 @@ $(CLUSTER_DIR)/placed.png: $(CLUSTER_DIR)/placed.def $(LANE_VIEWS)/xtc_lane.lef 
 	  $(PICTURE) > $(CLUSTER_DIR)/picture.log 2>&1 || { tail -20 $(CLUSTER_DIR)/picture.log; exit 1; }
 
 # Continuous integration: the checks that every landing runs
-ci:
+test:
 	scripts/ci.sh

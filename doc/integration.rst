@@ -10,21 +10,22 @@ Outline
 -------
 
 The outline is sized from 52% utilization of the synthesized cells and the
-four memories, with every flop counted at the size of its scan twin, at an
+five memories, with every flop counted at the size of its scan twin, at an
 aspect ratio of 2.5 (taller north to south). The core is inset 1.08 um from
 the die on every side. The die width is rounded up to a multiple of 0.432 um
 (8 placement sites, 9 M5 tracks) and the height to a multiple of 2.16 um
-(8 rows, 45 M4 tracks). The first placement gave 60.048 x 146.880 um at 51.9%,
-which the outline keeps until it is fixed at RTL freeze.
+(8 rows, 45 M4 tracks). With four reflection taps the floorplan gives
+64.368 x 157.680 um at 52.3%, which the outline keeps until it is fixed at RTL
+freeze. Placement, with a setup repair, ends at 54.3%.
 
 A lane must be placed in the cluster with its origin on a multiple of 0.432 um
 in x and 2.16 um in y, so that its pins and rows stay on the top's tracks and
 rows.
 
-The four memories stand flush with the core's west and east edges, two a side,
-stacked about the middle of the height with 4 um between them. The west pair
-is mirrored (``MY``) so that the pins of both pairs face the datapath in the
-middle. Each memory has a 2 um halo in which no rows are made.
+The five memories stand flush with the core's west and east edges, three on
+the west and two on the east, stacked about the middle of the height. The west
+ones are mirrored (``MY``) so that the pins on both sides face the datapath in
+the middle. Each memory has a 2 um halo in which no rows are made.
 
 Pins
 ----
@@ -56,9 +57,11 @@ Pins
 The sample pins are fixed so that they line up with the receive macro's pins
 below them. ``rx_data[k]`` sits at x0 + 0.096 k um from the lane's west edge,
 every second M5 track, and ``rx_valid`` follows at x0 + 18.432 um. The group is
-centered on the lane, so x0 is 20.844 um for the present outline. ``clk`` is
-fixed 1 um west of ``rx_data[0]`` (19.836 um), where the top's clock tree
-reaches the lane. The other pins are placed by the router's pin placer on their
+centered on the lane, so x0 is 22.956 um for the present outline and
+``rx_valid`` sits at 41.388 um. ``clk`` is fixed 1 um west of ``rx_data[0]``
+(21.948 um), where the top's clock tree reaches the lane. In the cluster the
+lanes stand at a pitch of 73.392 um (9.024 um channels), which lines every
+sample pin up with the macro's. The other pins are placed by the router's pin placer on their
 edge, and the west and east pins keep clear of the memories' height.
 
 Supply and reserved routing
@@ -74,15 +77,15 @@ each net, 1.08 um over the memories, and M1 and M2 rails on every row.
 The lane routes on M2 to M6 and leaves a third of its M6 tracks to the top's
 buses and clock. A routing blockage 2.88 um high (45 of every 135 M6 tracks)
 covers the whole width every 8.64 um, starting 4.32 um above the south edge,
-so the band lies between the supply pairs. Over the present height that is 17
-bands, 33.3% of the lane, or about 765 tracks.
+so the band lies between the supply pairs. Over the present height that is 18
+bands, 32.9% of the lane height.
 
 Port budgets
 ------------
 
 All budgets count from the mean clock arrival at the lane's registers (the
 sign-off's ``at_mean_arrival``). In the cluster every register and memory sees
-``clk`` 355 to 455 ps after ``u_rx/clk_out`` at SS, and the lane and the top
+``clk`` 355 to 452 ps after ``u_rx/clk_out`` at SS, and the lane and the top
 budgets below add up to one period across each boundary. Inputs are driven by
 a ``BUFx2_ASAP7_75t_R`` and outputs carry 4 fF.
 

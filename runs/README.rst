@@ -52,3 +52,25 @@ row says otherwise. Area is standard-cell area without memories.
      - not run
      - strip 47.3%
      - :doc:`p2-cluster-placement`
+   * - p3
+     - 58692f7 (flow), RTL with four taps
+     - lane (4 taps)
+     - global placement
+     - +32.7
+     - 0
+     - +19.7
+     - not run
+     - not run
+     - 26,105 cells, 54.3% utilization
+     - :doc:`p3-lane-placement`
+   * - p4
+     - 58692f7 (flow), RTL with four taps
+     - cluster
+     - global placement
+     - +55.3
+     - 0
+     - +35.2
+     - not run
+     - not run
+     - top 19,216 cells, strip 43.8%
+     - :doc:`p4-cluster-placement`

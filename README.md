@@ -1,0 +1,88 @@
+# Vasteras-XTC
+
+Vasteras-XTC is a four-lane PAM4 receive crosstalk and reflection canceller for
+a 12.8 Tb/s switch, in ASAP7 at 1.125 GHz. The receive macro hands each lane 24
+equalized 8-bit samples a cycle. Each lane subtracts four reflection taps on its
+own decisions and two crosstalk taps on its neighbors' decisions, slices the
+result into 48 bits of decisions for the PCS, adapts every coefficient by
+sign-sign LMS and searches for echo delays by correlation. The cluster
+(`xtc_cluster`) holds the macro, four hardened lane partitions (`xtc_lane`) and
+a top with the decision copies, the crossbar, the crosstalk search and the
+register ring, with 31 memories in all.
+
+![Placed cluster](runs/p4-cluster-placed.png)
+
+The cluster as placed at global placement: the receive macro on the south edge,
+the four lanes over it, and the top's logic and 11 memories in the north strip.
+
+The design is **not signed off**. It has been taken through global placement at
+both levels; the clock trees, routing, GDS and the whole sign-off run are open.
+
+## Targets against results
+
+Figures come from the runs named in the last column (records in `runs/`).
+Commit: the figures below are from commit `ce73e95` and the flow of `58692f7`
+unless the row says otherwise.
+
+| Target (specification) | Limit | Result | Status | Run |
+|---|---|---|---|---|
+| Main clock at SS, lane | 0.888 ns | WNS +32.7 ps, TNS 0 at placement | met at placement | p3 |
+| Main clock at SS, cluster | 0.888 ns | WNS +55.3 ps, TNS 0 at placement, estimated 405 ps insertion | met at placement | p4 |
+| Throughput | 24 symbols a cycle a lane | 24 (bench `FIGURE lane_symbols_per_cycle`) | met | bench |
+| In-lane loop | at most 6 cycles | 6 cycles, 144 UI echo cancelled exactly | met | bench |
+| Cross-lane loop | at most 11 cycles | 8 cycles, 264 UI echo cancelled exactly | met | bench |
+| Lane size | about 24,000 cells | 23,578 at synthesis (4 taps) | near | s1 |
+| Top's own size | about 13,000 cells | 13,178 at synthesis | near | p4 |
+| SLVT share | at most 32% | lane 15.4%, top 8.0% at placement | met at placement | p3, p4 |
+| Lane outline | 52% utilization, about 1:2.5 | 64.368 x 157.680 um, 52.3% at floorplan | met | p3 |
+| Channels between lanes | at most 12 um | 9.024 um | met | p4 |
+| Reserved M6 over the lanes | a third of the tracks | 32.9% of the height in 18 bands | met | p3 |
+| Insertion and skew | 595 ps, 100 ps | no clock tree yet | open | |
+| Port budgets (PCS 400 ps, ring 1.8/2.0 ns, scan 2.0 ns) | as stated | constrained, early sign-off passes | open until routed | early |
+| Static IR drop | VDD, VSS 2.5%, VDDA 2% | not run | open | |
+| DRC, LVS, antennas | clean | not run | open | |
+
+## Layout of the repository
+
+| Folder | Contents |
+|---|---|
+| `doc/` | specification, interface, design review, integration notes, verification |
+| `rtl/` | SystemVerilog RTL: `common/` (wrappers, ring node, search core), `lane/`, `top/` |
+| `models/` | simulation models of the memory, the receive macro and the clock gate cell |
+| `views/` | the receive macro's LEF and Liberty, and the LEF's generator |
+| `model/` | the bit-exact reference model and the case generator |
+| `tests/cases/` | generated test vectors |
+| `tb/` | lane and cluster testbenches |
+| `constraints/` | SDC by level and mode |
+| `flow/` | floorplan, power grid, scan, placement and view scripts |
+| `tools/` | everything that names the synthesis, layout, simulation and equivalence tools; see `tools/README.rst` |
+| `signoff/` | sign-off configurations and the locked limits |
+| `scripts/` | the project's own checks and the CI script |
+| `runs/` | the run table and records |
+
+## Building and testing
+
+The build needs the machine's tools: the sign-off command `signoff`, the
+synthesis, layout, simulation and equivalence tools named in `tools/README.rst`,
+OpenROAD, KLayout, Verilator and Python 3 with pytest. `build/` holds every
+result.
+
+- `make test` runs the checks that CI runs (the test command, `scripts/ci.sh`).
+- `make place-lane check-floorplan equiv-lane` takes the lane through global
+  placement and proves its placed netlist equal to the RTL.
+- `make place-cluster check-cluster-floorplan` places the cluster with planning
+  views of the lane.
+- `make pictures` draws both placed levels.
+
+`make test` runs the model's tests, the macro views' check, the function checks
+of both levels in the sign-off command (lock, design, bench and mutants), the
+lane's placement, floorplan check and equivalence, the cluster's synthesis, and
+the early sign-off of both levels.
+
+## Open
+
+- Clock trees, routing, GDS, the lane's views from its routed database, and the
+  whole sign-off at both levels.
+- Flat timing across the levels, the insertion and skew script, IR drop, the
+  shift simulation through every chain and the four-state reset simulation.
+- Coverage joins CI at RTL freeze, which has not been declared.
