@@ -23,14 +23,15 @@ cover has not run yet says so.
      - One valid for all four lanes. The top works on the AND of the bits, and
        a cycle in which they differ gets no window and sets a sticky bit.
      - Bench assertion on equal valid bits; cluster runs ``loops_gaps`` and
-       ``mismatch``.
+       ``mismatch`` pass (commit ce73e95).
    * - 2
      - Three search memories with bits 63:48 masked hold 144 of the 192 bits a
        row needs, so one lane never reaches the search.
      - serious
      - ``xtc_history_ram`` takes a width, and the search row uses all 64 bits
        with the bit map in the specification.
-     - Cluster run ``xsearch`` (each lane as aggressor).
+     - Cluster run ``xsearch`` (each lane as aggressor) passes (commit
+       ce73e95).
    * - 3
      - Sample capture without the 5% derates: at L = 480 ps hold needs
        976 ps against 954.5 ps and fails by 21 ps on 772 bits.
@@ -53,8 +54,8 @@ cover has not run yet says so.
      - Each reset is synchronized into both domains and clears both halves of
        every crossing. The node refuses ``clk`` registers while that domain is
        in reset or its crossing is busy.
-     - Lane and cluster reset runs, each reset alone in mid-traffic, and an
-       access in the first cycle after each reset.
+     - Lane run ``resets`` and cluster runs ``reset`` and ``crossing`` (a
+       reset at 48 offsets into a write) pass (commit ce73e95).
    * - 6
      - All four bumps over the macro are VDDA, so about 115 mA of VSS return
        crosses 37 um of shared M9, about 2% before any digital current.
@@ -96,7 +97,7 @@ cover has not run yet says so.
      - The specification derives the longest delay with every stage empty:
        q <= 64 words, 1559 UI.
      - Lane run ``longest`` and cluster run ``longest``, with gaps of up to 6
-       cycles.
+       cycles, pass (commit ce73e95).
    * - 12
      - A search started at 1,000 UI within 40 words of reset accumulates words
        never written, and a crosstalk tap reads a copy whose fill the lane
@@ -104,8 +105,8 @@ cover has not run yet says so.
      - minor
      - Every history keeps a fill count, a search counts only words that meet
        the fill rule, and ``agg_valid`` stays low until its copy is full.
-     - Lane run ``search`` (started at reset) and gate-level runs from random
-       starts.
+     - Lane run ``search`` (started at reset) passes (commit ce73e95).
+       Gate-level runs from random starts are not run yet.
    * - 13
      - The plan counted 209 memory pins against the LEF's 208.
      - minor
@@ -116,7 +117,7 @@ cover has not run yet says so.
        outline by about 450 um2.
      - minor
      - The outline, grid and memory count are recomputed with the tap count.
-     - The first synthesis record in runs/.
+     - Run s1: four taps, 31 memories, outline recomputed in run p3.
    * - 15
      - The 400 ps ``pcs_*`` output delay read as counting from the clock
        source would leave 88 ps after a 355 ps tree.
@@ -124,4 +125,6 @@ cover has not run yet says so.
      - The budget counts from the mean clock arrival at the output registers
        (``at_mean_arrival``), so insertion cancels and 461 ps remain for
        clock-to-output, buffer and wire.
-     - Sign-off slack on ``pcs_*`` outputs at SS. Not run yet.
+     - Placed cluster (run p4) with the window's middle as estimated
+       insertion: the worst ``pcs_*`` output has +247.4 ps of setup slack at SS.
+       Sign-off slack on the routed cluster is not run yet.
