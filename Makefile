@@ -151,6 +151,34 @@ $(CLUSTER_DIR)/placed.png: $(CLUSTER_DIR)/placed.def $(LANE_VIEWS)/xtc_lane.lef 
 	PICTURE_DEF=$< PICTURE_LEFS="views/rx_macro.lef $(LANE_VIEWS)/xtc_lane.lef" PICTURE_PNG=$@ PICTURE_WIDTH=800 \
 	  $(PICTURE) > $(CLUSTER_DIR)/picture.log 2>&1 || { tail -20 $(CLUSTER_DIR)/picture.log; exit 1; }
 
+# Project's own checks: scan shift through every chain, four-state reset check, SLVT share
+include tools/checks.mk
+
+CHECKS_DIR = build/checks
+
+.PHONY: checks scan-shift-lane scan-shift-cluster xcheck slvt-share
+
+checks: scan-shift-lane scan-shift-cluster xcheck slvt-share
+
+scan-shift-lane: $(LANE_DIR)/placed.v
+	python3 scripts/scan_shift.py --netlist $(LANE_DIR)/placed.v --chains $(LANE_DIR)/reports/scan_chains.txt \
+	  --clock clk --clock ring_clk --simulate "$(SIMULATE)" --work $(CHECKS_DIR)/scan_lane
+
+# The lanes' own netlist stands in for their black boxes, so all 20 chains shift from the cluster's ports.
+scan-shift-cluster: $(CLUSTER_DIR)/placed.def $(LANE_DIR)/placed.v
+	python3 scripts/scan_shift.py --netlist $(CLUSTER_DIR)/placed.v --block $(LANE_DIR)/placed.v \
+	  --chains $(CLUSTER_DIR)/reports/scan_chains.txt --clock scan_clk --simulate "$(SIMULATE)" \
+	  --work $(CHECKS_DIR)/scan_cluster
+
+xcheck:
+	mkdir -p $(CHECKS_DIR)/xcheck
+	$(SIMULATE) tb/xcheck/xtc_cluster_xcheck.f xtc_cluster_xcheck_tb > $(CHECKS_DIR)/xcheck/simulation.log 2>&1 \
+	  || { tail -25 $(CHECKS_DIR)/xcheck/simulation.log; exit 1; }
+	grep -B1 '^XCHECK PASS' $(CHECKS_DIR)/xcheck/simulation.log
+
+slvt-share: $(LANE_DIR)/placed.def $(CLUSTER_DIR)/placed.def
+	python3 scripts/slvt_share.py --level xtc_lane=$(LANE_DIR)/placed.def --level xtc_cluster=$(CLUSTER_DIR)/placed.def
+
 # Continuous integration: the checks that every landing runs
 test:
 	scripts/ci.sh

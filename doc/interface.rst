@@ -46,7 +46,8 @@ Lane ports
      - in
      - 1
      - south
-     - word valid, captured with ``rx_data``
+     - word valid, captured with ``rx_data``; ``rx_data`` carries no meaning
+       while it is low
    * - ``dec_data``
      - out
      - 48

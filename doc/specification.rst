@@ -446,7 +446,8 @@ the first word taken is the one launched at the fourth rising edge. The first
 frame taken is the one whose byte 0 is sampled at the third rising edge of
 ``ring_clk`` after ``ring_rst_n`` rises. On assertion, ``pcs_valid`` may still
 show words at the first four rising edges after ``rst_n`` falls, and shows none
-from the fifth on.
+from the fifth on. Likewise ``ring_out_valid`` is low from the fourth rising edge
+of ``ring_clk`` after ``ring_rst_n`` falls.
 
 Each reset must be held low for at least 24 ns, that is 6 ``ring_clk`` cycles
 or 27 ``clk`` cycles. The longest path to clear is the other domain's
