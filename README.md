@@ -33,12 +33,14 @@ unless the row says otherwise.
 | Cross-lane loop | at most 11 cycles | 8 cycles, 264 UI echo cancelled exactly | met | bench |
 | Lane size | about 24,000 cells | 23,578 at synthesis (4 taps) | near | s1 |
 | Top's own size | about 13,000 cells | 13,178 at synthesis | near | p4 |
-| SLVT share | at most 32% | lane 15.4%, top 8.0% at placement | met at placement | p3, p4 |
+| SLVT share | at most 32% | lane 10.3%, top 8.0%, cluster 9.9% at placement (`make slvt-share`) | met at placement | p3, p4 |
 | Lane outline | 52% utilization, about 1:2.5 | 64.368 x 157.680 um, 52.3% at floorplan | met | p3 |
 | Channels between lanes | at most 12 um | 9.024 um | met | p4 |
 | Reserved M6 over the lanes | a third of the tracks | 32.9% of the height in 18 bands | met | p3 |
 | Insertion and skew | 595 ps, 100 ps | no clock tree yet | open | |
 | Port budgets (PCS 400 ps, ring 1.8/2.0 ns, scan 2.0 ns) | as stated | constrained, early sign-off passes | open until routed | early |
+| Scan chains | full scan, every chain shifts | lane 4 chains, cluster 20, all shift (`make scan-shift-lane scan-shift-cluster`) | met at placement | p3, p4 |
+| No unknown control output after reset | four-state | none unknown (`make xcheck`) | met on RTL | xcheck |
 | Static IR drop | VDD, VSS 2.5%, VDDA 2% | not run | open | |
 | DRC, LVS, antennas | clean | not run | open | |
 
@@ -76,13 +78,14 @@ result.
 
 `make test` runs the model's tests, the macro views' check, the function checks
 of both levels in the sign-off command (lock, design, bench and mutants), the
-lane's placement, floorplan check and equivalence, the cluster's synthesis, and
-the early sign-off of both levels.
+lane's placement, floorplan check, equivalence and scan shift, the four-state
+reset check, the cluster's synthesis, and the early sign-off of both levels.
 
 ## Open
 
 - Clock trees, routing, GDS, the lane's views from its routed database, and the
   whole sign-off at both levels.
-- Flat timing across the levels, the insertion and skew script, IR drop, the
-  shift simulation through every chain and the four-state reset simulation.
+- Flat timing across the levels, the insertion and skew script and IR drop.
+  The shift simulation and the four-state reset check run on the placed
+  netlists and the RTL; they are to be repeated on the routed netlists.
 - Coverage joins CI at RTL freeze, which has not been declared.
