@@ -75,3 +75,27 @@ output_ns = [0.0, 2.0]
 name = "*"
 driver = "BUFx2_ASAP7_75t_R"
 load_ff = 4.0
+
+# Clock-domain crossings, as the specification's Register ring and Resets sections describe them
+[[crossing]]
+scheme = "reset"
+from = ["rst_n", "ring_rst_n"]
+to = ["u_rst_clk.stage1", "u_rst_ring.stage1", "u_ring_rst_clk.stage1", "u_ring_rst_ring.stage1"]
+modes = ["func"]
+reason = "each reset enters both domains through a two-stage synchronizer"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_ring.u_node.request", "u_ring.u_node.acknowledge", "u_ring.u_node.snapshot_request", "u_ring.u_node.snapshot_acknowledge"]
+reason = "toggle request and acknowledge of the write crossing and of the status snapshot"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_ring.u_node.hold_address", "u_ring.u_node.hold_data"]
+reason = "held write address and data, taken on the clk side only after the synchronized request toggles"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_ring.u_node.status_hold"]
+to = ["u_ring.u_node.status_copy"]
+reason = "held status, copied on the ring side only after the synchronized snapshot acknowledge toggles"
