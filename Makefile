@@ -32,7 +32,7 @@ DIGEST_VARS = $(SYNTH_VT) $(PLATFORM_DIR)
 .PHONY: all synth-lane floorplan-lane place-lane check-floorplan equiv-lane synth-cluster \
   lane-views floorplan-cluster place-cluster check-cluster-floorplan check-views pictures test-model ci
 
-all: place-lane check-floorplan equiv-lane place-cluster check-cluster-floorplan
+all: place-lane check-floorplan equiv-lane gds-lane views-lane place-cluster check-cluster-floorplan
 
 synth-lane: $(LANE_DIR)/synth.v
 floorplan-lane: $(LANE_DIR)/floorplan.odb
@@ -178,6 +178,88 @@ xcheck:
 
 slvt-share: $(LANE_DIR)/placed.def $(CLUSTER_DIR)/placed.def
 	python3 scripts/slvt_share.py --level xtc_lane=$(LANE_DIR)/placed.def --level xtc_cluster=$(CLUSTER_DIR)/placed.def
+
+# Lane from the clock tree to the GDS and its views for the cluster
+LAYOUT_THREADS ?= 8
+LANE_STAGE_ENV = $(LANE_ENV) LAYOUT_THREADS=$(LAYOUT_THREADS)
+LANE_LAYOUT_TCL = flow/xtc_lane.settings.tcl flow/xtc_lane.scenes.tcl flow/xtc_lane.insertion.tcl \
+  flow/xtc_lane.reports.tcl constraints/xtc_lane.func.sdc constraints/xtc_lane.shift.sdc
+
+.PHONY: cts-lane route-lane final-lane gds-lane views-lane scan-shift-lane-final
+
+cts-lane: $(LANE_DIR)/cts.odb
+route-lane: $(LANE_DIR)/routed.odb
+final-lane: $(LANE_DIR)/final.def
+gds-lane: $(LANE_DIR)/final.gds
+views-lane: $(LANE_DIR)/views/xtc_lane.lef
+
+$(LANE_DIR)/cts.digest: $(LANE_LAYOUT_TCL) flow/xtc_lane.cts.tcl FORCE
+	$(write_digest)
+
+$(LANE_DIR)/cts.odb: $(LANE_DIR)/placed.def $(LANE_DIR)/cts.digest
+	$(LANE_STAGE_ENV) $(LAYOUT) flow/xtc_lane.cts.tcl > $(LANE_DIR)/cts.log 2>&1 \
+	  || { tail -20 $(LANE_DIR)/cts.log; exit 1; }
+	cat $(LANE_DIR)/reports/cts_slack.txt
+	head -8 $(LANE_DIR)/reports/cts_insertion.txt
+
+$(LANE_DIR)/route.digest: $(LANE_LAYOUT_TCL) flow/xtc_lane.route.tcl FORCE
+	$(write_digest)
+
+$(LANE_DIR)/routed.odb: $(LANE_DIR)/cts.odb $(LANE_DIR)/route.digest
+	$(LANE_STAGE_ENV) $(LAYOUT) flow/xtc_lane.route.tcl > $(LANE_DIR)/route.log 2>&1 \
+	  || { tail -20 $(LANE_DIR)/route.log; exit 1; }
+	cat $(LANE_DIR)/reports/route_slack.txt
+
+$(LANE_DIR)/finish.digest: $(LANE_LAYOUT_TCL) flow/xtc_lane.finish.tcl FORCE
+	$(write_digest)
+
+$(LANE_DIR)/final.def: $(LANE_DIR)/routed.odb $(LANE_DIR)/finish.digest
+	$(LANE_STAGE_ENV) $(LAYOUT) flow/xtc_lane.finish.tcl > $(LANE_DIR)/finish.log 2>&1 \
+	  || { tail -20 $(LANE_DIR)/finish.log; exit 1; }
+	cat $(LANE_DIR)/reports/final_slack.txt
+	grep '^router markers' $(LANE_DIR)/finish.log
+
+$(LANE_DIR)/final.odb $(LANE_DIR)/final.v $(LANE_DIR)/final.spef: $(LANE_DIR)/final.def
+
+# GDS merged by KLayout from the kit's cell layouts; the memory has none in the kit and stays empty
+LANE_GDS_LEFS = $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef \
+  $(foreach vt,R L SL,$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) $(MEMORY_LEF)
+LANE_GDS_CELLS = $(foreach vt,R L SL,$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
+
+$(LANE_DIR)/final.gds: $(LANE_DIR)/final.def flow/xtc_lane.stream.py
+	klayout -zz -r flow/xtc_lane.stream.py -rd design=$(LANE_DIR)/final.def -rd out=$@ \
+	  -rd tech=$(PLATFORM_DIR)/KLayout/asap7.lyt -rd lefs="$(LANE_GDS_LEFS)" \
+	  -rd layouts="$(LANE_GDS_CELLS)" -rd allow_empty='fake.*' > $(LANE_DIR)/stream.log 2>&1 \
+	  || { tail -20 $(LANE_DIR)/stream.log; exit 1; }
+
+# Views for the cluster, each corner in a session of its own
+$(LANE_DIR)/views.digest: flow/xtc_lane.settings.tcl flow/read_libraries.tcl flow/xtc_lane.insertion.tcl \
+  flow/xtc_lane.views.tcl flow/cluster_lane_abstract.py constraints/xtc_lane.func.sdc FORCE
+	$(write_digest)
+
+$(LANE_DIR)/views/xtc_lane.lef: $(LANE_DIR)/final.def $(LANE_DIR)/views.digest
+	mkdir -p $(LANE_DIR)/views
+	for corner in ss tt ff; do \
+	  LANE_CORNER=$$corner $(LANE_STAGE_ENV) $(LAYOUT) flow/xtc_lane.views.tcl > $(LANE_DIR)/views/$$corner.log 2>&1 \
+	    || { tail -20 $(LANE_DIR)/views/$$corner.log; exit 1; }; \
+	done
+	python3 flow/cluster_lane_abstract.py --lef $(LANE_DIR)/views/xtc_lane.raw.lef \
+	  --settings flow/xtc_lane.settings.tcl --out $@
+
+$(LANE_DIR)/views/xtc_lane_ss.lib $(LANE_DIR)/views/xtc_lane_tt.lib $(LANE_DIR)/views/xtc_lane_ff.lib: \
+  $(LANE_DIR)/views/xtc_lane.lef
+
+# Shift through every chain of the routed netlist, with its clock tree, gate copies and hold buffers
+scan-shift-lane-final: $(LANE_DIR)/final.def
+	python3 scripts/scan_shift.py --netlist $(LANE_DIR)/final.v --chains $(LANE_DIR)/reports/scan_chains.txt \
+	  --clock clk --clock ring_clk --simulate "$(SIMULATE)" --work $(CHECKS_DIR)/scan_lane_final
+
+# Whole sign-off of the lane, from a rebuilt layout, and the project's own checks on it
+.PHONY: signoff-lane
+signoff-lane: $(LANE_DIR)/final.gds $(LANE_DIR)/views/xtc_lane.lef
+	signoff run signoff/xtc_lane.toml --out build/signoff/xtc_lane
+	$(MAKE) scan-shift-lane-final
+	python3 scripts/slvt_share.py --level xtc_lane=$(LANE_DIR)/final.def
 
 # Continuous integration: the checks that every landing runs
 test:

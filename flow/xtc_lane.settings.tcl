@@ -56,3 +56,44 @@ set synchronizer_first_stage {*.stage1$*}
 
 # Placement
 set place_density 0.60
+
+# Timing from the clock tree on
+set timing_corners {SS FF}
+set timing_modes {func constraints/xtc_lane.func.sdc shift constraints/xtc_lane.shift.sdc}
+
+# Clock tree
+# The platform prices clock wires at 51 ohm/um, where the tree's M4 and M5 have about 20.
+set clock_estimate_layer M5
+set clock_trunk_layers M4-M5
+# Clock cells are SLVT. A faster tree is a shorter one, and the 5% derates spread it less.
+set clock_trunk_cell BUFx16f_ASAP7_75t_SL
+set clock_tap_cell BUFx12f_ASAP7_75t_SL
+set clock_buffers {BUFx4_ASAP7_75t_SL BUFx6f_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL}
+# Eight taps of 31 x 39 um, each with about 600 sinks
+set clock_region_size 40.0
+set clock_tree_options {-no_timing}
+set clock_gate_min_sinks 16
+set clock_gate_max_sinks 200
+# Taps are balanced by their size and by delay cells in front of them.
+set clock_tap_sizes {
+  BUFx24_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL BUFx8_ASAP7_75t_SL
+  BUFx6f_ASAP7_75t_SL BUFx4_ASAP7_75t_SL BUFx3_ASAP7_75t_SL BUFx2_ASAP7_75t_SL
+}
+set clock_delay_cell BUFx2_ASAP7_75t_SL
+set clock_delay_limit 12
+set clock_balance_tolerance 3.0
+
+# Repair after the clock tree
+set setup_margin 5.0
+set hold_margin 10.0
+
+# Routing
+# Share of each layer's capacity that global routing leaves for detailed routing
+set global_route_adjustments {M2-M6 0.25}
+set detailed_route_time_limit 3000
+
+# Fill
+set filler_cells {
+  FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L
+  FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL
+}
