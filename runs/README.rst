@@ -74,3 +74,14 @@ row says otherwise. Area is standard-cell area without memories.
      - not run
      - top 19,216 cells, strip 43.8%
      - :doc:`p4-cluster-placement`
+   * - r1
+     - f265447
+     - lane (4 taps)
+     - routed, GDS, whole sign-off
+     - +33.8
+     - 0
+     - +12.0
+     - 0 (6 edges over adjusted capacity)
+     - 0
+     - 27,597 cells
+     - :doc:`r1-lane-route`
