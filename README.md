@@ -15,18 +15,24 @@ register ring, with 31 memories in all.
 The cluster as placed at global placement: the receive macro on the south edge,
 the four lanes over it, and the top's logic and 11 memories in the north strip.
 
-The design is **not signed off**. It has been taken through global placement at
-both levels; the clock trees, routing, GDS and the whole sign-off run are open.
+The design is **not signed off**. The lane has been routed to GDS and through
+one whole sign-off run, which passed every layout, timing, DRC, LVS and IR
+check and failed only items of the bench and the configuration (run r1). The
+cluster has been taken through global placement; its clock tree, routing, GDS
+and sign-off are open.
 
 ## Targets against results
 
 Figures come from the runs named in the last column (records in `runs/`).
-Commit: the figures below are from commit `ce73e95` and the flow of `58692f7`
-unless the row says otherwise.
+Runs p3 and p4 used the RTL of commit `ce73e95` and the flow of `58692f7`; run
+r1 is commit `f265447`.
 
 | Target (specification) | Limit | Result | Status | Run |
 |---|---|---|---|---|
-| Main clock at SS, lane | 0.888 ns | WNS +32.7 ps, TNS 0 at placement | met at placement | p3 |
+| Main clock, lane, routed | 0.888 ns at SS and FF | setup +33.8 ps, hold +12.0 ps in sign-off, func and shift | met | r1 |
+| Lane insertion and skew | inside the cluster's window | 203 to 220 ps from the lane's clk pin at SS, skew 23.6 ps | met in the lane | r1 |
+| Lane IR drop | 0.5% (its share of 2.5%) | 0.34% | met | r1 |
+| Lane DRC, LVS, routing | clean | 0 markers outside the stock rules, LVS pass, 0 router markers | met | r1 |
 | Main clock at SS, cluster | 0.888 ns | WNS +55.3 ps, TNS 0 at placement, estimated 405 ps insertion | met at placement | p4 |
 | Throughput | 24 symbols a cycle a lane | 24 (bench `FIGURE lane_symbols_per_cycle`) | met | bench |
 | In-lane loop | at most 6 cycles | 6 cycles, 144 UI echo cancelled exactly | met | bench |
@@ -37,12 +43,12 @@ unless the row says otherwise.
 | Lane outline | 52% utilization, about 1:2.5 | 64.368 x 157.680 um, 52.3% at floorplan | met | p3 |
 | Channels between lanes | at most 12 um | 9.024 um | met | p4 |
 | Reserved M6 over the lanes | a third of the tracks | 32.9% of the height in 18 bands | met | p3 |
-| Insertion and skew | 595 ps, 100 ps | no clock tree yet | open | |
+| Insertion and skew, cluster | 595 ps, 100 ps | no cluster tree yet | open | |
 | Port budgets (PCS 400 ps, ring 1.8/2.0 ns, scan 2.0 ns) | as stated | constrained, early sign-off passes | open until routed | early |
 | Scan chains | full scan, every chain shifts | lane 4 chains, cluster 20, all shift (`make scan-shift-lane scan-shift-cluster`) | met at placement | p3, p4 |
 | No unknown control output after reset | four-state | none unknown (`make xcheck`) | met on RTL | xcheck |
-| Static IR drop | VDD, VSS 2.5%, VDDA 2% | not run | open | |
-| DRC, LVS, antennas | clean | not run | open | |
+| Static IR drop, cluster | VDD, VSS 2.0% in the top, VDDA 2% | not run | open | |
+| Cluster DRC, LVS | clean | not run | open | |
 
 ## Layout of the repository
 
