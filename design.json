@@ -38,7 +38,7 @@
     },
     {
       "port": "scan_clk",
-      "period_ns": null,
+      "period_ns": 5.0,
       "target_ns": 5.0
     }
   ],
@@ -75,7 +75,9 @@
       "+test=mismatch",
       "+test=reset",
       "+test=ring",
-      "+test=crossing"
+      "+test=crossing",
+      "+test=lms",
+      "+test=scan"
     ]
   },
   "spec": "doc/specification.rst",

@@ -56,8 +56,9 @@ Levels and clocks
      - shift
 
 The modes are ``func`` (``test_mode`` = 0) and ``shift`` (``test_mode`` = 1,
-``scan_en`` = 1). In shift both clock muxes in the top select ``scan_clk``, and
-the reset synchronizers hold their outputs released.
+``scan_en`` = 1). Both clock muxes in the top select ``scan_clk`` whenever
+``test_mode`` is 1, whatever ``scan_en`` is, and the reset synchronizers then
+hold their outputs released.
 
 Symbols and arithmetic
 ----------------------
@@ -389,7 +390,8 @@ write and toggles an acknowledge. Reads of ``clk``-domain registers,
 configuration and status alike, are served from a snapshot. The ring side
 requests snapshots one after another, the ``clk`` side captures every readable
 register into holding registers and acknowledges, and the ring side copies the
-holding registers. A snapshot completes every 4 to 6 ``ring_clk`` cycles. Because
+holding registers. At the nominal clocks a snapshot completes every 4 to 6
+``ring_clk`` cycles; in test mode, with one clock on both sides, every 7. Because
 a read always shows what the ``clk`` side holds, a reset of either domain
 cannot leave a stale copy behind.
 
@@ -397,7 +399,8 @@ A node leaves the accepted bit clear on a frame for a ``clk``-domain register
 while the ``clk`` domain is in reset, while its write crossing is busy, and
 until a snapshot that started after the last applied write, and after the end
 of either reset, has completed. Registers of the ring domain (ID and SCRATCH)
-are always taken.
+are always taken, and so are frames to unmapped addresses, during a reset of
+the ``clk`` domain too.
 
 Resets
 ------

@@ -40,6 +40,7 @@ module xtc_cluster_tb;
   localparam logic [7:0] REG_XBAR_SEL = 8'h18;
   localparam logic [7:0] REG_XS_CTRL = 8'h20;
   localparam logic [7:0] REG_UNMAPPED = 8'h3F;
+  localparam logic [7:0] REG_TOP_UNMAPPED = 8'h26;
   localparam logic [15:0] TOP_ID = 16'h5854;
   localparam logic [15:0] LANE_ID = 16'h584C;
 
@@ -122,7 +123,7 @@ module xtc_cluster_tb;
     forever #(RING_PERIOD_NS / 2.0) ring_clk = ~ring_clk;
   end
 
-  // The scan clock toggles only in shift mode, which no run selects, so it stays low.
+  // The scan clock toggles only while test_mode is high.
   initial begin
     scan_clk = 1'b0;
     forever begin
@@ -131,7 +132,11 @@ module xtc_cluster_tb;
     end
   end
 
-  always @(posedge ring_clk) begin
+  // The ring host follows the clock that the ring runs on, which is scan_clk in test mode.
+  logic scan_host = 1'b0;
+  wire  host_clk = scan_host ? scan_clk : ring_clk;
+
+  always @(posedge host_clk) begin
     ring_cycle = ring_cycle + 1;
     ring_edge_time = $realtime;
   end
@@ -158,6 +163,7 @@ module xtc_cluster_tb;
   logic [47:0]  plan_word [LANES][2];
   logic [7:0]   lane_amp [LANES][2];
   logic         clean_probes = 1'b0;
+  logic         steady_samples = 1'b0;
   logic         valid_may_differ = 1'b0;
 
   // expectations by launch edge
@@ -246,8 +252,10 @@ module xtc_cluster_tb;
 
   // PAM4 levels at 32 sample units with a little noise. Probes sit between the
   // outer thresholds of AMP 32 to 56, so they show which amplitude a lane uses.
+  // Steady samples are all +32, which AMP 32 slices as +1 with an error of exactly 0.
   function automatic logic [7:0] clean_sample();
     int value;
+    if (steady_samples) return 8'd32;
     if (clean_probes && $urandom_range(3, 0) == 0) begin
       value = 72 + 16 * int'($urandom_range(2, 0));
       if ($urandom_range(1, 0) == 1) value = -value;
@@ -368,7 +376,16 @@ module xtc_cluster_tb;
   endfunction
 
   always @(negedge rx_refclk) begin
-    if (cycle >= checks_from) check_outputs(cycle);
+    if (cycle >= checks_from && !test_mode) check_outputs(cycle);
+  end
+
+  // In test mode every register runs on scan_clk, so the outputs move only at its rising edge.
+  logic scan_watch = 1'b0;
+
+  always @(pcs_data or pcs_valid or ring_out_data or ring_out_valid) begin
+    if (scan_watch && scan_clk !== 1'b1) begin
+      fail("an output moved while scan_clk was low in test mode");
+    end
   end
 
   // ring collector: four bytes in a row make a frame, a shorter run is a cut frame
@@ -385,7 +402,7 @@ module xtc_cluster_tb;
     assembling_length = 0;
   endfunction
 
-  always @(negedge ring_clk) begin
+  always @(negedge host_clk) begin
     if (ring_cycle >= ring_checks_from) begin
       if ($isunknown(ring_out_valid)) begin
         fail("ring_out_valid is unknown");
@@ -410,7 +427,7 @@ module xtc_cluster_tb;
   endtask
 
   task automatic wait_ring(input int count);
-    repeat (count) @(posedge ring_clk);
+    repeat (count) @(posedge host_clk);
   endtask
 
   // Waits on the counter itself, so it returns at the target edge after the count has moved.
@@ -493,12 +510,12 @@ module xtc_cluster_tb;
   // Byte 0 of each frame in the burst notes the edge count at which it is driven.
   task automatic ring_send(input int count);
     for (int i = 0; i < count; i++) begin
-      @(negedge ring_clk);
+      @(negedge host_clk);
       if (i % 4 == 0) sent_edge[i / 4] = ring_cycle;
       ring_in_valid = 1'b1;
       ring_in_data = send_bytes[i];
     end
-    @(negedge ring_clk);
+    @(negedge host_clk);
     ring_in_valid = 1'b0;
     ring_in_data = '0;
   endtask
@@ -519,7 +536,7 @@ module xtc_cluster_tb;
     int waited;
     waited = 0;
     while (frames_waiting() == 0 && waited < RETURN_TIMEOUT) begin
-      @(negedge ring_clk);
+      @(negedge host_clk);
       waited++;
     end
     if (frames_waiting() == 0) begin
@@ -824,6 +841,14 @@ module xtc_cluster_tb;
     wait_clk(2 * int'(OUTPUT_LATENCY));
   endtask
 
+  // exactly count clean words, then quiet
+  task automatic feed_words(input int count);
+    @(posedge rx_refclk);
+    feed_mode = FEED_CLEAN;
+    repeat (count) @(posedge rx_refclk);
+    feed_mode = FEED_IDLE;
+  endtask
+
   // runs
   task automatic run_workload();
     longint unsigned span;
@@ -946,6 +971,8 @@ module xtc_cluster_tb;
   task automatic run_ring();
     longint unsigned end_edge;
     logic [15:0] data;
+    logic [7:0] address;
+    int hop;
 
     pulse_both_resets(end_edge);
     wait_ring_edge(end_edge + 1);
@@ -1050,15 +1077,29 @@ module xtc_cluster_tb;
     ring_expect_refused(1, 1'b0, REG_AMP, 16'h0000);
     ring_expect_refused(0, 1'b0, REG_STATUS, 16'h0000);
     ring_expect_refused(0, 1'b1, REG_COPY_CTRL, 16'h8200);
+    ring_expect_refused(0, 1'b0, REG_PEAK_DELAY, 16'h0000);
+    ring_expect_refused(0, 1'b0, REG_PEAK_VALUE + 8'd6, 16'h0000);
     ring_expect_taken(1, 1'b1, REG_SCRATCH, 16'h7E57);
     ring_expect_taken(0, 1'b0, REG_ID, 16'h0000);
-    clear_of_edges();
-    release_clk_reset();
+    ring_expect_taken(0, 1'b0, REG_UNMAPPED, 16'h0000);
+    ring_expect_taken(0, 1'b1, REG_TOP_UNMAPPED, 16'h1234);
+    reads_after_clk_reset(0, REG_COPY_CTRL, 16'h0000, 0);
     ring_check(1, REG_AMP, 16'd32);
-    ring_check(0, REG_COPY_CTRL, 16'h0000);
     ring_check(2, REG_AMP, 16'd32);
     ring_check(1, REG_SCRATCH, 16'h7E57);
     ring_check(0, REG_SCRATCH, 16'hC001);
+    ring_check(0, REG_TOP_UNMAPPED, 16'h0000);
+
+    // the same with the reads starting one to three ring cycles later, then twice on a lane
+    for (int delay = 1; delay < 6; delay++) begin
+      hop = (delay < 4) ? 0 : 3;
+      address = (hop == 0) ? REG_COPY_CTRL : REG_AMP;
+      ring_write(hop, address, (hop == 0) ? 16'h0200 : 16'd48);
+      clear_of_edges();
+      assert_clk_reset();
+      #(RESET_NS);
+      reads_after_clk_reset(hop, address, reset_value(hop, address), delay % 4);
+    end
 
     // frames cut short are passed on and not acted on
     send_cut_frame(make_frame(0, 1'b1, REG_SCRATCH, 16'hDEAD), 3);
@@ -1115,6 +1156,34 @@ module xtc_cluster_tb;
     ring_check(2, REG_SEARCH_STATUS, 16'h0001);
     ring_check(2, REG_PEAK_DELAY, 16'h0000);
     stop_traffic();
+  endtask
+
+  // Reads sent one after another from the end of a clk reset on. The node
+  // refuses them until its first snapshot after the reset, and every read that
+  // it takes shows the reset value.
+  task automatic reads_after_clk_reset(input int hop, input logic [7:0] address, input logic [15:0] cleared,
+                                       input int delay);
+    logic [31:0] frame;
+    logic [31:0] returned;
+    int length;
+    longint unsigned arrival;
+    @(posedge ring_clk);
+    clear_of_edges();
+    release_clk_reset();
+    wait_ring(delay);
+    frame = make_frame(hop, 1'b0, address, 16'h0000);
+    for (int i = 0; i < 4; i++) load_frame(4 * i, frame);
+    ring_send(16);
+    for (int i = 0; i < 4; i++) begin
+      ring_receive(returned, length, arrival);
+      check_returned(frame, returned, length);
+      check_latency(frame, i, arrival);
+      if (length == 4 && returned[15] === 1'b1 && returned[31:16] !== cleared) begin
+        fail($sformatf("read %0d of hop %0d address 0x%02h from the end of a clk reset shows %h, reset value %h",
+                       i, hop, address, returned[31:16], cleared));
+      end
+    end
+    ring_check(hop, address, cleared);
   endtask
 
   task automatic check_peaks(input int hop, input int base, input int steps, input int dwell);
@@ -1269,6 +1338,129 @@ module xtc_cluster_tb;
     $display("clk reset into a write: written value %0d, reset value %0d", crossing_applied[1], crossing_dropped[1]);
   endtask
 
+  // One steady word through a tap at 144 UI with coefficient 0 counts +24, so
+  // the accumulator grows by 24 x 2**step, with steps above 11 taken as 11.
+  function automatic logic [15:0] coefficient_after_word(input int step);
+    longint accumulator;
+    accumulator = 64'sd24 <<< ((step > 11) ? 11 : step);
+    if (accumulator > 524287) accumulator = 524287;
+    return 16'(accumulator >>> 11);
+  endfunction
+
+  task automatic run_lms();
+    int steps [3] = '{10, 15, 9};
+    longint unsigned end_edge;
+    pulse_both_resets(end_edge);
+    wait_ring_edge(end_edge + 1);
+    flush_frames();
+    for (int lane = 0; lane < LANES; lane++) ring_write(lane + 1, REG_TAP_CTRL, 16'h8000 | 16'd144);
+
+    // Words 0 to 6 fill the tap's history, and word 7 is its first active word.
+    steady_samples = 1'b1;
+    feed_words(8);
+    wait_clk(20);
+
+    // one update at each step
+    foreach (steps[i]) begin
+      for (int lane = 0; lane < LANES; lane++) begin
+        ring_write(lane + 1, REG_LMS_CTRL, 16'(steps[i]));
+        ring_write(lane + 1, REG_COEF, 16'h0000);
+      end
+      feed_words(1);
+      wait_clk(20);
+      for (int lane = 0; lane < LANES; lane++) ring_check(lane + 1, REG_COEF, coefficient_after_word(steps[i]));
+    end
+
+    // A ring reset alone leaves the coefficients and the configuration as they
+    // are. Each lane has taken an odd number of clk-domain writes here, so a clk
+    // half of the write crossing that missed the reset would apply the last
+    // COEF write again.
+    clear_of_edges();
+    assert_ring_reset();
+    #(RESET_NS);
+    release_ring_reset(end_edge);
+    wait_ring_edge(end_edge + 1);
+    flush_frames();
+    for (int lane = 0; lane < LANES; lane++) begin
+      ring_check(lane + 1, REG_COEF, coefficient_after_word(steps[2]));
+      ring_check(lane + 1, REG_LMS_CTRL, 16'(steps[2]));
+      ring_check(lane + 1, REG_TAP_CTRL, 16'h8090);
+    end
+
+    // The next word has an error of minus the coefficient, which takes it back to 0.
+    feed_words(1);
+    wait_clk(20);
+    for (int lane = 0; lane < LANES; lane++) ring_check(lane + 1, REG_COEF, 16'h0000);
+    steady_samples = 1'b0;
+  endtask
+
+  // Test mode with scan_en low: both clock muxes take scan_clk and every reset
+  // synchronizer holds its output released, so the ring and the lanes keep
+  // working on scan_clk while both reset pins are low.
+  task automatic run_scan();
+    longint unsigned end_edge;
+    logic [7:0] address;
+    pulse_both_resets(end_edge);
+    wait_ring_edge(end_edge + 1);
+    flush_frames();
+    for (int node = 0; node < NODES; node++) ring_write(node, REG_SCRATCH, 16'h3C00 + 16'(node));
+    for (int lane = 0; lane < LANES; lane++) ring_write(lane + 1, REG_AMP, 16'd40 + 16'(lane));
+    ring_write(0, REG_COPY_CTRL + 2, 16'd300);
+    start_clean(1'b0);
+    for (int lane = 0; lane < LANES; lane++) begin
+      lane_amp[lane][0] = 8'd40 + 8'(lane);
+      lane_amp[lane][1] = 8'd40 + 8'(lane);
+    end
+    wait_clk(200);
+
+    // Switch while every clock is low, so that the muxes make no extra edge.
+    @(negedge ring_clk);
+    if (rx_refclk) @(negedge rx_refclk);
+    test_mode = 1'b1;
+    scan_host = 1'b1;
+    scan_watch = 1'b1;
+    rst_n = 1'b0;
+    ring_rst_n = 1'b0;
+    wait_ring(12);
+    flush_frames();
+
+    // words keep coming, one a scan_clk cycle
+    for (int i = 0; i < 16; i++) begin
+      @(negedge scan_clk);
+      if (pcs_valid !== 4'hF) fail($sformatf("pcs_valid is %b in test mode", pcs_valid));
+    end
+
+    // registers keep their values and take new ones
+    ring_check(0, REG_ID, TOP_ID);
+    for (int node = 0; node < NODES; node++) ring_check(node, REG_SCRATCH, 16'h3C00 + 16'(node));
+    for (int lane = 0; lane < LANES; lane++) begin
+      ring_check(lane + 1, REG_AMP, 16'd40 + 16'(lane));
+      ring_write(lane + 1, REG_AMP, 16'd48 + 16'(lane));
+      ring_check(lane + 1, REG_AMP, 16'd48 + 16'(lane));
+    end
+    ring_check(0, REG_COPY_CTRL + 2, 16'd300);
+    ring_write(0, REG_COPY_CTRL + 2, 16'd301);
+    ring_check(0, REG_COPY_CTRL + 2, 16'd301);
+    ring_write(2, REG_SCRATCH, 16'h5A5A);
+    ring_check(2, REG_SCRATCH, 16'h5A5A);
+    rst_n = 1'b1;
+    ring_rst_n = 1'b1;
+
+    // In test mode both sides of every crossing run on scan_clk, so the phase at
+    // which a write meets the node's snapshots is set by the frames alone. The
+    // writes here start 0 to 13 cycles apart to meet many of those phases, and
+    // the first read taken after each write must show it.
+    for (int node = 0; node < NODES; node++) begin
+      address = (node == 0) ? REG_COPY_CTRL + 8'd6 : REG_TAP_CTRL + 8'd2;
+      for (int delay = 0; delay < 14; delay++) begin
+        wait_ring(delay);
+        ring_write(node, address, 16'd400 + 16'(delay));
+        wait_ring(3);
+        ring_check(node, address, 16'd400 + 16'(delay));
+      end
+    end
+  endtask
+
   // watchdog
   initial begin
     #(WATCHDOG_NS);
@@ -1293,6 +1485,8 @@ module xtc_cluster_tb;
       "reset": run_reset();
       "ring": run_ring();
       "crossing": run_crossing();
+      "lms": run_lms();
+      "scan": run_scan();
       default: fail($sformatf("unknown test %s", test_name));
     endcase
     finish_bench();

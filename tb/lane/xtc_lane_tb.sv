@@ -66,6 +66,7 @@ module xtc_lane_tb;
   logic [7:0]   ring_out_data;
   logic         ring_out_valid;
   logic [3:0]   scan_out;
+  logic         test_mode = 1'b0;
 
   xtc_lane dut (
     .clk            (clk),
@@ -85,7 +86,7 @@ module xtc_lane_tb;
     .ring_out_data  (ring_out_data),
     .ring_out_valid (ring_out_valid),
     .scan_en        (1'b0),
-    .test_mode      (1'b0),
+    .test_mode      (test_mode),
     .scan_in        (4'd0),
     .scan_out       (scan_out)
   );
@@ -399,8 +400,16 @@ module xtc_lane_tb;
   int           expect_count;
   bit           case_checking = 1'b0;
 
+  // span of the decision words of a case, for the throughput figure
+  int           case_first_dec_cycle;
+  int           case_last_dec_cycle;
+
   always @(negedge clk) begin
     if (case_checking && dec_valid) begin
+      if (expect_dec_next == 0) begin
+        case_first_dec_cycle = cycle;
+      end
+      case_last_dec_cycle = cycle;
       if (expect_dec_next >= expect_count) begin
         fail($sformatf("extra decision word at cycle %0d", cycle));
       end else if (dec_data !== expect_lines[expect_dec_next][47:0]) begin
@@ -1002,7 +1011,16 @@ module xtc_lane_tb;
 
   // runs
   task automatic test_loop144;
+    int span;
     run_case("lane_loop144");
+    // Valid is held high in this case, so the fewest decisions a cycle is the whole
+    // words' symbols over the cycles from the first word to the last.
+    span = case_last_dec_cycle - case_first_dec_cycle + 1;
+    if ((span <= 0) || (expect_dec_next == 0)) begin
+      fail("the throughput case delivered no words");
+    end else begin
+      $display("FIGURE lane_symbols_per_cycle %0d", (24 * expect_dec_next) / span);
+    end
     run_case("lane_loop144_gaps");
   endtask
 
@@ -1067,11 +1085,34 @@ module xtc_lane_tb;
                      coefficient_of(reference_final[0])));
     end
 
-    // an echo beyond the coefficient's range drives the accumulator into saturation
+    // step 10 moves the accumulator by half of what step 11 does
+    reset_both();
+    ring_write(TAP_CTRL_ADDRESS, ENABLE | 16'd144);
+    ring_write(COEF_ADDRESS, 16'd48);
+    ring_write(LMS_CTRL_ADDRESS, 16'd10);
+    wait_ring(8);
+    transmitted.delete();
+    delays = {144};
+    amplitudes = {12};
+    make_lines(300, 1'b0, delays, amplitudes);
+    run_traffic();
+    first_cycle = traffic_first_cycle;
+    wait_clk(40);
+    wait_ring(16);
+    setup = default_setup();
+    setup.delay[0] = 144;
+    setup.enable[0] = 1'b1;
+    setup.accumulator[0] = 48 <<< 11;
+    setup.step = 10;
+    reference_run(first_cycle, cycle - 12, setup, no_change(), 1'b1, mismatches);
+    expect_register(COEF_ADDRESS, 16'(coefficient_of(reference_final[0])));
+
+    // An echo beyond the coefficient's range drives the accumulator into
+    // saturation. Step 15 acts as 11.
     reset_both();
     ring_write(TAP_CTRL_ADDRESS, ENABLE | 16'd144);
     ring_write(COEF_ADDRESS, 16'd250);
-    ring_write(LMS_CTRL_ADDRESS, 16'd11);
+    ring_write(LMS_CTRL_ADDRESS, 16'd15);
     wait_ring(8);
     transmitted.delete();
     delays = {144};
@@ -1085,7 +1126,7 @@ module xtc_lane_tb;
     setup.delay[0] = 144;
     setup.enable[0] = 1'b1;
     setup.accumulator[0] = 250 <<< 11;
-    setup.step = 11;
+    setup.step = 15;
     saturations = 0;
     reference_run(first_cycle, cycle - 12, setup, no_change(), 1'b1, mismatches);
     if (saturations == 0) begin
@@ -1326,6 +1367,10 @@ module xtc_lane_tb;
     bit     returned;
     int     refused;
     int     writes_kept;
+    int     restart_issued;
+    int     found;
+    logic [15:0] restart_delay [4];
+    logic [15:0] restart_value [4];
     logic [15:0] value;
 
     reset_both();
@@ -1492,7 +1537,7 @@ module xtc_lane_tb;
     transmitted.delete();
     delays = {144};
     amplitudes = {12};
-    make_lines(2600, 1'b0, delays, amplitudes);
+    make_lines(3000, 1'b0, delays, amplitudes);
 
     fork
       run_traffic();
@@ -1544,8 +1589,24 @@ module xtc_lane_tb;
         expect_register(SEARCH_STATUS_ADDRESS, 16'h0000);
         expect_register(SCRATCH_ADDRESS, 16'h0F0F);
 
+        // The reset cleared the peaks as well, and a search started now runs from a clean state.
+        expect_register(PEAK_ADDRESS, 16'h0000);
+        expect_register(PEAK_ADDRESS + 8'd1, 16'h0000);
+        ring_write(SEARCH_BASE_ADDRESS, 16'd144);
+        ring_write(SEARCH_STEPS_ADDRESS, 16'd2);
+        restart_issued = cycle;
+        ring_write(SEARCH_CTRL_ADDRESS, 16'd1);
+        value = 16'h0001;
+        for (int poll = 0; (poll < 20) && (value !== 16'h0002); poll++) begin
+          ring_read(SEARCH_STATUS_ADDRESS, value);
+        end
+        if (value !== 16'h0002) begin
+          fail($sformatf("the search started after the clk reset shows status %04h", value));
+        end
+        read_peaks(restart_delay, restart_value);
+
         // both together
-        wait_until_cycle(traffic_first_cycle + 1800);
+        wait_until_cycle(traffic_first_cycle + 2100);
         pulse_reset(1'b1, 1'b1);
         epoch_last[1] = reset_assert_edge - 6;
         epoch_first[2] = reset_release_edge + 1;
@@ -1570,6 +1631,31 @@ module xtc_lane_tb;
       fail($sformatf("%0d wrong decisions with the 144 UI tap", decisions_wrong(0, 7)));
     end
     reference_run(epoch_first[1], epoch_last[1], cleared, no_change(), 1'b1, mismatches);
+    found = -1;
+    for (int k = restart_issued; (k <= restart_issued + 120) && (found < 0); k++) begin
+      int first_word;
+      first_word = -1;
+      for (int m = 0; m < reference_cycles.size(); m++) begin
+        if (reference_cycles[m] >= k - 1) begin
+          first_word = m;
+          break;
+        end
+      end
+      if (first_word < 0) begin
+        break;
+      end
+      search_reference(first_word, 144, 2, 0);
+      if (peaks_agree(restart_delay, restart_value)) begin
+        found = k;
+      end
+    end
+    if (found < 0) begin
+      fail($sformatf("peaks of the search after the clk reset match no start edge: %04h %04h %04h %04h",
+                     restart_delay[0], restart_delay[1], restart_delay[2], restart_delay[3]));
+    end else begin
+      $display("search after the clk reset: start found at edge %0d, strongest peak at %0d UI", found,
+               restart_delay[0][10:0]);
+    end
     reference_run(epoch_first[2], epoch_last[2], cleared, no_change(), 1'b1, mismatches);
 
     // The clk domain enters reset at the second edge after the pin falls: the word
@@ -1588,6 +1674,23 @@ module xtc_lane_tb;
         fail($sformatf("the word launched in the first cycle after reset (%0d) was lost", epoch_first[e]));
       end
     end
+
+    // In test mode the synchronizers hold their outputs released, so neither reset pin
+    // reaches a register, and clk registers are still taken and written.
+    ring_write(SCRATCH_ADDRESS, 16'h3C3C);
+    ring_write(AMP_ADDRESS, 16'd44);
+    test_mode = 1'b1;
+    rst_n = 1'b0;
+    ring_rst_n = 1'b0;
+    wait_ring(4);
+    expect_register(SCRATCH_ADDRESS, 16'h3C3C);
+    expect_register(AMP_ADDRESS, 16'd44);
+    ring_write(AMP_ADDRESS, 16'd36);
+    expect_register(AMP_ADDRESS, 16'd36);
+    rst_n = 1'b1;
+    ring_rst_n = 1'b1;
+    wait_ring(4);
+    test_mode = 1'b0;
   endtask
 
   // watchdog
