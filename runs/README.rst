@@ -3,7 +3,9 @@ Runs
 
 One row a run that decided something. Slack figures are at SS (0.63 V, 100 C)
 with 5% derates and the specification's uncertainty, ideal clocks unless the
-row says otherwise. Area is standard-cell area without memories.
+row says otherwise. Area is standard-cell area without memories. The sign-off
+command's own figures are kept in ``signoff.csv``, written by its ``--record``
+option.
 
 .. list-table::
    :header-rows: 1
@@ -85,3 +87,14 @@ row says otherwise. Area is standard-cell area without memories.
      - 0
      - 27,597 cells
      - :doc:`r1-lane-route`
+   * - r2
+     - f265447 (layout), later benches
+     - lane (4 taps)
+     - whole sign-off, SIGNOFF PASS
+     - +33.8
+     - 0
+     - +12.0
+     - 0
+     - 0
+     - 27,597 cells
+     - :doc:`r2-lane-signoff`
