@@ -15,21 +15,22 @@ register ring, with 31 memories in all.
 The cluster as placed at global placement: the receive macro on the south edge,
 the four lanes over it, and the top's logic and 11 memories in the north strip.
 
-The design is **not signed off**. The lane has been routed to GDS and through
-one whole sign-off run, which passed every layout, timing, DRC, LVS and IR
-check and failed only items of the bench and the configuration (run r1). The
-cluster has been taken through global placement; its clock tree, routing, GDS
-and sign-off are open.
+The design is **not signed off**. The lane partition is signed off at its own
+level: its whole sign-off run gives SIGNOFF PASS (run r2). The cluster has been
+taken through global placement with the lane's planning views; its clock tree,
+routing, GDS, flat timing across the levels and sign-off are open.
 
 ## Targets against results
 
 Figures come from the runs named in the last column (records in `runs/`).
-Runs p3 and p4 used the RTL of commit `ce73e95` and the flow of `58692f7`; run
-r1 is commit `f265447`.
+Runs p3 and p4 used the RTL of commit `ce73e95` and the flow of `58692f7`; runs
+r1 and r2 signed off the layout of commit `f265447` (r2 with the benches of
+commit `6485c74`'s parent).
 
 | Target (specification) | Limit | Result | Status | Run |
 |---|---|---|---|---|
-| Main clock, lane, routed | 0.888 ns at SS and FF | setup +33.8 ps, hold +12.0 ps in sign-off, func and shift | met | r1 |
+| Lane sign-off | SIGNOFF PASS | SIGNOFF PASS, 28 checks | met | r2 |
+| Main clock, lane, routed | 0.888 ns at SS and FF | setup +33.8 ps, hold +12.0 ps in sign-off, func and shift | met | r2 |
 | Lane insertion and skew | inside the cluster's window | 203 to 220 ps from the lane's clk pin at SS, skew 23.6 ps | met in the lane | r1 |
 | Lane IR drop | 0.5% (its share of 2.5%) | 0.34% | met | r1 |
 | Lane DRC, LVS, routing | clean | 0 markers outside the stock rules, LVS pass, 0 router markers | met | r1 |
