@@ -6,7 +6,7 @@ export PLATFORM_DIR
 
 LANE_DIR = build/xtc_lane
 CLUSTER_DIR = build/xtc_cluster
-LANE_VIEWS = $(CLUSTER_DIR)/lane
+LANE_VIEWS = $(LANE_DIR)/views
 
 design_files = $(shell python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' $(1))
 LANE_RTL := $(call design_files,designs/xtc_lane.json)
@@ -30,7 +30,7 @@ include tools/tools.mk
 DIGEST_VARS = $(SYNTH_VT) $(PLATFORM_DIR)
 
 .PHONY: all synth-lane floorplan-lane place-lane check-floorplan equiv-lane synth-cluster \
-  lane-views floorplan-cluster place-cluster check-cluster-floorplan check-views pictures test-model ci
+  floorplan-cluster place-cluster check-cluster-floorplan check-views pictures test-model test
 
 all: place-lane check-floorplan equiv-lane gds-lane views-lane place-cluster check-cluster-floorplan
 
@@ -39,7 +39,6 @@ floorplan-lane: $(LANE_DIR)/floorplan.odb
 place-lane: $(LANE_DIR)/placed.def
 equiv-lane: $(LANE_DIR)/equiv.pass
 synth-cluster: $(CLUSTER_DIR)/synth.v
-lane-views: $(LANE_VIEWS)/xtc_lane.lef
 floorplan-cluster: $(CLUSTER_DIR)/floorplan.odb
 place-cluster: $(CLUSTER_DIR)/placed.def
 
@@ -94,24 +93,6 @@ $(LANE_DIR)/placed.def: $(LANE_DIR)/floorplan.odb $(LANE_DIR)/place.digest
 	cat $(LANE_DIR)/reports/place_slack.txt $(LANE_DIR)/reports/place_area.txt
 
 $(LANE_DIR)/placed.v: $(LANE_DIR)/placed.def
-
-# Planning views of the lane from its placed database, until the routed lane writes its own
-$(LANE_VIEWS)/views.digest: constraints/xtc_lane.func.sdc flow/xtc_lane.settings.tcl flow/read_libraries.tcl \
-  flow/xtc_cluster.lane_abstract.tcl flow/cluster_lane_abstract.py FORCE
-	$(write_digest)
-
-# Each corner's view is written in a session of its own.
-$(LANE_VIEWS)/xtc_lane.lef: $(LANE_DIR)/placed.def $(LANE_VIEWS)/views.digest
-	mkdir -p $(LANE_VIEWS)
-	for corner in ss tt ff; do \
-	  LANE_CORNER=$$corner LANE_DB=$(LANE_DIR)/placed.odb LANE_SDC=constraints/xtc_lane.func.sdc LANE_VIEWS=$(LANE_VIEWS) \
-	    $(LAYOUT) flow/xtc_cluster.lane_abstract.tcl > $(LANE_VIEWS)/abstract_$$corner.log 2>&1 \
-	    || { tail -20 $(LANE_VIEWS)/abstract_$$corner.log; exit 1; }; \
-	done
-	python3 flow/cluster_lane_abstract.py --lef $(LANE_VIEWS)/xtc_lane.raw.lef \
-	  --settings flow/xtc_lane.settings.tcl --out $(LANE_VIEWS)/xtc_lane.lef
-
-$(LANE_VIEWS)/xtc_lane_ss.lib $(LANE_VIEWS)/xtc_lane_tt.lib $(LANE_VIEWS)/xtc_lane_ff.lib: $(LANE_VIEWS)/xtc_lane.lef
 
 # Cluster layout
 CLUSTER_ENV = NETLIST=$(CLUSTER_DIR)/synth.v SDC_FILE=constraints/xtc_cluster.func.sdc \
@@ -264,3 +245,75 @@ signoff-lane: $(LANE_DIR)/final.gds $(LANE_DIR)/views/xtc_lane.lef
 # Continuous integration: the checks that every landing runs
 test:
 	scripts/ci.sh
+
+# Cluster from the clock tree to the GDS, on the routed lane's views
+CLUSTER_STAGE_ENV = $(CLUSTER_ENV) LANE_VIEWS=$(LANE_VIEWS) LAYOUT_THREADS=$(LAYOUT_THREADS)
+CLUSTER_LAYOUT_TCL = flow/xtc_cluster.settings.tcl flow/xtc_cluster.scenes.tcl flow/xtc_cluster.insertion.tcl \
+  flow/xtc_lane.reports.tcl constraints/xtc_cluster.func.sdc constraints/xtc_cluster.shift.sdc \
+  views/rx_macro_ss.lib views/rx_macro_ff.lib $(LANE_VIEWS)/xtc_lane.lef \
+  $(LANE_VIEWS)/xtc_lane_ss.lib $(LANE_VIEWS)/xtc_lane_ff.lib $(LANE_VIEWS)/clock_ss.txt $(LANE_VIEWS)/clock_ff.txt
+
+.PHONY: cts-cluster route-cluster final-cluster gds-cluster
+
+cts-cluster: $(CLUSTER_DIR)/cts.odb
+route-cluster: $(CLUSTER_DIR)/routed.odb
+final-cluster: $(CLUSTER_DIR)/final.def
+gds-cluster: $(CLUSTER_DIR)/final.gds
+
+$(CLUSTER_DIR)/cts.digest: $(CLUSTER_LAYOUT_TCL) flow/xtc_cluster.cts.tcl FORCE
+	$(write_digest)
+
+$(CLUSTER_DIR)/cts.odb: $(CLUSTER_DIR)/placed.def $(CLUSTER_DIR)/cts.digest
+	$(CLUSTER_STAGE_ENV) $(LAYOUT) flow/xtc_cluster.cts.tcl > $(CLUSTER_DIR)/cts.log 2>&1 \
+	  || { tail -20 $(CLUSTER_DIR)/cts.log; exit 1; }
+	cat $(CLUSTER_DIR)/reports/cts_slack.txt
+	head -30 $(CLUSTER_DIR)/reports/cts_insertion.txt
+
+$(CLUSTER_DIR)/route.digest: $(CLUSTER_LAYOUT_TCL) flow/xtc_cluster.route.tcl FORCE
+	$(write_digest)
+
+$(CLUSTER_DIR)/routed.odb: $(CLUSTER_DIR)/cts.odb $(CLUSTER_DIR)/route.digest
+	$(CLUSTER_STAGE_ENV) $(LAYOUT) flow/xtc_cluster.route.tcl > $(CLUSTER_DIR)/route.log 2>&1 \
+	  || { tail -20 $(CLUSTER_DIR)/route.log; exit 1; }
+	cat $(CLUSTER_DIR)/reports/route_slack.txt
+	grep '^router markers' $(CLUSTER_DIR)/route.log
+
+$(CLUSTER_DIR)/finish.digest: $(CLUSTER_LAYOUT_TCL) flow/xtc_cluster.finish.tcl FORCE
+	$(write_digest)
+
+$(CLUSTER_DIR)/final.def: $(CLUSTER_DIR)/routed.odb $(CLUSTER_DIR)/finish.digest
+	$(CLUSTER_STAGE_ENV) $(LAYOUT) flow/xtc_cluster.finish.tcl > $(CLUSTER_DIR)/finish.log 2>&1 \
+	  || { tail -20 $(CLUSTER_DIR)/finish.log; exit 1; }
+	cat $(CLUSTER_DIR)/reports/final_slack.txt
+	grep '^router markers' $(CLUSTER_DIR)/finish.log
+
+$(CLUSTER_DIR)/final.odb $(CLUSTER_DIR)/final.v $(CLUSTER_DIR)/final.spef: $(CLUSTER_DIR)/final.def
+
+# GDS merged by KLayout from the kit's cell layouts and the lane's GDS; the memory and the receive
+# macro have none and stay empty
+CLUSTER_GDS_LEFS = $(LANE_GDS_LEFS) views/rx_macro.lef $(LANE_VIEWS)/xtc_lane.lef
+
+$(CLUSTER_DIR)/final.gds: $(CLUSTER_DIR)/final.def $(LANE_DIR)/final.gds flow/xtc_cluster.stream.py
+	klayout -zz -r flow/xtc_cluster.stream.py -rd design=$(CLUSTER_DIR)/final.def -rd out=$@ \
+	  -rd tech=$(PLATFORM_DIR)/KLayout/asap7.lyt -rd lefs="$(abspath $(CLUSTER_GDS_LEFS))" \
+	  -rd layouts="$(LANE_GDS_CELLS)" -rd blocks="$(LANE_DIR)/final.gds" \
+	  -rd allow_empty='fake.*|rx_macro' > $(CLUSTER_DIR)/stream.log 2>&1 \
+	  || { tail -20 $(CLUSTER_DIR)/stream.log; exit 1; }
+
+# Flat timing and clock insertion of the routed cluster with its lanes' netlists and parasitics
+.PHONY: flat-timing clock-insertion signoff-cluster
+
+flat-timing: $(CLUSTER_DIR)/final.def $(LANE_DIR)/final.def
+	sta -no_init -exit scripts/flat_timing.tcl > $(CLUSTER_DIR)/reports/flat_timing.log 2>&1; \
+	  status=$$?; grep -A6 '^scene' $(CLUSTER_DIR)/reports/flat_timing.log; tail -2 $(CLUSTER_DIR)/reports/flat_timing.log; \
+	  test $$status -eq 0 && grep -q '^FLAT PASS' $(CLUSTER_DIR)/reports/flat_timing.log
+
+clock-insertion: $(CLUSTER_DIR)/final.def $(LANE_DIR)/final.def
+	sta -no_init -exit scripts/clock_insertion.tcl > $(CLUSTER_DIR)/reports/clock_insertion.log 2>&1; \
+	  status=$$?; grep -A24 '^clock' $(CLUSTER_DIR)/reports/clock_insertion.log; \
+	  test $$status -eq 0 && grep -q '^INSERTION PASS' $(CLUSTER_DIR)/reports/clock_insertion.log
+
+# Whole sign-off of the cluster, after the lane's own, and the project's checks across the levels
+signoff-cluster: $(CLUSTER_DIR)/final.gds $(LANE_VIEWS)/xtc_lane.lef
+	signoff run signoff/xtc_cluster.toml --out build/signoff/xtc_cluster
+	$(MAKE) flat-timing clock-insertion

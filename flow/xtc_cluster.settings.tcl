@@ -91,3 +91,49 @@ set scan_chains 4
 set scan_first_chain 16
 set scan_band_height 4.32
 set synchronizer_first_stage {*.stage1$*}
+
+# Timing from the clock tree on
+set timing_corners {SS FF}
+set timing_modes {func constraints/xtc_cluster.func.sdc shift constraints/xtc_cluster.shift.sdc}
+
+# Clock tree
+# The platform prices clock wires at 51 ohm/um, where the tree's M4 and M5 have about 20.
+set clock_estimate_layer M5
+set clock_trunk_layers M4-M5
+set clock_trunk_cell BUFx16f_ASAP7_75t_SL
+set clock_tap_cell BUFx12f_ASAP7_75t_SL
+set clock_buffers {BUFx4_ASAP7_75t_SL BUFx6f_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL}
+set clock_tree_options {-no_timing}
+# Eight taps of 36 x 35 um across the strip for clk, four of 72 x 35 um for the ring clock
+set clock_region_size 40.0
+set ring_region_size 80.0
+set clock_gate_min_sinks 16
+set clock_gate_max_sinks 200
+set clock_tap_sizes {
+  BUFx24_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL BUFx8_ASAP7_75t_SL
+  BUFx6f_ASAP7_75t_SL BUFx4_ASAP7_75t_SL BUFx3_ASAP7_75t_SL BUFx2_ASAP7_75t_SL
+}
+set clock_delay_cell BUFx2_ASAP7_75t_SL
+set clock_delay_limit 12
+set clock_balance_tolerance 3.0
+# Insertion window at SS from u_rx/clk_out, in ps. The tree aims at its middle, where the root's
+# delay chain puts the mean of every register and memory clock pin.
+set clock_window {355 452}
+set clock_target 400
+set clock_root_delay_limit 24
+
+# Repair after the clock tree
+set setup_margin 5.0
+set hold_margin 10.0
+
+# Routing
+# Share of each layer's capacity that global routing leaves for detailed routing. The gaps between
+# the strip's memory pairs overflowed at 0.25.
+set global_route_adjustments {M2-M7 0.10}
+set detailed_route_time_limit 3000
+
+# Fill
+set filler_cells {
+  FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L
+  FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL
+}

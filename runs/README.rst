@@ -98,3 +98,14 @@ option.
      - 0
      - 27,597 cells
      - :doc:`r2-lane-signoff`
+   * - r3
+     - this record's commit
+     - cluster
+     - routed, flat timing fails
+     - +2.2 (top alone), -286.8 (flat)
+     - -51,601 (flat)
+     - +10.5
+     - 0 after detailed route
+     - 0 router markers
+     - not measured
+     - :doc:`r3-cluster-route`
