@@ -33,13 +33,18 @@ signoff_step() {
   [ "$status" -eq 0 ] && grep -Eq '^SIGNOFF (PARTIAL|OPEN|PASS)' "$log"
 }
 
-# Function checks of both levels run beside the flow, on their own cores.
-signoff_step "$logs/lane_function.out" signoff/xtc_lane.toml --only lock,design,bench,mutants \
-  --out build/signoff/ci-lane > /dev/null 2>&1 &
-lane_function=$!
-signoff_step "$logs/cluster_function.out" signoff/xtc_cluster.toml --only lock,design,bench,mutants \
-  --out build/signoff/ci-cluster > /dev/null 2>&1 &
-cluster_function=$!
+# Function checks of both levels run beside the flow, one level after the other, so that the
+# mutant runs of the two levels never hold memory at the same time.
+function_checks() {
+  signoff_step "$logs/lane_function.out" signoff/xtc_lane.toml --only lock,design,bench,mutants \
+    --out build/signoff/ci-lane > /dev/null 2>&1
+  echo $? > "$logs/lane_function.status"
+  signoff_step "$logs/cluster_function.out" signoff/xtc_cluster.toml --only lock,design,bench,mutants \
+    --out build/signoff/ci-cluster > /dev/null 2>&1
+  echo $? > "$logs/cluster_function.status"
+}
+function_checks &
+function_pid=$!
 
 step model_tests make test-model
 step macro_views make check-views
@@ -52,9 +57,10 @@ step lane_early signoff_step "$logs/lane_early.out" signoff/xtc_lane.toml --earl
 step cluster_synthesis make synth-cluster SYNTH_THREADS=4
 step cluster_early signoff_step "$logs/cluster_early.out" signoff/xtc_cluster.toml --early build/xtc_cluster/synth.v
 
-step lane_function wait "$lane_function"
+wait "$function_pid"
+step lane_function test "$(cat "$logs/lane_function.status" 2>/dev/null)" = 0
 tail -15 "$logs/lane_function.out"
-step cluster_function wait "$cluster_function"
+step cluster_function test "$(cat "$logs/cluster_function.status" 2>/dev/null)" = 0
 tail -15 "$logs/cluster_function.out"
 
 if [ "$failed" -ne 0 ]; then
