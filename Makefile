@@ -304,9 +304,11 @@ $(CLUSTER_DIR)/final.gds: $(CLUSTER_DIR)/final.def $(LANE_DIR)/final.gds flow/xt
 .PHONY: flat-timing clock-insertion signoff-cluster
 
 flat-timing: $(CLUSTER_DIR)/final.def $(LANE_DIR)/final.def
-	sta -no_init -exit scripts/flat_timing.tcl > $(CLUSTER_DIR)/reports/flat_timing.log 2>&1; \
-	  status=$$?; grep -A6 '^scene' $(CLUSTER_DIR)/reports/flat_timing.log; tail -2 $(CLUSTER_DIR)/reports/flat_timing.log; \
-	  test $$status -eq 0 && grep -q '^FLAT PASS' $(CLUSTER_DIR)/reports/flat_timing.log
+	status=0; for mode in func shift; do \
+	  FLAT_MODE=$$mode sta -no_init -exit scripts/flat_timing.tcl > $(CLUSTER_DIR)/reports/flat_timing_$$mode.log 2>&1 \
+	    && grep -q '^FLAT PASS' $(CLUSTER_DIR)/reports/flat_timing_$$mode.log || status=1; \
+	  grep -A2 '^scene' $(CLUSTER_DIR)/reports/flat_timing_$$mode.log; tail -2 $(CLUSTER_DIR)/reports/flat_timing_$$mode.log; \
+	done; test $$status -eq 0
 
 clock-insertion: $(CLUSTER_DIR)/final.def $(LANE_DIR)/final.def
 	sta -no_init -exit scripts/clock_insertion.tcl > $(CLUSTER_DIR)/reports/clock_insertion.log 2>&1; \

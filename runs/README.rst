@@ -101,11 +101,11 @@ option.
    * - r3
      - this record's commit
      - cluster
-     - routed, flat timing fails
-     - +2.2 (top alone), -286.8 (flat)
-     - -51,601 (flat)
-     - +10.5
+     - GDS, whole sign-off, SIGNOFF FAIL
+     - -14 (sign-off), -41.2 (flat)
+     - 
+     - -26 (sign-off), -96.9 (flat, shift)
      - 0 after detailed route
-     - 0 router markers
-     - not measured
+     - 0 router markers, drc pass
+     - 25,913 cells
      - :doc:`r3-cluster-route`

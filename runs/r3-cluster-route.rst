@@ -63,25 +63,53 @@ The detailed route ended with no router marker. Repair after global routing
 warned of 2,318 tracks of overflow on gcell edges that its incremental
 reroute could not remove; the detailed router cleared them.
 
-Flat timing across the levels (``make flat-timing``: the cluster's final
-netlist, each lane's netlist under its instance with ``read_spef -path``)
-fails:
+Flat timing across the levels (``make flat-timing``, one sta session a mode:
+the cluster's final netlist and each lane's netlist under its instance with
+``read_spef -path``) fails on hold and, by a little, on setup:
 
-::
+.. list-table::
+   :header-rows: 1
 
-   scene       setup_wns    setup_tns   hold_wns     hold_tns  capture_setup   capture_hold
-   func_ss        -286.8     -51601.0       32.8          0.0         -286.8          562.9
-   func_ff        -166.7     -28524.0       11.9          0.0         -166.7          537.2
-   shift_ss        250.1          0.0       32.8          0.0           none           none
-   shift_ff        356.0          0.0       11.9          0.0           none           none
-   FLAT FAIL: negative slack or no sample capture path in 2 scenes (ps)
+   * - Scene
+     - Setup WNS (ps)
+     - Hold WNS (ps)
+     - Sample capture setup / hold (ps)
+   * - func SS
+     - -41.2
+     - -41.2
+     - +89.1 / +101.3
+   * - func FF
+     - +83.9
+     - -32.4
+     - +83.9 / +243.8
+   * - shift SS
+     - -83.6
+     - -96.9
+     -
+   * - shift FF
+     -
+     - -79.5
+     -
 
-The worst path shown runs from the top's ring node (``hold_data``, ring_clk)
-through a chain of repair buffers to a copy's ``primed`` register (clk), a
-crossing bounded by ``set_max_delay``; the sample-capture column reads the
-same worst figure. The cause has not been read out yet. The router's own
-report, with the lanes as views, shows no such path, so the flat script's
-constraints or the views' arcs differ from the run that built the layout.
-This is the first thing to settle in the next run. The cluster's whole
-sign-off was started on this layout and had not finished when this record was
-written.
+The project's insertion script on the final layouts passes: every clk pin,
+inside the lanes too, lies 376.3 to 403.5 ps from ``u_rx/clk_out`` at SS
+(27.3 ps of spread), ring_clk 381.3 to 422.4 ps from its port.
+
+The whole sign-off of the cluster (57 minutes) ended SIGNOFF FAIL with 25 checks
+passing, drc, lvs, routing, clocks, levels, gatesim, mutants, bench and equiv
+among them. It failed:
+
+- slack: setup -14 ps at func SS on 3 endpoints into ``u_lane0/agg_data``;
+  hold -17 ps (SS), -20 ps (TT) and -26 ps (FF, 2,703 endpoints, scan hops).
+  Sign-off reports no clock reconvergence pessimism credit on paths that share
+  about 290 ps of tree, while the flow's own repair took it (43 ps on one
+  path), so hold was repaired against a credit that sign-off never gives. The
+  next run repairs hold without it and adds TT to the repair scenes.
+- ir: VDD 3.64%, VSS 5.93%, VDDA 6.53% against 2%, with VSS and VDDA worst at
+  the macro: the bump map and straps over the macro need rework.
+- electrical: the ring_clk port has no buffer.
+- crossings: 4,494 crossings have no entry in the cluster's configuration yet.
+- record: no cluster row in ``signoff.csv``.
+
+Not run on the final cluster netlist: the equivalence check and the shift
+simulation.

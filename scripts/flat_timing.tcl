@@ -1,4 +1,5 @@
-# Flat timing of the routed cluster with its lanes, in sta: sta -no_init -exit scripts/flat_timing.tcl
+# Flat timing of the routed cluster with its lanes, in sta, one mode a session:
+# FLAT_MODE=func sta -no_init -exit scripts/flat_timing.tcl
 # Each lane's routed netlist and parasitics stand in for its view under its instance, so paths into,
 # out of and inside the lanes are timed as one design, with the top's constraints.
 # FLAT_REPORT names the report; FLAT_CLUSTER and FLAT_LANE the two levels' build folders.
@@ -10,7 +11,9 @@ set platform [setting PLATFORM_DIR /opt/orfs/flow/platforms/asap7]
 set cluster_dir [setting FLAT_CLUSTER build/xtc_cluster]
 set lane_dir [setting FLAT_LANE build/xtc_lane]
 set corners {SS FF}
-set modes {func constraints/xtc_cluster.func.sdc shift constraints/xtc_cluster.shift.sdc}
+# The constraints' port budgets hang on reference pins, which one session can't hold for two modes.
+set mode [setting FLAT_MODE func]
+set modes [dict create $mode constraints/xtc_cluster.$mode.sdc]
 set lanes {u_lane0 u_lane1 u_lane2 u_lane3}
 
 # A missing input ends the run, and the caller's check fails with it.
@@ -60,6 +63,12 @@ read_spef $cluster_dir/final.spef
 foreach lane $lanes {
   read_spef -path $lane $lane_dir/final.spef
 }
+
+# The port budgets count from the registers' mean arrival in each scene, which exists only now
+# that the scenes have their parasitics, so the constraints are read again.
+dict for {mode sdc} $modes {
+  read_sdc -mode $mode $sdc
+}
 set scene_names [lmap scene [sta::scenes] { expr {[catch {$scene name} name] ? $scene : $name} }]
 
 if {[info exists flat_load_only]} return
@@ -90,7 +99,7 @@ foreach scene $scene_names {
 }
 
 # Worst paths of each scene, for the record
-set report [setting FLAT_REPORT $cluster_dir/reports/flat_timing.txt]
+set report [setting FLAT_REPORT $cluster_dir/reports/flat_timing_$mode.txt]
 file mkdir [file dirname $report]
 set out [open $report w]
 puts $out [join $lines \n]

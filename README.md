@@ -18,8 +18,10 @@ the four lanes over it, and the top's logic and 11 memories in the north strip.
 The design is **not signed off**. The lane partition is signed off at its own
 level: its whole sign-off run gives SIGNOFF PASS (run r2). The cluster has a first
 clock tree and route on the routed lane's views (run r3): every clk sink lies
-377 to 405 ps from the macro's clock output at SS, but flat timing across the
-levels fails at -286.8 ps, and its GDS and whole sign-off are open.
+377 to 405 ps from the macro's clock output at SS, and it reached GDS, but its
+whole sign-off fails on hold (-26 ps), a small setup miss (-14 ps), IR drop,
+one clock-port buffer and unlisted crossings, and flat timing across the levels
+fails on hold.
 
 ## Targets against results
 
@@ -45,13 +47,14 @@ commit `6485c74`'s parent).
 | Lane outline | 52% utilization, about 1:2.5 | 64.368 x 157.680 um, 52.3% at floorplan | met | p3 |
 | Channels between lanes | at most 12 um | 9.024 um | met | p4 |
 | Reserved M6 over the lanes | a third of the tracks | 32.9% of the height in 18 bands | met | p3 |
-| Insertion and skew, cluster | 595 ps, 100 ps; window 355 to 452 ps | 377 to 405 ps, 28 ps spread, from the router's report | met, not yet by the project's script | r3 |
-| Flat timing across the levels | no negative slack at SS and FF | func SS -286.8 ps, func FF -166.7 ps; shift met | missed | r3 |
+| Insertion and skew, cluster | 595 ps, 100 ps; window 355 to 452 ps | 376.3 to 403.5 ps, 27.3 ps spread (`make clock-insertion`) | met | r3 |
+| Flat timing across the levels | no negative slack at SS and FF | setup -41.2 ps, hold -41.2 ps (func SS), -96.9 ps (shift SS) | missed | r3 |
+| Cluster sign-off | SIGNOFF PASS | SIGNOFF FAIL: slack, ir, electrical, crossings, record | missed | r3 |
 | Port budgets (PCS 400 ps, ring 1.8/2.0 ns, scan 2.0 ns) | as stated | constrained, early sign-off passes | open until routed | early |
 | Scan chains | full scan, every chain shifts | lane 4 chains, cluster 20, all shift (`make scan-shift-lane scan-shift-cluster`) | met at placement | p3, p4 |
 | No unknown control output after reset | four-state | none unknown (`make xcheck`) | met on RTL | xcheck |
-| Static IR drop, cluster | VDD, VSS 2.0% in the top, VDDA 2% | not run | open | |
-| Cluster DRC, LVS | clean | not run | open | |
+| Static IR drop, cluster | VDD, VSS 2.0% in the top, VDDA 2% | VDD 3.64%, VSS 5.93%, VDDA 6.53% | missed | r3 |
+| Cluster DRC, LVS | clean | pass | met | r3 |
 
 ## Layout of the repository
 
@@ -92,7 +95,7 @@ reset check, the cluster's synthesis, and the early sign-off of both levels.
 
 ## Open
 
-- The cluster's flat timing miss, its GDS and its whole sign-off.
+- The cluster's sign-off misses (hold without reconvergence credit, IR drop over the macro, the ring_clk port buffer, crossing entries) and flat timing.
 - The insertion and skew script on the final layouts, the cluster's IR drop
   and the VDDA drop.
   The shift simulation and the four-state reset check run on the placed
