@@ -1,6 +1,6 @@
 # Tool commands for the Makefile's steps (tools/README.rst says which tool runs which step)
 
-LAYOUT = laypnr -exit
+LAYOUT = LAYOUT_HOOKS=tools/layout_hooks.tcl laypnr -exit
 SYNTH_THREADS ?= 8
 SYNTH_VT ?= R L SL
 
@@ -29,6 +29,9 @@ $(CLUSTER_DIR)/synth.v: $(CLUSTER_DIR)/synth.digest
 	  > $(CLUSTER_DIR)/synth.log 2>&1 || { tail -20 $(CLUSTER_DIR)/synth.log; exit 1; }
 	grep -E 'FLOW-04[0-2]' $(CLUSTER_DIR)/synth.log
 	cat $(CLUSTER_DIR)/synth_vt.txt
+
+$(LANE_DIR)/equiv.digest: $(LANE_RTL) tools/eqcheck_lane.sh FORCE
+	$(write_digest)
 
 # Equivalence of the placed lane with its RTL
 # eqcheck refuses paths through links, so it runs in the real build folder.
