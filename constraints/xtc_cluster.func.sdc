@@ -55,14 +55,17 @@ set_output_delay -max 444 {*}$clk_edge [get_ports scan_out*]
 set_output_delay -min 0 {*}$clk_edge [get_ports scan_out*]
 
 # Resets
-# The resets are asynchronous. Their input delays only give the timer a start, one clk period
-# bounds every path from them, and their hold checks stay.
+# The resets are asynchronous. Their input delays only give the timer a start, and one clk period
+# bounds every path from them.
 set_input_delay 0 {*}$clk_edge [get_ports rst_n]
 set_input_delay 0 {*}$ring_edge [get_ports ring_rst_n]
 # rst_n is asynchronous and is synchronized into both domains, so one clk period bounds it.
 set_max_delay 888 -ignore_clock_latency -from [get_ports rst_n]
 # ring_rst_n is asynchronous and is synchronized into both domains, so one clk period bounds it.
 set_max_delay 888 -ignore_clock_latency -from [get_ports ring_rst_n]
+# Each reset reaches only the first stages of its synchronizers, which settle its release, so the
+# resets have no hold relation with either clock.
+set_false_path -hold -from [get_ports {rst_n ring_rst_n}]
 
 # Crossings between clk and ring_clk
 # Every crossing is a synchronizer or a word held behind a synchronized request, so one clk period bounds it.

@@ -1,5 +1,6 @@
 # Clock trees of the cluster, balanced with the lanes' own insertion, and the repair of setup and hold behind them
 source flow/xtc_cluster.settings.tcl
+source $::env(LAYOUT_HOOKS)
 source flow/xtc_cluster.scenes.tcl
 source flow/xtc_cluster.insertion.tcl
 source flow/xtc_lane.reports.tcl
@@ -163,14 +164,24 @@ foreach sink $sinks {
 # Ring clock root
 # The ring's mux sits by the ring_clk port on the west edge. A buffer beside it drives an H-tree
 # of four taps over the strip and a spine to the lanes' ring_clk pins.
-lassign [mux_output [$block findNet ring_clk]] ring_mux ring_net
+# The port reaches the mux through a buffer of its own, as every switching port must.
+set ring_port_net [$block findNet ring_clk]
+set ring_port_pins [lmap iterm [$ring_port_net getITerms] { expr {[$iterm isInputSignal] ? $iterm : [continue]} }]
+lassign [iterm_location [lindex $ring_port_pins 0]] port_x port_y
+set ring_port_out [add_clock_cell ring_clk_port $clock_tap_cell $ring_port_net \
+  [expr {max($port_x - 1.5, [lindex $core_box 0] + 1.0)}] $port_y]
+foreach pin $ring_port_pins {
+  $pin disconnect
+  $pin connect $ring_port_out
+}
+lassign [mux_output $ring_port_out] ring_mux ring_net
 set ring_sinks [lmap iterm [$ring_net getITerms] { expr {[$iterm isInputSignal] ? $iterm : [continue]} }]
 lassign [iterm_location [$ring_mux findITerm Y]] mux_x mux_y
 set ring_root [add_clock_cell ring_clk_root $clock_trunk_cell $ring_net [expr {$mux_x + 1.0}] $mux_y]
 foreach sink $ring_sinks {
   $sink disconnect
 }
-lappend trunk_nets $ring_net $ring_root
+lappend trunk_nets $ring_port_net $ring_port_out $ring_net $ring_root
 
 set clock_taps {}
 build_branch ring_clk_strip $ring_root $strip_box $ring_region_size
@@ -309,11 +320,13 @@ set scan_up [add_clock_cell scan_clk_up $clock_trunk_cell $scan_root [lindex $ch
   [expr {($foot_y + [lindex $strip_box 1]) / 2.0}]]
 set scan_strip [add_clock_cell scan_clk_strip $clock_trunk_cell $scan_up [lindex $channels 0] \
   [expr {[lindex $strip_box 1] + 1.0}]]
+lassign [iterm_location [$clock_mux findITerm Y]] clock_mux_x clock_mux_y
+set scan_register [add_clock_cell scan_clk_register $clock_tap_cell $scan_root $clock_mux_x $clock_mux_y]
 foreach pin $scan_pins {
   $pin disconnect
-  $pin connect [expr {[$pin getInst] eq $ring_mux ? $scan_strip : $scan_root}]
+  $pin connect [expr {[$pin getInst] eq $ring_mux ? $scan_strip : $scan_register}]
 }
-lappend trunk_nets $scan_net $scan_root $scan_up $scan_strip
+lappend trunk_nets $scan_net $scan_root $scan_up $scan_strip $scan_register
 
 # Trunk wiring
 # The trunk's nets get twice the width and spacing and stay on M4 and M5, which the estimates
@@ -322,7 +335,7 @@ lappend trunk_nets $scan_net $scan_root $scan_up $scan_strip
 create_ndr -name clock_trunk -width *2 -spacing *2
 foreach net [lsort -unique $trunk_nets] {
   assign_ndr -ndr clock_trunk -net [$net getName]
-  set_net_routing -layers $clock_trunk_layers [get_nets [$net getName]]
+  keep_net_on_layers [$net getName] $clock_trunk_layers
 }
 global_connect
 detailed_placement
@@ -477,6 +490,20 @@ set target [branch_mean $clock_root scan_clk shift_ss]
 set count [delay_root $ring_root scan_clk shift_ss $target]
 puts [format "ring root: %d delay cells, mean %.1f ps against %.1f ps" $count \
   [branch_mean $ring_root scan_clk shift_ss] $target]
+
+# Register tree in shift
+# scan_clk reaches the ring mux through repeaters up a channel and along the strip, so in shift the
+# ring tree ends later than the register tree, and the lanes' chains pass between the two. Delay
+# cells in front of the register mux's own scan buffer, which func never uses, bring the register
+# tree to the ring tree's mean in shift.
+set ring_mean [branch_mean $ring_root scan_clk shift_ss]
+for {set count 0} {$count < $clock_root_delay_limit} {incr count} {
+  if {[branch_mean $clock_root scan_clk shift_ss] >= $ring_mean - $clock_balance_tolerance} break
+  add_delay_cell $scan_register "scan_clk_register_delay$count"
+  update_estimates
+}
+puts [format "register tree in shift: %d delay cells, mean %.1f ps against the ring's %.1f ps" $count \
+  [branch_mean $clock_root scan_clk shift_ss] $ring_mean]
 sta::set_cmd_scene [lindex [sta::scenes] 0]
 global_route -end_incremental
 detailed_placement

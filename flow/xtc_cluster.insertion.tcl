@@ -19,7 +19,7 @@ proc read_lane_insertion {corner} {
   }
   return $result
 }
-set lane_insertion [dict create SS [read_lane_insertion SS] FF [read_lane_insertion FF]]
+set lane_insertion [dict create SS [read_lane_insertion SS] TT [read_lane_insertion TT] FF [read_lane_insertion FF]]
 
 proc scene_corner {scene} {
   return [string toupper [lindex [split $scene _] end]]

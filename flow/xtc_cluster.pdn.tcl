@@ -11,11 +11,13 @@ set_voltage_domain -name CORE -power VDD -ground VSS -secondary_power VDDA
 # Mesh positions
 # M9 straps come in VDD and VSS pairs centred on the bump columns, which are 10 um multiples from
 # the macro's centre. Over the macro each VSS strap stays where the core has one, so that the two
-# join across the halo, and VDDA takes the free place beside it. pdngen's offsets are to strap centres.
+# join across the halo, and VDDA takes the place of VDD. pdngen's offsets are to strap centres.
+# The drop analysis draws the macro's whole current from the middle of each of its M8 bars, so a
+# VDDA and VSS pair stands right over the macro's centre line.
 set mesh_centre [expr {$receiver_x + $receiver_width / 2}]
 set pair_half [expr {($mesh_strap_width + $mesh_strap_spacing) / 2}]
 set mesh_offset [expr {fmod($mesh_centre - $pair_half - $core_margin, $mesh_strap_pitch)}]
-set receiver_mesh_offset [expr {fmod($mesh_centre + $pair_half - $receiver_x, $mesh_strap_pitch)}]
+set receiver_mesh_offset [expr {fmod($mesh_centre - $pair_half - $receiver_x, $mesh_strap_pitch)}]
 
 # Core grid
 define_pdn_grid -name core -voltage_domains CORE -pins M9 -starts_with POWER
@@ -44,13 +46,17 @@ define_pdn_grid -name lanes -macro -cells xtc_lane -voltage_domains CORE -halo 0
 add_pdn_connect -grid lanes -layers {M6 M7} -cut_pitch $v6_cut_pitch
 
 # Memories
+# Their supply pins are M4 bars across the whole width, and each memory draws about 6 mW in one
+# spot, so denser M5 straps over it take the current up to M6.
 define_pdn_grid -name memories -macro -cells fakeregfile_64x64 -voltage_domains CORE -halo $memory_halo
+add_pdn_stripe -grid memories -layer M5 -width $m5_strap_width -pitch $memory_strap_pitch -offset $m5_strap_offset
 add_pdn_connect -grid memories -layers {M4 M5}
+add_pdn_connect -grid memories -layers {M5 M6}
 
 # Receive macro
 define_pdn_grid -name receiver -macro -instances {^u_rx$} -voltage_domains CORE -halo 0
 add_pdn_stripe -grid receiver -layer M9 -width $mesh_strap_width -spacing $mesh_strap_spacing \
-  -pitch $mesh_strap_pitch -offset $receiver_mesh_offset -nets {VSS VDDA}
+  -pitch $mesh_strap_pitch -offset $receiver_mesh_offset -nets {VDDA VSS}
 add_pdn_connect -grid receiver -layers {M8 M9} -cut_pitch $v8_cut_pitch
 
 pdngen
@@ -84,6 +90,27 @@ if {$bridges == 0} {
   error "no VSS strap over the receive macro lines up with one of the core"
 }
 puts "pdn: $bridges VSS bridges over the receive macro's halo"
+
+# Pins over the receive macro
+# pdngen gives the macro grid's straps pins only where they meet the die's edge. Each VDDA and VSS
+# strap over the macro gets a pin along its whole length, as the core's straps have, where the
+# bumps land.
+set strap_pins 0
+foreach net_name {VDDA VSS} {
+  set net [$block findNet $net_name]
+  set port [lindex [$net getBTerms] 0]
+  foreach wire [$net getSWires] {
+    foreach box [$wire getWires] {
+      if {[$box isVia] || [$box getTechLayer] ne $mesh_layer} continue
+      if {[$box yMax] > round($core_bottom * $dbu)} continue
+      set pin [odb::dbBPin_create $port]
+      odb::dbBox_create $pin $mesh_layer [$box xMin] [$box yMin] [$box xMax] [$box yMax]
+      $pin setPlacementStatus FIRM
+      incr strap_pins
+    }
+  }
+}
+puts "pdn: $strap_pins strap pins over the receive macro"
 
 foreach net {VDD VSS VDDA} {
   check_power_grid -net $net -floorplanning

@@ -1,6 +1,6 @@
-# Libraries at SS and FF and the constraints of both modes, for the cluster's stages from the clock tree on
+# Libraries at SS, TT and FF and the constraints of both modes, for the cluster's stages from the clock tree on
 # The receive macro and the lanes have a view for each corner. The memory has a typical view alone,
-# which serves both corners.
+# which serves every corner.
 set platform $::env(PLATFORM_DIR)
 set lane_views $::env(LANE_VIEWS)
 
@@ -43,3 +43,8 @@ proc read_modes {} {
     }
   }
 }
+
+# Reconvergence credit
+# Sign-off's timer gives the routed cluster no clock reconvergence credit on paths whose clock
+# leaves carry extracted parasitics, so repair takes none either.
+sta::set_crpr_enabled 0

@@ -53,6 +53,7 @@ set rail_pitch 0.54
 set m5_strap_width 0.12
 set m5_strap_pitch 5.4
 set m5_strap_offset 0.3
+set memory_strap_pitch 1.08
 set m6_strap_width 0.288
 set m6_strap_spacing 0.096
 set m6_strap_pitch 8.64
@@ -71,16 +72,16 @@ set v6_cut_pitch 0.078
 set v8_cut_pitch 0.114
 
 # Bumps
-# Net, x and y in um, each a point on M9. Rows are 60 um apart. The row over the receive macro
-# alternates VDDA and VSS 30 um apart, so that VDDA has its four bumps at a 60 um pitch and the
-# macro's return current leaves through the VSS bumps between them. The rows above carry VDD and
-# VSS in a checkerboard of 60 um, in the columns of the macro row's VSS bumps.
+# Net, x and y in um, each a point on M9, in columns 30 um apart from the receive macro's centre
+# line at x = 145.44. The row over the macro alternates VDDA and VSS, so that VDDA has its four
+# bumps and the macro's return current leaves through the VSS bumps between them. The rows above,
+# 60 um apart, carry VDD and VSS in a checkerboard in the columns of the macro row's VSS bumps.
 set bumps {
-  {VDDA  46.56  22.5} {VSS   76.56  22.5} {VDDA 106.56  22.5} {VSS  136.56  22.5}
-  {VDDA 166.56  22.5} {VSS  196.56  22.5} {VDDA 226.56  22.5}
-  {VDD   16.56  82.5} {VSS   76.56  82.5} {VDD  136.56  82.5} {VSS  196.56  82.5} {VDD  256.56  82.5}
-  {VSS   16.56 142.5} {VDD   76.56 142.5} {VSS  136.56 142.5} {VDD  196.56 142.5} {VSS  256.56 142.5}
-  {VDD   16.56 202.5} {VSS   76.56 202.5} {VDD  136.56 202.5} {VSS  196.56 202.5} {VDD  256.56 202.5}
+  {VDDA  55.44  22.5} {VSS   85.44  22.5} {VDDA 115.44  22.5} {VSS  145.44  22.5}
+  {VDDA 175.44  22.5} {VSS  205.44  22.5} {VDDA 235.44  22.5}
+  {VDD   25.44  82.5} {VSS   85.44  82.5} {VDD  145.44  82.5} {VSS  205.44  82.5} {VDD  265.44  82.5}
+  {VSS   25.44 142.5} {VDD   85.44 142.5} {VSS  145.44 142.5} {VDD  205.44 142.5} {VSS  265.44 142.5}
+  {VDD   25.44 202.5} {VSS   85.44 202.5} {VDD  145.44 202.5} {VSS  205.44 202.5} {VDD  265.44 202.5}
 }
 
 # Placement
@@ -93,7 +94,7 @@ set scan_band_height 4.32
 set synchronizer_first_stage {*.stage1$*}
 
 # Timing from the clock tree on
-set timing_corners {SS FF}
+set timing_corners {SS TT FF}
 set timing_modes {func constraints/xtc_cluster.func.sdc shift constraints/xtc_cluster.shift.sdc}
 
 # Clock tree

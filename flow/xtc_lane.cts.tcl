@@ -1,5 +1,6 @@
 # Clock trees of the lane partition, and the repair of setup and hold behind them
 source flow/xtc_lane.settings.tcl
+source $::env(LAYOUT_HOOKS)
 source flow/xtc_lane.scenes.tcl
 source flow/xtc_lane.insertion.tcl
 source flow/xtc_lane.reports.tcl
@@ -212,7 +213,7 @@ foreach sink $ring_sinks {
 create_ndr -name clock_trunk -width *2 -spacing *2
 foreach net [concat $trunk_nets [list $ring_root]] {
   assign_ndr -ndr clock_trunk -net [$net getName]
-  set_net_routing -layers $clock_trunk_layers [get_nets [$net getName]]
+  keep_net_on_layers [$net getName] $clock_trunk_layers
 }
 global_connect
 detailed_placement

@@ -1,5 +1,6 @@
 # Global and detailed routing of the lane partition on M2 to M6
 source flow/xtc_lane.settings.tcl
+source $::env(LAYOUT_HOOKS)
 source flow/xtc_lane.scenes.tcl
 source flow/xtc_lane.insertion.tcl
 source flow/xtc_lane.reports.tcl
@@ -38,10 +39,8 @@ detailed_route -output_drc $report_dir/route_drc.rpt -bottom_routing_layer $min_
   -top_routing_layer $max_routing_layer -droute_time_limit $detailed_route_time_limit -verbose 1
 
 # Repair on extracted wires
-repair_routed_timing -setup_margin $setup_margin -hold_margin $hold_margin \
-  -extract_args [list -ext_model_file $platform/rcx_patterns.rules] \
-  -repair_args {-skip_pin_swap} -hold_args {-skip_pin_swap} \
-  -route_args [list -output_drc $report_dir/route_drc.rpt -bottom_routing_layer $min_routing_layer \
+repair_on_extracted_wires $setup_margin $hold_margin [list -ext_model_file $platform/rcx_patterns.rules] \
+  [list -output_drc $report_dir/route_drc.rpt -bottom_routing_layer $min_routing_layer \
     -top_routing_layer $max_routing_layer]
 
 # Reports on extracted wires
