@@ -66,9 +66,6 @@ $(CLUSTER_DIR)/synth.digest: $(CLUSTER_RTL) constraints/xtc_cluster.func.sdc too
   views/rx_macro_ss.lib views/rx_macro.lef FORCE
 	$(write_digest)
 
-$(LANE_DIR)/equiv.digest: $(LANE_RTL) tools/eqcheck_lane.sh FORCE
-	$(write_digest)
-
 # Lane layout
 LANE_ENV = NETLIST=$(LANE_DIR)/synth.v SDC_FILE=constraints/xtc_lane.func.sdc \
   RESULTS_DIR=$(LANE_DIR) REPORTS_DIR=$(LANE_DIR)/reports
@@ -160,11 +157,33 @@ xcheck:
 slvt-share: $(LANE_DIR)/placed.def $(CLUSTER_DIR)/placed.def
 	python3 scripts/slvt_share.py --level xtc_lane=$(LANE_DIR)/placed.def --level xtc_cluster=$(CLUSTER_DIR)/placed.def
 
+# Routed netlists and chain orders for the checks on the layout. They can name copies of an earlier run.
+CLUSTER_FINAL_V ?= $(CLUSTER_DIR)/final.v
+LANE_FINAL_V ?= $(LANE_DIR)/final.v
+CLUSTER_CHAINS ?= $(CLUSTER_DIR)/reports/scan_chains.txt
+LANE_CHAINS ?= $(LANE_DIR)/reports/scan_chains.txt
+
+.PHONY: scan-shift-cluster-final xcheck-final
+
+# Shift through all 20 chains of the routed cluster, with the routed lane in each of its four places
+scan-shift-cluster-final: $(CLUSTER_FINAL_V) $(LANE_FINAL_V)
+	python3 scripts/scan_shift.py --netlist $(CLUSTER_FINAL_V) --block $(LANE_FINAL_V) \
+	  --chains $(CLUSTER_CHAINS) --block-chains xtc_lane=$(LANE_CHAINS) --clock scan_clk \
+	  --simulate "$(SIMULATE)" --work $(CHECKS_DIR)/scan_cluster_final
+
+# Four-state reset check of the routed cluster and lanes on the kit's cell models
+xcheck-final: $(CLUSTER_FINAL_V) $(LANE_FINAL_V)
+	python3 tb/xcheck/netlist_files.py --sources tb/xcheck/xtc_cluster_xcheck_bench.f \
+	  --netlist $(LANE_FINAL_V) --netlist $(CLUSTER_FINAL_V) --out $(CHECKS_DIR)/xcheck_final/files.f
+	$(SIMULATE_NETLIST) $(CHECKS_DIR)/xcheck_final/files.f xtc_cluster_xcheck_tb \
+	  > $(CHECKS_DIR)/xcheck_final/simulation.log 2>&1 || { tail -25 $(CHECKS_DIR)/xcheck_final/simulation.log; exit 1; }
+	grep -B1 '^XCHECK PASS' $(CHECKS_DIR)/xcheck_final/simulation.log
+
 # Lane from the clock tree to the GDS and its views for the cluster
 LAYOUT_THREADS ?= 8
 LANE_STAGE_ENV = $(LANE_ENV) LAYOUT_THREADS=$(LAYOUT_THREADS)
 LANE_LAYOUT_TCL = flow/xtc_lane.settings.tcl flow/xtc_lane.scenes.tcl flow/xtc_lane.insertion.tcl \
-  flow/xtc_lane.reports.tcl constraints/xtc_lane.func.sdc constraints/xtc_lane.shift.sdc
+  flow/xtc_lane.reports.tcl constraints/xtc_lane.func.sdc constraints/xtc_lane.shift.sdc tools/layout_hooks.tcl
 
 .PHONY: cts-lane route-lane final-lane gds-lane views-lane scan-shift-lane-final
 
@@ -250,8 +269,9 @@ test:
 CLUSTER_STAGE_ENV = $(CLUSTER_ENV) LANE_VIEWS=$(LANE_VIEWS) LAYOUT_THREADS=$(LAYOUT_THREADS)
 CLUSTER_LAYOUT_TCL = flow/xtc_cluster.settings.tcl flow/xtc_cluster.scenes.tcl flow/xtc_cluster.insertion.tcl \
   flow/xtc_lane.reports.tcl constraints/xtc_cluster.func.sdc constraints/xtc_cluster.shift.sdc \
-  views/rx_macro_ss.lib views/rx_macro_ff.lib $(LANE_VIEWS)/xtc_lane.lef \
-  $(LANE_VIEWS)/xtc_lane_ss.lib $(LANE_VIEWS)/xtc_lane_ff.lib $(LANE_VIEWS)/clock_ss.txt $(LANE_VIEWS)/clock_ff.txt
+  views/rx_macro_ss.lib views/rx_macro_tt.lib views/rx_macro_ff.lib $(LANE_VIEWS)/xtc_lane.lef \
+  $(LANE_VIEWS)/xtc_lane_ss.lib $(LANE_VIEWS)/xtc_lane_tt.lib $(LANE_VIEWS)/xtc_lane_ff.lib \
+  $(LANE_VIEWS)/clock_ss.txt $(LANE_VIEWS)/clock_tt.txt $(LANE_VIEWS)/clock_ff.txt tools/layout_hooks.tcl
 
 .PHONY: cts-cluster route-cluster final-cluster gds-cluster
 
@@ -305,7 +325,7 @@ $(CLUSTER_DIR)/final.gds: $(CLUSTER_DIR)/final.def $(LANE_DIR)/final.gds flow/xt
 
 flat-timing: $(CLUSTER_DIR)/final.def $(LANE_DIR)/final.def
 	status=0; for mode in func shift; do \
-	  FLAT_MODE=$$mode sta -no_init -exit scripts/flat_timing.tcl > $(CLUSTER_DIR)/reports/flat_timing_$$mode.log 2>&1 \
+	  FLAT_MODE=$$mode $(LAYOUT) -no_init scripts/flat_timing.tcl > $(CLUSTER_DIR)/reports/flat_timing_$$mode.log 2>&1 \
 	    && grep -q '^FLAT PASS' $(CLUSTER_DIR)/reports/flat_timing_$$mode.log || status=1; \
 	  grep -A2 '^scene' $(CLUSTER_DIR)/reports/flat_timing_$$mode.log; tail -2 $(CLUSTER_DIR)/reports/flat_timing_$$mode.log; \
 	done; test $$status -eq 0
@@ -318,4 +338,27 @@ clock-insertion: $(CLUSTER_DIR)/final.def $(LANE_DIR)/final.def
 # Whole sign-off of the cluster, after the lane's own, and the project's checks across the levels
 signoff-cluster: $(CLUSTER_DIR)/final.gds $(LANE_VIEWS)/xtc_lane.lef
 	signoff run signoff/xtc_cluster.toml --out build/signoff/xtc_cluster
-	$(MAKE) flat-timing clock-insertion
+	$(MAKE) -k flat-timing clock-insertion scan-shift-cluster-final xcheck-final vdda-drop
+
+# Static drop on VDDA fed from its four bumps alone
+.PHONY: vdda-drop slvt-share-final signoff
+vdda-drop: $(CLUSTER_DIR)/final.def
+	mkdir -p $(CLUSTER_DIR)/reports
+	VDDA_DEF=$(CLUSTER_DIR)/final.def VDDA_REPORT=$(CLUSTER_DIR)/reports/vdda_drop.txt \
+	  openroad -no_splash -threads 4 -exit scripts/vdda_drop.tcl > $(CLUSTER_DIR)/reports/vdda_drop.log 2>&1; \
+	  status=$$?; tail -2 $(CLUSTER_DIR)/reports/vdda_drop.log; \
+	  test $$status -eq 0 && grep -q '^VDDA PASS' $(CLUSTER_DIR)/reports/vdda_drop.log
+
+slvt-share-final: $(LANE_DIR)/final.def $(CLUSTER_DIR)/final.def
+	python3 scripts/slvt_share.py --level xtc_lane=$(LANE_DIR)/final.def --level xtc_cluster=$(CLUSTER_DIR)/final.def
+
+# Every level rebuilt to GDS, the sign-off command run whole on each, lane first, and the project's
+# own checks on the layouts. Every step runs, and the target fails at the end if any step failed.
+SIGNOFF_SCRIPTS = check-floorplan check-cluster-floorplan scan-shift-lane-final scan-shift-cluster-final \
+  xcheck xcheck-final flat-timing clock-insertion vdda-drop slvt-share-final
+signoff: $(LANE_DIR)/final.gds $(LANE_DIR)/views/xtc_lane.lef $(CLUSTER_DIR)/final.gds
+	status=0; \
+	signoff run signoff/xtc_lane.toml --out build/signoff/xtc_lane || status=1; \
+	signoff run signoff/xtc_cluster.toml --out build/signoff/xtc_cluster || status=1; \
+	for check in $(SIGNOFF_SCRIPTS); do $(MAKE) $$check || { echo "FAILED: $$check"; status=1; }; done; \
+	test $$status -eq 0

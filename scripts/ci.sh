@@ -36,10 +36,10 @@ signoff_step() {
 # Function checks of both levels run beside the flow, one level after the other, so that the
 # mutant runs of the two levels never hold memory at the same time.
 function_checks() {
-  signoff_step "$logs/lane_function.out" signoff/xtc_lane.toml --only lock,design,bench,mutants \
+  signoff_step "$logs/lane_function.out" signoff/xtc_lane.toml --only lock,design,bench,mutants,coverage \
     --out build/signoff/ci-lane > /dev/null 2>&1
   echo $? > "$logs/lane_function.status"
-  signoff_step "$logs/cluster_function.out" signoff/xtc_cluster.toml --only lock,design,bench,mutants \
+  signoff_step "$logs/cluster_function.out" signoff/xtc_cluster.toml --only lock,design,bench,mutants,coverage \
     --out build/signoff/ci-cluster > /dev/null 2>&1
   echo $? > "$logs/cluster_function.status"
 }

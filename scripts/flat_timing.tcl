@@ -1,8 +1,11 @@
-# Flat timing of the routed cluster with its lanes, in sta, one mode a session:
-# FLAT_MODE=func sta -no_init -exit scripts/flat_timing.tcl
+# Flat timing of the routed cluster with its lanes, one mode a session, run by the router's timer:
+# FLAT_MODE=func $(LAYOUT) -no_init scripts/flat_timing.tcl
 # Each lane's routed netlist and parasitics stand in for its view under its instance, so paths into,
 # out of and inside the lanes are timed as one design, with the top's constraints.
 # FLAT_REPORT names the report; FLAT_CLUSTER and FLAT_LANE the two levels' build folders.
+# On the top's leaf nets with extracted parasitics, sta gave no clock reconvergence credit (run r3),
+# so with 5% derates on a 450 ps tree it read same-edge paths up to about 45 ps short. The router's
+# timer applies the credit, so this script runs there.
 
 proc setting {name default} {
   expr {[info exists ::env($name)] ? $::env($name) : $default}

@@ -1,5 +1,5 @@
 #!/usr/bin/env python3
-"""Shift simulation through every scan chain of a placed netlist."""
+"""Shift simulation through every scan chain of a placed or routed netlist."""
 
 import argparse
 import gzip
@@ -490,6 +490,7 @@ class Design:
         self.library = library
         self.drivers = {}
         self.black_boxes = set()
+        self.physical = set()
         for module in modules.values():
             self.drivers[module.name] = self.find_drivers(module)
 
@@ -500,6 +501,9 @@ class Design:
         if instance.cell in self.modules:
             block = self.modules[instance.cell]
             return {pin: block.ports[pin] for pin in block.ports}
+        if not instance.connections:
+            self.physical.add(instance.cell)
+            return {}
         self.black_boxes.add(instance.cell)
         return None
 
@@ -899,13 +903,58 @@ def read_chain_report(path):
     return chains
 
 
+def compare_block_chains(top, block, report, chains):
+    """Each instance of the block must carry every chain of its stitch, whole and in order."""
+    failures = []
+    starts = {listed["flops"][0]: bit for bit, listed in report.items() if listed["flops"]}
+    for instance in top.instances:
+        if instance.cell != block:
+            continue
+        where = plain(instance.name)
+        prefix = where + "/"
+        found = set()
+
+        # Runs of consecutive flops inside this instance, one for each block chain passed
+        for chain in chains:
+            runs = []
+            for _, name, _ in chain["flops"]:
+                inside = name.startswith(prefix)
+                if inside and runs and runs[-1][1]:
+                    runs[-1][0].append(name[len(prefix):])
+                else:
+                    runs.append(([name[len(prefix):]] if inside else [], inside))
+            for names, inside in runs:
+                if not inside:
+                    continue
+                bit = starts.get(names[0])
+                if bit is None:
+                    failures.append(f"chain {chain['bit']} passes {len(names)} flops of {where} that start no "
+                                    f"chain of the {block} stitch")
+                    continue
+                listed = report[bit]["flops"]
+                if names == listed:
+                    if bit in found:
+                        failures.append(f"chain {bit} of the {block} stitch is passed twice in {where}")
+                    found.add(bit)
+                    continue
+                first = next((index for index, pair in enumerate(zip(names, listed)) if pair[0] != pair[1]),
+                             min(len(names), len(listed)))
+                failures.append(f"chain {chain['bit']} passes {len(names)} flops of {where} where chain {bit} of "
+                                f"the {block} stitch has {len(listed)}; the orders part at position {first}")
+        for bit in sorted(set(report) - found):
+            failures.append(f"chain {bit} of the {block} stitch is not passed whole in {where}")
+    return failures
+
+
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
-    parser.add_argument("--netlist", required=True, help="placed netlist of the level")
+    parser.add_argument("--netlist", required=True, help="placed or routed netlist of the level")
     parser.add_argument("--top", help="top module (default: the netlist's last)")
     parser.add_argument("--block", action="append", default=[],
                         help="netlist of a hardened block that the level instantiates")
     parser.add_argument("--chains", help="chain order written by the scan stitch, compared with the trace")
+    parser.add_argument("--block-chains", action="append", default=[], metavar="MODULE=REPORT",
+                        help="chain order of a block's own stitch, compared in every instance of the block")
     parser.add_argument("--clock", action="append", required=True, help="clock port driven by the scan clock")
     parser.add_argument("--hold", action="append", default=["scan_en=1", "test_mode=1"],
                         help="port held at a value in shift (PORT=0 or PORT=1)")
@@ -944,6 +993,8 @@ def run(args, started):
     blocks = sorted(name for name in modules if name != top_name)
     print(f"INFO  {top_name}: {sum(len(module.instances) for module in modules.values())} instances, "
           f"blocks: {', '.join(blocks) or 'none'}, black boxes: {', '.join(unknown) or 'none'}")
+    if design.physical:
+        print(f"INFO  cells without pins, left out: {', '.join(sorted(design.physical))}")
 
     held = {}
     for item in args.hold:
@@ -1011,6 +1062,12 @@ def run(args, started):
                 continue
             chain["length"] = len(listed["flops"])
             chain["latency"] = shift_latency([("flop", name, sequential[name]) for name in listed["flops"]])
+
+    for item in args.block_chains:
+        block, _, path = item.partition("=")
+        if block not in modules or block == top_name or not path:
+            raise CheckError(f"--block-chains {item} does not name a block netlist and a report")
+        failures.extend(compare_block_chains(top, block, read_chain_report(path), chains))
 
     for chain in chains:
         edges = "".join(cell.edge for _, _, cell in chain["flops"])

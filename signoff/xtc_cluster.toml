@@ -66,3 +66,34 @@ output_ns = [0.0, 2.0]
 name = "pcs_*"
 modes = ["shift"]
 output_ns = [0.0, 2.0]
+
+# Clock-domain crossings of the top, as the specification's Register ring and Resets sections describe them
+[[crossing]]
+scheme = "reset"
+from = ["rst_n", "ring_rst_n"]
+to = ["u_rst_sync_lanes.stage1", "u_rst_sync_ring.stage1", "u_ring_rst_sync_clk.stage1", "u_ring_rst_sync_ring.stage1"]
+modes = ["func"]
+reason = "each reset enters the top's clk and ring_clk domains through a two-stage synchronizer"
+
+[[crossing]]
+scheme = "other"
+from = ["ring_rst_n", "u_rst_sync_lanes.stage2"]
+to = ["u_lane*.ring_rst_n", "u_lane*.rst_n"]
+modes = ["func"]
+reason = "each lane synchronizes both resets into its own clk and ring_clk domains, as the lane's sign-off lists"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_ring.u_node.request", "u_ring.u_node.acknowledge", "u_ring.u_node.snapshot_request", "u_ring.u_node.snapshot_acknowledge"]
+reason = "toggle request and acknowledge of the write crossing and of the status snapshot"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_ring.u_node.hold_address", "u_ring.u_node.hold_data"]
+reason = "held write address and data, taken on the clk side only after the synchronized request toggles"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_ring.u_node.status_hold"]
+to = ["u_ring.u_node.status_copy"]
+reason = "held status, copied on the ring side only after the synchronized snapshot acknowledge toggles"

@@ -8,8 +8,7 @@ module xtc_cluster_xcheck_tb;
   localparam real WATCHDOG_NS = 30000.0;
 
   // Edges counted from each reset's assertion and release, as the specification's Resets section
-  // gives them. It gives no figure for ring_out_valid on assertion, so we allow the lanes' own
-  // synchronizer and node register and one edge more.
+  // gives them
   localparam int CLK_QUIET_EDGES = 5;
   localparam int CLK_RELEASE_EDGES = 4;
   localparam int RING_QUIET_EDGES = 4;
@@ -62,6 +61,10 @@ module xtc_cluster_xcheck_tb;
   int unknown_ring = 0;
   int pcs_words = 0;
   int frames_accepted = 0;
+
+  // From an all-X start pcs_valid is unknown until the reset reaches it. A run that never shows this
+  // did not start from X, so it proves nothing and fails.
+  bit started_unknown = 0;
 
   function automatic void fail(input string message);
     errors++;
@@ -117,6 +120,8 @@ module xtc_cluster_xcheck_tb;
     end else if (clk_edges_asserted >= CLK_QUIET_EDGES && pcs_valid !== 4'b0000) begin
       unknown_pcs++;
       fail($sformatf("pcs_valid is %b during the clk reset", pcs_valid));
+    end else if ($isunknown(pcs_valid)) begin
+      started_unknown = 1;
     end
   end
 
@@ -255,6 +260,7 @@ module xtc_cluster_xcheck_tb;
   endtask
 
   task automatic finish_bench();
+    if (!started_unknown) fail("pcs_valid was never unknown in reset, so the run did not start from X");
     $display("%0.1f ns: %0d pcs words, %0d frames accepted; unknown samples: pcs %0d, ring %0d", $realtime,
              pcs_words, frames_accepted, unknown_pcs, unknown_ring);
     if (errors == 0) begin
