@@ -6,7 +6,7 @@ proc keep_net_on_layers {net_name layers} {
 }
 
 # Extraction, setup and hold repair, legalization and an incremental detailed route on the routed database
-proc repair_on_extracted_wires {setup_margin hold_margin extract_args route_args} {
+proc repair_on_extracted_wires {setup_margin hold_margin extract_args route_args {hold_args {}}} {
   repair_routed_timing -setup_margin $setup_margin -hold_margin $hold_margin -extract_args $extract_args \
-    -repair_args {-skip_pin_swap} -hold_args {-skip_pin_swap} -route_args $route_args
+    -repair_args {-skip_pin_swap} -hold_args [list -skip_pin_swap {*}$hold_args] -route_args $route_args
 }
