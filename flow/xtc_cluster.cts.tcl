@@ -11,6 +11,7 @@ read_modes
 source $platform/setRC.tcl
 set_wire_rc -clock -layer $clock_estimate_layer
 set_dont_use $dont_use_cells
+unset_dont_use [get_lib_cells $delay_cells]
 set_thread_count $::env(LAYOUT_THREADS)
 
 set db [ord::get_db]
@@ -527,7 +528,7 @@ global_route
 estimate_parasitics -global_routing
 global_route -start_incremental
 repair_timing -setup -skip_pin_swap -setup_margin $setup_margin
-repair_timing -hold -skip_pin_swap -hold_margin $hold_margin
+repair_timing -hold -skip_pin_swap -hold_margin $hold_margin -max_buffer_percent $hold_buffer_percent
 detailed_placement
 global_route -end_incremental
 

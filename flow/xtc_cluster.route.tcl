@@ -9,6 +9,7 @@ set clock_tree_built 1
 read_modes
 source $platform/setRC.tcl
 set_dont_use $dont_use_cells
+unset_dont_use [get_lib_cells $delay_cells]
 set_thread_count $::env(LAYOUT_THREADS)
 set report_dir $::env(REPORTS_DIR)
 
@@ -65,7 +66,7 @@ report_scenes $report_dir/route_global_slack.txt
 # lanes' north pins again, round the lanes, and made setup far worse, so timing alone is repaired.
 global_route -start_incremental
 repair_timing -setup -skip_pin_swap -setup_margin $setup_margin
-repair_timing -hold -skip_pin_swap -hold_margin $hold_margin
+repair_timing -hold -skip_pin_swap -hold_margin $hold_margin -max_buffer_percent $hold_buffer_percent
 detailed_placement
 global_route -end_incremental
 estimate_parasitics -global_routing
@@ -79,7 +80,7 @@ detailed_route -output_drc $report_dir/route_drc.rpt -bottom_routing_layer $min_
 # Repair on extracted wires
 repair_on_extracted_wires $setup_margin $hold_margin [list -ext_model_file $platform/rcx_patterns.rules] \
   [list -output_drc $report_dir/route_drc.rpt -bottom_routing_layer $min_routing_layer \
-    -top_routing_layer $max_routing_layer]
+    -top_routing_layer $max_routing_layer] [list -max_buffer_percent $hold_buffer_percent]
 
 # Reports on extracted wires
 extract_parasitics -ext_model_file $platform/rcx_patterns.rules -for_timing
