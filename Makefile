@@ -273,10 +273,11 @@ CLUSTER_LAYOUT_TCL = flow/xtc_cluster.settings.tcl flow/xtc_cluster.scenes.tcl f
   $(LANE_VIEWS)/xtc_lane_ss.lib $(LANE_VIEWS)/xtc_lane_tt.lib $(LANE_VIEWS)/xtc_lane_ff.lib \
   $(LANE_VIEWS)/clock_ss.txt $(LANE_VIEWS)/clock_tt.txt $(LANE_VIEWS)/clock_ff.txt tools/layout_hooks.tcl
 
-.PHONY: cts-cluster route-cluster final-cluster gds-cluster
+.PHONY: cts-cluster route-cluster eco-cluster final-cluster gds-cluster
 
 cts-cluster: $(CLUSTER_DIR)/cts.odb
 route-cluster: $(CLUSTER_DIR)/routed.odb
+eco-cluster: $(CLUSTER_DIR)/eco.odb
 final-cluster: $(CLUSTER_DIR)/final.def
 gds-cluster: $(CLUSTER_DIR)/final.gds
 
@@ -298,10 +299,19 @@ $(CLUSTER_DIR)/routed.odb: $(CLUSTER_DIR)/cts.odb $(CLUSTER_DIR)/route.digest
 	cat $(CLUSTER_DIR)/reports/route_slack.txt
 	grep '^router markers' $(CLUSTER_DIR)/route.log
 
+$(CLUSTER_DIR)/eco.digest: $(CLUSTER_LAYOUT_TCL) flow/xtc_cluster.eco.tcl FORCE
+	$(write_digest)
+
+$(CLUSTER_DIR)/eco.odb: $(CLUSTER_DIR)/routed.odb $(CLUSTER_DIR)/eco.digest
+	$(CLUSTER_STAGE_ENV) $(LAYOUT) flow/xtc_cluster.eco.tcl > $(CLUSTER_DIR)/eco.log 2>&1 \
+	  || { tail -20 $(CLUSTER_DIR)/eco.log; exit 1; }
+	grep '^eco:\|^router markers' $(CLUSTER_DIR)/eco.log
+	cat $(CLUSTER_DIR)/reports/eco_slack.txt
+
 $(CLUSTER_DIR)/finish.digest: $(CLUSTER_LAYOUT_TCL) flow/xtc_cluster.finish.tcl FORCE
 	$(write_digest)
 
-$(CLUSTER_DIR)/final.def: $(CLUSTER_DIR)/routed.odb $(CLUSTER_DIR)/finish.digest
+$(CLUSTER_DIR)/final.def: $(CLUSTER_DIR)/eco.odb $(CLUSTER_DIR)/finish.digest
 	$(CLUSTER_STAGE_ENV) $(LAYOUT) flow/xtc_cluster.finish.tcl > $(CLUSTER_DIR)/finish.log 2>&1 \
 	  || { tail -20 $(CLUSTER_DIR)/finish.log; exit 1; }
 	cat $(CLUSTER_DIR)/reports/final_slack.txt

@@ -11,7 +11,6 @@ read_modes
 source $platform/setRC.tcl
 set_wire_rc -clock -layer $clock_estimate_layer
 set_dont_use $dont_use_cells
-unset_dont_use [get_lib_cells $delay_cells]
 set_thread_count $::env(LAYOUT_THREADS)
 
 set db [ord::get_db]
@@ -460,15 +459,19 @@ proc delay_root {net clock scene target} {
 
 # Balance of the register clock
 # The taps and the lane drivers are first brought to the latest of them, the lanes counted with
-# their own insertion. Delay cells in front of the root then move the whole tree into the window.
+# their own insertion. The lanes' clk pins go a little later still, for the crossbar's paths into
+# the lanes, which cross the strip, where the lanes' outputs to the strip have time to spare.
+# Delay cells in front of the root then move the whole tree into the window.
 set branches [concat [lmap tap $strip_taps { lindex $tap 0 }] $lane_drivers]
 set means {}
 foreach net $branches {
   dict set means [$net getName] [branch_mean $net clk func_ss]
 }
 set latest [tcl::mathfunc::max {*}[dict values $means]]
+set lane_driver_names [lmap net $lane_drivers { $net getName }]
 dict for {name mean} $means {
-  lassign [balance_branch [$block findNet $name] clk func_ss $latest] size delays
+  set target [expr {$name in $lane_driver_names ? $latest + $lane_clock_delay : $latest}]
+  lassign [balance_branch [$block findNet $name] clk func_ss $target] size delays
   puts [format "clk branch %s: %.1f ps, now %s with %d delay cells" $name $mean $size $delays]
 }
 set count [delay_root $clock_root clk func_ss $clock_target]
@@ -528,7 +531,9 @@ global_route
 estimate_parasitics -global_routing
 global_route -start_incremental
 repair_timing -setup -skip_pin_swap -setup_margin $setup_margin
+unset_dont_use [get_lib_cells $delay_cells]
 repair_timing -hold -skip_pin_swap -hold_margin $hold_margin -max_buffer_percent $hold_buffer_percent
+set_dont_use [get_lib_cells $delay_cells]
 detailed_placement
 global_route -end_incremental
 

@@ -3,7 +3,7 @@ source flow/xtc_cluster.settings.tcl
 source flow/xtc_cluster.scenes.tcl
 source flow/xtc_cluster.insertion.tcl
 source flow/xtc_lane.reports.tcl
-read_db $::env(RESULTS_DIR)/routed.odb
+read_db $::env(RESULTS_DIR)/eco.odb
 set clock_tree_built 1
 read_modes
 source $platform/setRC.tcl

@@ -9,7 +9,6 @@ set clock_tree_built 1
 read_modes
 source $platform/setRC.tcl
 set_dont_use $dont_use_cells
-unset_dont_use [get_lib_cells $delay_cells]
 set_thread_count $::env(LAYOUT_THREADS)
 set report_dir $::env(REPORTS_DIR)
 
@@ -66,7 +65,9 @@ report_scenes $report_dir/route_global_slack.txt
 # lanes' north pins again, round the lanes, and made setup far worse, so timing alone is repaired.
 global_route -start_incremental
 repair_timing -setup -skip_pin_swap -setup_margin $setup_margin
+unset_dont_use [get_lib_cells $delay_cells]
 repair_timing -hold -skip_pin_swap -hold_margin $hold_margin -max_buffer_percent $hold_buffer_percent
+set_dont_use [get_lib_cells $delay_cells]
 detailed_placement
 global_route -end_incremental
 estimate_parasitics -global_routing

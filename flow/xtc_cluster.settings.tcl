@@ -121,6 +121,8 @@ set clock_balance_tolerance 3.0
 # delay chain puts the mean of every register and memory clock pin.
 set clock_window {355 452}
 set clock_target 400
+# Extra insertion at the lanes' clk pins over the strip's taps, in ps
+set lane_clock_delay 15
 set clock_root_delay_limit 24
 
 # Repair after the clock tree
@@ -128,7 +130,8 @@ set setup_margin 5.0
 set hold_margin 10.0
 # Without reconvergence credit nearly every scan hop misses hold by 10 to 40 ps, so hold repair may
 # add buffers up to half the cell count, and it may use the kit's delay cells, which the platform
-# bars with every fractional-drive cell. HB4xp67 gives about 36 ps at FF in the area of a BUFx2.
+# bars with every fractional-drive cell, in hold repair alone. HB4xp67 gives about 36 ps at FF in
+# the area of a BUFx2.
 set hold_buffer_percent 50
 set delay_cells {HB1xp67_ASAP7_75t_* HB2xp67_ASAP7_75t_* HB3xp67_ASAP7_75t_* HB4xp67_ASAP7_75t_*}
 
