@@ -14,6 +14,8 @@ set report_dir $::env(REPORTS_DIR)
 set eco_setup_margin 25.0
 set scan_enable_fanout 16
 set scan_enable_buffer BUFx4f_ASAP7_75t_R
+set control_reach 30.0
+set control_driver BUFx12f_ASAP7_75t_R
 set block [ord::get_db_block]
 set dbu [[[ord::get_db] getTech] getDbUnitsPerMicron]
 
@@ -25,8 +27,7 @@ report_scenes $report_dir/eco_before_slack.txt
 # scan_en is a constant in both modes, so repair sees no slew on its nets, where sign-off found up
 # to 0.55 ns at SS on a BUFx3 with 39 enable pins. Each net that reaches scan enable pins with more
 # loads than the limit gets its loads split, west to east, among new buffers at their centres.
-# Unchanged cells are locked while the new ones are legalized. insert_buffer appends a number to
-# each name, so the new buffers are found by their prefix.
+# insert_buffer appends a number to each name, so the new buffers are found by their prefix.
 global_route -start_incremental
 set split_nets {}
 set new_buffers {}
@@ -68,9 +69,67 @@ foreach net [$block getNets] {
   lappend split_nets $name
 }
 puts "eco: [llength $split_nets] scan enable nets split among [llength $new_buffers] buffers"
+
+# Test mode reach
+# test_mode is a constant too. One buffer drove the four lanes' test_mode pins and the clock mux's
+# select along 220 um of wire, which sign-off read at 0.41 ns of slew at SS against the lanes'
+# 0.29 ns. The driver grows, and each load more than a short reach from it gets a buffer of its
+# own beside it.
+set reach_buffers 0
+set test_nets {}
+foreach iterm [$block getITerms] {
+  if {[[$iterm getMTerm] getName] eq "test_mode" && [[[$iterm getInst] getMaster] getName] eq "xtc_lane"} {
+    lappend test_nets [$iterm getNet]
+  }
+}
+set resized {}
+foreach net [lsort -unique $test_nets] {
+  set driver [[$net getFirstOutput] getInst]
+  if {[string match BUF* [[$driver getMaster] getName]]} {
+    $driver swapMaster [[ord::get_db] findMaster $control_driver]
+    lappend resized [$driver getName]
+  }
+  lassign [[$net getFirstOutput] getAvgXY] found driver_x driver_y
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} continue
+    lassign [$iterm getAvgXY] found x y
+    if {abs($x - $driver_x) + abs($y - $driver_y) <= $control_reach * $dbu} continue
+    set buffer eco_test_mode_$reach_buffers
+    insert_buffer -buffer_cell $scan_enable_buffer \
+      -load_pins [get_pins "[string map {\\ {}} [[$iterm getInst] getName]]/[[$iterm getMTerm] getName]"] \
+      -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu + 1.0}]] \
+      -buffer_name $buffer -net_name ${buffer}_net
+    incr reach_buffers
+  }
+  lappend split_nets [$net getName]
+}
+puts "eco: $reach_buffers buffers at far test_mode loads"
+
+# Falling-edge sample registers
+# Their half-cycle paths into the history's fill count missed setup by 19 ps at SS in sign-off.
+# They take the clock one level up the tree, about 25 ps earlier, which their capture of the
+# macro's samples can give.
+set moved_registers 0
+foreach inst [$block getInsts] {
+  if {![string match SDFL* [[$inst getMaster] getName]]} continue
+  set clock_pin [$inst findITerm CLK]
+  set leaf [$clock_pin getNet]
+  set leaf_driver [[$leaf getFirstOutput] getInst]
+  if {![string match BUF* [[$leaf_driver getMaster] getName]]} continue
+  set upper [[$leaf_driver findITerm A] getNet]
+  $clock_pin disconnect
+  $clock_pin connect $upper
+  lappend split_nets [$leaf getName] [$upper getName]
+  incr moved_registers
+}
+puts "eco: $moved_registers falling-edge registers one clock level up"
+
+# Legalization
+# Unchanged cells are locked while the new and resized ones are legalized.
 set locked {}
 foreach inst [$block getInsts] {
-  if {[string match eco_scan_enable_* [$inst getName]] || [$inst getPlacementStatus] ne "PLACED"} continue
+  if {[string match eco_* [$inst getName]] || [$inst getName] in $resized} continue
+  if {[$inst getPlacementStatus] ne "PLACED"} continue
   $inst setPlacementStatus LOCKED
   lappend locked $inst
 }
@@ -78,7 +137,9 @@ detailed_placement
 foreach inst $locked {
   $inst setPlacementStatus PLACED
 }
-foreach name $split_nets {
+
+# Routing of the changed nets
+foreach name [lsort -unique $split_nets] {
   set wire [[$block findNet $name] getWire]
   if {$wire ne "NULL"} {
     odb::dbWire_destroy $wire
