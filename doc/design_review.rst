@@ -38,14 +38,18 @@ cover has not run yet says so.
      - serious
      - One insertion window of 355 to 455 ps at SS for every register and
        memory, a short ``refclk`` to ``clk_out`` arc and a 50% duty cycle.
-     - Sign-off hold at SS and FF and the insertion script. Not run yet.
+     - Run r4: sign-off hold passes at SS, TT and FF; flat timing gives the
+       sample capture +35.7 ps of setup and +64.7 ps of hold at SS; the
+       insertion script puts every clk pin 381.7 to 438.7 ps after
+       ``u_rx/clk_out`` at SS.
    * - 4
      - From an all-ones start a register bank's gate enable is the ring write
        decode, low during reset, so the bank never takes its reset.
      - serious
      - Every clock gate ORs its domain's synchronized reset into its enable.
-     - Gate-level runs from random and all-ones starts (sign-off gatesim) and
-       the four-state reset simulation. Not run yet.
+     - Gate-level runs from random and all-ones starts (sign-off gatesim,
+       run r3) and the four-state reset check on the RTL and on the routed
+       netlists (``make xcheck xcheck-final``, run r4).
    * - 5
      - A toggle request reset by ``ring_rst_n`` alone flips back after an odd
        number of writes, and the ``clk`` side loads a reset value. The node
@@ -62,34 +66,47 @@ cover has not run yet says so.
      - serious
      - The bump row over the macro alternates VDDA and VSS, and VSS is budgeted
        as its own net.
-     - Sign-off ir on VSS at the top and the VDDA drop script. Not run yet.
+     - Run r4: sign-off ir reads VSS 1.89% and VDDA 0.78%, fed from every
+       M9 strap. The VDDA drop script, fed from the four bumps alone, reads
+       10.95% and is listed as a miss in ``signoff/pending``.
    * - 7
      - The memories' Liberty gives 1.345 pJ an edge on each clock pin, about
        6 mW a memory, and adding ``macro_mw`` would count about 10.6 mW.
      - serious
      - No ``macro_mw`` for the memories. A scaled run-time copy of the view is
        used only if the drop misses because of the surplus.
-     - Sign-off power and ir. Not run yet.
+     - Run r4: sign-off power counts the memories at their Liberty's power
+       with no ``macro_mw``, and ir reads VDD 1.65% with the worst node at a
+       top memory. The scaled copy was not needed.
    * - 8
      - At the lanes' north ends about 528 wires a side need 101 um of lane
        height at a third of M6.
      - serious
      - Copies, crossbar and search memories at the strip's center, so 336 wires
        cross a side, and the reserved third runs the whole lane height.
-     - The top's first global route and its congestion map. Not run yet.
+     - Run r4: the top's first global route ran into the 10% of each layer
+       that is kept for the detailed router on 86 gcell edges, with free
+       tracks left on all of them; its congestion report places 2,713 of its
+       2,721 entries in the strip and 8 over the lanes' north ends. Detailed
+       routing ended with 0 router markers.
    * - 9
      - The insertion plan was a 150 ps band against a 100 ps skew limit.
      - minor
      - One window of 355 to 455 ps.
-     - The insertion and skew script. Not run yet.
+     - Run r4: the insertion script gives 57.0 ps of clk skew across lanes
+       and top at SS. The ring clock ends 0.3 ps past the window, which is
+       listed as a miss.
    * - 10
      - In shift both trees carry ``scan_clk`` unbalanced, so chains from
        ``ring_clk`` flops at 200 ps to ``clk`` flops at 450 ps fail hold.
      - minor
      - The ``ring_clk`` tree is built to the same window, and a chain changes
        tree only where a lockup latch or that balance holds.
-     - Shift-mode hold at FF in sign-off and the chain shift simulation. Not
-       run yet.
+     - Run r4: sign-off hold in shift passes at every corner and every chain
+       shifts on the routed netlists. Flat timing finds the lanes' clk to
+       ring_clk paths 32 ps short of hold in shift, because the lanes'
+       ring_clk pins arrive about 37 ps after their clk pins; listed as a
+       miss.
    * - 11
      - With the write four stages after the read, a three-cycle gap lets a
        65-word tap read the address being written.
@@ -105,8 +122,9 @@ cover has not run yet says so.
      - minor
      - Every history keeps a fill count, a search counts only words that meet
        the fill rule, and ``agg_valid`` stays low until its copy is full.
-     - Lane run ``search`` (started at reset) passes (commit ce73e95).
-       Gate-level runs from random starts are not run yet.
+     - Lane run ``search`` (started at reset) passes (commit ce73e95), and
+       so do the gate-level runs from random starts (sign-off gatesim, run
+       r3).
    * - 13
      - The plan counted 209 memory pins against the LEF's 208.
      - minor

@@ -527,10 +527,23 @@ Power
 
 VDD and VSS come from bumps on M9, with an M8 and M9 mesh and M7 straps down to
 the lanes' M6 pins. VDDA has four bumps over the macro, alternating with VSS at
-a 60 um pitch, and its own straps. The VDD and VSS drop limit of 2.5% is split
-into 2.0% in the top and 0.5% in a lane, because the two drops add. VDDA is
-held to 2.0%. The memories are taken at the power that their Liberty view gives
-(about 6 mW each at 1.125 GHz), above the specification's 4 mW.
+a 60 um pitch, and its own straps. The bump columns are 30 um apart and centred
+on the macro, so that a VSS bump stands over its centre line and the VDDA bumps
+30 um and 90 um to either side. Every M9 strap is a pin along its whole length,
+over the macro too, so that the chip's bumps can land on any of them. The VDD
+and VSS drop limit of 2.5% is split into 2.0% in the top and 0.5% in a lane,
+because the two drops add. VDDA is held to 2.0%. The memories are taken at the
+power that their Liberty view gives (about 6 mW each at 1.125 GHz), above the
+specification's 4 mW.
+
+The drop analysis draws a macro's whole current from one point at its centre,
+on each of its supply bars. Over the receive macro a VDDA and VSS strap pair
+therefore stands on the macro's centre line, and each memory gets M5 straps
+every 1.08 um to carry its current up to M6. Fed from all M9 straps, this puts
+the macro's VDDA node within 1.3 um of M8 of a VDDA strap. Fed from the four
+VDDA bumps alone, the same model carries the macro's 114 mA up to 30 um along
+the macro's own M8 bars, which is far from what a macro with distributed supply
+pins draws.
 
 Scan and clock gating
 ---------------------

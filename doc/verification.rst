@@ -182,3 +182,54 @@ n + 3. After the last line valid stays low, and after 64 ``clk`` and 16
 ``ring_clk`` cycles the reads of ``regs.hex`` are issued and compared. An
 output word's ``err_sign`` appears one cycle after its ``dec_data``, and the
 bench pairs them by order.
+
+Checks on the layout
+--------------------
+
+The sign-off command checks the benches on RTL and netlists, coverage,
+mutants, equivalence, crossings, timing at each level and the layout. The
+project's own scripts cover what it does not, and ``make signoff`` runs them
+after the command on both levels.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Target
+     - What it checks
+     - Fails on
+   * - ``scan-shift-lane-final``, ``scan-shift-cluster-final``
+     - a pattern shifted through every chain of the routed netlists, the
+       lane's four chains and the cluster's 20 (the routed lane netlist stands
+       in each lane's place), against the chain order that the stitch wrote
+     - any mismatch, a flop on no chain, a chain that differs from the stitch
+   * - ``xcheck``, ``xcheck-final``
+     - both resets asserted for their minimum from an all-X start, then
+       traffic, on the RTL and on the routed netlists with the kit's cell
+       models; ``pcs_valid``, ``ring_out_valid`` and ``ring_out_data`` while
+       valid are never unknown after the resets end
+     - any unknown, or ``pcs_valid`` known during reset (the run did not
+       start from X)
+   * - ``flat-timing``
+     - both levels' routed netlists and parasitics as one design, each mode at
+       SS and FF, sample capture paths reported apart
+     - negative setup or hold slack, no sample capture path
+   * - ``clock-insertion``
+     - insertion from ``u_rx/clk_out`` to every register and memory clock pin,
+       inside the lanes too, against 595 ps and the 355 to 452 ps window, and
+       the skew across lanes and top against 100 ps
+     - a pin outside the window or over the skew
+   * - ``vdda-drop``
+     - static drop on VDDA fed from its four bumps alone, with the macro's
+       80 mW
+     - a drop over 2%
+   * - ``slvt-share-final``
+     - SLVT cells among all standard cells, per level and for the cluster
+     - a share over 32%
+   * - ``check-floorplan``, ``check-cluster-floorplan``
+     - utilization, outline, keep-outs, pin sides, macro orientation, chains
+       and routing layers against the settings
+     - any difference
+
+Each script was seen to fail once on a bad input: a chain with one flop
+bypassed, a control register whose D input was forced unknown, and the VDDA
+drop of an earlier layout.

@@ -7,6 +7,9 @@ row says otherwise. Area is standard-cell area without memories. The sign-off
 command's own figures are kept in ``signoff.csv``, written by its ``--record``
 option.
 
+RTL freeze is declared at commit ``ce73e95``, the last to change ``rtl/``. Runs
+from p3 on use that RTL, and coverage is part of CI from this point.
+
 .. list-table::
    :header-rows: 1
 
@@ -109,3 +112,14 @@ option.
      - 0 router markers, drc pass
      - 25,913 cells
      - :doc:`r3-cluster-route`
+   * - r4
+     - 1a57385
+     - cluster
+     - GDS after a timing ECO, whole sign-off of both levels: SIGNOFF PASS
+     - +15.7 (sign-off), -0.3 (flat func), -130.8 (flat shift)
+     - 0 (sign-off)
+     - +15.1 (sign-off), -32.3 (flat, shift)
+     - 0 after detailed route
+     - 0 router markers, drc pass
+     - 29,154 cells, 3,725.8 um2
+     - :doc:`r4-cluster-signoff`

@@ -10,51 +10,59 @@ sign-sign LMS and searches for echo delays by correlation. The cluster
 a top with the decision copies, the crossbar, the crosstalk search and the
 register ring, with 31 memories in all.
 
-![Placed cluster](runs/p4-cluster-placed.png)
+![Routed cluster](runs/r4-cluster-routed.png)
 
-The cluster as placed at global placement: the receive macro on the south edge,
-the four lanes over it, and the top's logic and 11 memories in the north strip.
+The routed cluster (run r4): the receive macro on the south edge, the four
+lanes over it, and the top's logic and 11 memories in the north strip.
 
-The design is **not signed off**. The lane partition is signed off at its own
-level: its whole sign-off run gives SIGNOFF PASS (run r2). The cluster has a first
-clock tree and route on the routed lane's views (run r3): every clk sink lies
-377 to 405 ps from the macro's clock output at SS, and it reached GDS, but its
-whole sign-off fails on hold (-26 ps), a small setup miss (-14 ps), IR drop,
-one clock-port buffer and unlisted crossings, and flat timing across the levels
-fails on hold.
+The sign-off command gives SIGNOFF PASS at both levels: the lane (runs r2 and
+r4) and the cluster after its timing ECO (run r4). The design is still **not
+signed off**, because the project's own checks across the levels miss: flat
+timing in shift mode, the ring clock's insertion window by 0.3 ps, and the
+VDDA drop fed from the four bumps alone. Each miss stands in `signoff/pending`
+with its figure.
+
+RTL freeze is declared at commit `ce73e95`, the last commit that changed
+`rtl/`. From there on coverage is part of CI, and an RTL change needs a reason
+from a report, a review or a failing test. The lane outline is fixed at
+64.368 x 157.680 um (10,149.6 um2) and the cluster's die at
+290.712 x 243.984 um (70,929.1 um2).
 
 ## Targets against results
 
 Figures come from the runs named in the last column (records in `runs/`).
 Runs p3 and p4 used the RTL of commit `ce73e95` and the flow of `58692f7`; runs
-r1 and r2 signed off the layout of commit `f265447` (r2 with the benches of
-commit `6485c74`'s parent).
+r1 and r2 signed off the lane layout of commit `f265447`, which r4 rebuilt
+unchanged and judged again; run r4 is the cluster layout of commit `1a57385`.
 
 | Target (specification) | Limit | Result | Status | Run |
 |---|---|---|---|---|
-| Lane sign-off | SIGNOFF PASS | SIGNOFF PASS, 28 checks | met | r2 |
-| Main clock, lane, routed | 0.888 ns at SS and FF | setup +33.8 ps, hold +12.0 ps in sign-off, func and shift | met | r2 |
+| Lane sign-off | SIGNOFF PASS | SIGNOFF PASS, 29 checks | met | r4 |
+| Cluster sign-off | SIGNOFF PASS | SIGNOFF PASS, 29 checks | met | r4 |
+| Main clock, lane, routed | 0.888 ns at SS and FF | setup +33.8 ps, hold +12.0 ps in sign-off, func and shift | met | r2, r4 |
+| Main clock, cluster, routed | 0.888 ns at SS and FF | setup +15.7 ps, hold +15.1 ps in sign-off, func and shift | met | r4 |
+| Flat timing across the levels | no negative slack at SS and FF | func: setup -0.3 ps, hold +12.2 ps; shift: setup -130.8 ps, hold -32.3 ps; sample capture +35.7 / +64.7 ps | missed | r4 |
+| Insertion, clk, cluster | 595 ps; window 355 to 452 ps | 381.7 to 438.7 ps at SS | met | r4 |
+| Skew across lanes and top | 100 ps | 57.0 ps | met | r4 |
+| Insertion, ring_clk | the same window | 428.2 to 452.3 ps | missed by 0.3 ps | r4 |
 | Lane insertion and skew | inside the cluster's window | 203 to 220 ps from the lane's clk pin at SS, skew 23.6 ps | met in the lane | r1 |
+| Static IR drop, cluster | VDD and VSS 2.0% in the top, VDDA 2% | VDD 1.65%, VSS 1.89%, VDDA 0.77% | met | r4 |
+| VDDA drop from its four bumps alone | 2% | 10.95% (drop analysis draws the macro's current at one point) | missed | r4 |
 | Lane IR drop | 0.5% (its share of 2.5%) | 0.34% | met | r1 |
-| Lane DRC, LVS, routing | clean | 0 markers outside the stock rules, LVS pass, 0 router markers | met | r1 |
-| Main clock at SS, cluster | 0.888 ns | WNS +55.3 ps, TNS 0 at placement, estimated 405 ps insertion | met at placement | p4 |
+| DRC, LVS, routing | clean | pass at both levels, 0 router markers | met | r2, r4 |
 | Throughput | 24 symbols a cycle a lane | 24 (bench `FIGURE lane_symbols_per_cycle`) | met | bench |
 | In-lane loop | at most 6 cycles | 6 cycles, 144 UI echo cancelled exactly | met | bench |
 | Cross-lane loop | at most 11 cycles | 8 cycles, 264 UI echo cancelled exactly | met | bench |
-| Lane size | about 24,000 cells | 23,578 at synthesis (4 taps) | near | s1 |
-| Top's own size | about 13,000 cells | 13,178 at synthesis | near | p4 |
-| SLVT share | at most 32% | lane 10.3%, top 8.0%, cluster 9.9% at placement (`make slvt-share`) | met at placement | p3, p4 |
+| Coverage | 90% of lines and branches | cluster 99.7% lines, 97.7% branches | met | r3, r4 |
+| Lane size | about 24,000 cells | 23,573 at synthesis (4 taps) | near | s1 |
+| Top's own size | about 13,000 cells | 13,172 at synthesis | near | r4 |
+| SLVT share | at most 32% | lane 10.2%, top 16.1%, cluster 11.4% routed (`make slvt-share-final`) | met | r4 |
 | Lane outline | 52% utilization, about 1:2.5 | 64.368 x 157.680 um, 52.3% at floorplan | met | p3 |
 | Channels between lanes | at most 12 um | 9.024 um | met | p4 |
 | Reserved M6 over the lanes | a third of the tracks | 32.9% of the height in 18 bands | met | p3 |
-| Insertion and skew, cluster | 595 ps, 100 ps; window 355 to 452 ps | 376.3 to 403.5 ps, 27.3 ps spread (`make clock-insertion`) | met | r3 |
-| Flat timing across the levels | no negative slack at SS and FF | setup -41.2 ps, hold -41.2 ps (func SS), -96.9 ps (shift SS) | missed | r3 |
-| Cluster sign-off | SIGNOFF PASS | SIGNOFF FAIL: slack, ir, electrical, crossings, record | missed | r3 |
-| Port budgets (PCS 400 ps, ring 1.8/2.0 ns, scan 2.0 ns) | as stated | constrained, early sign-off passes | open until routed | early |
-| Scan chains | full scan, every chain shifts | lane 4 chains, cluster 20, all shift (`make scan-shift-lane scan-shift-cluster`) | met at placement | p3, p4 |
-| No unknown control output after reset | four-state | none unknown (`make xcheck`) | met on RTL | xcheck |
-| Static IR drop, cluster | VDD, VSS 2.0% in the top, VDDA 2% | VDD 3.64%, VSS 5.93%, VDDA 6.53% | missed | r3 |
-| Cluster DRC, LVS | clean | pass | met | r3 |
+| Scan chains | full scan, every chain shifts | lane 4 chains, cluster 20, all shift on the routed netlists (`make scan-shift-lane-final scan-shift-cluster-final`) | met | r4 |
+| No unknown control output after reset | four-state | none unknown on the RTL and the routed netlists (`make xcheck xcheck-final`) | met | r4 |
+| Port budgets (PCS 400 ps, ring 1.8/2.0 ns, scan 2.0 ns) | as stated | sign-off port checks pass | met | r4 |
 
 ## Layout of the repository
 
@@ -89,15 +97,25 @@ result.
 - `make pictures` draws both placed levels.
 
 `make test` runs the model's tests, the macro views' check, the function checks
-of both levels in the sign-off command (lock, design, bench and mutants), the
-lane's placement, floorplan check, equivalence and scan shift, the four-state
-reset check, the cluster's synthesis, and the early sign-off of both levels.
+of both levels in the sign-off command (lock, design, bench, mutants and
+coverage), the lane's placement, floorplan check, equivalence and scan shift,
+the four-state reset check, the cluster's synthesis, and the early sign-off of
+both levels.
+
+`make signoff` rebuilds both levels to GDS, runs the sign-off command on the
+lane and then on the cluster, and then the project's own checks on the
+layouts (see `doc/verification.rst`). It fails at the end if any step failed.
+It runs outside CI and takes about two and a half hours on 8 cores.
 
 ## Open
 
-- The cluster's sign-off misses (hold without reconvergence credit, IR drop over the macro, the ring_clk port buffer, crossing entries) and flat timing.
-- The insertion and skew script on the final layouts, the cluster's IR drop
-  and the VDDA drop.
-  The shift simulation and the four-state reset check run on the placed
-  netlists and the RTL; they are to be repeated on the routed netlists.
-- Coverage joins CI at RTL freeze, which has not been declared.
+- Flat timing in shift: the lanes' ring_clk pins arrive about 37 ps after
+  their clk pins, so their clk-to-ring_clk paths miss hold by 32 ps, and the
+  reset's bound in shift counts from scan_clk's mean arrival. The fix is a
+  per-lane balance of the two trees in shift and a reset input delay that
+  does not take the mean arrival.
+- The ring clock's insertion is 0.3 ps past the window at lane 0.
+- The VDDA drop from the four bumps alone needs a model of the macro's supply
+  current spread along its bars.
+- The lane's three and the cluster's two surviving mutants change nothing at
+  the ports (see `runs/r2-lane-signoff.rst`).
