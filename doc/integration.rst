@@ -167,3 +167,15 @@ south edge and ends near the north edge, and none ends on a synchronizer's
 first stage. ``SDFHx*`` and ``SDFLx*`` have only an inverted output, so a chain
 inverts at every flop and at any inverter that placement put between two flops.
 The order of each chain is written to ``build/xtc_lane/reports/scan_chains.txt``.
+
+Supplies of the cluster
+-----------------------
+
+At the chip, the cluster takes its supplies on M9. Every M9 strap is a pin
+along its whole length: VDD and VSS over the lanes and the strip, and VDDA and
+VSS over the receive macro, where the straps come in pairs 10 um apart with a
+pair on the macro's centre line (x = 145.44 um). The bump map that the
+cluster was analysed with is ``bumps`` in ``flow/xtc_cluster.settings.tcl``:
+four VDDA bumps over the macro at 30 um and 90 um either side of its centre
+line, alternating with VSS, and VDD and VSS in a 60 um checkerboard above.
+VDDA is kept apart from the digital grid and reaches only the macro.
