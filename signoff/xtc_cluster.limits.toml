@@ -69,3 +69,7 @@ load_ff = 4.0
 [[goal]]
 figure = "bench_lane_symbols_per_cycle"   # FIGURE lane_symbols_per_cycle from the workload run
 min = 24
+
+[[goal]]
+figure = "die_area_um2"            # the cluster outline at RTL freeze: four lanes, channels, macro and north strip
+max = 70930                        # 290.712 x 243.984 um

@@ -39,3 +39,7 @@ uncertainty_ns = [0.008, 0.027]
 [[goal]]
 figure = "bench_lane_symbols_per_cycle"   # FIGURE lane_symbols_per_cycle from the workload run
 min = 24
+
+[[goal]]
+figure = "die_area_um2"            # the one lane outline, fixed at RTL freeze from 52% utilization
+max = 10150                        # 64.368 x 157.680 um
