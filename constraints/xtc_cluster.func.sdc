@@ -47,8 +47,9 @@ set_output_delay -max 2000 {*}$ring_edge [get_ports {ring_out_data* ring_out_val
 set_output_delay -min 0 {*}$ring_edge [get_ports {ring_out_data* ring_out_valid}]
 
 # Scan ports
-# They carry data only in shift. scan_in reaches the falling-edge sample registers that head the
-# chains, half a period after the edge, and scan_out comes from a functional register.
+# No flop takes its scan input in func, but the ports keep the budgets of the other clk ports, so
+# that the chip needs no exception for them (the specification, Scan test). scan_in reaches the
+# falling-edge sample registers that head the chains, half a period after the edge.
 set_input_delay -max 100 {*}$clk_edge [get_ports scan_in*]
 set_input_delay -min 0 {*}$clk_edge [get_ports scan_in*]
 set_output_delay -max 444 {*}$clk_edge [get_ports scan_out*]

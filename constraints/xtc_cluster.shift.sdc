@@ -45,14 +45,6 @@ set_output_delay -max 2000 {*}$scan_edge [get_ports {pcs_* ring_out_data* ring_o
 set_output_delay -min 0 {*}$scan_edge [get_ports {pcs_* ring_out_data* ring_out_valid}]
 
 # Resets
-# The resets are asynchronous. Their input delays only give the timer a start, and one clk period
-# bounds every path from them.
-set_input_delay 0 {*}$scan_edge [get_ports rst_n]
-set_input_delay 0 {*}$scan_edge [get_ports ring_rst_n]
-# rst_n reaches only the synchronizers' first stages, whose outputs are held released in shift.
-set_max_delay 888 -ignore_clock_latency -from [get_ports rst_n]
-# ring_rst_n reaches only the synchronizers' first stages, whose outputs are held released in shift.
-set_max_delay 888 -ignore_clock_latency -from [get_ports ring_rst_n]
-# Each reset reaches only the first stages of its synchronizers, so the resets have no hold
-# relation with the shift clock.
-set_false_path -hold -from [get_ports {rst_n ring_rst_n}]
+# The test program holds both resets high through shift and capture (the specification, Scan test),
+# so they are constants here and carry no path.
+set_case_analysis 1 [get_ports {rst_n ring_rst_n}]

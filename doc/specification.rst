@@ -492,10 +492,37 @@ the figure above. For the same reason the clock is created on the port
 ``rx_refclk`` and not on ``u_rx/clk_out``, which would leave the sample
 launches unclocked.
 
+In scan test ``rx_refclk`` is held low (see Scan test), so ``clk_out`` stands
+still and ``smp_data`` and ``smp_valid`` keep the values they had. The capture
+registers then load static values at each capture pulse of ``scan_clk``. No
+transfer across the interface is timed in shift, and sign-off finds no launch
+from the macro there.
+
 The ``pcs_*`` budget of 400 ps counts from the mean clock arrival at the output
 registers, as the port budgets do in sign-off. The output register's insertion
 therefore cancels, and clock-to-output, the output buffer and the wire must fit
 in 888 - 400 - 27 = 461 ps.
+
+Clock trees
+-----------
+
+Only ``clk`` takes samples from the macro, so the 355 to 452 ps window binds
+``clk`` alone. ``ring_clk`` takes no samples. Its tree must meet the
+specification's limits at every flop and memory of the ring, in the top and in
+the lanes: at most 595 ps from the ``ring_clk`` port at SS, and at most 100 ps
+of skew. The ring ports' budgets count from the mean arrival at the ring's
+registers, so the ring's insertion cancels in them and sets no tighter bound.
+
+In shift both trees carry ``scan_clk``, and the chains pass between ``clk`` and
+``ring_clk`` registers in every lane and in the top. Each lane was closed with
+``scan_clk`` on both clock pins at the same time, and its own two trees end
+within 3 ps of each other. The top's two trees part at the ``scan_clk`` buffer
+and run about 250 ps apart to the lane pins, so sign-off's 5% derates already
+take about 25 ps of the hold margin on the paths between them. The top
+therefore brings each lane's ``ring_clk`` pin to within 5 ps of that lane's
+``clk`` pin in shift at SS, and the mean of its own ring registers to within
+5 ps of the mean of its own ``clk`` registers. In func the two clocks are
+asynchronous and these figures bind nothing.
 
 Floorplan
 ---------
@@ -526,24 +553,42 @@ Power
 -----
 
 VDD and VSS come from bumps on M9, with an M8 and M9 mesh and M7 straps down to
-the lanes' M6 pins. VDDA has four bumps over the macro, alternating with VSS at
-a 60 um pitch, and its own straps. The bump columns are 30 um apart and centred
-on the macro, so that a VSS bump stands over its centre line and the VDDA bumps
-30 um and 90 um to either side. Every M9 strap is a pin along its whole length,
-over the macro too, so that the chip's bumps can land on any of them. The VDD
-and VSS drop limit of 2.5% is split into 2.0% in the top and 0.5% in a lane,
-because the two drops add. VDDA is held to 2.0%. The memories are taken at the
-power that their Liberty view gives (about 6 mW each at 1.125 GHz), above the
-specification's 4 mW.
+the lanes' M6 pins. The bumps are 16 um pads in columns 30 um apart, centred on
+the receive macro (x = 145.44 um). The row over the macro alternates VDDA and
+VSS, so VDDA has its four bumps at 30 um and 90 um either side of the macro's
+centre line and the macro's return current leaves through the three VSS bumps
+between them. Seven rows above, 30 um apart, carry VDD and VSS in a
+checkerboard, 63 bumps in all. The map is ``bumps`` in
+``flow/xtc_cluster.settings.tcl``. M8 and M9 carry power alone, in VDD and VSS
+pairs of 2 um straps (the widest the rules allow) 6 um apart, with a pair
+centred on each bump column. Every M9 strap is a pin along its whole length, so
+that the chip's bump layer can land on any of them.
 
-The drop analysis draws a macro's whole current from one point at its centre,
-on each of its supply bars. Over the receive macro a VDDA and VSS strap pair
-therefore stands on the macro's centre line, and each memory gets M5 straps
-every 1.08 um to carry its current up to M6. Fed from all M9 straps, this puts
-the macro's VDDA node within 1.3 um of M8 of a VDDA strap. Fed from the four
-VDDA bumps alone, the same model carries the macro's 114 mA up to 30 um along
-the macro's own M8 bars, which is far from what a macro with distributed supply
-pins draws.
+With a 60 um bump pitch and 1.6 um straps at a 10 um pitch, sign-off read 8.2%
+of drop on VDD and 8.6% on VSS at the memories of the strip (run r4, fed from the
+bumps). M9 has 0.4 ohm a square in sign-off, as much as M7, so the drop spreads
+out from each bump, and a bump row 30 um apart and straps twice as wide are
+what bring the top within its 2.0%.
+
+Sign-off feeds each net at its bumps alone. A bump feeds the straps of its own
+net under its pad, at points 3 um apart along each, which
+``scripts/bump_sources.py`` writes from the floorplan into the ``[power]``
+sources of ``signoff/xtc_cluster.toml`` (``make bump-sources``). The VDD and VSS drop limit of 2.5% is
+split into 2.0% in the top and 0.5% in a lane, because the two drops add. VDDA
+is held to 2.0%. The memories are taken at the power that their Liberty view
+gives (about 6 mW each at 1.125 GHz), above the specification's 4 mW.
+
+The receive macro holds one slice for each lane, 60 um wide, side by side
+across its 240 um, with the lane's AFE and ADC. Each slice draws a quarter of
+the 80 mW, and each has its own VDDA and VSS bars on M8, five of each, between
+1 um insets at the slice's edges. The drop analysis draws a macro's current at
+the centre of each of its supply bars, so with the bars split by slice the
+current is drawn where the slices draw it, 30 um, 90 um, 150 um and 210 um
+from the macro's west edge, right under the VDDA bumps. Whole bars would put the
+current of all four slices at the macro's centre, 30 um of M8 from the nearest
+VDDA bump, where no part of the macro draws it. Each memory draws its current
+at one point, so it gets M5 straps every 1.08 um and denser M6 and M7 straps
+over it to carry the current up to M8.
 
 Scan and clock gating
 ---------------------
@@ -554,3 +599,51 @@ passed to the lanes and 4 for its own chains. Falling-edge registers head their
 chains. Clock gates (``ICGx1`` behind ``xtc_clock_gate``) take ``scan_en`` as
 test enable. They gate the LMS accumulators, the search units and the
 configuration banks.
+
+Scan test
+---------
+
+The test program sets ``test_mode`` to 1 before the first shift and keeps it
+there until after the last capture. ``scan_en`` is 1 while the chains shift and
+0 for each capture pulse, and ``scan_clk`` is the only clock that runs. Through
+the whole test ``rst_n`` and ``ring_rst_n`` are held high, and ``rx_refclk``
+and ``ring_clk`` are held low. A reset applied after the test, with
+``test_mode`` low again, brings the cluster back to its functional state.
+
+Each mode's constraints follow from this:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Ports
+     - func
+     - shift
+   * - ``rst_n``, ``ring_rst_n``
+     - asynchronous, one ``clk`` period (888 ps) to the synchronizers' first
+       stages, no hold check
+     - held high
+   * - ``scan_in*``
+     - 100 ps input budget on ``clk``
+     - 2.0 ns input budget on ``scan_clk``
+   * - ``scan_out*``
+     - 444 ps output budget on ``clk``
+     - 2.0 ns output budget on ``scan_clk``
+   * - ``scan_en``, ``test_mode``
+     - held low
+     - held high
+   * - ``rx_refclk``, ``ring_clk``
+     - clocks
+     - held low
+
+In shift the resets never change, so the synchronizers' first stages load a
+constant 1 at each capture, and their outputs are held released by
+``test_mode``. Both reset ports are therefore constants in the shift
+constraints and carry no path there.
+
+In func ``scan_en`` is low and no flop takes its scan input. We still time the
+scan ports like the other ``clk`` ports, so that the chip needs no exception
+for them at its own top level, where the clusters' chains are joined. The
+chains start at the falling-edge sample registers, so a scan input has half a
+period less the uncertainty and the budget, 444 - 27 - 100 = 317 ps, from the
+port to the register, counted from the mean clock arrival as every port budget
+is.
