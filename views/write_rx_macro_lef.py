@@ -78,12 +78,21 @@ def lane_pins(lane):
     return lines
 
 
+# The macro holds one slice for each lane across its width, each with its own supply bars.
+# The drop analysis draws a macro's current at the centre of each bar, so the bars stop at the
+# slices' edges and the current is drawn where each slice draws it.
+SLICES = 4
+
+
 def supply_pin(name, use, stripes):
     lines = [f"  PIN {name}", "    DIRECTION INOUT ;", f"    USE {use} ;", "    PORT", "      LAYER M8 ;"]
+    slice_width = WIDTH / SLICES
     for track in stripes:
         y = M8_OFFSET + track * M8_PITCH
-        rect = (STRIPE_INSET, y - STRIPE_WIDTH / 2, WIDTH - STRIPE_INSET, y + STRIPE_WIDTH / 2)
-        lines.append("        RECT " + " ".join(f"{v:.3f}" for v in rect) + " ;")
+        for index in range(SLICES):
+            left = index * slice_width + STRIPE_INSET
+            rect = (left, y - STRIPE_WIDTH / 2, left + slice_width - 2 * STRIPE_INSET, y + STRIPE_WIDTH / 2)
+            lines.append("        RECT " + " ".join(f"{v:.3f}" for v in rect) + " ;")
     return lines + ["    END", f"  END {name}"]
 
 
