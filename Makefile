@@ -341,23 +341,21 @@ flat-timing: $(CLUSTER_DIR)/final.def $(LANE_DIR)/final.def
 	done; test $$status -eq 0
 
 clock-insertion: $(CLUSTER_DIR)/final.def $(LANE_DIR)/final.def
-	sta -no_init -exit scripts/clock_insertion.tcl > $(CLUSTER_DIR)/reports/clock_insertion.log 2>&1; \
-	  status=$$?; grep -A24 '^clock' $(CLUSTER_DIR)/reports/clock_insertion.log; \
-	  test $$status -eq 0 && grep -q '^INSERTION PASS' $(CLUSTER_DIR)/reports/clock_insertion.log
+	status=0; for mode in func shift; do \
+	  FLAT_MODE=$$mode sta -no_init -exit scripts/clock_insertion.tcl > $(CLUSTER_DIR)/reports/clock_insertion_$$mode.log 2>&1 \
+	    && grep -q '^INSERTION PASS' $(CLUSTER_DIR)/reports/clock_insertion_$$mode.log || status=1; \
+	  grep -A30 '^clock\|^level' $(CLUSTER_DIR)/reports/clock_insertion_$$mode.log | grep -v '^Warning'; \
+	done; test $$status -eq 0
 
 # Whole sign-off of the cluster, after the lane's own, and the project's checks across the levels
 signoff-cluster: $(CLUSTER_DIR)/final.gds $(LANE_VIEWS)/xtc_lane.lef
 	signoff run signoff/xtc_cluster.toml --out build/signoff/xtc_cluster
-	$(MAKE) -k flat-timing clock-insertion scan-shift-cluster-final xcheck-final vdda-drop
+	$(MAKE) -k flat-timing clock-insertion scan-shift-cluster-final xcheck-final
 
-# Static drop on VDDA fed from its four bumps alone
-.PHONY: vdda-drop slvt-share-final signoff
-vdda-drop: $(CLUSTER_DIR)/final.def
-	mkdir -p $(CLUSTER_DIR)/reports
-	VDDA_DEF=$(CLUSTER_DIR)/final.def VDDA_REPORT=$(CLUSTER_DIR)/reports/vdda_drop.txt \
-	  openroad -no_splash -threads 4 -exit scripts/vdda_drop.tcl > $(CLUSTER_DIR)/reports/vdda_drop.log 2>&1; \
-	  status=$$?; tail -2 $(CLUSTER_DIR)/reports/vdda_drop.log; \
-	  test $$status -eq 0 && grep -q '^VDDA PASS' $(CLUSTER_DIR)/reports/vdda_drop.log
+# Feed points of the bumps on the M9 straps, for the [power] sources of the cluster's sign-off
+.PHONY: bump-sources slvt-share-final signoff
+bump-sources: $(CLUSTER_DIR)/floorplan.odb
+	python3 scripts/bump_sources.py --def $(CLUSTER_DIR)/floorplan.def --settings flow/xtc_cluster.settings.tcl
 
 slvt-share-final: $(LANE_DIR)/final.def $(CLUSTER_DIR)/final.def
 	python3 scripts/slvt_share.py --level xtc_lane=$(LANE_DIR)/final.def --level xtc_cluster=$(CLUSTER_DIR)/final.def
@@ -365,7 +363,7 @@ slvt-share-final: $(LANE_DIR)/final.def $(CLUSTER_DIR)/final.def
 # Every level rebuilt to GDS, the sign-off command run whole on each, lane first, and the project's
 # own checks on the layouts. Every step runs, and the target fails at the end if any step failed.
 SIGNOFF_SCRIPTS = check-floorplan check-cluster-floorplan scan-shift-lane-final scan-shift-cluster-final \
-  xcheck xcheck-final flat-timing clock-insertion vdda-drop slvt-share-final
+  xcheck xcheck-final flat-timing clock-insertion slvt-share-final
 signoff: $(LANE_DIR)/final.gds $(LANE_DIR)/views/xtc_lane.lef $(CLUSTER_DIR)/final.gds
 	status=0; \
 	signoff run signoff/xtc_lane.toml --out build/signoff/xtc_lane || status=1; \

@@ -207,6 +207,49 @@ foreach sink $ring_sinks {
   if {[[[$sink getInst] getMaster] getName] eq "xtc_lane"} continue
   $sink connect [nearest_tap $ring_taps {*}[iterm_location $sink]]
 }
+
+# Lanes' ring_clk pins in shift
+# In shift the two trees part at the scan_clk buffer and run about 350 ps apart to each lane's two
+# pins, where sign-off's 5% derates took about 35 ps of hold from the paths between the lane's two
+# trees (run r4). Each lane's ring_clk pin therefore takes scan_clk from the lane's own clk driver,
+# through a mux selected by test_mode, and the clk pin gets a buffer that matches the mux. In func
+# the mux passes the ring tree, so the pin's function is the ring mux's.
+set lane_clk_pins {}
+set lane_shift_muxes {}
+foreach lane $lanes clk_net $lane_drivers ring_net $ring_lane_drivers {
+  set name [$lane getName]
+  set clk_pin [$lane findITerm clk]
+  lassign [iterm_location [$clk_net getFirstOutput]] x y
+  $clk_pin disconnect
+  set pin_net [add_clock_cell clk_pin_$name $clock_tap_cell $clk_net [expr {$x + 1.5}] [expr {$y + 1.5}]]
+  $clk_pin connect $pin_net
+  lappend lane_clk_pins $pin_net
+
+  set ring_pin [$lane findITerm ring_clk]
+  lassign [iterm_location [$ring_net getFirstOutput]] x y
+  set mux [odb::dbInst_create $block [$db findMaster $shift_mux_cell] ring_clk_shift_$name]
+  set master [$mux getMaster]
+  $mux setLocation [expr {$site_width * round((($x + 1.0) * $dbu - [$master getWidth] / 2.0) / $site_width)}] \
+    [expr {$row_height * round((($y - 2.0) * $dbu - [$master getHeight] / 2.0) / $row_height)}]
+  $mux setPlacementStatus PLACED
+  set mux_net [odb::dbNet_create $block ring_clk_shift_${name}_out]
+  $mux_net setSigType CLOCK
+  # Each mux takes test_mode from its own lane's pin, and an inverter beside it, so that no select
+  # net crosses the die.
+  set shift_select [[$lane findITerm test_mode] getNet]
+  set inverter [odb::dbInst_create $block [$db findMaster $shift_inverter_cell] ring_clk_shift_select_$name]
+  $inverter setLocation [$mux getLocation]
+  $inverter setPlacementStatus PLACED
+  set shift_select_n [odb::dbNet_create $block ring_clk_shift_select_${name}_out]
+  [$inverter findITerm A] connect $shift_select
+  [$inverter findITerm Y] connect $shift_select_n
+  foreach {pin net} [list A1 $clk_net A2 $shift_select B1 $ring_net B2 $shift_select_n Y $mux_net] {
+    [$mux findITerm $pin] connect $net
+  }
+  $ring_pin disconnect
+  $ring_pin connect $mux_net
+  lappend lane_shift_muxes $mux
+}
 puts "ring clock: [llength $ring_taps] taps over the strip, [llength $ring_lane_drivers] lane drivers"
 set tap_location {}
 foreach tap [concat $strip_taps $ring_taps] {
@@ -352,6 +395,25 @@ clock_tree_synthesis -clk_nets [lmap net $leaf_nets { $net getName }] -buf_list 
   {*}$clock_tree_options
 detailed_placement
 
+# Falling-edge sample registers
+# Their half-cycle paths into the history's fill count missed setup by 19 ps at SS in sign-off
+# (run r3). They take the clock one level up the tree, about 25 ps earlier, which their capture of
+# the macro's samples can give.
+set moved_registers 0
+foreach inst [$block getInsts] {
+  if {![string match SDFL* [[$inst getMaster] getName]]} continue
+  set clock_pin [$inst findITerm CLK]
+  set leaf [$clock_pin getNet]
+  set leaf_driver [[$leaf getFirstOutput] getInst]
+  if {![string match BUF* [[$leaf_driver getMaster] getName]]} continue
+  set upper [[$leaf_driver findITerm A] getNet]
+  $clock_pin disconnect
+  $clock_pin connect $upper
+  incr moved_registers
+}
+puts "$moved_registers falling-edge registers one clock level up"
+
+
 set clock_tree_built 1
 read_modes
 estimate_parasitics -placement
@@ -384,7 +446,7 @@ proc sinks_behind {net} {
     if {![$iterm isInputSignal]} continue
     set inst [$iterm getInst]
     set master [[$inst getMaster] getName]
-    if {[regexp {^(BUF|ICG)} $master]} {
+    if {[regexp {^(BUF|ICG)} $master] || [string match ring_clk_shift_u_lane* [$inst getName]]} {
       foreach output [$inst getITerms] {
         if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
           lappend found {*}[sinks_behind [$output getNet]]
@@ -409,6 +471,10 @@ proc branch_mean {net clock scene} {
   return [expr {[tcl::mathop::+ {*}$values] / [llength $values]}]
 }
 
+proc branch_mean_of {clock scene net} {
+  branch_mean $net $clock $scene
+}
+
 # Puts one delay cell in front of the cell that drives a net
 proc add_delay_cell {net name} {
   global dbu clock_delay_cell
@@ -423,22 +489,25 @@ proc add_delay_cell {net name} {
 
 # Brings the sinks behind a net as near to a target as one of the driver's sizes, or delay cells
 # in front of it, can. Each try is timed, and the best is kept.
-proc balance_branch {net clock scene target} {
+proc balance_branch {net clock scene target {measure ""}} {
   global db clock_tap_sizes clock_delay_limit clock_balance_tolerance
+  if {$measure eq ""} {
+    set measure [list branch_mean_of $clock $scene]
+  }
   set driver [[$net getFirstOutput] getInst]
   for {set step 0} {1} {incr step} {
     set best [[$driver getMaster] getName]
-    set error [expr {abs($target - [branch_mean $net $clock $scene])}]
+    set error [expr {abs($target - [{*}$measure $net])}]
     foreach size $clock_tap_sizes {
       $driver swapMaster [$db findMaster $size]
-      set trial [expr {abs($target - [branch_mean $net $clock $scene])}]
+      set trial [expr {abs($target - [{*}$measure $net])}]
       if {$trial < $error} {
         set best $size
         set error $trial
       }
     }
     $driver swapMaster [$db findMaster $best]
-    if {$target - [branch_mean $net $clock $scene] <= $clock_balance_tolerance || $step == $clock_delay_limit} {
+    if {$target - [{*}$measure $net] <= $clock_balance_tolerance || $step == $clock_delay_limit} {
       return [list $best $step]
     }
     add_delay_cell $net "[$driver getName]_delay$step"
@@ -457,6 +526,31 @@ proc delay_root {net clock scene target} {
   return $count
 }
 
+# Lanes' two pins in shift
+# Each lane's clk pin buffer is brought to the arrival of its ring_clk pin in shift, before the
+# register clock's balance, which moves both pins of a lane together.
+proc lane_pin_arrival {lane pin} {
+  pin_arrival [get_pins [$lane getName]/$pin] scan_clk shift_ss
+}
+proc clk_pin_arrival {lane net} {
+  lane_pin_arrival $lane clk
+}
+foreach lane $lanes net $lane_clk_pins mux $lane_shift_muxes {
+  set before [expr {[lane_pin_arrival $lane ring_clk] - [lane_pin_arrival $lane clk]}]
+  set count 0
+  while {[lane_pin_arrival $lane ring_clk] - [lane_pin_arrival $lane clk] < -$clock_balance_tolerance
+         && $count < $clock_delay_limit} {
+    set input [get_pins [$mux getName]/A1]
+    insert_buffer -buffer_cell $clock_delay_cell -load_pins $input \
+      -location [iterm_location [$mux findITerm A1]] -buffer_name [$mux getName]_delay$count \
+      -net_name [$mux getName]_delay${count}_net
+    update_estimates
+    incr count
+  }
+  lassign [balance_branch $net scan_clk shift_ss [lane_pin_arrival $lane ring_clk] [list clk_pin_arrival $lane]] size delays
+  puts [format "lane %s in shift: ring_clk pin %.1f ps from clk pin, now %.1f ps, clk pin buffer %s with %d delay cells, %d at the mux" \
+    [$lane getName] $before [expr {[lane_pin_arrival $lane ring_clk] - [lane_pin_arrival $lane clk]}] $size $delays $count]
+}
 # Balance of the register clock
 # The taps and the lane drivers are first brought to the latest of them, the lanes counted with
 # their own insertion. The lanes' clk pins go a little later still, for the crossbar's paths into
@@ -478,36 +572,43 @@ set count [delay_root $clock_root clk func_ss $clock_target]
 puts [format "clk root: %d delay cells, mean %.1f ps" $count [branch_mean $clock_root clk func_ss]]
 
 # Balance of the ring clock
-# In shift both trees carry scan_clk and chains pass between them, so the ring's sinks are brought
-# to the register clock's mean in shift.
+# In func the ring's taps and lane branches are brought to the latest of them, the lanes counted
+# with their own insertion, which keeps the ring's skew and insertion within the specification's
+# limits.
 set branches [concat [lmap tap $ring_taps { lindex $tap 0 }] $ring_lane_drivers]
 set means {}
 foreach net $branches {
-  dict set means [$net getName] [branch_mean $net scan_clk shift_ss]
+  dict set means [$net getName] [branch_mean $net ring_clk func_ss]
 }
 set latest [tcl::mathfunc::max {*}[dict values $means]]
 dict for {name mean} $means {
-  lassign [balance_branch [$block findNet $name] scan_clk shift_ss $latest] size delays
+  lassign [balance_branch [$block findNet $name] ring_clk func_ss $latest] size delays
   puts [format "ring branch %s: %.1f ps, now %s with %d delay cells" $name $mean $size $delays]
 }
-set target [branch_mean $clock_root scan_clk shift_ss]
-set count [delay_root $ring_root scan_clk shift_ss $target]
-puts [format "ring root: %d delay cells, mean %.1f ps against %.1f ps" $count \
-  [branch_mean $ring_root scan_clk shift_ss] $target]
 
-# Register tree in shift
-# scan_clk reaches the ring mux through repeaters up a channel and along the strip, so in shift the
-# ring tree ends later than the register tree, and the lanes' chains pass between the two. Delay
-# cells in front of the register mux's own scan buffer, which func never uses, bring the register
-# tree to the ring tree's mean in shift.
-set ring_mean [branch_mean $ring_root scan_clk shift_ss]
-for {set count 0} {$count < $clock_root_delay_limit} {incr count} {
-  if {[branch_mean $clock_root scan_clk shift_ss] >= $ring_mean - $clock_balance_tolerance} break
-  add_delay_cell $scan_register "scan_clk_register_delay$count"
-  update_estimates
+# Balance of the top's two trees in shift
+# The mean of the top's ring registers is brought to the mean of its clk registers by delay cells in
+# front of the scan buffer of the mux that is earlier, which func never uses (the specification,
+# Clock trees).
+proc top_shift_means {} {
+  global strip_taps ring_taps
+  set clk [lmap tap $strip_taps { branch_mean [lindex $tap 0] scan_clk shift_ss }]
+  set ring [lmap tap $ring_taps { branch_mean [lindex $tap 0] scan_clk shift_ss }]
+  list [expr {[tcl::mathop::+ {*}$clk] / [llength $clk]}] [expr {[tcl::mathop::+ {*}$ring] / [llength $ring]}]
 }
-puts [format "register tree in shift: %d delay cells, mean %.1f ps against the ring's %.1f ps" $count \
-  [branch_mean $clock_root scan_clk shift_ss] $ring_mean]
+lassign [top_shift_means] clk_mean ring_mean
+set count 0
+while {abs($ring_mean - $clk_mean) > $clock_balance_tolerance && $count < $clock_root_delay_limit} {
+  if {$ring_mean > $clk_mean} {
+    add_delay_cell $scan_register "scan_clk_register_delay$count"
+  } else {
+    add_delay_cell $scan_strip "scan_clk_strip_delay$count"
+  }
+  update_estimates
+  lassign [top_shift_means] clk_mean ring_mean
+  incr count
+}
+puts [format "top in shift: %d delay cells, clk registers %.1f ps, ring registers %.1f ps" $count $clk_mean $ring_mean]
 sta::set_cmd_scene [lindex [sta::scenes] 0]
 global_route -end_incremental
 detailed_placement

@@ -47,11 +47,18 @@ add_pdn_connect -grid lanes -layers {M6 M7} -cut_pitch $v6_cut_pitch
 
 # Memories
 # Their supply pins are M4 bars across the whole width, and each memory draws about 6 mW in one
-# spot, so denser M5 straps over it take the current up to M6.
+# spot, so denser M5, M6 and M7 straps over it take the current up to M8. With the core's M7
+# pitch alone, a memory 8.4 um wide had one M7 strap of each net over it or none.
 define_pdn_grid -name memories -macro -cells fakeregfile_64x64 -voltage_domains CORE -halo $memory_halo
 add_pdn_stripe -grid memories -layer M5 -width $m5_strap_width -pitch $memory_strap_pitch -offset $m5_strap_offset
+add_pdn_stripe -grid memories -layer M6 -width $m6_strap_width -spacing $m6_strap_spacing \
+  -pitch $memory_m6_pitch -offset $m6_strap_offset
+add_pdn_stripe -grid memories -layer M7 -width $m7_strap_width -spacing $m7_strap_spacing \
+  -pitch $memory_m7_pitch -offset $m7_strap_offset
 add_pdn_connect -grid memories -layers {M4 M5}
 add_pdn_connect -grid memories -layers {M5 M6}
+add_pdn_connect -grid memories -layers {M6 M7} -cut_pitch $v6_cut_pitch
+add_pdn_connect -grid memories -layers {M7 M8}
 
 # Receive macro
 define_pdn_grid -name receiver -macro -instances {^u_rx$} -voltage_domains CORE -halo 0

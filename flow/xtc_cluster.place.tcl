@@ -94,6 +94,94 @@ foreach blockage [$block getBlockages] {
 estimate_parasitics -placement
 repair_design
 repair_timing -setup -skip_pin_swap
+
+# Test control trees
+set scan_enable_fanout 16
+set scan_enable_buffer BUFx4f_ASAP7_75t_R
+set control_reach 30.0
+set control_driver BUFx12f_ASAP7_75t_R
+
+# Scan enable fan-out
+# scan_en is a constant in both modes, so repair sees no slew on its nets, where sign-off found up
+# to 0.55 ns at SS on a BUFx3 with 39 enable pins (run r3). Each net that reaches scan enable pins
+# with more loads than the limit gets its loads split, west to east, among new buffers at their
+# centres.
+set split_nets {}
+set new_buffers {}
+foreach net [$block getNets] {
+  if {[$net getSigType] ne "SIGNAL"} continue
+  set loads {}
+  set enables 0
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} continue
+    lappend loads $iterm
+    if {[[$iterm getMTerm] getName] eq "SE"} {
+      incr enables
+    }
+  }
+  if {$enables == 0 || [llength $loads] <= $scan_enable_fanout} continue
+  set placed {}
+  foreach iterm $loads {
+    lassign [$iterm getAvgXY] found x y
+    lappend placed [list $x $y $iterm]
+  }
+  set placed [lsort -integer -index 0 $placed]
+  set groups [expr {int(ceil(double([llength $placed]) / $scan_enable_fanout))}]
+  set size [expr {int(ceil(double([llength $placed]) / $groups))}]
+  set name [$net getName]
+  for {set group 0} {$group < $groups} {incr group} {
+    set members [lrange $placed [expr {$group * $size}] [expr {($group + 1) * $size - 1}]]
+    set xs [lmap member $members { lindex $member 0 }]
+    set ys [lmap member $members { lindex $member 1 }]
+    set pins [lmap member $members {
+      set iterm [lindex $member 2]
+      get_pins "[string map {\\ {}} [[$iterm getInst] getName]]/[[$iterm getMTerm] getName]"
+    }]
+    set buffer scan_enable_buffer_[llength $new_buffers]
+    insert_buffer -buffer_cell $scan_enable_buffer -load_pins $pins \
+      -location [list [expr {[tcl::mathop::+ {*}$xs] / [llength $xs] / $dbu}] [expr {[tcl::mathop::+ {*}$ys] / [llength $ys] / $dbu}]] \
+      -buffer_name $buffer -net_name ${buffer}_net
+    lappend new_buffers $buffer
+  }
+  lappend split_nets $name
+}
+puts "place: [llength $split_nets] scan enable nets split among [llength $new_buffers] buffers"
+
+# Test mode reach
+# test_mode is a constant too. One buffer drove the four lanes' test_mode pins and the clock mux's
+# select along 220 um of wire, which sign-off read at 0.41 ns of slew at SS against the lanes'
+# 0.29 ns (run r3). The driver grows, and each load more than a short reach from it gets a buffer
+# of its own beside it.
+set reach_buffers 0
+set test_nets {}
+foreach iterm [$block getITerms] {
+  if {[[$iterm getMTerm] getName] eq "test_mode" && [[[$iterm getInst] getMaster] getName] eq "xtc_lane"} {
+    lappend test_nets [$iterm getNet]
+  }
+}
+set resized {}
+foreach net [lsort -unique $test_nets] {
+  set driver [[$net getFirstOutput] getInst]
+  if {[string match BUF* [[$driver getMaster] getName]]} {
+    $driver swapMaster [[ord::get_db] findMaster $control_driver]
+    lappend resized [$driver getName]
+  }
+  lassign [[$net getFirstOutput] getAvgXY] found driver_x driver_y
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} continue
+    lassign [$iterm getAvgXY] found x y
+    if {abs($x - $driver_x) + abs($y - $driver_y) <= $control_reach * $dbu} continue
+    set buffer test_mode_reach_$reach_buffers
+    insert_buffer -buffer_cell $scan_enable_buffer \
+      -load_pins [get_pins "[string map {\\ {}} [[$iterm getInst] getName]]/[[$iterm getMTerm] getName]"] \
+      -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu + 1.0}]] \
+      -buffer_name $buffer -net_name ${buffer}_net
+    incr reach_buffers
+  }
+  lappend split_nets [$net getName]
+}
+puts "place: $reach_buffers buffers at far test_mode loads"
+
 detailed_placement
 check_placement
 

@@ -54,6 +54,8 @@ set m5_strap_width 0.12
 set m5_strap_pitch 5.4
 set m5_strap_offset 0.3
 set memory_strap_pitch 1.08
+set memory_m6_pitch 2.16
+set memory_m7_pitch 2.7
 set m6_strap_width 0.288
 set m6_strap_spacing 0.096
 set m6_strap_pitch 8.64
@@ -62,26 +64,32 @@ set m7_strap_width 0.544
 set m7_strap_spacing 0.544
 set m7_strap_pitch 10.8
 set m7_strap_offset 2.0
-# M8 and M9 carry power alone. Straps of 1.6 um keep 1.0 um apart, as the wide-metal rule asks.
-set mesh_strap_width 1.6
+# M8 and M9 carry power alone. Straps of 2.0 um, the widest the rules allow, keep 1.0 um apart,
+# as the wide-metal rule asks, in VDD and VSS pairs 6 um apart, five pairs to a bump column.
+set mesh_strap_width 2.0
 set mesh_strap_spacing 1.0
-set mesh_strap_pitch 10.0
+set mesh_strap_pitch 6.0
 set m8_strap_offset 1.0
 # Cut pitches that keep pdngen's via arrays inside the V6 and V8 spacing rules
 set v6_cut_pitch 0.078
 set v8_cut_pitch 0.114
 
 # Bumps
-# Net, x and y in um, each a point on M9, in columns 30 um apart from the receive macro's centre
-# line at x = 145.44. The row over the macro alternates VDDA and VSS, so that VDDA has its four
-# bumps and the macro's return current leaves through the VSS bumps between them. The rows above,
-# 60 um apart, carry VDD and VSS in a checkerboard in the columns of the macro row's VSS bumps.
+# Net, x and y in um, each the centre of a 16 um pad on M9, in columns 30 um apart from the receive
+# macro's centre line at x = 145.44. The row over the macro alternates VDDA and VSS, so that VDDA has
+# its four bumps and the macro's return current leaves through the VSS bumps between them. Seven
+# rows above, 30 um apart, carry VDD and VSS in a checkerboard.
+set bump_pad 16.0
 set bumps {
   {VDDA  55.44  22.5} {VSS   85.44  22.5} {VDDA 115.44  22.5} {VSS  145.44  22.5}
   {VDDA 175.44  22.5} {VSS  205.44  22.5} {VDDA 235.44  22.5}
-  {VDD   25.44  82.5} {VSS   85.44  82.5} {VDD  145.44  82.5} {VSS  205.44  82.5} {VDD  265.44  82.5}
-  {VSS   25.44 142.5} {VDD   85.44 142.5} {VSS  145.44 142.5} {VDD  205.44 142.5} {VSS  265.44 142.5}
-  {VDD   25.44 202.5} {VSS   85.44 202.5} {VDD  145.44 202.5} {VSS  205.44 202.5} {VDD  265.44 202.5}
+  {VDD   25.44  52.5} {VSS   55.44  52.5} {VDD   85.44  52.5} {VSS  115.44  52.5} {VDD  145.44  52.5} {VSS  175.44  52.5} {VDD  205.44  52.5} {VSS  235.44  52.5} {VDD  265.44  52.5}
+  {VSS   25.44  82.5} {VDD   55.44  82.5} {VSS   85.44  82.5} {VDD  115.44  82.5} {VSS  145.44  82.5} {VDD  175.44  82.5} {VSS  205.44  82.5} {VDD  235.44  82.5} {VSS  265.44  82.5}
+  {VDD   25.44 112.5} {VSS   55.44 112.5} {VDD   85.44 112.5} {VSS  115.44 112.5} {VDD  145.44 112.5} {VSS  175.44 112.5} {VDD  205.44 112.5} {VSS  235.44 112.5} {VDD  265.44 112.5}
+  {VSS   25.44 142.5} {VDD   55.44 142.5} {VSS   85.44 142.5} {VDD  115.44 142.5} {VSS  145.44 142.5} {VDD  175.44 142.5} {VSS  205.44 142.5} {VDD  235.44 142.5} {VSS  265.44 142.5}
+  {VDD   25.44 172.5} {VSS   55.44 172.5} {VDD   85.44 172.5} {VSS  115.44 172.5} {VDD  145.44 172.5} {VSS  175.44 172.5} {VDD  205.44 172.5} {VSS  235.44 172.5} {VDD  265.44 172.5}
+  {VSS   25.44 202.5} {VDD   55.44 202.5} {VSS   85.44 202.5} {VDD  115.44 202.5} {VSS  145.44 202.5} {VDD  175.44 202.5} {VSS  205.44 202.5} {VDD  235.44 202.5} {VSS  265.44 202.5}
+  {VDD   25.44 232.5} {VSS   55.44 232.5} {VDD   85.44 232.5} {VSS  115.44 232.5} {VDD  145.44 232.5} {VSS  175.44 232.5} {VDD  205.44 232.5} {VSS  235.44 232.5} {VDD  265.44 232.5}
 }
 
 # Placement
@@ -115,6 +123,9 @@ set clock_tap_sizes {
   BUFx6f_ASAP7_75t_SL BUFx4_ASAP7_75t_SL BUFx3_ASAP7_75t_SL BUFx2_ASAP7_75t_SL
 }
 set clock_delay_cell BUFx2_ASAP7_75t_SL
+# Mux in front of each lane's ring_clk pin, which takes the lane's clk branch in shift
+set shift_mux_cell AO22x2_ASAP7_75t_SL
+set shift_inverter_cell INVx2_ASAP7_75t_SL
 set clock_delay_limit 12
 set clock_balance_tolerance 3.0
 # Insertion window at SS from u_rx/clk_out, in ps. The tree aims at its middle, where the root's

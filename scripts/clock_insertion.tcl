@@ -1,15 +1,19 @@
-# Clock insertion at every register and memory clock pin of the routed cluster and its lanes, flat, in sta:
-# sta -no_init -exit scripts/clock_insertion.tcl
+# Clock insertion at every register and memory clock pin of the routed cluster and its lanes, flat, in sta,
+# one mode a session: FLAT_MODE=func|shift sta -no_init -exit scripts/clock_insertion.tcl
 # clk counts from u_rx/clk_out and ring_clk from its port. A pin's insertion is the middle of its
-# early and late arrival at its active edge, as sign-off takes it. The limits are the
-# specification's (595 ps at most, 100 ps of skew across the lanes and the top) and the planned
-# window of 355 to 452 ps at SS, which the sample capture's hold needs. FF is reported alone.
+# early and late arrival at its active edge, as sign-off takes it. In func the limits are the
+# specification's (595 ps at most, 100 ps of skew across the lanes and the top) for both clocks,
+# and for clk the window of 355 to 452 ps at SS, which the sample capture's hold needs. In shift
+# each lane's ring_clk pin must be reached within 5 ps of its clk pin, and the top's ring registers
+# within 5 ps of the top's clk registers, on their means (the specification, Clock trees). FF is
+# reported alone.
 set flat_load_only 1
 source [file join [file dirname [info script]] flat_timing.tcl]
 
 set insertion_limit 595.0
 set skew_limit 100.0
 set window {355.0 452.0}
+set shift_balance_limit 5.0
 set roots {clk u_rx/clk_out ring_clk ring_clk}
 
 # Middle of the early and late arrival of a clock at a pin, or nothing where the clock does not reach it
@@ -45,6 +49,9 @@ foreach memory [get_cells -hierarchical -filter "ref_name == fakeregfile_64x64"]
 # Insertion by clock, corner and level
 set failures {}
 set lines [list [format "%-9s %-9s %-8s %6s %8s %8s %8s %8s" clock scene level count min mean max spread]]
+if {$mode ne "func"} {
+  set roots {}
+}
 foreach {clock_name root} $roots {
   foreach scene {func_ss func_ff} {
     sta::set_cmd_scene [sta::find_scene $scene]
@@ -92,16 +99,100 @@ foreach {clock_name root} $roots {
       if {$high - $low > $skew_limit} {
         lappend failures [format "%s skew %.1f ps across the levels, over %.0f ps" $clock_name [expr {$high - $low}] $skew_limit]
       }
-      if {$low < [lindex $window 0] || $high > [lindex $window 1]} {
+      if {$clock_name eq "clk" && ($low < [lindex $window 0] || $high > [lindex $window 1])} {
         lappend failures [format "%s insertion %.1f to %.1f ps, outside the window of %.0f to %.0f ps" \
           $clock_name $low $high {*}$window]
       }
     }
   }
 }
-sta::set_cmd_scene [sta::find_scene func_ss]
 
-set report [setting INSERTION_REPORT $cluster_dir/reports/clock_insertion.txt]
+# Balance of the two trees in shift
+# Sinks behind a clock net, through buffers, delay cells, clock gates and the lanes' shift muxes
+proc tree_sinks {net} {
+  set found {}
+  foreach pin [get_pins -quiet -of_objects $net -filter "direction == input"] {
+    set cell [get_cells -of_objects $pin]
+    if {[regexp {^(BUF|ICG|HB)} [get_property $cell ref_name]] || [string match ring_clk_shift_u_lane* [get_name $cell]]} {
+      foreach output [get_pins -of_objects $cell -filter "direction == output"] {
+        set next [get_nets -quiet -of_objects $output]
+        if {$next ne ""} {
+          lappend found {*}[tree_sinks $next]
+        }
+      }
+    } else {
+      lappend found $pin
+    }
+  }
+  return $found
+}
+
+proc mean_arrival {pins clock scene} {
+  set values {}
+  foreach pin $pins {
+    set arrival [pin_arrival $pin $clock $scene]
+    if {$arrival ne ""} {
+      lappend values $arrival
+    }
+  }
+  if {![llength $values]} {
+    return ""
+  }
+  return [expr {[tcl::mathop::+ {*}$values] / [llength $values]}]
+}
+
+if {$mode eq "shift"} {
+  lappend lines "" [format "%-9s %-9s %-12s %10s %10s %10s" level scene measure clk ring_clk spread]
+  foreach scene {shift_ss shift_ff} {
+    sta::set_cmd_scene [sta::find_scene $scene]
+    set clock [get_clocks scan_clk]
+    set groups {}
+    foreach lane $lanes {
+      foreach pin {clk ring_clk} {
+        set net [get_nets -quiet $lane/$pin]
+        if {$net eq ""} {
+          lappend failures "no net $lane/$pin inside the lane"
+          continue
+        }
+        dict set groups $lane $pin pin [get_pins -quiet -of_objects $net -filter "direction == input"]
+        dict set groups $lane $pin registers [tree_sinks $net]
+      }
+    }
+    foreach {pin root} {clk clk_root ring_clk ring_clk_root} {
+      set sinks {}
+      foreach sink [tree_sinks [get_nets -of_objects [get_pins $root/Y]]] {
+        if {![string match u_lane* [get_full_name $sink]]} {
+          lappend sinks $sink
+        }
+      }
+      dict set groups top $pin registers $sinks
+    }
+    foreach level [concat $lanes top] {
+      foreach measure {pin registers} {
+        if {![dict exists $groups $level clk $measure]} continue
+        set pair {}
+        foreach pin {clk ring_clk} {
+          lappend pair [mean_arrival [dict get $groups $level $pin $measure] $clock $scene]
+        }
+        if {"" in $pair} {
+          lappend failures "scan_clk reaches no $measure behind a clock pin of $level in $scene"
+          continue
+        }
+        lassign $pair early_tree late_tree
+        set spread [expr {$late_tree - $early_tree}]
+        lappend lines [format "%-9s %-9s %-12s %10.1f %10.1f %10.1f" $level $scene $measure $early_tree $late_tree $spread]
+        set judged [expr {$level eq "top" ? "registers" : "pin"}]
+        if {$scene eq "shift_ss" && $measure eq $judged && abs($spread) > $shift_balance_limit} {
+          lappend failures [format "%s: ring_clk %s %.1f ps from clk in shift, over %.0f ps" $level $measure $spread \
+            $shift_balance_limit]
+        }
+      }
+    }
+  }
+}
+sta::set_cmd_scene [sta::find_scene ${mode}_ss]
+
+set report [setting INSERTION_REPORT $cluster_dir/reports/clock_insertion_$mode.txt]
 file mkdir [file dirname $report]
 set out [open $report w]
 puts $out [join [concat $lines $failures] \n]
