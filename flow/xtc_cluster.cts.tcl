@@ -238,7 +238,7 @@ foreach lane $lanes clk_net $lane_drivers ring_net $ring_lane_drivers {
   # net crosses the die.
   set shift_select [[$lane findITerm test_mode] getNet]
   set inverter [odb::dbInst_create $block [$db findMaster $shift_inverter_cell] ring_clk_shift_select_$name]
-  $inverter setLocation [$mux getLocation]
+  $inverter setLocation {*}[$mux getLocation]
   $inverter setPlacementStatus PLACED
   set shift_select_n [odb::dbNet_create $block ring_clk_shift_select_${name}_out]
   [$inverter findITerm A] connect $shift_select
