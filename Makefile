@@ -366,7 +366,7 @@ SIGNOFF_SCRIPTS = check-floorplan check-cluster-floorplan scan-shift-lane-final 
   xcheck xcheck-final flat-timing clock-insertion slvt-share-final
 signoff: $(LANE_DIR)/final.gds $(LANE_DIR)/views/xtc_lane.lef $(CLUSTER_DIR)/final.gds
 	status=0; \
-	signoff run signoff/xtc_lane.toml --out build/signoff/xtc_lane || status=1; \
-	signoff run signoff/xtc_cluster.toml --out build/signoff/xtc_cluster || status=1; \
+	signoff run signoff/xtc_lane.toml --record --out build/signoff/xtc_lane || status=1; \
+	signoff run signoff/xtc_cluster.toml --record --out build/signoff/xtc_cluster || status=1; \
 	for check in $(SIGNOFF_SCRIPTS); do $(MAKE) $$check || { echo "FAILED: $$check"; status=1; }; done; \
 	test $$status -eq 0
