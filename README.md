@@ -17,10 +17,13 @@ lanes over it, and the top's logic and 11 memories in the north strip.
 
 The sign-off command gives SIGNOFF PASS at both levels: the lane (runs r2 and
 r4) and the cluster after its timing ECO (run r4). The design is still **not
-signed off**, because the project's own checks across the levels miss: flat
-timing in shift mode, the ring clock's insertion window by 0.3 ps, and the
-VDDA drop fed from the four bumps alone. Each miss stands in `signoff/pending`
-with its figure.
+signed off**. Run r4's layout missed the project's own flat timing in shift and
+the ring clock's window, and fed from its bumps alone its supplies drop 8 to 13%
+(run r5's analysis, `runs/r5-closure.rst`). Run r5 rebuilds the cluster with a
+bump-fed grid, the receive macro's supply split by lane slice, each lane's two
+clock pins fed from one branch in shift and the resets held in shift; its
+`make signoff` from a clean checkout (commit `9896c64`) had not ended when
+these figures were written, so the table below is still run r4's.
 
 RTL freeze is declared at commit `ce73e95`, the last commit that changed
 `rtl/`. From there on coverage is part of CI, and an RTL change needs a reason
@@ -109,13 +112,19 @@ It runs outside CI and takes about two and a half hours on 8 cores.
 
 ## Open
 
-- Flat timing in shift: the lanes' ring_clk pins arrive about 37 ps after
-  their clk pins, so their clk-to-ring_clk paths miss hold by 32 ps, and the
-  reset's bound in shift counts from scan_clk's mean arrival. The fix is a
-  per-lane balance of the two trees in shift and a reset input delay that
-  does not take the mean arrival.
-- The ring clock's insertion is 0.3 ps past the window at lane 0.
-- The VDDA drop from the four bumps alone needs a model of the macro's supply
-  current spread along its bars.
+- Run r5 (commit `9896c64`): the whole `make signoff` from a clean checkout
+  has to end, and its figures replace r4's in the table. The sign-off
+  configuration now feeds VDD, VSS and VDDA at the bumps alone; the trial
+  placements read 1.07%, 1.76% and 0.33% with r4's instance powers.
+- Flat timing in shift (r4: hold -32.3 ps between each lane's two trees, and
+  the resets' bound): fixed in the flow by the per-lane shift mux and by holding
+  the resets in shift, not yet judged on a routed layout.
+- Flat timing in func (r4: scan_in[8] to lane 2's falling-edge register,
+  -0.3 ps): the scan ports keep their 100 ps budget (the specification, Scan
+  test); not yet judged on r5.
+- ring_clk is now held to the specification's 595 ps and 100 ps of skew, not
+  to the sample window (the specification, Clock trees).
+- Not yet delivered: the hand-off views (`make handoff`), the equivalence tool
+  on the final netlists, the cell count by kind, and release 1.0.
 - The lane's three and the cluster's two surviving mutants change nothing at
   the ports (see `runs/r2-lane-signoff.rst`).
