@@ -48,7 +48,9 @@ add_pdn_connect -grid lanes -layers {M6 M7} -cut_pitch $v6_cut_pitch
 # Memories
 # Their supply pins are M4 bars across the whole width, and each memory draws about 6 mW in one
 # spot, so denser M5, M6 and M7 straps over it take the current up to M8. With the core's M7
-# pitch alone, a memory 8.4 um wide had one M7 strap of each net over it or none.
+# pitch alone, a memory 8.4 um wide had one M7 strap of each net over it or none. At four times
+# the core's M6 and M7 density the strip's tree stage failed global routing between the memory
+# pairs, so the memories take twice the core's.
 define_pdn_grid -name memories -macro -cells fakeregfile_64x64 -voltage_domains CORE -halo $memory_halo
 add_pdn_stripe -grid memories -layer M5 -width $m5_strap_width -pitch $memory_strap_pitch -offset $m5_strap_offset
 add_pdn_stripe -grid memories -layer M6 -width $m6_strap_width -spacing $m6_strap_spacing \

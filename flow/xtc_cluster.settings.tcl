@@ -54,8 +54,8 @@ set m5_strap_width 0.12
 set m5_strap_pitch 5.4
 set m5_strap_offset 0.3
 set memory_strap_pitch 1.08
-set memory_m6_pitch 2.16
-set memory_m7_pitch 2.7
+set memory_m6_pitch 4.32
+set memory_m7_pitch 5.4
 set m6_strap_width 0.288
 set m6_strap_spacing 0.096
 set m6_strap_pitch 8.64
