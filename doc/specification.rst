@@ -515,13 +515,20 @@ registers, so the ring's insertion cancels in them and sets no tighter bound.
 
 In shift both trees carry ``scan_clk``, and the chains pass between ``clk`` and
 ``ring_clk`` registers in every lane and in the top. Each lane was closed with
-``scan_clk`` on both clock pins at the same time, and its own two trees end
-within 3 ps of each other. The top's two trees part at the ``scan_clk`` buffer
-and run about 250 ps apart to the lane pins, so sign-off's 5% derates already
-take about 25 ps of the hold margin on the paths between them. The top
-therefore brings each lane's ``ring_clk`` pin to within 5 ps of that lane's
-``clk`` pin in shift at SS, and the mean of its own ring registers to within
-5 ps of the mean of its own ``clk`` registers. In func the two clocks are
+``scan_clk`` on both clock pins at the same time, and the means of its own
+two trees end within 3 ps of each other. If the top's two trees parted at the
+``scan_clk`` buffer, they would run about 250 ps apart to the lane pins, and
+sign-off's 5% derates would take about 23 ps of the lane's 27.5 ps of hold on
+its worst path between the trees (run r4). In shift each lane's ``ring_clk``
+pin therefore takes ``scan_clk`` from the lane's own ``clk`` driver, through a
+mux selected by ``test_mode`` beside the pin, and the ``clk`` pin gets a buffer
+that matches the mux. The pin's function is unchanged: ``scan_clk`` in shift,
+the ring tree in func. The divergent part is then the mux against the buffer,
+a few tens of ps. Each lane's two pins must be reached within 5 ps of each
+other in shift at SS and at FF. The top's own paths between its two trees are
+whole in the flow's timing, so hold repair covers them; its ring registers end
+about 120 ps after its ``clk`` registers in shift, and bringing the means
+together would have put about 130 ps of delay cells into every shift path. In func the two clocks are
 asynchronous and these figures bind nothing.
 
 Floorplan
@@ -567,11 +574,15 @@ that the chip's bump layer can land on any of them.
 With a 60 um bump pitch and 1.6 um straps at a 10 um pitch, sign-off read 8.2%
 of drop on VDD and 8.6% on VSS at the memories of the strip (run r4, fed from the
 bumps). M9 has 0.4 ohm a square in sign-off, as much as M7, so the drop spreads
-out from each bump, and a bump row 30 um apart and straps twice as wide are
-what bring the top within its 2.0%.
+out from each bump. Bump rows 30 um apart and about twice the M8 and M9 metal
+per micron brought the trial placements to VDD 1.07%, VSS 1.76% and VDDA 0.33%
+(estimates on r4's instance powers, run r5 record). The bump layer must land
+only on the straps of its bump's own net: every 16 um pad also covers two
+straps of the other net. The pair centres stand at 31.44 + 6k um, with the
+power strap 1.5 um west of the centre and VSS 1.5 um east.
 
 Sign-off feeds each net at its bumps alone. A bump feeds the straps of its own
-net under its pad, at points 3 um apart along each, which
+net under its pad, at points about 3.5 um apart along each, which
 ``scripts/bump_sources.py`` writes from the floorplan into the ``[power]``
 sources of ``signoff/xtc_cluster.toml`` (``make bump-sources``). The VDD and VSS drop limit of 2.5% is
 split into 2.0% in the top and 0.5% in a lane, because the two drops add. VDDA
@@ -581,12 +592,16 @@ gives (about 6 mW each at 1.125 GHz), above the specification's 4 mW.
 The receive macro holds one slice for each lane, 60 um wide, side by side
 across its 240 um, with the lane's AFE and ADC. Each slice draws a quarter of
 the 80 mW, and each has its own VDDA and VSS bars on M8, five of each, between
-1 um insets at the slice's edges. The drop analysis draws a macro's current at
-the centre of each of its supply bars, so with the bars split by slice the
-current is drawn where the slices draw it, 30 um, 90 um, 150 um and 210 um
-from the macro's west edge, right under the VDDA bumps. Whole bars would put the
-current of all four slices at the macro's centre, 30 um of M8 from the nearest
-VDDA bump, where no part of the macro draws it. Each memory draws its current
+1 um insets at the slice's edges. The drop analysis joins the centres of a
+macro's supply bars to one node and draws the macro's whole current there, so
+the current splits among the bars by their conductance, not by slice. With the
+bars split by slice, that node reaches the grid at 30 um, 90 um, 150 um and
+210 um from the macro's west edge, right under the VDDA bumps, in place of the
+macro's centre alone. The bars under a pad then carry most of a slice's
+current, which understates the drop of the outer bars: a resistor model of one
+slice, with each bar drawing its own share, gives about 2.4 times the drop of the
+joined node. The VDDA and VSS figures at the macro are therefore estimates, and
+a per-bar bound is open (see Verification). Each memory draws its current
 at one point, so it gets M5 straps every 1.08 um and denser M6 and M7 straps
 over it to carry the current up to M8.
 
@@ -628,9 +643,13 @@ Each mode's constraints follow from this:
    * - ``scan_out*``
      - 444 ps output budget on ``clk``
      - 2.0 ns output budget on ``scan_clk``
-   * - ``scan_en``, ``test_mode``
+   * - ``test_mode``
      - held low
      - held high
+   * - ``scan_en``
+     - held low
+     - high while shifting and low for each capture pulse; the shift
+       constraints hold it high, and its own timing is not checked (open)
    * - ``rx_refclk``, ``ring_clk``
      - clocks
      - held low
@@ -641,9 +660,12 @@ constant 1 at each capture, and their outputs are held released by
 constraints and carry no path there.
 
 In func ``scan_en`` is low and no flop takes its scan input. We still time the
-scan ports like the other ``clk`` ports, so that the chip needs no exception
-for them at its own top level, where the clusters' chains are joined. The
-chains start at the falling-edge sample registers, so a scan input has half a
-period less the uncertainty and the budget, 444 - 27 - 100 = 317 ps, from the
-port to the register, counted from the mean clock arrival as every port budget
-is.
+scan ports like the other ``clk`` ports, so that no path of the cluster is left
+untimed in func. The chains start at the falling-edge sample registers, so a
+scan input has half a period less the uncertainty and the budget, 444 - 27 -
+100 = 317 ps, from the port to the register's clock pin, counted from the mean
+clock arrival as every port budget is, and the register's setup comes out of
+that. These budgets do not add up across clusters: a ``scan_out`` of one
+cluster joined to the ``scan_in`` of another needs about 640 ps of half-cycle
+path, so the chip must time joined chains in its shift mode and not in func
+(see the integration notes).

@@ -586,10 +586,13 @@ dict for {name mean} $means {
   puts [format "ring branch %s: %.1f ps, now %s with %d delay cells" $name $mean $size $delays]
 }
 
-# Balance of the top's two trees in shift
-# The mean of the top's ring registers is brought to the mean of its clk registers by delay cells in
-# front of the scan buffer of the mux that is earlier, which func never uses (the specification,
-# Clock trees).
+# The top's two trees in shift
+# The top's ring taps end about 120 ps after its clk taps in shift, behind the ring mux's scan
+# repeaters and the func balance with the lanes' ring branches. Bringing the means together took 24
+# delay cells in front of the register mux's scan buffer, which added about 130 ps to every shift
+# path's insertion and, without reconvergence credit, about 13 ps of hold to every shift path. The
+# top's paths between its two trees are whole in the flow's and sign-off's timing, so hold repair
+# covers them, and the means are only reported.
 proc top_shift_means {} {
   global strip_taps ring_taps
   set clk [lmap tap $strip_taps { branch_mean [lindex $tap 0] scan_clk shift_ss }]
@@ -597,18 +600,7 @@ proc top_shift_means {} {
   list [expr {[tcl::mathop::+ {*}$clk] / [llength $clk]}] [expr {[tcl::mathop::+ {*}$ring] / [llength $ring]}]
 }
 lassign [top_shift_means] clk_mean ring_mean
-set count 0
-while {abs($ring_mean - $clk_mean) > $clock_balance_tolerance && $count < $clock_root_delay_limit} {
-  if {$ring_mean > $clk_mean} {
-    add_delay_cell $scan_register "scan_clk_register_delay$count"
-  } else {
-    add_delay_cell $scan_strip "scan_clk_strip_delay$count"
-  }
-  update_estimates
-  lassign [top_shift_means] clk_mean ring_mean
-  incr count
-}
-puts [format "top in shift: %d delay cells, clk registers %.1f ps, ring registers %.1f ps" $count $clk_mean $ring_mean]
+puts [format "top in shift: clk registers %.1f ps, ring registers %.1f ps" $clk_mean $ring_mean]
 sta::set_cmd_scene [lindex [sta::scenes] 0]
 global_route -end_incremental
 detailed_placement

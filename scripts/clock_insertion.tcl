@@ -4,9 +4,8 @@
 # early and late arrival at its active edge, as sign-off takes it. In func the limits are the
 # specification's (595 ps at most, 100 ps of skew across the lanes and the top) for both clocks,
 # and for clk the window of 355 to 452 ps at SS, which the sample capture's hold needs. In shift
-# each lane's ring_clk pin must be reached within 5 ps of its clk pin, and the top's ring registers
-# within 5 ps of the top's clk registers, on their means (the specification, Clock trees). FF is
-# reported alone.
+# each lane's ring_clk pin must be reached within 5 ps of its clk pin at SS and FF, and the top's
+# two register means are reported (the specification, Clock trees). Func FF is reported alone.
 set flat_load_only 1
 source [file join [file dirname [info script]] flat_timing.tcl]
 
@@ -181,8 +180,7 @@ if {$mode eq "shift"} {
         lassign $pair early_tree late_tree
         set spread [expr {$late_tree - $early_tree}]
         lappend lines [format "%-9s %-9s %-12s %10.1f %10.1f %10.1f" $level $scene $measure $early_tree $late_tree $spread]
-        set judged [expr {$level eq "top" ? "registers" : "pin"}]
-        if {$scene eq "shift_ss" && $measure eq $judged && abs($spread) > $shift_balance_limit} {
+        if {$scene in {shift_ss shift_ff} && $level ne "top" && $measure eq "pin" && abs($spread) > $shift_balance_limit} {
           lappend failures [format "%s: ring_clk %s %.1f ps from clk in shift, over %.0f ps" $level $measure $spread \
             $shift_balance_limit]
         }
