@@ -1,0 +1,26 @@
+# Flat timing of the routed cluster with its lanes, the sample capture table and the lanes' port
+# budgets, included by the top-level Makefile after the build folders and $(LAYOUT) are set
+
+FLAT_DIR ?= $(CLUSTER_DIR)/reports/flat
+FLAT_MODES ?= func shift
+FLAT_THREADS ?= 3
+# The run that made the layouts, named in every table
+FLAT_RUN ?= unnamed
+
+.PHONY: flat-timing-tables
+
+# One session a mode at SS, TT and FF, then the tables from their dumps. The tables are made even
+# when a mode misses, because they show where, and the target fails at the end if either step did.
+# It times the routed layouts where they are and rebuilds none of them, so it has no prerequisites,
+# and a missing layout fails the session.
+flat-timing-tables:
+	mkdir -p $(FLAT_DIR)
+	status=0; for mode in $(FLAT_MODES); do \
+	  FLAT_MODE=$$mode FLAT_CLUSTER=$(CLUSTER_DIR) FLAT_LANE=$(LANE_DIR) FLAT_REPORT=$(FLAT_DIR)/flat_timing_$$mode.txt \
+	    FLAT_TABLES=$(FLAT_DIR) FLAT_THREADS=$(FLAT_THREADS) $(LAYOUT) -no_init scripts/flat_timing.tcl > $(FLAT_DIR)/flat_timing_$$mode.log 2>&1 \
+	    && grep -q '^FLAT PASS' $(FLAT_DIR)/flat_timing_$$mode.log || status=1; \
+	  grep -A3 '^scene' $(FLAT_DIR)/flat_timing_$$mode.log; tail -1 $(FLAT_DIR)/flat_timing_$$mode.log; \
+	done; \
+	python3 scripts/flat_tables.py --tables $(FLAT_DIR) --run "$(FLAT_RUN)" \
+	  --sources "$(CLUSTER_DIR) and $(LANE_DIR)" --modes $(FLAT_MODES) || status=1; \
+	test $$status -eq 0
