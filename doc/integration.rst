@@ -1,13 +1,356 @@
-Integration of the lane partition
-=================================
+Integration
+===========
+
+The cluster ``xtc_cluster`` goes to chip integration as one hard block: the
+receive macro ``u_rx`` on its south edge, the four hardened lanes ``u_lane0``
+to ``u_lane3`` above it, and the top's logic and 11 memories in a strip along
+the north edge. The chip places it, feeds its three supplies from bumps on
+M9, brings ``rx_refclk``, ``ring_clk`` and the test clock to its west edge, and
+takes the decisions from its north edge.
+
+The views are built from run r4, whose layouts pass the sign-off command at
+both levels. The cluster is not signed off, because flat timing across the
+levels still misses (see `What was not checked`_).
+
+Hand-off views
+--------------
+
+``make handoff`` builds every view from the final layouts into
+``build/handoff/`` (``HANDOFF_DIR`` names another folder). It depends on the
+layouts through their own make targets, so a changed layout input rebuilds
+the layout first, and up-to-date layouts are only read. The abstract and the
+timing views are written by the router with three threads
+(``HANDOFF_THREADS``), one session a corner. The target ends by writing
+``MANIFEST``, which lists every other file with its size and sha256. On run r4
+it takes under a minute and about 0.6 GB. Nothing it builds is committed.
+
+.. list-table::
+   :header-rows: 1
+
+   * - File
+     - Contents
+     - Made by
+   * - ``gds/xtc_cluster.gds``
+     - layout of the cluster with the routed lane merged in, top cell
+       ``xtc_cluster``
+     - ``flow/xtc_cluster.stream.py``, checked by ``scripts/check_gds_cells.py``
+   * - ``netlist/xtc_cluster.v``
+     - the routed top and the routed ``xtc_lane`` module in one file, the
+       receive macro, the memories and the kit's cells as cells
+     - ``scripts/flat_netlist.py``
+   * - ``lef/xtc_cluster.lef``
+     - abstract: signal pins, the supply pins on M9, every layer in use closed
+       over the die
+     - ``flow/xtc_cluster.views.tcl``
+   * - ``lef/xtc_cluster.bumps.csv``
+     - bump map, one bump a line (``net``, ``x_um``, ``y_um`` of the pad centre)
+     - ``scripts/write_bumps.py``
+   * - ``lib/xtc_cluster_ss.lib``, ``_tt.lib``, ``_ff.lib``
+     - timing views in func at SS, TT and FF
+     - ``flow/xtc_cluster.views.tcl``
+   * - ``spef/xtc_cluster.spef``, ``spef/xtc_lane.spef``
+     - extracted parasitics of the top and of one lane
+     - the finish step of each level
+   * - ``sdc/xtc_cluster.func.sdc``, ``sdc/xtc_cluster.shift.sdc``
+     - constraints of each mode
+     - ``constraints/``
+   * - ``rx_macro/``
+     - the receive macro's LEF, Liberty at SS, TT and FF, and simulation model
+       (``rx_macro.sv`` with its feed package ``rx_macro_feed.sv``)
+     - ``views/``, ``models/``
+   * - ``timing/``
+     - the flat timing reports of both modes, as ``make flat-timing`` last
+       wrote them
+     - ``scripts/flat_timing.tcl``
+   * - ``logs/``
+     - the view sessions' logs, the constraints they read and the GDS check
+     - ``make handoff``
+
+Two cells have no layout in the GDS and are delivered as abstracts alone:
+``rx_macro``, whose layout comes from the PHY team, and ``fakeregfile_64x64``,
+the kit's memory, which has a LEF and a Liberty view but no layout. The GDS
+check fails on any other empty cell, on a lane that is not placed and on a
+top cell other than ``xtc_cluster``. The netlist generator fails when a module
+is defined in both files or takes the name of a library cell, when an instance
+is of neither a module nor a cell, and when the top connects a lane port that
+the lane does not have. The bump map fails when a bump's 16 um pad covers no
+M9 pin of its own net or a supply has no bump. The target also fails on a
+SPEF of the wrong design, on a file that the constraints source and that is
+missing, and when no flat timing report exists or one is older than either
+layout. Each check was seen to fail once on a bad input: a GDS with the lane
+cell emptied, a lane netlist whose module took the top's name, a bump moved
+off its net's straps, and a folder without flat timing reports.
+
+Outline and pins
+----------------
+
+The cluster is 290.712 x 243.984 um with its origin at the south-west corner.
+Every signal pin is on M4 (west and east edges) or M5 (north edge). The
+positions below are those of run r4, and the LEF gives each pin exactly.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Edge
+     - Layer
+     - Ports
+   * - north
+     - M5
+     - ``pcs_data[191:0]`` and ``pcs_valid[3:0]``, each lane's word above its
+       lane, ``scan_in[19:16]`` and ``scan_out[19:0]``
+   * - west, 44 to 50 um
+     - M4
+     - ``rx_refclk``, ``rst_n``, ``scan_clk``, ``scan_en``, ``test_mode``,
+       ``scan_in[7:0]``
+   * - west, 208 to 221 um
+     - M4
+     - ``ring_clk``, ``ring_rst_n``, ``ring_in_data[7:0]``, ``ring_in_valid``
+   * - east, 48 to 50 um
+     - M4
+     - ``scan_in[15:8]``
+   * - east, 170 to 173 um
+     - M4
+     - ``ring_out_data[7:0]``, ``ring_out_valid``
+   * - whole die
+     - M9
+     - ``VDD``, ``VSS``, ``VDDA``
+
+The abstract closes every layer that the cluster uses, M1 to M9 included, over
+the whole die. The chip therefore routes nothing across the cluster and
+reaches its supplies through the M9 pins alone.
+
+Supplies of the cluster
+-----------------------
+
+At the chip, the cluster takes its supplies on M9. Every M9 strap is a pin
+along its whole length. M8 and M9 straps are 2 um wide, in VDD and VSS pairs
+6 um apart (VDDA and VSS over the receive macro), with the pair centres at
+x = 31.44 + 6k um, the power strap 1.5 um west of a centre and VSS 1.5 um east.
+The bump map that the cluster is analysed with is ``bumps`` in
+``flow/xtc_cluster.settings.tcl``: 16 um pads in columns 30 um apart, centred
+on the macro (x = 145.44 um). The row over the macro holds the four VDDA bumps
+at 30 um and 90 um either side of its centre line, alternating with VSS, and
+seven rows above, 30 um apart, carry VDD and VSS in a checkerboard. Every pad
+also covers two straps of the other net, so the bump layer must land only on
+the straps of its own net. VDDA is kept apart from the digital grid and reaches
+only the macro.
+
+Sign-off feeds each supply at these bumps alone (``[power]`` in
+``signoff/xtc_cluster.toml``). The drop analysis draws the receive macro's
+current at one node joined to the centres of its supply bars, so the figures at
+the macro are estimates (:doc:`design_review`, row 16).
+
+``lef/xtc_cluster.bumps.csv`` is written from that list each time the views are
+built, so it always gives the map that the settings hold. VDDA must stay a
+net of its own at the chip too, since the cluster's LVS takes it apart from
+VDD, and VSS carries the macro's return current as well as the digital one.
+
+Clocks
+------
+
+``clk`` enters at ``rx_refclk``, crosses about 100 um of wire to the macro's
+``refclk`` pin and leaves the macro at ``clk_out``, the root of the cluster's
+tree, at the centre of the macro's north edge. The wire takes 10.6 ps and the
+macro's arc about 20 ps at every corner, so ``u_rx/clk_out`` sees the edge
+about 31 ps after the port (an estimate, since the arc is the macro's own
+view). ``ring_clk`` and ``scan_clk`` have trees of their
+own from their ports, and in shift both trees carry ``scan_clk`` through the
+clock muxes in the top.
+
+The table gives the insertion that the cluster presents behind each clock,
+counted from ``u_rx/clk_out`` for ``clk`` and from the port for the others,
+to every register and memory clock pin in the top and inside the lanes. A
+pin's insertion is the middle of its early and late arrival with sign-off's
+5% derates. SS and FF come from the flat report of run r4
+(``build/xtc_cluster/reports/clock_insertion.log``, both levels' netlists and
+parasitics). TT and ``scan_clk`` come from the top's own report of run r4
+(``final_insertion.txt``), where each lane counts with its mean insertion
+from its timing view. Figures for ``clk`` rest on the macro's own view of its
+arc and of the drive at ``clk_out``, so they are estimates.
+
+.. list-table:: Insertion of run r4 (ps)
+   :header-rows: 1
+
+   * - Clock
+     - Corner
+     - Min
+     - Mean
+     - Max
+     - Spread
+   * - ``clk`` (estimate)
+     - SS
+     - 381.7
+     - 422.3
+     - 438.7
+     - 57.0
+   * - ``clk`` (estimate)
+     - TT
+     - 287.4
+     - 319.4
+     - 338.7
+     - 51.3
+   * - ``clk`` (estimate)
+     - FF
+     - 240.7
+     - 261.1
+     - 281.9
+     - 41.2
+   * - ``ring_clk``
+     - SS
+     - 428.2
+     - 443.8
+     - 452.3
+     - 24.1
+   * - ``ring_clk``
+     - TT
+     - 332.9
+     - 347.6
+     - 350.7
+     - 17.9
+   * - ``ring_clk``
+     - FF
+     - 260.8
+     - 273.2
+     - 287.6
+     - 26.8
+   * - ``scan_clk`` (shift)
+     - SS
+     - 530.4
+     - 547.3
+     - 572.2
+     - 41.7
+   * - ``scan_clk`` (shift)
+     - TT
+     - 402.9
+     - 421.4
+     - 439.3
+     - 36.4
+   * - ``scan_clk`` (shift)
+     - FF
+     - 332.8
+     - 353.9
+     - 373.1
+     - 40.3
+
+The timing views carry the same trees as the minimum and maximum clock tree
+path of each clock port. Note that the minimum at ``rx_refclk`` (10.6 ps) is
+the macro's own ``refclk`` pin and not a register, so a chip that balances its
+tree to the cluster takes the maximum, or the figures above.
+
+Modes and test ports
+--------------------
+
+The cluster has two modes. In func ``test_mode`` and ``scan_en`` are held at
+0, ``scan_clk`` stands still, and ``clk`` and ``ring_clk`` run
+asynchronously to each other. In shift ``test_mode`` is 1, ``scan_en`` is 1
+while the chains shift and 0 for each capture pulse, ``scan_clk`` (5.0 ns) is
+the only clock that runs, ``rx_refclk`` and ``ring_clk`` are held low, and both
+resets are held high. The specification's Scan test section gives the test
+program in full.
+
+The scan ports keep their func budgets (100 ps in, 444 ps out on ``clk``), but
+these do not add up across clusters: a ``scan_out`` joined to another cluster's
+``scan_in`` needs about 640 ps of half-cycle path. Joined chains are therefore
+timed in the chip's shift mode, and in func the chip must treat the paths from
+one cluster's ``scan_out`` to another's ``scan_in`` as false, since ``scan_en``
+is low there and no flop takes its scan input. ``scan_en`` itself is not timed
+in either mode of the cluster's constraints (:doc:`design_review`, row 19).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Chains
+     - Ports
+     - Flops a chain
+   * - lane L's four chains
+     - ``scan_in[4L+3:4L]`` to ``scan_out[4L+3:4L]``
+     - 1267 or 1268
+   * - the top's four chains
+     - ``scan_in[19:16]`` to ``scan_out[19:16]``
+     - 734 or 735
+
+A load therefore takes 1268 shift cycles. Each flop inverts the data that it
+passes on, so patterns need the chain orders (``reports/scan_chains.txt`` of
+each level), which are not part of the hand-off views.
+
+Resets
+------
+
+``rst_n`` resets the ``clk`` domain and ``ring_rst_n`` the ring domain. Both
+are asynchronous at the port, are synchronized inside the cluster, and must
+be held low for at least 24 ns, that is 27 ``clk`` cycles or 6 ``ring_clk``
+cycles. Each may be applied alone. The constraints bound each reset by one
+``clk`` period (888 ps) to the synchronizers' first stages, with no hold
+check. During scan test both are held high. The specification's Resets
+section gives what each reset alone does and the first word and frame taken
+after it.
+
+Port budgets
+------------
+
+The table of the port budgets of the cluster and of each lane partition is
+written by ``scripts/port_budgets``.
+
+Reading the constraints
+-----------------------
+
+Both SDC files are in ps and fF. They source the sign-off command's helper,
+``/opt/signoff/sdc.tcl``, by its full path; it is not part of the hand-off, so
+an integrator without it must define the one procedure it provides.
+The helper defines ``at_mean_arrival``, which the port budgets use. Once the
+variable ``clock_tree_built`` is set to 1 it returns ``-clock`` with a
+``-reference_pin`` at the register nearest the clock's mean arrival, and
+before that ``-clock`` alone. It is written for OpenSTA's Tcl commands, so
+the constraints read in sta or OpenROAD.
+
+The reference pins lie inside the cluster and can lie inside a lane, so the
+constraints time the cluster as a whole from ``netlist/xtc_cluster.v`` and
+the two SPEF files (each lane's parasitics read under its instance path), not
+against the Liberty view. They must be read after the parasitics, because
+the mean arrival exists only then, and one mode a session, because the
+reference pins of two modes cannot be held at once. ``scripts/flat_timing.tcl``
+reads them this way. At the chip the Liberty views stand for the cluster, and
+the chip's own constraints set the budgets at its ports.
+
+What was not checked
+--------------------
+
+- Flat timing of run r4 misses, and ``timing/`` delivers its reports as they
+  are: in func setup is -0.3 ps at SS, and in shift setup is -130.8 ps at SS
+  and hold -32.3 ps at SS and -32.1 ps at FF. In shift the lanes'
+  ``ring_clk`` pins also stand up to 25 ps from their ``clk`` pins, against
+  5 ps. Both stand open in ``signoff/pending``.
+- The reports in ``timing/`` were made with the constraints of run r4, and
+  ``sdc/`` holds those of the checkout that ran ``make handoff``. They differ
+  wherever the constraints changed after the run.
+- Every path through a memory rests on its typical-only view, and every
+  sample capture and every ``clk`` arc on the receive macro's own views, so
+  the timing views and flat timing figures on those paths are estimates.
+- The timing views cover func alone. They leave out the exceptions that the
+  router cannot model (those with ``-to`` or ``-through``, which bound the
+  crossings inside the cluster), and they were not compared with flat timing
+  of the same layout.
+- The kit has one set of extraction rules (``rcx_patterns.rules``, no corner
+  models), so each level has one SPEF and the same parasitics serve SS, TT
+  and FF. No wire corner was analysed.
+- The abstract was not tried in a chip-level placement or route. Its supply
+  pins were checked against the bump map only.
+- The joined netlist was linked once by the timer with the kit's SS views
+  (139,578 instances, four lanes, 31 memories), but it was neither simulated
+  nor proven equal to the RTL as one file. The scan shift and four-state
+  checks run on the same two netlists read separately.
+- The GDS check finds empty cells only. DRC and LVS of the merged layout are
+  the sign-off command's, and the chip's own DRC and LVS need the macro's and
+  the memory's layouts from their owners.
+
+Lane partition
+--------------
 
 The lane partition ``xtc_lane`` is hardened once and placed four times in the
-cluster, south edge on the macro's halo line. This page gives what the top
-needs from it: the outline, the pins, the supply, the routing that it leaves to
-the top, and the timing budgets at its ports.
+cluster, south edge on the macro's halo line.
 
-Outline
--------
+Lane outline
+~~~~~~~~~~~~
 
 The outline is sized from 52% utilization of the synthesized cells and the
 five memories, with every flop counted at the size of its scan twin, at an
@@ -27,8 +370,8 @@ the west and two on the east, stacked about the middle of the height. The west
 ones are mirrored (``MY``) so that the pins on both sides face the datapath in
 the middle. Each memory has a 2 um halo in which no rows are made.
 
-Pins
-----
+Lane pins
+~~~~~~~~~
 
 .. list-table::
    :header-rows: 1
@@ -65,7 +408,7 @@ sample pin up with the macro's. The other pins are placed by the router's pin pl
 edge, and the west and east pins keep clear of the memories' height.
 
 Supply and reserved routing
----------------------------
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 ``VDD`` and ``VSS`` are pins on M6 straps 0.288 um wide that run across the
 whole width, two pairs in every 8.64 um. Within the first period the ``VDD``
@@ -80,84 +423,8 @@ covers the whole width every 8.64 um, starting 4.32 um above the south edge,
 so the band lies between the supply pairs. Over the present height that is 18
 bands, 32.9% of the lane height.
 
-Port budgets
-------------
-
-All budgets count from the mean clock arrival at the lane's registers (the
-sign-off's ``at_mean_arrival``). In the cluster every register and memory sees
-``clk`` 355 to 452 ps after ``u_rx/clk_out`` at SS, and the lane and the top
-budgets below add up to one period across each boundary. Inputs are driven by
-a ``BUFx2_ASAP7_75t_R`` and outputs carry 4 fF.
-
-.. list-table:: Functional mode
-   :header-rows: 1
-
-   * - Ports
-     - Clock
-     - Max (ps)
-     - Min (ps)
-     - Reason
-   * - ``rx_data``, ``rx_valid`` (in)
-     - ``clk``
-     - 10
-     - -395
-     - the macro launches 355 ps after ``clk_out`` and holds 60 ps, 10 ps of
-       wire cross the halo, and the lane's registers see the edge 355 to
-       455 ps after ``clk_out``. They capture on the falling edge.
-   * - ``agg_data``, ``agg_valid`` (in)
-     - ``clk``
-     - 500
-     - 0
-     - the top's align register, the 8:1 crossbar select and the wire to the
-       lane take 500 ps, and the lane keeps 361 ps to its register
-   * - ``dec_data``, ``dec_valid``, ``err_sign``, ``err_valid`` (out)
-     - ``clk``
-     - 400
-     - 0
-     - straight from registers, and the top keeps 400 ps for the wire to the
-       center of its strip and its input register
-   * - ``ring_in_data``, ``ring_in_valid`` (in)
-     - ``ring_clk``
-     - 2000
-     - 0
-     - one ring register hop, half of the 4 ns period to the node before
-   * - ``ring_out_data``, ``ring_out_valid`` (out)
-     - ``ring_clk``
-     - 2000
-     - 0
-     - half of the hop to the next node
-   * - ``scan_in`` (in)
-     - ``clk``
-     - 100
-     - 0
-     - read only in shift, by the falling-edge sample registers that head the
-       chains
-   * - ``scan_out`` (out)
-     - ``clk``
-     - 444
-     - 0
-     - from the last register of a chain, a functional one
-   * - ``rst_n``, ``ring_rst_n`` (in)
-     - own clock
-     - 0, bounded to 888
-     - 0
-     - asynchronous, synchronized into both domains
-   * - ``test_mode``, ``scan_en`` (in)
-     - none
-     - held at 0
-     -
-     - functional operation
-
-In shift, ``scan_clk`` (5 ns) is on both clock ports, ``test_mode`` and
-``scan_en`` are held at 1, and every data port has a budget of 2000 ps in and
-out, the same as the cluster's scan ports. The resets keep their bound of
-888 ps.
-
-The crossings between ``clk`` and ``ring_clk`` inside the lane are bounded by
-one ``clk`` period (888 ps) with no hold check.
-
-Scan
-----
+Lane scan chains
+~~~~~~~~~~~~~~~~
 
 Every flop is a scan flop (``SDFHx*`` on the rising edge, ``SDFLx*`` on the
 falling edge). The lane has four chains, from ``scan_in[i]`` to ``scan_out[i]``,
@@ -167,15 +434,3 @@ south edge and ends near the north edge, and none ends on a synchronizer's
 first stage. ``SDFHx*`` and ``SDFLx*`` have only an inverted output, so a chain
 inverts at every flop and at any inverter that placement put between two flops.
 The order of each chain is written to ``build/xtc_lane/reports/scan_chains.txt``.
-
-Supplies of the cluster
------------------------
-
-At the chip, the cluster takes its supplies on M9. Every M9 strap is a pin
-along its whole length: VDD and VSS over the lanes and the strip, and VDDA and
-VSS over the receive macro, where the straps come in pairs 10 um apart with a
-pair on the macro's centre line (x = 145.44 um). The bump map that the
-cluster was analysed with is ``bumps`` in ``flow/xtc_cluster.settings.tcl``:
-four VDDA bumps over the macro at 30 um and 90 um either side of its centre
-line, alternating with VSS, and VDD and VSS in a 60 um checkerboard above.
-VDDA is kept apart from the digital grid and reaches only the macro.
