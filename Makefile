@@ -370,3 +370,8 @@ signoff: $(LANE_DIR)/final.gds $(LANE_DIR)/views/xtc_lane.lef $(CLUSTER_DIR)/fin
 	signoff run signoff/xtc_cluster.toml --record --out build/signoff/xtc_cluster || status=1; \
 	for check in $(SIGNOFF_SCRIPTS); do $(MAKE) $$check || { echo "FAILED: $$check"; status=1; }; done; \
 	test $$status -eq 0
+
+# Flat timing tables, hand-off views and the cell count by kind
+include timing.mk
+include handoff.mk
+include cells.mk

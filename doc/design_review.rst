@@ -146,3 +146,70 @@ cover has not run yet says so.
      - Placed cluster (run p4) with the window's middle as estimated
        insertion: the worst ``pcs_*`` output has +247.4 ps of setup slack at SS.
        Sign-off slack on the routed cluster is not run yet.
+
+Review of the closure changes
+-----------------------------
+
+The changed sections of :doc:`specification` (Clock trees, Macro interface in
+shift, Power, Scan test) were reviewed again against the requirements before run
+r5 was built, with cases worked on r4's reports and on r5's trial placements.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 8 30 28
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - 16
+     - The drop analysis joins the receive macro's bar centres into one node,
+       so slice 0's five VDDA bars carry 1.2, 2.6, 9.8, 12.0 and 2.9 mA in
+       place of 5.7 mA each. A resistor model of one slice with each bar
+       drawing its own share gives about 2.4 times the drop, about 2.6% for
+       VDDA against 2%.
+     - serious
+     - Power now says how the analysis draws the current and marks the VDDA
+       and VSS figures at the macro as estimates.
+     - Open: no check bounds the per-bar draw. Sign-off's ir on r5 judges the
+       joined node only.
+   * - 17
+     - A ``scan_out`` of one cluster joined to the ``scan_in`` of another
+       needs about 640 ps of half-cycle path against 417 ps, so the func scan
+       budgets cannot be met across clusters at the chip.
+     - serious
+     - Scan test no longer claims that the chip needs no exception. It says
+       that joined chains are timed in the chip's shift mode.
+     - Integration notes. The func scan budgets are judged by flat timing on
+       r5 (not run yet).
+   * - 18
+     - The Clock trees section described two trees that part at the
+       ``scan_clk`` buffer, and its 5 ps rule at SS alone, with 0.3 ps left on
+       the lane's worst path and r4's FF spread of up to 11 ps unjudged.
+     - medium
+     - The section describes the per-lane shift mux. The 5 ps rule is judged
+       at SS and FF by the insertion script.
+     - Trial tree stage: each lane's pins within 1 ps at SS (run r5 record).
+       The routed layout's insertion check is not run yet.
+   * - 19
+     - ``scan_en`` is held constant in both constraint sets, so the switch from
+       shift to capture is never timed. A tester that drops ``scan_en`` soon
+       after the last shift edge can reach some flops before that edge.
+     - medium-low
+     - Scan test says that ``scan_en`` is not timed.
+     - Open: a shift budget on ``scan_en`` in place of the case analysis
+       changes the shift repair and is left for a later run.
+   * - 20
+     - Every 16 um bump pad covers two straps of the other net, so a landing
+       drawn over the whole pad shorts the supplies.
+     - low
+     - Power states that the bump layer lands only on the straps of its own
+       net, and where the pairs stand.
+     - Integration notes, Supplies of the cluster.
+   * - 21
+     - Power said "straps twice as wide" (2.0 against 1.6 um) and "points
+       3 um apart" (3.5 um), and named no run for its drop figures.
+     - low
+     - Corrected, and the figures name the run r5 record.
+     - Text only.
