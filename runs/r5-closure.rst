@@ -5,9 +5,16 @@ Run r5 takes the cluster from r4's misses to a layout built from a clean
 checkout. It changes the power grid and the bump map, the receive macro's
 supply pins, the shift constraints of the resets and the clock tree's
 delivery of ``scan_clk`` to the lanes. The lane is unchanged. The whole build,
-``make signoff`` from a clean clone into an empty build folder, started at
-commit ``9896c64`` (``/var/cache/xtc-r5``), and its figures go into this record
-once it ends. What follows are the analyses that decided the changes.
+``make signoff`` from a clean clone into an empty build folder
+(``/var/cache/xtc-r5``), runs at commit ``68185fa``, and its figures go into
+this record once it ends. Three earlier starts of the same build stopped at the
+cluster's tree stage and were mended by the commits between: a Tcl fault in
+placing the lanes' select inverters (``9851204``), global routing that failed
+between the strip's memory pairs with four times the core's M6 and M7 density
+over the memories (``c1f76c7``, now twice), and 24 delay cells that the
+balance of the top's two register means in shift put on every shift path
+(``68185fa``, now reported only). The lane's stages were built once, at
+``5335d08``, whose lane inputs are those of ``68185fa``. What follows are the analyses that decided the changes.
 
 Supplies fed from the bumps
 ---------------------------
@@ -50,12 +57,18 @@ r4's instance powers (so the tree and hold cells are missing), read:
      - 2.07%
      - 1.89%
      - 0.33%
-   * - the same, denser M6 and M7 over the memories
+   * - the same, four times the core's M6 and M7 over the memories
      - 1.07%
      - 1.76%
      - 0.33%
+   * - twice the core's M6 and M7 over the memories (r5)
+     - 1.42%
+     - 1.77%
+     - not run
 
-VSS's worst point is now the receive macro, whose return current reaches the
+All figures at the receive macro are estimates: the analysis joins the
+centres of the macro's bars into one node, so the bars under a pad carry most
+of a slice's current (design review, row 16). VSS's worst point is now the receive macro, whose return current reaches the
 VSS bumps 30 um from the slice centres. The project's VDDA drop script is gone:
 sign-off judges all three supplies from the bumps.
 

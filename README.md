@@ -22,7 +22,7 @@ the ring clock's window, and fed from its bumps alone its supplies drop 8 to 13%
 (run r5's analysis, `runs/r5-closure.rst`). Run r5 rebuilds the cluster with a
 bump-fed grid, the receive macro's supply split by lane slice, each lane's two
 clock pins fed from one branch in shift and the resets held in shift; its
-`make signoff` from a clean checkout (commit `9896c64`) had not ended when
+`make signoff` from a clean checkout (commit `68185fa`) had not ended when
 these figures were written, so the table below is still run r4's.
 
 RTL freeze is declared at commit `ce73e95`, the last commit that changed
@@ -112,10 +112,14 @@ It runs outside CI and takes about two and a half hours on 8 cores.
 
 ## Open
 
-- Run r5 (commit `9896c64`): the whole `make signoff` from a clean checkout
+- Run r5 (commit `68185fa`): the whole `make signoff` from a clean checkout
   has to end, and its figures replace r4's in the table. The sign-off
-  configuration now feeds VDD, VSS and VDDA at the bumps alone; the trial
-  placements read 1.07%, 1.76% and 0.33% with r4's instance powers.
+  configuration now feeds VDD, VSS and VDDA at the bumps alone; the last trial
+  placement read VDD 1.42% and VSS 1.77% with r4's instance powers (estimates).
+- The drop at the receive macro is an estimate: the analysis joins the
+  macro's bar centres into one node (design review row 16), and no check
+  bounds the per-bar draw.
+- `scan_en` is not timed in either mode (design review row 19).
 - Flat timing in shift (r4: hold -32.3 ps between each lane's two trees, and
   the resets' bound): fixed in the flow by the per-lane shift mux and by holding
   the resets in shift, not yet judged on a routed layout.
@@ -124,7 +128,9 @@ It runs outside CI and takes about two and a half hours on 8 cores.
   test); not yet judged on r5.
 - ring_clk is now held to the specification's 595 ps and 100 ps of skew, not
   to the sample window (the specification, Clock trees).
-- Not yet delivered: the hand-off views (`make handoff`), the equivalence tool
-  on the final netlists, the cell count by kind, and release 1.0.
+- Written and tried on r4, not yet run on r5: `make handoff`, `make
+  flat-timing-tables` (sample captures and lane port budgets) and `make
+  cell-breakdown`. Not yet delivered: the equivalence tool on the final
+  netlists, and release 1.0.
 - The lane's three and the cluster's two surviving mutants change nothing at
   the ports (see `runs/r2-lane-signoff.rst`).
