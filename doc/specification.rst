@@ -526,9 +526,11 @@ that matches the mux. The pin's function is unchanged: ``scan_clk`` in shift,
 the ring tree in func. The divergent part is then the mux against the buffer,
 a few tens of ps. Each lane's two pins must be reached within 5 ps of each
 other in shift at SS and at FF. The top's own paths between its two trees are
-whole in the flow's timing, so hold repair covers them; its ring registers end
-about 120 ps after its ``clk`` registers in shift, and bringing the means
-together would have put about 130 ps of delay cells into every shift path. In func the two clocks are
+whole in the flow's timing, so hold repair covers them. The ring's strip taps
+are kept within 60 ps of the lanes' ring branches in func, not padded to them,
+so that the top's ring registers do not end far after its ``clk`` registers in
+shift, where hold repair would fill the top's crossings past their 888 ps
+bound in func. In func the two clocks are
 asynchronous and these figures bind nothing.
 
 Floorplan

@@ -572,9 +572,12 @@ set count [delay_root $clock_root clk func_ss $clock_target]
 puts [format "clk root: %d delay cells, mean %.1f ps" $count [branch_mean $clock_root clk func_ss]]
 
 # Balance of the ring clock
-# In func the ring's taps and lane branches are brought to the latest of them, the lanes counted
-# with their own insertion, which keeps the ring's skew and insertion within the specification's
-# limits.
+# In func the lane branches are brought to the latest of them, the lanes counted with their own
+# insertion, and the strip's taps only to within ring_tap_allowance of it, which keeps the ring's
+# skew within the specification's 100 ps. Taps padded all the way ended about 100 ps after the top's
+# clk taps in shift, and hold repair then filled the top's clk-to-ring crossings past their 888 ps
+# bound in func.
+set ring_lane_names [lmap net $ring_lane_drivers { $net getName }]
 set branches [concat [lmap tap $ring_taps { lindex $tap 0 }] $ring_lane_drivers]
 set means {}
 foreach net $branches {
@@ -582,12 +585,13 @@ foreach net $branches {
 }
 set latest [tcl::mathfunc::max {*}[dict values $means]]
 dict for {name mean} $means {
-  lassign [balance_branch [$block findNet $name] ring_clk func_ss $latest] size delays
-  puts [format "ring branch %s: %.1f ps, now %s with %d delay cells" $name $mean $size $delays]
+  set target [expr {$name in $ring_lane_names ? $latest : $latest - $ring_tap_allowance}]
+  lassign [balance_branch [$block findNet $name] ring_clk func_ss $target] size delays
+  puts [format "ring branch %s: %.1f ps, target %.1f ps, now %s with %d delay cells" $name $mean $target $size $delays]
 }
 
 # The top's two trees in shift
-# The top's ring taps end about 120 ps after its clk taps in shift, behind the ring mux's scan
+# The top's ring taps ended about 100 ps after its clk taps in shift, behind the ring mux's scan
 # repeaters and the func balance with the lanes' ring branches. Bringing the means together took 24
 # delay cells in front of the register mux's scan buffer, which added about 130 ps to every shift
 # path's insertion and, without reconvergence credit, about 13 ps of hold to every shift path. The
