@@ -124,7 +124,7 @@ from p3 on use that RTL, and coverage is part of CI from this point.
      - 29,154 cells, 3,725.8 um2
      - :doc:`r4-cluster-signoff`
    * - r5
-     - 68185fa
+     - e5aa79e
      - cluster
      - in progress: ``make signoff`` from a clean checkout; trials to placement and the tree stage
      - not yet

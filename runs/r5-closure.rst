@@ -6,15 +6,19 @@ checkout. It changes the power grid and the bump map, the receive macro's
 supply pins, the shift constraints of the resets and the clock tree's
 delivery of ``scan_clk`` to the lanes. The lane is unchanged. The whole build,
 ``make signoff`` from a clean clone into an empty build folder
-(``/var/cache/xtc-r5``), runs at commit ``68185fa``, and its figures go into
-this record once it ends. Three earlier starts of the same build stopped at the
-cluster's tree stage and were mended by the commits between: a Tcl fault in
-placing the lanes' select inverters (``9851204``), global routing that failed
-between the strip's memory pairs with four times the core's M6 and M7 density
-over the memories (``c1f76c7``, now twice), and 24 delay cells that the
+(``/var/cache/xtc-r5``), runs at commit ``e5aa79e``, and its figures go into
+this record once it ends. Four earlier starts of the same build stopped at or
+after the cluster's tree stage and were mended by the commits between: a Tcl
+fault in placing the lanes' select inverters (``9851204``), global routing
+that failed between the strip's memory pairs with four times the core's M6 and
+M7 density over the memories (``c1f76c7``, now twice), 24 delay cells that the
 balance of the top's two register means in shift put on every shift path
-(``68185fa``, now reported only). The lane's stages were built once, at
-``5335d08``, whose lane inputs are those of ``68185fa``. What follows are the analyses that decided the changes.
+(``68185fa``, now reported only), and, with the ring's strip taps padded to the
+lanes' ring branches, the top's ring registers 98 ps after its clk registers in
+shift (505.9 against 604.0 ps), so that hold repair filled the top's status
+crossings and the tree stage read -143 ps of setup at SS on their 888 ps bound
+(``e5aa79e``: the taps stay within 60 ps of the lane branches). The lane's stages
+were built once, at ``5335d08``, whose lane inputs are those of ``68185fa``. What follows are the analyses that decided the changes.
 
 Supplies fed from the bumps
 ---------------------------

@@ -22,7 +22,7 @@ the ring clock's window, and fed from its bumps alone its supplies drop 8 to 13%
 (run r5's analysis, `runs/r5-closure.rst`). Run r5 rebuilds the cluster with a
 bump-fed grid, the receive macro's supply split by lane slice, each lane's two
 clock pins fed from one branch in shift and the resets held in shift; its
-`make signoff` from a clean checkout (commit `68185fa`) had not ended when
+`make signoff` from a clean checkout (commit `e5aa79e`) had not ended when
 these figures were written, so the table below is still run r4's.
 
 RTL freeze is declared at commit `ce73e95`, the last commit that changed
@@ -112,7 +112,7 @@ It runs outside CI and takes about two and a half hours on 8 cores.
 
 ## Open
 
-- Run r5 (commit `68185fa`): the whole `make signoff` from a clean checkout
+- Run r5 (commit `e5aa79e`): the whole `make signoff` from a clean checkout
   has to end, and its figures replace r4's in the table. The sign-off
   configuration now feeds VDD, VSS and VDDA at the bumps alone; the last trial
   placement read VDD 1.42% and VSS 1.77% with r4's instance powers (estimates).
