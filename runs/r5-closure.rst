@@ -18,7 +18,7 @@ lanes' ring branches, the top's ring registers 98 ps after its clk registers in
 shift (505.9 against 604.0 ps), so that hold repair filled the top's status
 crossings and the tree stage read -143 ps of setup at SS on their 888 ps bound
 (``e5aa79e``: the taps stay within 60 ps of the lane branches). The lane's stages
-were built once, at ``5335d08``, whose lane inputs are those of ``68185fa``. What follows are the analyses that decided the changes.
+were built once, at ``5335d08``, whose lane inputs are those of ``e5aa79e``. What follows are the analyses that decided the changes.
 
 Supplies fed from the bumps
 ---------------------------
