@@ -375,3 +375,4 @@ signoff: $(LANE_DIR)/final.gds $(LANE_DIR)/views/xtc_lane.lef $(CLUSTER_DIR)/fin
 include timing.mk
 include handoff.mk
 include cells.mk
+include tools/equiv.mk
