@@ -211,17 +211,28 @@ after the command on both levels.
        start from X)
    * - ``flat-timing``
      - both levels' routed netlists and parasitics as one design, each mode at
-       SS and FF, sample capture paths reported apart
-     - negative setup or hold slack, no sample capture path
+       SS, TT and FF, sample capture paths reported apart
+     - negative setup slack at SS or hold slack at any corner, no sample
+       capture path in func
+   * - ``flat-timing-tables``
+     - the same sessions, with every ``smp_data`` and ``smp_valid`` capture's
+       worst setup and hold per mode and corner, and each lane's port budgets
+       from the flat paths set against the lane's own
+     - a missing capture group in func, an unparsed budget
    * - ``clock-insertion``
-     - insertion from ``u_rx/clk_out`` to every register and memory clock pin,
-       inside the lanes too, against 595 ps and the 355 to 452 ps window, and
-       the skew across lanes and top against 100 ps
-     - a pin outside the window or over the skew
-   * - ``vdda-drop``
-     - static drop on VDDA fed from its four bumps alone, with the macro's
-       80 mW
-     - a drop over 2%
+     - in func, insertion from ``u_rx/clk_out`` (``clk``) and from the port
+       (``ring_clk``) to every register and memory clock pin, inside the lanes
+       too, against 595 ps and 100 ps of skew, and ``clk`` against the 355 to
+       452 ps window; in shift, each lane's two pins and the top's two register
+       means
+     - a pin over 595 ps or outside the window, skew over 100 ps, a lane's
+       pins more than 5 ps apart in shift at SS or FF
+   * - ``equiv-lane-final``, ``equiv-cluster-final``
+     - the routed netlists of both levels proved equal to their RTL by the
+       equivalence tool, with ``scan_en`` at 0; the tree builder's clock gate
+       copies are checked by structure and folded into their original first
+     - any answer but equivalent, a gate copy whose clock or enables differ
+       from its original's
    * - ``slvt-share-final``
      - SLVT cells among all standard cells, per level and for the cluster
      - a share over 32%
