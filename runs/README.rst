@@ -125,12 +125,12 @@ from p3 on use that RTL, and coverage is part of CI from this point.
      - :doc:`r4-cluster-signoff`
    * - r5
      - e5aa79e
-     - cluster
-     - in progress: ``make signoff`` from a clean checkout; trials to placement and the tree stage
-     - not yet
-     - not yet
-     - not yet
-     - not yet
-     - not yet
-     - not yet
+     - lane, cluster
+     - ``make signoff`` from a clean checkout: lane SIGNOFF PASS, cluster SIGNOFF FAIL (slack, ir)
+     - -27.8 (sign-off), -90.9 (flat func), +171.4 (flat shift)
+     - -70.4 (sign-off, 12 endpoints)
+     - +14.1 (sign-off), +11.6 (flat shift, SS), +5.7 (flat shift, FF)
+     - 0 after detailed route
+     - 0 router markers, drc pass
+     - 31,463 cells, 3,785.6 um2
      - :doc:`r5-closure`

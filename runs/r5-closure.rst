@@ -129,8 +129,91 @@ stage of the trial the pins of each lane came within 1 ps:
 The resets carry no path in shift any more: the test program holds them high,
 and the shift constraints say so by case analysis.
 
-Not run yet
------------
+Results
+-------
 
-Flat timing, the insertion check and sign-off on the r5 layout, and the cell
-count by kind, wait for the build. Until then r4 is the last layout judged.
+``make signoff`` from the clean clone at ``e5aa79e`` ran 98 minutes from the
+cluster's tree stage on (the lane's stages had run once before, in 6 minutes).
+The lane came out identical to r1 and r4. The cluster reached GDS with 0 router
+markers. The target failed at its end, as below.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - r4
+     - r5
+   * - Lane sign-off
+     - SIGNOFF PASS, setup +33.8 ps, hold +12.0 ps
+     - SIGNOFF PASS, 27 checks, setup +33.8 ps, hold +12.0 ps
+   * - Cluster sign-off
+     - SIGNOFF PASS (supplies fed at every M9 strap)
+     - SIGNOFF FAIL: slack and ir, 26 checks pass
+   * - Cluster setup, hold (sign-off)
+     - +15.7 ps, +15.1 ps
+     - -27.8 ps (12 endpoints, 70.4 ps in all), +14.1 ps
+   * - Drop fed from the bumps: VDD, VSS, VDDA
+     - 8.22%, 8.59%, 13.22% (sign-off ir alone)
+     - 1.43%, 2.41%, 0.34%
+   * - Flat timing, func (SS setup; hold SS, TT, FF)
+     - -0.3 ps; +12.2 ps at SS
+     - -90.9 ps; +31.5, +17.9, +12.2 ps
+   * - Flat timing, shift (SS setup; hold SS, TT, FF)
+     - -130.8 ps; -32.3 ps at SS, -32.1 ps at FF
+     - +171.4 ps; +11.6, +10.1, +5.7 ps
+   * - Sample captures in flat func (worst setup, hold at SS)
+     - +35.7, +64.7 ps
+     - +112.8, +78.5 ps
+   * - clk insertion at SS, skew
+     - 381.7 to 438.7 ps, 57.0 ps
+     - 351.3 to 424.7 ps, 73.4 ps
+   * - ring_clk insertion at SS, skew
+     - 428.2 to 452.3 ps, 24.1 ps
+     - 387.9 to 467.5 ps, 79.6 ps
+   * - Lanes' pins in shift (ring_clk less clk)
+     - -11.2 to -25.2 ps at SS, up to +11.1 ps at FF
+     - -9.3 to +0.3 ps at SS, -1.3 to +5.9 ps at FF
+   * - Top's cells, SLVT share
+     - 29,154, 16.1%
+     - 31,463, 15.0%
+   * - Scan shift (24 chains), four-state reset check
+     - pass
+     - pass
+
+Sign-off's two failures::
+
+   fail setup/func/SS: -0.027782 ns (at least 0), sample_valid[2]$_DFF_N_/QN to
+        u_xsearch.u_core.dwell_count[0]$_DFFE_PP_/D; 12 of 7841 endpoints miss, by 0.07036 ns in all
+   fail drop/VSS: 2.4073 % (at most 2), 16.9 mV at clkbuf_leaf_12_clk_strip_1_0_1_out (207.144, 239.76)
+
+What the run settles. The shift-mode hold between each lane's two trees, r4's
+largest miss, passes at every corner with the per-lane shift mux, and the
+resets carry no path in shift. VDD and VDDA fed from their bumps pass.
+
+What it leaves:
+
+- Setup -27.8 ps at SS on the top's falling-edge sample registers'
+  half-cycle paths into the crosstalk search. The tree stage moved the four
+  registers one level up (384.4 ps at that stage), but after routing their
+  clock reads about 442 ps, so the move did not hold; r4 made it after
+  routing. The ECO's repair on extracted wires did not recover it (-28.9 ps).
+- VSS 2.41% at the north edge between two VSS bumps 60 um apart in the top
+  row, at a clock leaf buffer.
+- Flat func setup -90.9 ps on ``ring_rst_n`` into lane 3: the func
+  constraints count the resets' input delay from the ring clock's mean
+  arrival, as r4's shift constraints did, and the 888 ps bound then takes it
+  in. The fix is the one already made in shift, a reset input delay without
+  the mean arrival, and it needs a new cluster build because the func
+  constraints feed synthesis.
+- clk reaches the four falling-edge sample registers at 351.3 ps, 3.7 ps
+  before the window, which is the same move seen from the other side.
+- The 5 ps rule on the lanes' pins in shift misses by up to 4.3 ps (lane 3 at
+  SS, lanes 0 and 2 at FF) while flat hold in shift passes, so the rule is
+  tighter than the paths need once the divergent part is only the mux and its
+  buffer.
+
+Not run on r5 by ``make signoff``: the equivalence tool on the final netlists,
+the flat timing tables, the cell count and the hand-off views were added to the
+Makefile after the clone's commit; they were run afterwards on the same build
+(below, where they finished in time).
+

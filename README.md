@@ -15,15 +15,15 @@ register ring, with 31 memories in all.
 The routed cluster (run r4): the receive macro on the south edge, the four
 lanes over it, and the top's logic and 11 memories in the north strip.
 
-The sign-off command gives SIGNOFF PASS at both levels: the lane (runs r2 and
-r4) and the cluster after its timing ECO (run r4). The design is still **not
-signed off**. Run r4's layout missed the project's own flat timing in shift and
-the ring clock's window, and fed from its bumps alone its supplies drop 8 to 13%
-(run r5's analysis, `runs/r5-closure.rst`). Run r5 rebuilds the cluster with a
-bump-fed grid, the receive macro's supply split by lane slice, each lane's two
-clock pins fed from one branch in shift and the resets held in shift; its
-`make signoff` from a clean checkout (commit `e5aa79e`) had not ended when
-these figures were written, so the table below is still run r4's.
+The design is **not signed off**. Run r5, the latest, rebuilt both levels with
+`make signoff` from a clean checkout of commit `e5aa79e`: the lane gives
+SIGNOFF PASS, and the cluster gives SIGNOFF FAIL on two checks, setup at SS
+(-27.8 ps on the top's falling-edge sample registers) and the VSS drop fed from
+the bumps (2.41% against 2.0%). Its flat timing in shift, r4's largest miss,
+now passes at SS, TT and FF. Run r4, the last layout that gave SIGNOFF PASS at
+both levels, was judged with its supplies fed at every M9 strap, which the
+specification no longer accepts. Each miss stands in `signoff/pending` with its
+figure.
 
 RTL freeze is declared at commit `ce73e95`, the last commit that changed
 `rtl/`. From there on coverage is part of CI, and an RTL change needs a reason
@@ -33,38 +33,39 @@ from a report, a review or a failing test. The lane outline is fixed at
 
 ## Targets against results
 
-Figures come from the runs named in the last column (records in `runs/`).
+Figures come from the runs named in the last column (records in `runs/`); r5 is
+the `make signoff` of commit `e5aa79e`.
 Runs p3 and p4 used the RTL of commit `ce73e95` and the flow of `58692f7`; runs
 r1 and r2 signed off the lane layout of commit `f265447`, which r4 rebuilt
 unchanged and judged again; run r4 is the cluster layout of commit `1a57385`.
 
 | Target (specification) | Limit | Result | Status | Run |
 |---|---|---|---|---|
-| Lane sign-off | SIGNOFF PASS | SIGNOFF PASS, 29 checks | met | r4 |
-| Cluster sign-off | SIGNOFF PASS | SIGNOFF PASS, 29 checks | met | r4 |
+| Lane sign-off | SIGNOFF PASS | SIGNOFF PASS, 27 checks, layout identical to r1 and r4 | met | r5 |
+| Cluster sign-off | SIGNOFF PASS | SIGNOFF FAIL: slack and ir; 26 checks pass | missed | r5 |
 | Main clock, lane, routed | 0.888 ns at SS and FF | setup +33.8 ps, hold +12.0 ps in sign-off, func and shift | met | r2, r4 |
-| Main clock, cluster, routed | 0.888 ns at SS and FF | setup +15.7 ps, hold +15.1 ps in sign-off, func and shift | met | r4 |
-| Flat timing across the levels | no negative slack at SS and FF | func: setup -0.3 ps, hold +12.2 ps; shift: setup -130.8 ps, hold -32.3 ps; sample capture +35.7 / +64.7 ps | missed | r4 |
-| Insertion, clk, cluster | 595 ps; window 355 to 452 ps | 381.7 to 438.7 ps at SS | met | r4 |
-| Skew across lanes and top | 100 ps | 57.0 ps | met | r4 |
-| Insertion, ring_clk | the same window | 428.2 to 452.3 ps | missed by 0.3 ps | r4 |
+| Main clock, cluster, routed | 0.888 ns at SS and FF | setup -27.8 ps (12 endpoints), hold +14.1 ps in sign-off | missed | r5 |
+| Flat timing across the levels | no negative slack at SS, TT and FF | func: setup -90.9 ps (ring_rst_n), hold +12.2 ps; shift: setup +171.4 ps, hold +5.7 ps; sample capture +112.8 / +78.5 ps | missed in func | r5 |
+| Insertion, clk, cluster | 595 ps; window 355 to 452 ps | 351.3 to 424.7 ps at SS | missed by 3.7 ps | r5 |
+| Skew across lanes and top | 100 ps | clk 73.4 ps, ring_clk 79.6 ps | met | r5 |
+| Insertion, ring_clk | 595 ps | 387.9 to 467.5 ps | met | r5 |
 | Lane insertion and skew | inside the cluster's window | 203 to 220 ps from the lane's clk pin at SS, skew 23.6 ps | met in the lane | r1 |
-| Static IR drop, cluster | VDD and VSS 2.0% in the top, VDDA 2% | VDD 1.65%, VSS 1.89%, VDDA 0.77% | met | r4 |
-| VDDA drop from its four bumps alone | 2% | 10.95% (drop analysis draws the macro's current at one point) | missed | r4 |
+| Static IR drop, cluster, fed from the bumps | VDD and VSS 2.0% in the top, VDDA 2% | VDD 1.43%, VSS 2.41%, VDDA 0.34% (figures at the macro are estimates) | VSS missed | r5 |
+| Lanes' two clock pins in shift | within 5 ps | -9.3 to +0.3 ps at SS, -1.3 to +5.9 ps at FF | missed by 4.3 ps | r5 |
 | Lane IR drop | 0.5% (its share of 2.5%) | 0.34% | met | r1 |
-| DRC, LVS, routing | clean | pass at both levels, 0 router markers | met | r2, r4 |
+| DRC, LVS, routing | clean | pass at both levels, 0 router markers | met | r5 |
 | Throughput | 24 symbols a cycle a lane | 24 (bench `FIGURE lane_symbols_per_cycle`) | met | bench |
 | In-lane loop | at most 6 cycles | 6 cycles, 144 UI echo cancelled exactly | met | bench |
 | Cross-lane loop | at most 11 cycles | 8 cycles, 264 UI echo cancelled exactly | met | bench |
 | Coverage | 90% of lines and branches | cluster 99.7% lines, 97.7% branches | met | r3, r4 |
 | Lane size | about 24,000 cells | 23,573 at synthesis (4 taps) | near | s1 |
 | Top's own size | about 13,000 cells | 13,172 at synthesis | near | r4 |
-| SLVT share | at most 32% | lane 10.2%, top 16.1%, cluster 11.4% routed (`make slvt-share-final`) | met | r4 |
+| SLVT share | at most 32% | lane 10.2%, top 15.0%, cluster 11.2% routed (`make slvt-share-final`) | met | r5 |
 | Lane outline | 52% utilization, about 1:2.5 | 64.368 x 157.680 um, 52.3% at floorplan | met | p3 |
 | Channels between lanes | at most 12 um | 9.024 um | met | p4 |
 | Reserved M6 over the lanes | a third of the tracks | 32.9% of the height in 18 bands | met | p3 |
-| Scan chains | full scan, every chain shifts | lane 4 chains, cluster 20, all shift on the routed netlists (`make scan-shift-lane-final scan-shift-cluster-final`) | met | r4 |
-| No unknown control output after reset | four-state | none unknown on the RTL and the routed netlists (`make xcheck xcheck-final`) | met | r4 |
+| Scan chains | full scan, every chain shifts | lane 4 chains, cluster 20, all shift on the routed netlists (`make scan-shift-lane-final scan-shift-cluster-final`) | met | r5 |
+| No unknown control output after reset | four-state | none unknown on the RTL and the routed netlists (`make xcheck xcheck-final`) | met | r5 |
 | Port budgets (PCS 400 ps, ring 1.8/2.0 ns, scan 2.0 ns) | as stated | sign-off port checks pass | met | r4 |
 
 ## Layout of the repository
@@ -112,25 +113,20 @@ It runs outside CI and takes about two and a half hours on 8 cores.
 
 ## Open
 
-- Run r5 (commit `e5aa79e`): the whole `make signoff` from a clean checkout
-  has to end, and its figures replace r4's in the table. The sign-off
-  configuration now feeds VDD, VSS and VDDA at the bumps alone; the last trial
-  placement read VDD 1.42% and VSS 1.77% with r4's instance powers (estimates).
+- Cluster setup at SS, -27.8 ps (run r5): the top's falling-edge sample
+  registers, moved one clock level up at the tree stage, come out about 58 ps
+  later after routing; r4 moved them after routing and met it.
+- VSS drop 2.41% at the north edge between the top row's VSS bumps (run r5).
+- Flat timing in func, -90.9 ps on `ring_rst_n` into lane 3: the func
+  constraints count the resets' input delay from the ring clock's mean
+  arrival. The fix made in shift applies, and needs a new cluster build.
+- clk insertion 3.7 ps before the window at the same registers, and the lanes'
+  shift pin rule over by up to 4.3 ps while flat hold in shift passes.
 - The drop at the receive macro is an estimate: the analysis joins the
   macro's bar centres into one node (design review row 16), and no check
-  bounds the per-bar draw.
-- `scan_en` is not timed in either mode (design review row 19).
-- Flat timing in shift (r4: hold -32.3 ps between each lane's two trees, and
-  the resets' bound): fixed in the flow by the per-lane shift mux and by holding
-  the resets in shift, not yet judged on a routed layout.
-- Flat timing in func (r4: scan_in[8] to lane 2's falling-edge register,
-  -0.3 ps): the scan ports keep their 100 ps budget (the specification, Scan
-  test); not yet judged on r5.
-- ring_clk is now held to the specification's 595 ps and 100 ps of skew, not
-  to the sample window (the specification, Clock trees).
-- Written and tried on r4, not yet run on r5: `make handoff`, `make
-  flat-timing-tables` (sample captures and lane port budgets) and `make
-  cell-breakdown`. Not yet delivered: the equivalence tool on the final
-  netlists, and release 1.0.
+  bounds the per-bar draw. `scan_en` is not timed (row 19).
+- Release 1.0 waits for the closure. `make handoff`, `make flat-timing-tables`,
+  `make cell-breakdown` and the equivalence tool on the final netlists were run
+  on r5's build after its `make signoff` (see `runs/r5-closure.rst`).
 - The lane's three and the cluster's two surviving mutants change nothing at
   the ports (see `runs/r2-lane-signoff.rst`).
