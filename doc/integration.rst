@@ -288,8 +288,24 @@ after it.
 Port budgets
 ------------
 
-The table of the port budgets of the cluster and of each lane partition is
-written by ``scripts/port_budgets``.
+``make flat-timing-tables`` takes the arrival and required time at every lane
+port from the cluster's flat timing, in each mode and corner, and writes a
+budget SDC per lane and mode (``build/xtc_cluster/reports/flat/budgets/``) and
+the table below, which sets each port group against the lane's own
+constraints. The copy here is from run r5.
+
+.. include:: generated/port_budgets.rst
+
+Macro interface
+---------------
+
+Every ``smp_data`` and ``smp_valid`` capture's worst setup and hold slack per
+mode and corner, from the same flat sessions of run r5. In shift ``rx_refclk``
+is held low, so the macro launches nothing and no transfer across the
+interface is timed (the specification, Macro interface). Every capture meets
+setup and hold at SS, TT and FF in func.
+
+.. include:: generated/macro_interface.rst
 
 Reading the constraints
 -----------------------

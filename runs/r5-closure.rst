@@ -214,6 +214,18 @@ What it leaves:
 
 Not run on r5 by ``make signoff``: the equivalence tool on the final netlists,
 the flat timing tables, the cell count and the hand-off views were added to the
-Makefile after the clone's commit; they were run afterwards on the same build
-(below, where they finished in time).
+Makefile after the clone's commit. They were run afterwards on the same build,
+with the clone pulled to the commit that added them:
+
+- ``equiv-lane-final`` and ``equiv-cluster-final``: EQUIVALENT (exit 0) for
+  both levels, with ``scan_en`` at 0; 9 gate copies folded in the lane.
+- ``flat-timing-tables``: every sample capture meets setup and hold at SS, TT
+  and FF (worst setup +112.8 ps at the top's ``smp_valid``, worst hold +78.5 ps
+  at lane 0's ``smp_data``, both at SS); the target fails with the flat func
+  miss above. Tables in ``doc/generated/``.
+- ``cell-breakdown``: the top grows from 13,172 to 31,463 cells: 9,404 hold
+  cells (7,515 of them delay cells; 7,246 reach scan inputs), 7,110 repair
+  buffers, 832 ties, 372 test control buffers, 342 clock tree cells and 237
+  port buffers.
+- ``handoff``: 26 views, 191.4 MB, every check passing.
 

@@ -10,9 +10,9 @@ sign-sign LMS and searches for echo delays by correlation. The cluster
 a top with the decision copies, the crossbar, the crosstalk search and the
 register ring, with 31 memories in all.
 
-![Routed cluster](runs/r4-cluster-routed.png)
+![Routed cluster](runs/r5-cluster-routed.png)
 
-The routed cluster (run r4): the receive macro on the south edge, the four
+The routed cluster (run r5): the receive macro on the south edge, the four
 lanes over it, and the top's logic and 11 memories in the north strip.
 
 The design is **not signed off**. Run r5, the latest, rebuilt both levels with
@@ -125,8 +125,9 @@ It runs outside CI and takes about two and a half hours on 8 cores.
 - The drop at the receive macro is an estimate: the analysis joins the
   macro's bar centres into one node (design review row 16), and no check
   bounds the per-bar draw. `scan_en` is not timed (row 19).
-- Release 1.0 waits for the closure. `make handoff`, `make flat-timing-tables`,
-  `make cell-breakdown` and the equivalence tool on the final netlists were run
-  on r5's build after its `make signoff` (see `runs/r5-closure.rst`).
+- Release 1.0 waits for the closure. On r5's build, after its `make signoff`:
+  the equivalence tool proves both levels' final netlists equal to their RTL,
+  `make handoff` built its 26 views, and every sample capture meets setup and
+  hold at SS, TT and FF in flat timing (`runs/r5-closure.rst`).
 - The lane's three and the cluster's two surviving mutants change nothing at
   the ports (see `runs/r2-lane-signoff.rst`).
