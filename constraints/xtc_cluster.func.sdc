@@ -57,9 +57,11 @@ set_output_delay -min 0 {*}$clk_edge [get_ports scan_out*]
 
 # Resets
 # The resets are asynchronous. Their input delays only give the timer a start, and one clk period
-# bounds every path from them.
-set_input_delay 0 {*}$clk_edge [get_ports rst_n]
-set_input_delay 0 {*}$ring_edge [get_ports ring_rst_n]
+# bounds every path from them, counted from the port. The input delays therefore take the ideal
+# edges: counted from a register's mean clock arrival, as the data ports' budgets are, the tree's
+# insertion (about 450 ps for ring_clk) would come out of the 888 ps bound.
+set_input_delay 0 -clock clk [get_ports rst_n]
+set_input_delay 0 -clock ring_clk [get_ports ring_rst_n]
 # rst_n is asynchronous and is synchronized into both domains, so one clk period bounds it.
 set_max_delay 888 -ignore_clock_latency -from [get_ports rst_n]
 # ring_rst_n is asynchronous and is synchronized into both domains, so one clk period bounds it.
