@@ -188,10 +188,12 @@ r5 was built, with cases worked on r4's reports and on r5's trial placements.
        ``scan_clk`` buffer, and its 5 ps rule at SS alone, with 0.3 ps left on
        the lane's worst path and r4's FF spread of up to 11 ps unjudged.
      - medium
-     - The section describes the per-lane shift mux. The 5 ps rule is judged
-       at SS and FF by the insertion script.
-     - Trial tree stage: each lane's pins within 1 ps at SS (run r5 record).
-       The routed layout's insertion check is not run yet.
+     - The section describes the per-lane shift mux. The pins' spread is
+       reported at SS and FF by the insertion script, and the flat timing in
+       shift, which times every path between the two trees across both
+       levels at SS, TT and FF, is the check on it.
+     - Flat timing in shift (run r5: hold +11.6, +10.1, +5.7 ps at SS, TT,
+       FF, with the pins up to 9.3 ps apart at SS and 5.9 ps at FF).
    * - 19
      - ``scan_en`` is held constant in both constraint sets, so the switch from
        shift to capture is never timed. A tester that drops ``scan_en`` soon

@@ -475,9 +475,11 @@ sign-off's 5% derates, hold at the falling edge needs::
 
 where 8 ps is the hold uncertainty, 20 ps the falling flop's hold time and
 10 ps the pin-to-flop wire. Setup needs 355 + 0.95 x 10 + 27 + setup below
-444 + 0.95 L, which holds for L above about -40 ps. Every register and memory
-clock pin is therefore placed in one window of 355 to 455 ps at SS, inside the
-specification's 595 ps insertion limit and 100 ps skew limit.
+444 + 0.95 L, which holds for L above about -40 ps. The capture registers
+therefore bound ``clk`` from above at 455 ps at SS, and the specification's
+100 ps skew limit bounds it from below at the latest pin less 100 ps; the
+595 ps insertion limit lies beyond both. The layout keeps every ``clk`` register
+and memory clock pin under the hold bound, not only the capture registers.
 
 The timer drops any arc that starts at an output pin, so the macro's timing
 views launch the samples from ``refclk``: 375 ps for a rising and 80 ps for a
@@ -487,8 +489,7 @@ arrival and the falling one as the early one. The arc through ``clk_out`` then
 lies on the capture side only. The three views hold the same numbers, so the
 constraints derate the macro by 10% as a typical-only view. The early launch
 then drops to 72 ps and the capture arc grows to 22 ps, and hold needs
-L <= 452 ps. The window is therefore 355 to 452 ps, about 3 ps narrower than
-the figure above. For the same reason the clock is created on the port
+L <= 452 ps, about 3 ps tighter than the figure above. For the same reason the clock is created on the port
 ``rx_refclk`` and not on ``u_rx/clk_out``, which would leave the sample
 launches unclocked.
 
@@ -506,8 +507,15 @@ in 888 - 400 - 27 = 461 ps.
 Clock trees
 -----------
 
-Only ``clk`` takes samples from the macro, so the 355 to 452 ps window binds
-``clk`` alone. ``ring_clk`` takes no samples. Its tree must meet the
+Only ``clk`` takes samples from the macro, so the 452 ps bound binds ``clk``
+alone. The falling-edge sample registers in the top launch half-cycle paths
+into the crosstalk search and the history, so they sit one level up the tree,
+as early as the skew limit allows against the lanes, whose ``clk`` pins stand
+15 ps after the strip for the crossbar's paths into them. Where a half-cycle
+path still misses on the extracted wires, the timing ECO delays the leaf buffer
+of its capture register, as long as that leaf's own paths keep their margin
+and its registers stay within the latest ``clk`` pin, so the skew does not
+grow. ``ring_clk`` takes no samples. Its tree must meet the
 specification's limits at every flop and memory of the ring, in the top and in
 the lanes: at most 595 ps from the ``ring_clk`` port at SS, and at most 100 ps
 of skew. The ring ports' budgets count from the mean arrival at the ring's
@@ -524,8 +532,11 @@ pin therefore takes ``scan_clk`` from the lane's own ``clk`` driver, through a
 mux selected by ``test_mode`` beside the pin, and the ``clk`` pin gets a buffer
 that matches the mux. The pin's function is unchanged: ``scan_clk`` in shift,
 the ring tree in func. The divergent part is then the mux against the buffer,
-a few tens of ps. Each lane's two pins must be reached within 5 ps of each
-other in shift at SS and at FF. The top's own paths between its two trees are
+a few tens of ps. The insertion script reports each lane's two pins in shift
+at SS and at FF. The check on them is the flat timing in shift, which times
+every path between the two trees across both levels with their extracted
+wires at SS, TT and FF: the pins' spread is a means to that hold, and a fixed
+bound on it read up to 9 ps while every such path met hold (run r5). The top's own paths between its two trees are
 whole in the flow's timing, so hold repair covers them. The ring's strip taps
 are kept within 60 ps of the lanes' ring branches in func, not padded to them,
 so that the top's ring registers do not end far after its ``clk`` registers in

@@ -19,6 +19,162 @@ set dbu [[[ord::get_db] getTech] getDbUnitsPerMicron]
 extract_parasitics -ext_model_file $platform/rcx_patterns.rules -for_timing
 report_scenes $report_dir/eco_before_slack.txt
 
+# Capture clocks of the falling-edge registers' half-cycle paths
+# The sample registers launch on the falling edge into the crosstalk search and the history half a
+# cycle later. Placement and global-route estimates put the strip's tree about 30 ps later than the
+# extracted wires do, so these paths can only be judged here (run r5: -28.8 ps at SS after routing,
+# where the tree stage had read them met). The launch can't come earlier: the registers already sit
+# one level up the tree, and any earlier would break the 100 ps skew limit against the lanes. Each
+# leaf buffer that clocks a capture register of a failing path therefore takes delay cells at its
+# input, one at a time, while the paths launched from its own registers keep the margin and its
+# registers stay within the latest clk insertion, so the skew does not grow.
+set clock_eco_target 10.0
+set clock_eco_limit 4
+global_route -start_incremental
+proc falling_launch_cells {} {
+  set cells {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[string match SDFL* [[$inst getMaster] getName]]} {
+      lappend cells [get_cells [string map {\\ {}} [$inst getName]]]
+    }
+  }
+  return $cells
+}
+proc worst_setup {args} {
+  set worst ""
+  foreach path [find_timing_paths {*}$args -path_delay max -scenes func_ss -group_path_count 1 -endpoint_path_count 1] {
+    set slack [get_property $path slack]
+    if {$worst eq "" || $slack < $worst} {
+      set worst $slack
+    }
+  }
+  return $worst
+}
+proc leaf_sink_cells {leaf} {
+  set cells {}
+  foreach iterm [[[$leaf findITerm Y] getNet] getITerms] {
+    if {[$iterm isInputSignal]} {
+      lappend cells [get_cells [string map {\\ {}} [[$iterm getInst] getName]]]
+    }
+  }
+  return $cells
+}
+proc leaf_latest {leaf} {
+  set latest 0.0
+  foreach iterm [[[$leaf findITerm Y] getNet] getITerms] {
+    if {![$iterm isInputSignal]} continue
+    set pin [get_pins "[string map {\\ {}} [[$iterm getInst] getName]]/[[$iterm getMTerm] getName]"]
+    set latency [sink_latency $pin clk func_ss]
+    if {$latency ne "" && $latency > $latest} {
+      set latest $latency
+    }
+  }
+  return $latest
+}
+set falling [falling_launch_cells]
+set latest_insertion [tcl::mathfunc::max {*}[dict values [clock_sink_latencies clk func_ss]]]
+# A unit is a leaf buffer whose loads are all clock sinks, or, where a capture's clock pins share
+# their net with the tree's own buffers, those pins alone, which then get a delay cell of their own.
+proc sinks_only {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal] && [regexp {^(BUF|ICG|HB)} [[[$iterm getInst] getMaster] getName]]} {
+      return 0
+    }
+  }
+  return 1
+}
+set units {}
+foreach path [find_timing_paths -from $falling -path_delay max -scenes func_ss -slack_max $clock_eco_target \
+                -group_path_count 1000 -endpoint_path_count 1] {
+  set endpoint [get_property $path endpoint]
+  set capture [$block findInst [get_full_name [get_property $endpoint instance]]]
+  # A clock gate's enable check moves its whole branch, so the gates are left to the repair.
+  if {$capture eq "NULL" || [string match ICG* [[$capture getMaster] getName]]} continue
+  # A memory captures its read inputs on rclk and its write inputs on wclk.
+  set port [get_property $endpoint lib_pin_name]
+  set clock_port [expr {[string match fakeregfile* [[$capture getMaster] getName]] ? ([string match r* $port] ? "rclk" : "wclk") : "CLK"}]
+  foreach iterm [$capture getITerms] {
+    if {[[$iterm getMTerm] getName] ne $clock_port || [$iterm getNet] eq "NULL"} continue
+    set net [$iterm getNet]
+    set driver [[$net getFirstOutput] getInst]
+    if {[string match BUF* [[$driver getMaster] getName]] && [sinks_only $net]} {
+      dict set units [$driver getName] [list leaf $driver]
+    } else {
+      dict lappend units "[$capture getName] on [$net getName]" $iterm
+    }
+  }
+}
+set clock_delay_cells 0
+set changed_nets {}
+dict for {name unit} $units {
+  if {[lindex $unit 0] eq "leaf"} {
+    set leaf [lindex $unit 1]
+  } else {
+    # The capture's own pins take one delay cell first, which then stands as their leaf.
+    set pins [lmap iterm [lsort -unique [lrange $unit 0 end]] {
+      get_pins "[string map {\\ {}} [[$iterm getInst] getName]]/[[$iterm getMTerm] getName]"
+    }]
+    set first [lindex $unit 0]
+    lappend changed_nets [[$first getNet] getName]
+    lassign [$first getAvgXY] found x y
+    set buffer eco_clock_delay_$clock_delay_cells
+    insert_buffer -buffer_cell $clock_delay_cell -load_pins $pins -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]] \
+      -buffer_name $buffer -net_name ${buffer}_net
+    incr clock_delay_cells
+    set leaf [[[$first getNet] getFirstOutput] getInst]
+    lappend changed_nets [[$first getNet] getName]
+  }
+  set leaf_name [$leaf getName]
+  set sinks [leaf_sink_cells $leaf]
+  set before ""
+  for {set step 0} {$step < $clock_eco_limit} {incr step} {
+    set into [worst_setup -from $falling -to $sinks]
+    # A step that gains nothing shows that the worst path into these sinks is captured elsewhere.
+    if {$before ne "" && $into < $before + 3.0} break
+    set before $into
+    set out [worst_setup -from $sinks]
+    set latest [leaf_latest $leaf]
+    puts [format "eco: %s: %.1f ps in from the falling edge, %.1f ps out, latest sink %.1f of %.1f ps" \
+      $name $into $out $latest $latest_insertion]
+    if {$into >= $clock_eco_target || $out < $clock_eco_target + 20.0 || $latest + 20.0 > $latest_insertion} break
+    set input [$leaf findITerm A]
+    lappend changed_nets [[$input getNet] getName]
+    set buffer eco_clock_delay_$clock_delay_cells
+    set box [$leaf getBBox]
+    insert_buffer -buffer_cell $clock_delay_cell -load_pins [get_pins "[string map {\\ {}} $leaf_name]/A"] \
+      -location [list [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}] [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]] \
+      -buffer_name $buffer -net_name ${buffer}_net
+    # insert_buffer may append a number to the names it is given, so the new net is read off the leaf.
+    lappend changed_nets [[[$leaf findITerm A] getNet] getName]
+    incr clock_delay_cells
+  }
+}
+puts "eco: $clock_delay_cells clock delay cells for [dict size $units] capture clock branches"
+
+# Legalization and routing of the clock changes
+# Unchanged cells are locked while the new ones are legalized.
+set locked {}
+foreach inst [$block getInsts] {
+  if {[string match eco_* [$inst getName]] || [$inst getPlacementStatus] ne "PLACED"} continue
+  $inst setPlacementStatus LOCKED
+  lappend locked $inst
+}
+detailed_placement
+foreach inst $locked {
+  $inst setPlacementStatus PLACED
+}
+foreach name [lsort -unique $changed_nets] {
+  set wire [[$block findNet $name] getWire]
+  if {$wire ne "NULL"} {
+    odb::dbWire_destroy $wire
+  }
+}
+global_route -end_incremental
+if {$clock_delay_cells > 0} {
+  detailed_route -output_drc $report_dir/eco_clock_drc.rpt -bottom_routing_layer $min_routing_layer \
+    -top_routing_layer $max_routing_layer -droute_time_limit $detailed_route_time_limit
+}
+
 # Repair on extracted wires
 # Sign-off reads the falling-edge sample registers' half-cycle paths into the history's fill count,
 # and the crossbar's paths into the lanes, a little worse than the route stage does, so this round

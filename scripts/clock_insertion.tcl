@@ -3,16 +3,17 @@
 # clk counts from u_rx/clk_out and ring_clk from its port. A pin's insertion is the middle of its
 # early and late arrival at its active edge, as sign-off takes it. In func the limits are the
 # specification's (595 ps at most, 100 ps of skew across the lanes and the top) for both clocks,
-# and for clk the window of 355 to 452 ps at SS, which the sample capture's hold needs. In shift
-# each lane's ring_clk pin must be reached within 5 ps of its clk pin at SS and FF, and the top's
-# two register means are reported (the specification, Clock trees). Func FF is reported alone.
+# and for clk at most 452 ps at SS, which the sample capture's hold needs (the specification, Macro
+# interface). In shift each lane's clk and ring_clk pins and the top's two register means are
+# reported at SS and FF; the flat timing in shift, which times every path between the two trees
+# with both levels' extracted wires, is the check on them (the specification, Clock trees). Func FF
+# is reported alone.
 set flat_load_only 1
 source [file join [file dirname [info script]] flat_timing.tcl]
 
 set insertion_limit 595.0
 set skew_limit 100.0
-set window {355.0 452.0}
-set shift_balance_limit 5.0
+set sample_hold_limit 452.0
 set roots {clk u_rx/clk_out ring_clk ring_clk}
 
 # Middle of the early and late arrival of a clock at a pin, or nothing where the clock does not reach it
@@ -98,9 +99,9 @@ foreach {clock_name root} $roots {
       if {$high - $low > $skew_limit} {
         lappend failures [format "%s skew %.1f ps across the levels, over %.0f ps" $clock_name [expr {$high - $low}] $skew_limit]
       }
-      if {$clock_name eq "clk" && ($low < [lindex $window 0] || $high > [lindex $window 1])} {
-        lappend failures [format "%s insertion %.1f to %.1f ps, outside the window of %.0f to %.0f ps" \
-          $clock_name $low $high {*}$window]
+      if {$clock_name eq "clk" && $high > $sample_hold_limit} {
+        lappend failures [format "%s insertion %.1f ps at %s, over the %.0f ps that the sample capture's hold allows" \
+          $clock_name $high $worst_pin $sample_hold_limit]
       }
     }
   }
@@ -180,10 +181,6 @@ if {$mode eq "shift"} {
         lassign $pair early_tree late_tree
         set spread [expr {$late_tree - $early_tree}]
         lappend lines [format "%-9s %-9s %-12s %10.1f %10.1f %10.1f" $level $scene $measure $early_tree $late_tree $spread]
-        if {$scene in {shift_ss shift_ff} && $level ne "top" && $measure eq "pin" && abs($spread) > $shift_balance_limit} {
-          lappend failures [format "%s: ring_clk %s %.1f ps from clk in shift, over %.0f ps" $level $measure $spread \
-            $shift_balance_limit]
-        }
       }
     }
   }
