@@ -52,7 +52,7 @@ add_pdn_connect -grid lanes -layers {M6 M7} -cut_pitch $v6_cut_pitch
 # the core's M6 and M7 density the strip's tree stage failed global routing between the memory
 # pairs, so the memories take twice the core's.
 define_pdn_grid -name memories -macro -cells fakeregfile_64x64 -voltage_domains CORE -halo $memory_halo
-add_pdn_stripe -grid memories -layer M5 -width $m5_strap_width -pitch $memory_strap_pitch -offset $m5_strap_offset
+add_pdn_stripe -grid memories -layer M5 -width $m5_strap_width -pitch $memory_strap_pitch -offset $memory_strap_offset
 add_pdn_stripe -grid memories -layer M6 -width $m6_strap_width -spacing $m6_strap_spacing \
   -pitch $memory_m6_pitch -offset $m6_strap_offset
 add_pdn_stripe -grid memories -layer M7 -width $m7_strap_width -spacing $m7_strap_spacing \

@@ -51,14 +51,15 @@ set tap_distance 25
 set rail_width 0.018
 set rail_pitch 0.54
 set m5_strap_width 0.12
-# M5 straps every 2.7 um of each net. At 5.4 um a channel between two of the strip's memories kept a
-# single strap of one net, and its rails reached it through single-cut stacks from M2: VSS read 2.41%
-# there in sign-off (run r5). On r5's placement the grid rebuilt at 2.7 um read 1.77% for VSS, the
-# rest at the receive macro, and 1.42% for VDD; at 3.6 um 1.82% and 1.73%, and at 4.32 um VDD rose
-# to 2.01%, where another channel lost its second strap.
-set m5_strap_pitch 2.7
-set m5_strap_offset 0.3
+set m5_strap_pitch 5.4
+# The M5 straps' phase decides how many of each net reach the rails in the strip's channels between
+# memories. At an offset of 0.3 um one channel kept a single VSS strap, and VSS read 2.41% there in
+# sign-off (run r5). On r5's placement with the grid rebuilt, offsets of 1.65, 2.3 and 3.0 um read
+# 1.85/1.56%, 1.77/1.71% and 1.81/1.93% for VSS/VDD. Straps every 2.7 um read 1.77/1.42% but failed
+# global routing in the strip (run r6).
+set m5_strap_offset 2.3
 set memory_strap_pitch 1.08
+set memory_strap_offset 0.3
 set memory_m6_pitch 4.32
 set memory_m7_pitch 5.4
 set m6_strap_width 0.288
