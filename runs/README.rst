@@ -134,3 +134,14 @@ from p3 on use that RTL, and coverage is part of CI from this point.
      - 0 router markers, drc pass
      - 31,463 cells, 3,785.6 um2
      - :doc:`r5-closure`
+   * - r6
+     - aad4b99
+     - lane, cluster
+     - ``make signoff`` from a clean checkout: lane rebuilt unchanged, cluster global route failed (GRT-0232) in the strip
+     - -29.2 (tree stage, global routes)
+     - -347.3 (tree stage)
+     - -5.5 (tree stage, shift FF)
+     - 1812 (M6 1132, M4 344, M2 287)
+     - not reached
+     - not reached
+     - :doc:`r6-cluster-route`
