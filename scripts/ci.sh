@@ -33,18 +33,18 @@ signoff_step() {
   [ "$status" -eq 0 ] && grep -Eq '^SIGNOFF (PARTIAL|OPEN|PASS)' "$log"
 }
 
-# Function checks of both levels run beside the flow, one level after the other, so that the
-# mutant runs of the two levels never hold memory at the same time.
-function_checks() {
-  signoff_step "$logs/lane_function.out" signoff/xtc_lane.toml --only lock,design,bench,mutants,coverage \
-    --out build/signoff/ci-lane > /dev/null 2>&1
-  echo $? > "$logs/lane_function.status"
-  signoff_step "$logs/cluster_function.out" signoff/xtc_cluster.toml --only lock,design,bench,mutants,coverage \
-    --out build/signoff/ci-cluster > /dev/null 2>&1
-  echo $? > "$logs/cluster_function.status"
+# Function checks of both levels run beside the flow and beside each other. The cluster's mutant
+# run is the longest step of all.
+function_check() {
+  local level=$1
+  signoff_step "$logs/${level}_function.out" signoff/xtc_$level.toml --only lock,design,bench,mutants,coverage \
+    --out build/signoff/ci-$level > /dev/null 2>&1
+  echo $? > "$logs/${level}_function.status"
 }
-function_checks &
-function_pid=$!
+function_check cluster &
+cluster_pid=$!
+function_check lane &
+lane_pid=$!
 
 step model_tests make test-model
 step macro_views make check-views
@@ -57,7 +57,7 @@ step lane_early signoff_step "$logs/lane_early.out" signoff/xtc_lane.toml --earl
 step cluster_synthesis make synth-cluster SYNTH_THREADS=4
 step cluster_early signoff_step "$logs/cluster_early.out" signoff/xtc_cluster.toml --early build/xtc_cluster/synth.v
 
-wait "$function_pid"
+wait "$cluster_pid" "$lane_pid"
 step lane_function test "$(cat "$logs/lane_function.status" 2>/dev/null)" = 0
 tail -15 "$logs/lane_function.out"
 step cluster_function test "$(cat "$logs/cluster_function.status" 2>/dev/null)" = 0
