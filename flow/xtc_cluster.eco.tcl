@@ -23,13 +23,16 @@ report_scenes $report_dir/eco_before_slack.txt
 # The sample registers launch on the falling edge into the crosstalk search and the history half a
 # cycle later. Placement and global-route estimates put the strip's tree about 30 ps later than the
 # extracted wires do, so these paths can only be judged here (run r5: -28.8 ps at SS after routing,
-# where the tree stage had read them met). The launch can't come earlier: the registers already sit
-# one level up the tree, and any earlier would break the 100 ps skew limit against the lanes. Each
-# leaf buffer that clocks a capture register of a failing path therefore takes delay cells at its
-# input, one at a time, while the paths launched from its own registers keep the margin and its
-# registers stay within the latest clk insertion, so the skew does not grow.
+# where the tree stage had read them met; -79.5 ps on run r7's placement). The launch can't come
+# earlier: the registers already sit one level up the tree, the earliest clk pins of all. Each leaf
+# buffer that clocks a capture register of a failing path therefore takes delay cells at its input,
+# one at a time, while the paths launched from its own registers keep the margin and its registers
+# stay within 90 ps of the earliest clk pin, inside the 100 ps skew limit, and under 440 ps, short
+# of the 452 ps that the sample capture's hold allows.
 set clock_eco_target 10.0
-set clock_eco_limit 4
+set clock_eco_limit 6
+set clock_eco_skew 90.0
+set clock_eco_ceiling 440.0
 global_route -start_incremental
 proc falling_launch_cells {} {
   set cells {}
@@ -72,7 +75,8 @@ proc leaf_latest {leaf} {
   return $latest
 }
 set falling [falling_launch_cells]
-set latest_insertion [tcl::mathfunc::max {*}[dict values [clock_sink_latencies clk func_ss]]]
+set insertions [dict values [clock_sink_latencies clk func_ss]]
+set latest_insertion [expr {min([tcl::mathfunc::min {*}$insertions] + $clock_eco_skew, $clock_eco_ceiling)}]
 # A unit is a leaf buffer whose loads are all clock sinks, or, where a capture's clock pins share
 # their net with the tree's own buffers, those pins alone, which then get a delay cell of their own.
 proc sinks_only {net} {
@@ -134,7 +138,7 @@ dict for {name unit} $units {
     set before $into
     set out [worst_setup -from $sinks]
     set latest [leaf_latest $leaf]
-    puts [format "eco: %s: %.1f ps in from the falling edge, %.1f ps out, latest sink %.1f of %.1f ps" \
+    puts [format "eco: %s: %.1f ps in from the falling edge, %.1f ps out, latest sink %.1f, bound %.1f ps" \
       $name $into $out $latest $latest_insertion]
     if {$into >= $clock_eco_target || $out < $clock_eco_target + 20.0 || $latest + 20.0 > $latest_insertion} break
     set input [$leaf findITerm A]
