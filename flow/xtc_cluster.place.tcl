@@ -81,6 +81,39 @@ foreach ordered $chains {
 buffer_ports
 insert_buffer -net test_mode -buffer_cell BUFx2_ASAP7_75t_R -buffer_name test_mode_buffer -net_name test_mode_buffered
 
+# Falling-edge sample registers
+# Their half-cycle paths fan out across the strip. Left to the placer they stood at about
+# (160, 230) um in run r5 and (102, 211) um in run r7, where the paths read -28.8 and -79.4 ps
+# after routing. The farthest endpoint sets the path, so they are held at the middle of the box
+# round their endpoints from the first placement.
+set sample_registers {}
+foreach inst [$block getInsts] {
+  if {[string match SDFL* [[$inst getMaster] getName]]} {
+    lappend sample_registers $inst
+  }
+}
+set xs {}
+set ys {}
+set sources [lmap inst $sample_registers { get_pins "[string map {\\ {}} [$inst getName]]/QN" }]
+foreach pin [get_fanout -from $sources -endpoints_only] {
+  set inst [$block findInst [get_full_name [get_property $pin instance]]]
+  if {$inst eq "NULL" || [[$inst getMaster] isBlock] || $inst in $sample_registers} continue
+  set box [$inst getBBox]
+  lappend xs [expr {([$box xMin] + [$box xMax]) / 2}]
+  lappend ys [expr {([$box yMin] + [$box yMax]) / 2}]
+}
+set centre_x [expr {([tcl::mathfunc::min {*}$xs] + [tcl::mathfunc::max {*}$xs]) / 2}]
+set centre_y [expr {([tcl::mathfunc::min {*}$ys] + [tcl::mathfunc::max {*}$ys]) / 2}]
+puts [format "place: %d sample registers at (%.1f, %.1f) um, the middle of %d endpoints" [llength $sample_registers] \
+  [expr {double($centre_x) / $dbu}] [expr {double($centre_y) / $dbu}] [llength $xs]]
+foreach inst $sample_registers {
+  $inst setLocation $centre_x $centre_y
+}
+detailed_placement
+foreach inst $sample_registers {
+  $inst setPlacementStatus LOCKED
+}
+
 # Timing-driven placement
 # The placer's own buffering is left virtual, since repair below buffers the same long nets again.
 global_placement -timing_driven -keep_resize_below_overflow 0 -density $place_density
@@ -183,6 +216,9 @@ foreach net [lsort -unique $test_nets] {
 puts "place: $reach_buffers buffers at far test_mode loads"
 
 detailed_placement
+foreach inst $sample_registers {
+  $inst setPlacementStatus PLACED
+}
 check_placement
 
 # Reports at SS
