@@ -155,6 +155,32 @@ dict for {name unit} $units {
 }
 puts "eco: $clock_delay_cells clock delay cells for [dict size $units] capture clock branches"
 
+# Clock gates' scan enables
+# The tree builder copies the clock gates after the placement stage has split the scan enable nets,
+# so each copy hangs on its original's net wherever its leaves are. scan_en is a constant in both
+# modes and repair sees no slew on it: sign-off read 0.35 ns at SS against 0.32 ns at two copies
+# (run r8). Each gate's enable pin more than a short reach from its driver gets a buffer beside it.
+set control_reach 30.0
+set enable_buffer BUFx4f_ASAP7_75t_R
+set enable_buffers 0
+foreach inst [$block getInsts] {
+  if {![string match ICG* [[$inst getMaster] getName]]} continue
+  set iterm [$inst findITerm SE]
+  set net [$iterm getNet]
+  if {$net eq "NULL" || [$net getFirstOutput] eq "NULL"} continue
+  if {![string match BUF* [[[[$net getFirstOutput] getInst] getMaster] getName]]} continue
+  lassign [[$net getFirstOutput] getAvgXY] found driver_x driver_y
+  lassign [$iterm getAvgXY] found x y
+  if {abs($x - $driver_x) + abs($y - $driver_y) <= $control_reach * $dbu} continue
+  lappend changed_nets [$net getName]
+  set buffer eco_gate_enable_$enable_buffers
+  insert_buffer -buffer_cell $enable_buffer -load_pins [get_pins "[string map {\\ {}} [$inst getName]]/SE"] \
+    -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu + 1.0}]] -buffer_name $buffer -net_name ${buffer}_net
+  lappend changed_nets [[$iterm getNet] getName]
+  incr enable_buffers
+}
+puts "eco: $enable_buffers buffers at far clock gate enables"
+
 # Legalization and routing of the clock changes
 # Unchanged cells are locked while the new ones are legalized.
 set locked {}
@@ -174,7 +200,7 @@ foreach name [lsort -unique $changed_nets] {
   }
 }
 global_route -end_incremental
-if {$clock_delay_cells > 0} {
+if {$clock_delay_cells + $enable_buffers > 0} {
   detailed_route -output_drc $report_dir/eco_clock_drc.rpt -bottom_routing_layer $min_routing_layer \
     -top_routing_layer $max_routing_layer -droute_time_limit $detailed_route_time_limit
 }
