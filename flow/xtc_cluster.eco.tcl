@@ -75,6 +75,32 @@ proc leaf_latest {leaf} {
   return $latest
 }
 set falling [falling_launch_cells]
+# Port registers keep their insertion, since sign-off holds them within 5% of the period of the
+# mean (a leaf delayed past it read 52.9 ps at a PCS register, run r8). A leaf's register is one
+# where its data net meets a port or a port buffer.
+proc is_port_register {inst} {
+  foreach pin [$inst getITerms] {
+    set net [$pin getNet]
+    if {$net eq "NULL" || [[$pin getMTerm] getName] ni {D Q QN}} continue
+    if {[llength [$net getBTerms]]} {
+      return 1
+    }
+    foreach other [$net getITerms] {
+      if {[regexp {^(input|output)\d+$} [[$other getInst] getName]]} {
+        return 1
+      }
+    }
+  }
+  return 0
+}
+proc holds_port_register {leaf} {
+  foreach iterm [[[$leaf findITerm Y] getNet] getITerms] {
+    if {[$iterm isInputSignal] && [is_port_register [$iterm getInst]]} {
+      return 1
+    }
+  }
+  return 0
+}
 set insertions [dict values [clock_sink_latencies clk func_ss]]
 set latest_insertion [expr {min([tcl::mathfunc::min {*}$insertions] + $clock_eco_skew, $clock_eco_ceiling)}]
 # A unit is a leaf buffer whose loads are all clock sinks, or, where a capture's clock pins share
@@ -115,6 +141,10 @@ dict for {name unit} $units {
     set leaf [lindex $unit 1]
   } else {
     # The capture's own pins take one delay cell first, which then stands as their leaf.
+    if {[is_port_register [[lindex $unit 0] getInst]]} {
+      puts "eco: $name is a port register and keeps its insertion"
+      continue
+    }
     set pins [lmap iterm [lsort -unique [lrange $unit 0 end]] {
       get_pins "[string map {\\ {}} [[$iterm getInst] getName]]/[[$iterm getMTerm] getName]"
     }]
@@ -129,6 +159,10 @@ dict for {name unit} $units {
     lappend changed_nets [[$first getNet] getName]
   }
   set leaf_name [$leaf getName]
+  if {[holds_port_register $leaf]} {
+    puts "eco: $name clocks a port register and keeps its insertion"
+    continue
+  }
   set sinks [leaf_sink_cells $leaf]
   set before ""
   for {set step 0} {$step < $clock_eco_limit} {incr step} {
