@@ -76,17 +76,22 @@ proc leaf_latest {leaf} {
 }
 set falling [falling_launch_cells]
 # Port registers keep their insertion, since sign-off holds them within 5% of the period of the
-# mean (a leaf delayed past it read 52.9 ps at a PCS register, run r8). A leaf's register is one
-# where its data net meets a port or a port buffer.
+# mean (a leaf delayed past it read 52.9 ps at a PCS register, run r8). A port register is one
+# whose data reaches a port, or comes from one, through logic alone.
 proc is_port_register {inst} {
-  foreach pin [$inst getITerms] {
-    set net [$pin getNet]
-    if {$net eq "NULL" || [[$pin getMTerm] getName] ni {D Q QN}} continue
-    if {[llength [$net getBTerms]]} {
-      return 1
+  set name [string map {\\ {}} [$inst getName]]
+  set outputs [get_pins -quiet $name/Q*]
+  if {[llength $outputs]} {
+    foreach pin [get_fanout -from $outputs -endpoints_only] {
+      if {[get_property $pin is_port]} {
+        return 1
+      }
     }
-    foreach other [$net getITerms] {
-      if {[regexp {^(input|output)\d+$} [[$other getInst] getName]]} {
+  }
+  set inputs [get_pins -quiet $name/D]
+  if {[llength $inputs]} {
+    foreach pin [get_fanin -to $inputs -startpoints_only] {
+      if {[get_property $pin is_port]} {
         return 1
       }
     }
