@@ -12,7 +12,7 @@ KINDS = COUNTED + ["taps", "fill", "macros"]
 KIND_TITLES = {
     "logic": "logic from synthesis",
     "flops": "flops (scan twins from the floorplan on)",
-    "clock": "clock tree: roots, trunks, taps, balance delay cells, tree buffers, gate copies",
+    "clock": "clock tree: roots, trunks, taps, balance delay cells, tree buffers, gate copies, ECO delay cells",
     "hold": "hold buffers and delay cells",
     "repair": "setup and design repair buffers",
     "test": "scan_en and test_mode buffer trees",
@@ -31,11 +31,12 @@ INSERTED = [
     (re.compile(r"(clk|ring_clk|scan_clk)_(root|trunk|strip|port|up|register|u_lane\d+|spine_u_lane\d+|pin_u_lane\d+|shift_u_lane\d+|shift_select_u_lane\d+)"
                 r"(_[01])*(_delay\d+)?"), "clock"),
     (re.compile(r"clkbuf_\S+"), "clock"),
+    (re.compile(r"eco_clock_delay_\d+"), "clock"),
     (GATE_COPY, "clock"),
     (re.compile(r"hold\d+"), "hold"),
     (re.compile(r"(rebuffer|split|load_slew|max_cap|max_length|wire)\d+"), "repair"),
     (re.compile(r"(scan_en|test_mode)_(buffer|group)\d+"), "test"),
-    (re.compile(r"eco_(scan_enable|test_mode)_\d+"), "test"),
+    (re.compile(r"eco_(scan_enable|test_mode|gate_enable)_\d+"), "test"),
     (re.compile(r"(scan_enable_buffer|test_mode_reach)_\d+"), "test"),
     (re.compile(r"(input|output)\d+"), "ports"),
 ]
