@@ -8,9 +8,9 @@ the north edge. The chip places it, feeds its three supplies from bumps on
 M9, brings ``rx_refclk``, ``ring_clk`` and the test clock to its west edge, and
 takes the decisions from its north edge.
 
-The views are built from run r4, whose layouts pass the sign-off command at
-both levels. The cluster is not signed off, because flat timing across the
-levels still misses (see `What was not checked`_).
+The views below are those of run r8. Its lane passes the sign-off command,
+and its cluster misses three checks (see `What was not checked`_), so the
+cluster is not signed off.
 
 Hand-off views
 --------------
@@ -21,8 +21,8 @@ layouts through their own make targets, so a changed layout input rebuilds
 the layout first, and up-to-date layouts are only read. The abstract and the
 timing views are written by the router with three threads
 (``HANDOFF_THREADS``), one session a corner. The target ends by writing
-``MANIFEST``, which lists every other file with its size and sha256. On run r4
-it takes under a minute and about 0.6 GB. Nothing it builds is committed.
+``MANIFEST``, which lists every other file with its size and sha256. On run r8
+it wrote 26 files, 192.4 MB, in a few minutes. Nothing it builds is committed.
 
 .. list-table::
    :header-rows: 1
@@ -161,14 +161,14 @@ The table gives the insertion that the cluster presents behind each clock,
 counted from ``u_rx/clk_out`` for ``clk`` and from the port for the others,
 to every register and memory clock pin in the top and inside the lanes. A
 pin's insertion is the middle of its early and late arrival with sign-off's
-5% derates. SS and FF come from the flat report of run r4
-(``build/xtc_cluster/reports/clock_insertion.log``, both levels' netlists and
-parasitics). TT and ``scan_clk`` come from the top's own report of run r4
+5% derates. SS and FF come from the flat report of run r8
+(``build/xtc_cluster/reports/clock_insertion_func.txt``, both levels' netlists and
+parasitics). TT and ``scan_clk`` come from the top's own report of run r8
 (``final_insertion.txt``), where each lane counts with its mean insertion
 from its timing view. Figures for ``clk`` rest on the macro's own view of its
 arc and of the drive at ``clk_out``, so they are estimates.
 
-.. list-table:: Insertion of run r4 (ps)
+.. list-table:: Insertion of run r8 (ps)
    :header-rows: 1
 
    * - Clock
@@ -179,58 +179,58 @@ arc and of the drive at ``clk_out``, so they are estimates.
      - Spread
    * - ``clk`` (estimate)
      - SS
-     - 381.7
-     - 422.3
-     - 438.7
-     - 57.0
+     - 364.1
+     - 405.9
+     - 443.1
+     - 79.0
    * - ``clk`` (estimate)
      - TT
-     - 287.4
-     - 319.4
-     - 338.7
-     - 51.3
+     - 279.3
+     - 304.2
+     - 345.5
+     - 66.2
    * - ``clk`` (estimate)
      - FF
-     - 240.7
-     - 261.1
-     - 281.9
-     - 41.2
+     - 233.8
+     - 247.0
+     - 282.3
+     - 48.6
    * - ``ring_clk``
      - SS
-     - 428.2
-     - 443.8
-     - 452.3
-     - 24.1
+     - 387.1
+     - 446.8
+     - 467.5
+     - 80.4
    * - ``ring_clk``
      - TT
-     - 332.9
-     - 347.6
-     - 350.7
-     - 17.9
+     - 302.3
+     - 308.9
+     - 352.4
+     - 50.0
    * - ``ring_clk``
      - FF
-     - 260.8
-     - 273.2
-     - 287.6
-     - 26.8
+     - 246.1
+     - 274.0
+     - 284.0
+     - 37.9
    * - ``scan_clk`` (shift)
      - SS
-     - 530.4
-     - 547.3
-     - 572.2
-     - 41.7
+     - 448.2
+     - 468.9
+     - 518.7
+     - 70.6
    * - ``scan_clk`` (shift)
      - TT
-     - 402.9
-     - 421.4
-     - 439.3
-     - 36.4
+     - 345.8
+     - 361.6
+     - 401.5
+     - 55.7
    * - ``scan_clk`` (shift)
      - FF
-     - 332.8
-     - 353.9
-     - 373.1
-     - 40.3
+     - 281.8
+     - 304.9
+     - 343.1
+     - 61.3
 
 The timing views carry the same trees as the minimum and maximum clock tree
 path of each clock port. Note that the minimum at ``rx_refclk`` (10.6 ps) is
@@ -292,7 +292,7 @@ Port budgets
 port from the cluster's flat timing, in each mode and corner, and writes a
 budget SDC per lane and mode (``build/xtc_cluster/reports/flat/budgets/``) and
 the table below, which sets each port group against the lane's own
-constraints. The copy here is from run r5.
+constraints. The copy here is from run r8.
 
 .. include:: generated/port_budgets.rst
 
@@ -300,7 +300,7 @@ Macro interface
 ---------------
 
 Every ``smp_data`` and ``smp_valid`` capture's worst setup and hold slack per
-mode and corner, from the same flat sessions of run r5. In shift ``rx_refclk``
+mode and corner, from the same flat sessions of run r8. In shift ``rx_refclk``
 is held low, so the macro launches nothing and no transfer across the
 interface is timed (the specification, Macro interface). Every capture meets
 setup and hold at SS, TT and FF in func.
@@ -331,12 +331,13 @@ the chip's own constraints set the budgets at its ports.
 What was not checked
 --------------------
 
-- Flat timing of run r4 misses, and ``timing/`` delivers its reports as they
-  are: in func setup is -0.3 ps at SS, and in shift setup is -130.8 ps at SS
-  and hold -32.3 ps at SS and -32.1 ps at FF. In shift the lanes'
-  ``ring_clk`` pins also stand up to 25 ps from their ``clk`` pins, against
-  5 ps. Both stand open in ``signoff/pending``.
-- The reports in ``timing/`` were made with the constraints of run r4, and
+- Flat timing of run r8 misses setup in func at SS by 45.8 ps, on the
+  half-cycle paths from the top's falling-edge sample registers, and
+  ``timing/`` delivers its reports as they are. Shift passes at SS, TT and FF.
+  The cluster's sign-off also misses setup (-38.7 ps) on the same paths, the
+  slew at two clock gates' scan enables and the skew of two PCS port registers.
+  Each stands in ``signoff/pending``.
+- The reports in ``timing/`` were made with the constraints of run r8, and
   ``sdc/`` holds those of the checkout that ran ``make handoff``. They differ
   wherever the constraints changed after the run.
 - Every path through a memory rests on its typical-only view, and every

@@ -145,3 +145,25 @@ from p3 on use that RTL, and coverage is part of CI from this point.
      - not reached
      - not reached
      - :doc:`r6-cluster-route`
+   * - r7
+     - d4fa7db
+     - lane, cluster
+     - ``make signoff`` from a clean checkout, stopped in the cluster's timing ECO
+     - -79.4 (route stage, extracted)
+     - -1422.3 (route stage)
+     - +51.8 (route stage)
+     - 0 after the rerouting passes
+     - 0 router markers at the route stage
+     - not reached
+     - :doc:`r7-cluster-eco`
+   * - r8
+     - b256a88
+     - lane, cluster
+     - ``make signoff`` in r7's build folder from the timing ECO on: lane SIGNOFF PASS, cluster SIGNOFF FAIL (slack, electrical, clocks)
+     - -38.7 (sign-off), -45.8 (flat func), +117.6 (flat shift)
+     - -312.8 (sign-off, 20 endpoints)
+     - +18.7 (sign-off), +12.8 (flat shift, SS), +6.1 (flat shift, FF)
+     - 0 after detailed route
+     - 0 router markers, drc pass
+     - 29,604 cells in the SLVT count, 3,794.9 um2
+     - :doc:`r8-cluster-signoff`
