@@ -220,11 +220,38 @@ foreach inst [$block getInsts] {
 }
 puts "eco: $enable_buffers buffers at far clock gate enables"
 
+# Clock mux selects
+# The func/shift mux of clk stands at the receive macro, below the lanes, and the inverter on its
+# select was placed in the strip about 140 um away: sign-off read 0.327 ns of slew at SS against
+# 0.32 ns at the mux (run r9). test_mode is a constant, so repair never sees the net. An inverter
+# that drives a select of the mux takes a size that drives the wire.
+set select_inverter INVx4
+set resized {}
+set receiver [$block findInst u_rx]
+foreach load [[[$receiver findITerm clk_out] getNet] getITerms] {
+  set mux [$load getInst]
+  if {$mux eq $receiver} continue
+  foreach iterm [$mux getITerms] {
+    if {![$iterm isInputSignal] || [$iterm getNet] eq "NULL" || [[$iterm getNet] getFirstOutput] eq "NULL"} continue
+    set driver [[[$iterm getNet] getFirstOutput] getInst]
+    if {[$driver getName] in $resized} continue
+    if {![regexp {^INVx\d+(_ASAP7_75t_\w+)$} [[$driver getMaster] getName] -> flavour]} continue
+    $driver swapMaster [[ord::get_db] findMaster $select_inverter$flavour]
+    lappend resized [$driver getName]
+    foreach pin [$driver getITerms] {
+      if {[$pin getNet] ne "NULL" && [[$pin getNet] getSigType] eq "SIGNAL"} {
+        lappend changed_nets [[$pin getNet] getName]
+      }
+    }
+  }
+}
+puts "eco: [llength $resized] clock mux select inverters resized: $resized"
+
 # Legalization and routing of the clock changes
 # Unchanged cells are locked while the new ones are legalized.
 set locked {}
 foreach inst [$block getInsts] {
-  if {[string match eco_* [$inst getName]] || [$inst getPlacementStatus] ne "PLACED"} continue
+  if {[string match eco_* [$inst getName]] || [$inst getName] in $resized || [$inst getPlacementStatus] ne "PLACED"} continue
   $inst setPlacementStatus LOCKED
   lappend locked $inst
 }
@@ -239,7 +266,7 @@ foreach name [lsort -unique $changed_nets] {
   }
 }
 global_route -end_incremental
-if {$clock_delay_cells + $enable_buffers > 0} {
+if {$clock_delay_cells + $enable_buffers + [llength $resized] > 0} {
   detailed_route -output_drc $report_dir/eco_clock_drc.rpt -bottom_routing_layer $min_routing_layer \
     -top_routing_layer $max_routing_layer -droute_time_limit $detailed_route_time_limit
 }
