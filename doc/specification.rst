@@ -478,8 +478,9 @@ where 8 ps is the hold uncertainty, 20 ps the falling flop's hold time and
 444 + 0.95 L, which holds for L above about -40 ps. The capture registers
 therefore bound ``clk`` from above at 455 ps at SS, and the specification's
 100 ps skew limit bounds it from below at the latest pin less 100 ps; the
-595 ps insertion limit lies beyond both. The layout keeps every ``clk`` register
-and memory clock pin under the hold bound, not only the capture registers.
+595 ps insertion limit lies beyond both. The hold bound applies to the
+falling-edge registers that capture the samples, and other ``clk`` pins may lie
+later within the skew limit.
 
 The timer drops any arc that starts at an output pin, so the macro's timing
 views launch the samples from ``refclk``: 375 ps for a rising and 80 ps for a

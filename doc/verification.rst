@@ -222,12 +222,13 @@ after the command on both levels.
    * - ``clock-insertion``
      - in func, insertion from ``u_rx/clk_out`` (``clk``) and from the port
        (``ring_clk``) to every register and memory clock pin, inside the lanes
-       too, against 595 ps and 100 ps of skew, and ``clk`` against the sample
-       capture's 452 ps; in shift, each lane's two pins and the top's two
+       too, against 595 ps and 100 ps of skew, and ``clk`` at the falling-edge
+       sample capture registers against 452 ps; in shift, each lane's two pins and the top's two
        register means at SS and FF, reported (the flat timing in shift is the
        check on them)
-     - a pin over 595 ps, a ``clk`` pin over 452 ps, skew over 100 ps, a
-       clock that reaches no pin, an unparsed arrival
+     - a pin over 595 ps, a sample capture register over 452 ps, skew over
+       100 ps, a clock that reaches no pin or no capture register, an
+       unparsed arrival
    * - ``equiv-lane-final``, ``equiv-cluster-final``
      - the routed netlists of both levels proved equal to their RTL by the
        equivalence tool, with ``scan_en`` at 0; the tree builder's clock gate

@@ -3,11 +3,11 @@
 # clk counts from u_rx/clk_out and ring_clk from its port. A pin's insertion is the middle of its
 # early and late arrival at its active edge, as sign-off takes it. In func the limits are the
 # specification's (595 ps at most, 100 ps of skew across the lanes and the top) for both clocks,
-# and for clk at most 452 ps at SS, which the sample capture's hold needs (the specification, Macro
-# interface). In shift each lane's clk and ring_clk pins and the top's two register means are
-# reported at SS and FF; the flat timing in shift, which times every path between the two trees
-# with both levels' extracted wires, is the check on them (the specification, Clock trees). Func FF
-# is reported alone.
+# and for clk at most 452 ps at SS at the falling-edge registers that capture the macro's samples,
+# which their hold needs (the specification, Macro interface). In shift each lane's clk and ring_clk
+# pins and the top's two register means are reported at SS and FF; the flat timing in shift, which
+# times every path between the two trees with both levels' extracted wires, is the check on them
+# (the specification, Clock trees). Func FF is reported alone.
 set flat_load_only 1
 source [file join [file dirname [info script]] flat_timing.tcl]
 
@@ -68,6 +68,8 @@ foreach {clock_name root} $roots {
     set levels [dict create all {}]
     set worst_pin ""
     set worst 0.0
+    set capture_pin ""
+    set capture_worst 0.0
     foreach pin $sinks {
       set arrival [pin_arrival $pin $clock $scene]
       if {$arrival eq ""} continue
@@ -76,6 +78,10 @@ foreach {clock_name root} $roots {
       set level [expr {[regexp {^(u_lane\d)/} $name -> lane] ? $lane : "top"}]
       dict lappend levels $level $latency
       dict lappend levels all $latency
+      if {[regexp {^SDFL} [get_property [get_cells -of_objects $pin] ref_name]] && $latency > $capture_worst} {
+        set capture_worst $latency
+        set capture_pin $name
+      }
       if {$latency > $worst} {
         set worst $latency
         set worst_pin $name
@@ -99,9 +105,11 @@ foreach {clock_name root} $roots {
       if {$high - $low > $skew_limit} {
         lappend failures [format "%s skew %.1f ps across the levels, over %.0f ps" $clock_name [expr {$high - $low}] $skew_limit]
       }
-      if {$clock_name eq "clk" && $high > $sample_hold_limit} {
-        lappend failures [format "%s insertion %.1f ps at %s, over the %.0f ps that the sample capture's hold allows" \
-          $clock_name $high $worst_pin $sample_hold_limit]
+      if {$clock_name eq "clk" && $capture_pin eq ""} {
+        lappend failures "clk reaches no falling-edge sample capture register in $scene"
+      } elseif {$clock_name eq "clk" && $capture_worst > $sample_hold_limit} {
+        lappend failures [format "clk insertion %.1f ps at the sample capture register %s, over the %.0f ps that its hold allows" \
+          $capture_worst $capture_pin $sample_hold_limit]
       }
     }
   }
