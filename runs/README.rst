@@ -167,3 +167,25 @@ from p3 on use that RTL, and coverage is part of CI from this point.
      - 0 router markers, drc pass
      - 29,604 cells in the SLVT count, 3,794.9 um2
      - :doc:`r8-cluster-signoff`
+   * - r9
+     - b9f4dc6, ECO on from 3e10e55
+     - lane, cluster
+     - ``make signoff`` from a clean checkout: lane SIGNOFF PASS, cluster SIGNOFF FAIL (electrical: slew at the clk mux select)
+     - +1.5 (sign-off), +5.3 (flat func), +176.8 (flat shift)
+     - 0 (sign-off)
+     - +12.9 (sign-off), +12.9 (flat shift, SS), +6.2 (flat shift, FF)
+     - 0 after detailed route
+     - 0 router markers, drc pass
+     - 27,710 cells, 3,559.1 um2
+     - :doc:`r9-closure`
+   * - r10
+     - c08243c, r9's build from the ECO on
+     - cluster
+     - cluster sign-off alone: every check passes but levels (no lane run in that folder)
+     - +1.6 (sign-off), +4.2 (flat func), +177.0 (flat shift)
+     - 0 (sign-off)
+     - +13.2 (sign-off), +12.9 (flat shift, SS), +6.2 (flat shift, FF)
+     - 0 after detailed route
+     - drc pass
+     - 3,558.4 um2
+     - :doc:`r10-cluster-signoff`

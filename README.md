@@ -10,21 +10,22 @@ sign-sign LMS and searches for echo delays by correlation. The cluster
 a top with the decision copies, the crossbar, the crosstalk search and the
 register ring, with 31 memories in all.
 
-![Routed cluster](runs/r5-cluster-routed.png)
+![Routed cluster](runs/r9-cluster-routed.png)
 
-The routed cluster (run r5): the receive macro on the south edge, the four
+The routed cluster (run r9): the receive macro on the south edge, the four
 lanes over it, and the top's logic and 11 memories in the north strip.
 
-The design is **not signed off**. Run r8, the latest whole sign-off, gives
-SIGNOFF PASS for the lane and SIGNOFF FAIL for the cluster on three checks:
-setup at SS (-38.7 ps on the half-cycle paths from the top's falling-edge
-sample registers), slew at the scan enables of two clock gate copies, and the
-skew of two PCS port registers. The drop fed from the bumps, r5's other miss,
-now passes (VDD 1.96%, VSS 1.77%, VDDA 0.34%), flat timing in shift passes at
-SS, TT and FF, and the clock insertion check passes. r8 ran `make signoff` at
-commit `b256a88` in the build folder of r7, a clean checkout of `d4fa7db`
-whose stages up to the route had the same inputs. Each miss stands in
-`signoff/pending` with its figure.
+The design is **not signed off**. Run r9, `make signoff` from a clean
+checkout, gives SIGNOFF PASS for the lane and SIGNOFF FAIL for the cluster on
+one check of 28: slew at the select of the `clk` mux at the receive macro,
+0.327 ns against 0.32 ns at SS. Setup and hold, the clocks and the drop fed
+from the bumps pass in sign-off, and flat timing across both levels passes
+in func and shift at SS, TT and FF. r9 checked out commit `b9f4dc6` and was
+brought to `3e10e55`, which changes only the timing ECO, before its ECO stage
+ran. Run r10 rebuilt r9's cluster from the timing ECO on at commit
+`c08243c`, which sizes up the inverter on that select: every cluster check
+passes there except `levels`, because that build folder held no lane run.
+The open items stand in `signoff/pending` with their figures.
 
 RTL freeze is declared at commit `ce73e95`, the last commit that changed
 `rtl/`. From there on coverage is part of CI, and an RTL change needs a reason
@@ -34,28 +35,28 @@ from a report, a review or a failing test. The lane outline is fixed at
 
 ## Targets against results
 
-Figures come from the runs named in the last column (records in `runs/`); r8
-is the `make signoff` of commit `b256a88` described above, and r5 the
-`make signoff` of commit `e5aa79e` from a clean checkout.
+Figures come from the runs named in the last column (records in `runs/`); r9
+is the `make signoff` described above, r8 the one of commit `b256a88`, and r5
+the one of commit `e5aa79e`.
 Runs p3 and p4 used the RTL of commit `ce73e95` and the flow of `58692f7`; runs
-r1 and r2 signed off the lane layout of commit `f265447`, which r4 to r8
+r1 and r2 signed off the lane layout of commit `f265447`, which r4 to r9
 rebuilt unchanged and judged again.
 
 | Target (specification) | Limit | Result | Status | Run |
 |---|---|---|---|---|
-| Lane sign-off | SIGNOFF PASS | SIGNOFF PASS, 27 checks, layout identical to r1 and r5 | met | r8 |
-| Cluster sign-off | SIGNOFF PASS | SIGNOFF FAIL: slack, electrical and clocks; 25 checks pass | missed | r8 |
+| Lane sign-off | SIGNOFF PASS | SIGNOFF PASS, 27 checks, layout identical to r1 and r5 | met | r9 |
+| Cluster sign-off | SIGNOFF PASS | SIGNOFF FAIL: electrical (slew at the clk mux select); 27 checks pass | missed | r9 |
 | Main clock, lane, routed | 0.888 ns at SS and FF | setup +33.8 ps, hold +12.0 ps in sign-off, func and shift | met | r2, r4 |
-| Main clock, cluster, routed | 0.888 ns at SS and FF | setup -38.7 ps (20 endpoints), hold +18.7 ps in sign-off | missed | r8 |
-| Flat timing across the levels | no negative slack at SS, TT and FF | func: setup -45.8 ps (sample registers' half-cycle paths), hold +12.2 ps; shift: setup +117.6 ps, hold +6.1 ps; sample capture +101.2 / +87.7 ps | missed in func | r8 |
-| Insertion, clk, cluster | 595 ps; 452 ps for the sample capture | 364.1 to 443.1 ps at SS | met | r8 |
-| Skew across lanes and top | 100 ps | clk 79.0 ps, ring_clk 80.4 ps | met | r8 |
-| Insertion, ring_clk | 595 ps | 387.1 to 467.5 ps | met | r8 |
+| Main clock, cluster, routed | 0.888 ns at SS and FF | setup +1.5 ps, hold +12.9 ps in sign-off | met | r9 |
+| Flat timing across the levels | no negative slack at SS, TT and FF | func: setup +5.3 ps, hold +12.2 ps; shift: setup +176.8 ps, hold +6.2 ps; sample capture +106.3 / +71.3 ps | met | r9 |
+| Insertion, clk, cluster | 595 ps; 452 ps at the sample capture registers | 387.0 to 453.0 ps at SS, the capture registers at about 381 ps | met | r9 |
+| Skew across lanes and top | 100 ps | clk 66.0 ps, ring_clk 95.7 ps | met | r9 |
+| Insertion, ring_clk | 595 ps | 372.4 to 468.1 ps | met | r9 |
 | Lane insertion and skew | inside the cluster's window | 203 to 220 ps from the lane's clk pin at SS, skew 23.6 ps | met in the lane | r1 |
-| Static IR drop, cluster, fed from the bumps | VDD and VSS 2.0% in the top, VDDA 2% | VDD 1.96%, VSS 1.77%, VDDA 0.34% (figures at the macro are estimates) | met | r8 |
+| Static IR drop, cluster, fed from the bumps | VDD and VSS 2.0% in the top, VDDA 2% | VDD 1.64%, VSS 1.77%, VDDA 0.34% (figures at the macro are estimates) | met | r9 |
 | Lanes' two clock pins in shift | reported; flat shift timing is the check | -13.7 to -3.7 ps at SS, up to +4.3 ps at FF; flat shift hold +6.1 ps | met | r8 |
 | Lane IR drop | 0.5% (its share of 2.5%) | 0.34% | met | r1 |
-| DRC, LVS, routing | clean | pass at both levels, 0 router markers | met | r8 |
+| DRC, LVS, routing | clean | pass at both levels, 0 router markers | met | r9 |
 | Throughput | 24 symbols a cycle a lane | 24 (bench `FIGURE lane_symbols_per_cycle`) | met | bench |
 | In-lane loop | at most 6 cycles | 6 cycles, 144 UI echo cancelled exactly | met | bench |
 | Cross-lane loop | at most 11 cycles | 8 cycles, 264 UI echo cancelled exactly | met | bench |
@@ -115,21 +116,24 @@ It runs outside CI and takes about two hours on 8 cores.
 
 ## Open
 
-- Cluster setup at SS, -38.7 ps (run r8), and flat func setup -45.8 ps on the
-  same paths: `word_valid`, taken from the top's four falling-edge sample
-  registers, reaches the history and the crosstalk search across the strip in
-  half a cycle. The timing ECO delays the capture leaves as far as the 100 ps
-  skew limit allows (58 delay cells on r8). The placement stage now holds the
-  sample registers at the middle of their endpoints; that layout had not been
-  judged when these figures were written.
-- Slew at two clock gate copies' scan enables and the skew of two PCS port
-  registers (run r8). The timing ECO now buffers far gate enables and leaves
-  every leaf that clocks a port register at its insertion; not yet judged.
+- Slew at the `clk` mux's select, 0.327 ns against 0.32 ns at SS (run r9):
+  the inverter on the select stands 140 um from the mux, and `test_mode` is
+  constant, so repair never sees the net. The timing ECO now sizes it up, and
+  run r10 passes every cluster check on that layout but `levels`; a whole
+  `make signoff` from a clean checkout has not judged it yet.
+- The half-cycle paths from the top's falling-edge sample registers are the
+  design's tightest: +1.5 ps at SS in sign-off and +5.3 ps in flat timing
+  (run r9), after the placement stage holds the registers at the middle of
+  their endpoints and the timing ECO delays 15 capture leaves within the skew
+  limit.
+- The insertion check's 452 ps bound now applies at the sample capture
+  registers alone, as the specification derives it; r9 read 453.0 ps at a
+  history memory's `rclk` under the earlier rule that bounded every pin.
 - The drop at the receive macro is an estimate: the analysis joins the
   macro's bar centres into one node (design review row 16), and no check
   bounds the per-bar draw. `scan_en` is not timed (row 19).
-- Release 1.0 waits for the closure. On r5's build the equivalence tool proved
-  both levels' final netlists equal to their RTL and `make handoff` built its
-  26 views; on r8's build the equivalence tool proves both again.
+- Release 1.0 waits for the closure. On r8's build `make handoff` built its
+  26 views, and on r9's the equivalence tool proves both levels' final
+  netlists equal to their RTL.
 - The lane's three and the cluster's two surviving mutants change nothing at
   the ports (see `runs/r2-lane-signoff.rst`).
