@@ -353,17 +353,22 @@ signoff-cluster: $(CLUSTER_DIR)/final.gds $(LANE_VIEWS)/xtc_lane.lef
 	$(MAKE) -k flat-timing clock-insertion scan-shift-cluster-final xcheck-final
 
 # Feed points of the bumps on the M9 straps, for the [power] sources of the cluster's sign-off
-.PHONY: bump-sources slvt-share-final signoff
+.PHONY: bump-sources slvt-share-final vdda-bars signoff
 bump-sources: $(CLUSTER_DIR)/floorplan.odb
 	python3 scripts/bump_sources.py --def $(CLUSTER_DIR)/floorplan.def --settings flow/xtc_cluster.settings.tcl
 
 slvt-share-final: $(LANE_DIR)/final.def $(CLUSTER_DIR)/final.def
 	python3 scripts/slvt_share.py --level xtc_lane=$(LANE_DIR)/final.def --level xtc_cluster=$(CLUSTER_DIR)/final.def
 
+# Drop at the receive macro's VDDA and VSS bars, each slice drawing its share along its own bars
+vdda-bars: $(CLUSTER_DIR)/final.def
+	python3 scripts/vdda_bars.py --def $(CLUSTER_DIR)/final.def --lef views/rx_macro.lef \
+	  --settings flow/xtc_cluster.settings.tcl --report $(CLUSTER_DIR)/reports/vdda_bars.txt
+
 # Every level rebuilt to GDS, the sign-off command run whole on each, lane first, and the project's
 # own checks on the layouts. Every step runs, and the target fails at the end if any step failed.
 SIGNOFF_SCRIPTS = check-floorplan check-cluster-floorplan scan-shift-lane-final scan-shift-cluster-final \
-  xcheck xcheck-final flat-timing clock-insertion slvt-share-final
+  xcheck xcheck-final flat-timing clock-insertion slvt-share-final vdda-bars
 signoff: $(LANE_DIR)/final.gds $(LANE_DIR)/views/xtc_lane.lef $(CLUSTER_DIR)/final.gds
 	status=0; \
 	signoff run signoff/xtc_lane.toml --record --out build/signoff/xtc_lane || status=1; \
