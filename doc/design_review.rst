@@ -172,8 +172,11 @@ r5 was built, with cases worked on r4's reports and on r5's trial placements.
      - serious
      - Power now says how the analysis draws the current and marks the VDDA
        and VSS figures at the macro as estimates.
-     - Open: no check bounds the per-bar draw. Sign-off's ir on r5 judges the
-       joined node only.
+     - ``make vdda-bars`` spreads each slice's 20 mW along its own bars in a
+       resistor network of the routed straps. On run r10 VDDA reads 1.74%,
+       4.2 times the joined node's 0.42%. The macro's VSS bars, fed by the
+       macro row's three VSS bumps with the macro current alone, read 6.49% at
+       slice 3 and 5.95% at slice 0, so the check fails there.
    * - 17
      - A ``scan_out`` of one cluster joined to the ``scan_in`` of another
        needs about 640 ps of half-cycle path against 417 ps, so the func scan

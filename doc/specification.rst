@@ -612,12 +612,61 @@ the current splits among the bars by their conductance, not by slice. With the
 bars split by slice, that node reaches the grid at 30 um, 90 um, 150 um and
 210 um from the macro's west edge, right under the VDDA bumps, in place of the
 macro's centre alone. The bars under a pad then carry most of a slice's
-current, which understates the drop of the outer bars: a resistor model of one
-slice, with each bar drawing its own share, gives about 2.4 times the drop of the
-joined node. The VDDA and VSS figures at the macro are therefore estimates, and
-a per-bar bound is open (see Verification). Each memory draws its current
-at one point, so it gets M5 straps every 1.08 um and denser M6 and M7 straps
-over it to carry the current up to M8.
+current, which understates the drop of the outer bars, so sign-off's VDDA and
+VSS figures at the macro are estimates. Each memory draws its current at one
+point, so it gets M5 straps every 1.08 um and denser M6 and M7 straps over it
+to carry the current up to M8.
+
+Our own check, ``scripts/vdda_bars.py`` (``make vdda-bars``), bounds the drop
+with each bar drawing its own share. It reads the routed cluster's VDDA wires
+and vias on M7 to M9, the macro's bars from its LEF as the layout places them,
+and the bump map, and solves a resistor network of the straps, the via arrays
+and the bars. Each slice draws 28.6 mA (20 mW at 0.7 V), spread evenly along
+its five bars, and every VDDA bump holds the straps under its pad at 0.7 V. M8
+and M9 are taken at 0.401 ohm a square, the platform's value for M7, as sign-off
+takes M9 (the platform's extraction rules give them 0.338 and 0.356 ohm a
+square), and a V8 cut at 6.3 ohm. The macro's VSS bars are solved the same way
+over the VSS wires above the macro, with the macro's return current alone and
+the three VSS bumps of the macro row as the feeds. That figure leaves out the
+digital current on VSS, which sign-off's ir figure for VSS covers. The check
+fails above 2.0% on either net. Its results are estimates, because the bars and
+the spread of the current come from the macro's abstract.
+
+.. list-table:: Drop at the receive macro's bars (run r10)
+   :header-rows: 1
+
+   * - Net
+     - Each bar drawing its share
+     - Worst point
+     - Whole current at the joined bar centres
+   * - VDDA
+     - 1.74% (12.2 mV)
+     - west end of bar 0, the southmost, in every slice
+     - 0.42% (2.9 mV)
+   * - VSS, macro current alone
+     - 6.49% (45.5 mV)
+     - east end of bar 4, the northmost, in slice 3
+     - 4.13% (28.9 mV)
+
+VDDA meets its 2.0%. Each VDDA bump feeds only its own slice, because a slice's
+straps and bars stop at its edges, and the worst point lies 12 um south of the
+pad and 27.5 um west of the nearest fed strap. VSS misses at the outer slices,
+with 5.95% in slice 0 and 6.49% in slice 3 against 1.67% in slices 1 and 2. The
+macro row's VSS bumps stand between the slices, so the bars of an outer slice
+reach a fed strap only at their inner end, 54.5 and 57.5 um from their far
+ends. With the VSS bumps of the next row also feeding the straps that run north
+over the halo into the mesh (``--vss-reach 5``), slices 0 and 3 still read 2.88%
+and 3.17%, so the check fails on run r10 with either set of feeds.
+
+Each bar drawing its share gives 4.2 times the joined node's drop on VDDA and
+1.6 times on VSS. The joined VDDA figure of 0.42% compares with sign-off's
+0.34% (2.40 mV on run r9, whose grid r10 keeps). Almost all of our joined
+figure (2.7 of 2.9 mV) falls in the 1.5 um of bar between the bar centres and
+the nearest via arrays, where the whole 114 mA gathers, so it rests on how those
+few microns are modelled. Our network puts each via array at one point on its
+strap's centre line, though the array reaches to within 0.5 um of the bar
+centre, and sign-off meshes the grid in its own way. The per-bar figure has no
+such crowding, since each slice's current enters along the whole bar.
 
 Scan and clock gating
 ---------------------

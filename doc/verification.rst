@@ -238,11 +238,23 @@ after the command on both levels.
    * - ``slvt-share-final``
      - SLVT cells among all standard cells, per level and for the cluster
      - a share over 32%
+   * - ``vdda-bars``
+     - static drop at the receive macro's VDDA and VSS bars on the routed
+       cluster, each slice drawing 20 mW evenly along its own five bars, VDDA
+       fed at its four bumps and the macro's VSS wires at the three VSS bumps
+       of the macro row, with the digital current on VSS left out, and the
+       drop with the whole current at one node joined to the bar centres, for
+       comparison with sign-off's ir figure
+     - a drop over 2.0% on either net, a missing file, a net with no wires,
+       a bar with no path to a fed strap, a bump on no strap of its net, a
+       network that does not solve
    * - ``check-floorplan``, ``check-cluster-floorplan``
      - utilization, outline, keep-outs, pin sides, macro orientation, chains
        and routing layers against the settings
      - any difference
 
 Each script was seen to fail once on a bad input: a chain with one flop
-bypassed, a control register whose D input was forced unknown, and the VDDA
-drop of an earlier layout.
+bypassed, a control register whose D input was forced unknown, the VDDA
+drop of an earlier layout, and for ``vdda-bars`` a copy of the bump map with
+three of the four VDDA bumps taken out, which left slices 1 to 3 with no fed
+strap (run r10's layout).
