@@ -334,10 +334,10 @@ $(CLUSTER_DIR)/final.gds: $(CLUSTER_DIR)/final.def $(LANE_DIR)/final.gds flow/xt
 .PHONY: flat-timing clock-insertion signoff-cluster
 
 flat-timing: $(CLUSTER_DIR)/final.def $(LANE_DIR)/final.def
-	status=0; for mode in func shift; do \
+	status=0; for mode in func shift capture; do \
 	  FLAT_MODE=$$mode $(LAYOUT) -no_init scripts/flat_timing.tcl > $(CLUSTER_DIR)/reports/flat_timing_$$mode.log 2>&1 \
 	    && grep -q '^FLAT PASS' $(CLUSTER_DIR)/reports/flat_timing_$$mode.log || status=1; \
-	  grep -A2 '^scene' $(CLUSTER_DIR)/reports/flat_timing_$$mode.log; tail -2 $(CLUSTER_DIR)/reports/flat_timing_$$mode.log; \
+	  grep -A3 '^scene' $(CLUSTER_DIR)/reports/flat_timing_$$mode.log; tail -2 $(CLUSTER_DIR)/reports/flat_timing_$$mode.log; \
 	done; test $$status -eq 0
 
 clock-insertion: $(CLUSTER_DIR)/final.def $(LANE_DIR)/final.def

@@ -84,10 +84,10 @@ $(addprefix $(HANDOFF_DIR)/rx_macro/,$(notdir $(RX_MACRO_MODELS))): $(HANDOFF_DI
 	mkdir -p $(@D)
 	cp $< $@
 
-# Constraints of both modes
+# Constraints of both modes, and of capture, which only the flat timing reads
 # They source the sign-off command's SDC helper for at_mean_arrival, which the integration notes
 # name; the helper is not copied.
-handoff-sdc: constraints/xtc_cluster.func.sdc constraints/xtc_cluster.shift.sdc
+handoff-sdc: constraints/xtc_cluster.func.sdc constraints/xtc_cluster.shift.sdc constraints/xtc_cluster.capture.sdc
 	rm -rf $(HANDOFF_DIR)/sdc
 	mkdir -p $(HANDOFF_DIR)/sdc
 	cp $^ $(HANDOFF_DIR)/sdc/

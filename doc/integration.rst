@@ -51,8 +51,10 @@ it wrote 26 files, 192.4 MB, in a few minutes. Nothing it builds is committed.
    * - ``spef/xtc_cluster.spef``, ``spef/xtc_lane.spef``
      - extracted parasitics of the top and of one lane
      - the finish step of each level
-   * - ``sdc/xtc_cluster.func.sdc``, ``sdc/xtc_cluster.shift.sdc``
-     - constraints of each mode
+   * - ``sdc/xtc_cluster.func.sdc``, ``sdc/xtc_cluster.shift.sdc``,
+       ``sdc/xtc_cluster.capture.sdc``
+     - constraints of each mode, and of capture (shift with ``scan_en``
+       switching), which only the flat timing reads
      - ``constraints/``
    * - ``rx_macro/``
      - the receive macro's LEF, Liberty at SS, TT and FF, and simulation model
@@ -253,8 +255,11 @@ these do not add up across clusters: a ``scan_out`` joined to another cluster's
 ``scan_in`` needs about 640 ps of half-cycle path. Joined chains are therefore
 timed in the chip's shift mode, and in func the chip must treat the paths from
 one cluster's ``scan_out`` to another's ``scan_in`` as false, since ``scan_en``
-is low there and no flop takes its scan input. ``scan_en`` itself is not timed
-in either mode of the cluster's constraints (:doc:`design_review`, row 19).
+is low there and no flop takes its scan input. ``scan_en`` must change at most
+500 ps after a rising edge of ``scan_clk``, counted from the mean clock
+arrival, because the falling-edge registers at the chain heads take it half a
+period later. Both modes hold it constant, so the flat timing times it in a
+third set of constraints, ``sdc/xtc_cluster.capture.sdc``.
 
 .. list-table::
    :header-rows: 1

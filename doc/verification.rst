@@ -210,10 +210,12 @@ after the command on both levels.
      - any unknown, or ``pcs_valid`` known during reset (the run did not
        start from X)
    * - ``flat-timing``
-     - both levels' routed netlists and parasitics as one design, each mode at
-       SS, TT and FF, sample capture paths reported apart
+     - both levels' routed netlists and parasitics as one design, func, shift
+       and capture (shift with ``scan_en`` switching, see the specification,
+       Scan test) at SS, TT and FF, sample capture paths and ``scan_en``'s
+       worst paths reported apart
      - negative setup slack at SS or hold slack at any corner, no sample
-       capture path in func
+       capture path in func, no path from ``scan_en`` in capture
    * - ``flat-timing-tables``
      - the same sessions, with every ``smp_data`` and ``smp_valid`` capture's
        worst setup and hold per mode and corner, and each lane's port budgets
@@ -241,8 +243,8 @@ after the command on both levels.
    * - ``vdda-bars``
      - static drop at the receive macro's VDDA and VSS bars on the routed
        cluster, each slice drawing 20 mW evenly along its own five bars, VDDA
-       fed at its four bumps and the macro's VSS wires at the three VSS bumps
-       of the macro row, with the digital current on VSS left out, and the
+       fed at its four bumps and the macro's VSS wires at the VSS bumps of
+       the macro row, with the digital current on VSS left out, and the
        drop with the whole current at one node joined to the bar centres, for
        comparison with sign-off's ir figure
      - a drop over 2.0% on either net, a missing file, a net with no wires,

@@ -212,6 +212,28 @@ foreach scene $scene_names {
   lappend lines [format "%-10s %10.1f %12.1f %10.1f %12.1f %14s %14s" $scene {*}$slacks {*}$capture]
 }
 
+# Scan enable
+# In capture scan_en switches, so its worst paths to the scan enables and clock gates are listed
+# apart. They count in the slack above like any other path.
+if {$mode eq "capture"} {
+  lappend lines "" [format "%-10s %14s %14s" scene scan_en_setup scan_en_hold]
+  foreach scene $scene_names {
+    set worst {}
+    foreach delay {max min} {
+      set paths [find_timing_paths -from [get_ports scan_en] -path_delay $delay -scenes $scene -group_path_count 1]
+      if {![llength $paths]} {
+        give_up "no $delay path from scan_en in $scene"
+      }
+      set slack [get_property [lindex $paths 0] slack]
+      if {![string is double -strict $slack]} {
+        give_up "unparsed slack $slack from scan_en in $scene"
+      }
+      lappend worst [format %.1f $slack]
+    }
+    lappend lines [format "%-10s %14s %14s" $scene {*}$worst]
+  }
+}
+
 # Lane ports
 # Arrival and required times at every port of every lane, for the budgets. A lane output that
 # nothing outside the lane reads is marked unloaded. Where the timer refuses a module pin, the
