@@ -176,7 +176,10 @@ r5 was built, with cases worked on r4's reports and on r5's trial placements.
        resistor network of the routed straps. On run r10 VDDA reads 1.74%,
        4.2 times the joined node's 0.42%. The macro's VSS bars, fed by the
        macro row's three VSS bumps with the macro current alone, read 6.49% at
-       slice 3 and 5.95% at slice 0, so the check fails there.
+       slice 3 and 5.95% at slice 0. A VSS strap at the macro's west edge and
+       two VSS bumps at the row's ends bring them to 1.67% (floorplan trial
+       t1). Sign-off still draws the macro at the joined node, so the figures
+       at the macro stay estimates.
    * - 17
      - A ``scan_out`` of one cluster joined to the ``scan_in`` of another
        needs about 640 ps of half-cycle path against 417 ps, so the func scan
@@ -202,9 +205,12 @@ r5 was built, with cases worked on r4's reports and on r5's trial placements.
        shift to capture is never timed. A tester that drops ``scan_en`` soon
        after the last shift edge can reach some flops before that edge.
      - medium-low
-     - Scan test says that ``scan_en`` is not timed.
-     - Open: a shift budget on ``scan_en`` in place of the case analysis
-       changes the shift repair and is left for a later run.
+     - Scan test gives ``scan_en`` a 500 ps budget after the rising edge of
+       ``scan_clk``, and the flat timing times it in a capture set of
+       constraints with ``scan_en`` free (``make flat-timing``).
+     - Closed in flat timing on the layout of run r10: capture passes at SS,
+       TT and FF, ``scan_en`` itself with +242 ps of setup at SS. The
+       layout's own repair still sees ``scan_en`` held high.
    * - 20
      - Every 16 um bump pad covers two straps of the other net, so a landing
        drawn over the whole pad shorts the supplies.

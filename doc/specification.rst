@@ -575,11 +575,11 @@ Power
 
 VDD and VSS come from bumps on M9, with an M8 and M9 mesh and M7 straps down to
 the lanes' M6 pins. The bumps are 16 um pads in columns 30 um apart, centred on
-the receive macro (x = 145.44 um). The row over the macro alternates VDDA and
-VSS, so VDDA has its four bumps at 30 um and 90 um either side of the macro's
-centre line and the macro's return current leaves through the three VSS bumps
-between them. Seven rows above, 30 um apart, carry VDD and VSS in a
-checkerboard, 63 bumps in all. The map is ``bumps`` in
+the receive macro (x = 145.44 um). The row over the macro alternates VSS and
+VDDA, so VDDA has its four bumps at 30 um and 90 um either side of the macro's
+centre line, one over the middle of each slice, and the macro's return current
+leaves through the five VSS bumps at the slices' ends. Seven rows above, 30 um
+apart, carry VDD and VSS in a checkerboard, 65 bumps in all. The map is ``bumps`` in
 ``flow/xtc_cluster.settings.tcl``. M8 and M9 carry power alone, in VDD and VSS
 pairs of 2 um straps (the widest the rules allow) 6 um apart, with a pair
 centred on each bump column. Every M9 strap is a pin along its whole length, so
@@ -627,46 +627,61 @@ and M9 are taken at 0.401 ohm a square, the platform's value for M7, as sign-off
 takes M9 (the platform's extraction rules give them 0.338 and 0.356 ohm a
 square), and a V8 cut at 6.3 ohm. The macro's VSS bars are solved the same way
 over the VSS wires above the macro, with the macro's return current alone and
-the three VSS bumps of the macro row as the feeds. That figure leaves out the
-digital current on VSS, which sign-off's ir figure for VSS covers. The check
-fails above 2.0% on either net. Its results are estimates, because the bars and
-the spread of the current come from the macro's abstract.
+the VSS bumps of the macro row as the feeds. That figure leaves out the
+digital current on VSS, which sign-off's ir figure for VSS covers, and the
+mesh north of the macro, which only lowers it. The check fails above 2.0% on
+either net. Its results are estimates, because the bars and the spread of the
+current come from the macro's abstract.
 
-.. list-table:: Drop at the receive macro's bars (run r10)
+The first bump map had three VSS bumps in the macro row, between the slices,
+and the macro's straps began with VDDA at its west edge. On run r10's layout
+the check then read 6.49% on VSS at slice 3 and 5.95% at slice 0, against
+1.67% in slices 1 and 2, because an outer slice's bars reached a fed strap only
+at their inner end, 54.5 and 57.5 um from their far ends. The macro's straps
+therefore start with a VSS strap at its west edge (x = 26.94 um), and the macro
+row has two more VSS bumps, at x = 25.44 um and 265.44 um, so that every slice
+has a VSS bump at either end and the row reads VSS, VDDA, VSS and so on across
+the macro. The extra strap changes nothing below M9.
+
+.. list-table:: Drop at the receive macro's bars
    :header-rows: 1
 
    * - Net
+     - Bump map
      - Each bar drawing its share
      - Worst point
      - Whole current at the joined bar centres
    * - VDDA
+     - both
      - 1.74% (12.2 mV)
      - west end of bar 0, the southmost, in every slice
      - 0.42% (2.9 mV)
    * - VSS, macro current alone
+     - three VSS bumps (run r10)
      - 6.49% (45.5 mV)
      - east end of bar 4, the northmost, in slice 3
      - 4.13% (28.9 mV)
+   * - VSS, macro current alone
+     - five VSS bumps (floorplan trial t1)
+     - 1.67% (11.7 mV)
+     - bar 4 in every slice
+     - 3.10% (21.7 mV)
 
-VDDA meets its 2.0%. Each VDDA bump feeds only its own slice, because a slice's
-straps and bars stop at its edges, and the worst point lies 12 um south of the
-pad and 27.5 um west of the nearest fed strap. VSS misses at the outer slices,
-with 5.95% in slice 0 and 6.49% in slice 3 against 1.67% in slices 1 and 2. The
-macro row's VSS bumps stand between the slices, so the bars of an outer slice
-reach a fed strap only at their inner end, 54.5 and 57.5 um from their far
-ends. With the VSS bumps of the next row also feeding the straps that run north
-over the halo into the mesh (``--vss-reach 5``), slices 0 and 3 still read 2.88%
-and 3.17%, so the check fails on run r10 with either set of feeds.
+Each VDDA bump feeds only its own slice, because a slice's straps and bars stop
+at its edges, and the worst point lies 12 um south of the pad and 27.5 um west
+of the nearest fed strap. With the VSS wires 40 um north of the macro and the
+bumps whose pads land on them also in the network (``--vss-reach 40``), the
+macro's VSS bars read 1.04% on the five-bump map.
 
-Each bar drawing its share gives 4.2 times the joined node's drop on VDDA and
-1.6 times on VSS. The joined VDDA figure of 0.42% compares with sign-off's
-0.34% (2.40 mV on run r9, whose grid r10 keeps). Almost all of our joined
-figure (2.7 of 2.9 mV) falls in the 1.5 um of bar between the bar centres and
-the nearest via arrays, where the whole 114 mA gathers, so it rests on how those
-few microns are modelled. Our network puts each via array at one point on its
-strap's centre line, though the array reaches to within 0.5 um of the bar
-centre, and sign-off meshes the grid in its own way. The per-bar figure has no
-such crowding, since each slice's current enters along the whole bar.
+Each bar drawing its share gives 4.2 times the joined node's drop on VDDA. The
+joined VDDA figure of 0.42% compares with sign-off's 0.34% (2.40 mV on run r9,
+whose grid r10 keeps). Almost all of our joined figure (2.7 of 2.9 mV) falls in
+the 1.5 um of bar between the bar centres and the nearest via arrays, where the
+whole 114 mA gathers, so it rests on how those few microns are modelled. Our
+network puts each via array at one point on its strap's centre line, though the
+array reaches to within 0.5 um of the bar centre, and sign-off meshes the grid
+in its own way. The per-bar figure has no such crowding, since each slice's
+current enters along the whole bar.
 
 Scan and clock gating
 ---------------------
@@ -711,8 +726,8 @@ Each mode's constraints follow from this:
      - held high
    * - ``scan_en``
      - held low
-     - high while shifting and low for each capture pulse; the shift
-       constraints hold it high, and its own timing is not checked (open)
+     - high while shifting and low for each capture pulse, changing at most
+       500 ps after a rising edge of ``scan_clk``
    * - ``rx_refclk``, ``ring_clk``
      - clocks
      - held low
@@ -721,6 +736,21 @@ In shift the resets never change, so the synchronizers' first stages load a
 constant 1 at each capture, and their outputs are held released by
 ``test_mode``. Both reset ports are therefore constants in the shift
 constraints and carry no path there.
+
+The layout and the sign-off command time shift with ``scan_en`` held high, so
+the switch to capture and back is timed by the project's flat timing in a
+third set of constraints, capture (``constraints/xtc_cluster.capture.sdc``).
+It is shift with ``scan_en`` free and budgeted, so every path into a scan
+enable, a clock gate's test enable and a functional D input is timed at the
+5.0 ns ``scan_clk``. The falling-edge registers at the chain heads take
+``scan_en`` half a period after the rising edge, through a buffer tree that
+takes about 1.6 ns at SS, which leaves about 740 ps for the tester. The test
+program therefore changes ``scan_en`` at most 500 ps after a rising edge of
+``scan_clk``, counted like the other scan budgets from the mean clock arrival.
+A change 2.0 ns after the edge, the scan inputs' budget, missed setup by
+1258 ps at those registers on the layout of run r10. Since ``scan_en`` changes
+only after rising edges, one capture pulse is a falling edge for the
+falling-edge registers followed by a rising edge for the others.
 
 In func ``scan_en`` is low and no flop takes its scan input. We still time the
 scan ports like the other ``clk`` ports, so that no path of the cluster is left

@@ -17,7 +17,9 @@ set_voltage_domain -name CORE -power VDD -ground VSS -secondary_power VDDA
 set mesh_centre [expr {$receiver_x + $receiver_width / 2}]
 set pair_half [expr {($mesh_strap_width + $mesh_strap_spacing) / 2}]
 set mesh_offset [expr {fmod($mesh_centre - $pair_half - $core_margin, $mesh_strap_pitch)}]
-set receiver_mesh_offset [expr {fmod($mesh_centre - $pair_half - $receiver_x, $mesh_strap_pitch)}]
+# Over the macro the straps start with a VSS strap at its west edge, so that each slice has VSS
+# straps at both its ends and the macro row's outer VSS bumps land on their own net.
+set receiver_mesh_offset [expr {fmod($mesh_centre - 3 * $pair_half - $receiver_x, $mesh_strap_pitch)}]
 
 # Core grid
 define_pdn_grid -name core -voltage_domains CORE -pins M9 -starts_with POWER
@@ -65,7 +67,7 @@ add_pdn_connect -grid memories -layers {M7 M8}
 # Receive macro
 define_pdn_grid -name receiver -macro -instances {^u_rx$} -voltage_domains CORE -halo 0
 add_pdn_stripe -grid receiver -layer M9 -width $mesh_strap_width -spacing $mesh_strap_spacing \
-  -pitch $mesh_strap_pitch -offset $receiver_mesh_offset -nets {VDDA VSS}
+  -pitch $mesh_strap_pitch -offset $receiver_mesh_offset -nets {VSS VDDA}
 add_pdn_connect -grid receiver -layers {M8 M9} -cut_pitch $v8_cut_pitch
 
 pdngen

@@ -82,13 +82,13 @@ set v8_cut_pitch 0.114
 
 # Bumps
 # Net, x and y in um, each the centre of a 16 um pad on M9, in columns 30 um apart from the receive
-# macro's centre line at x = 145.44. The row over the macro alternates VDDA and VSS, so that VDDA has
-# its four bumps and the macro's return current leaves through the VSS bumps between them. Seven
-# rows above, 30 um apart, carry VDD and VSS in a checkerboard.
+# macro's centre line at x = 145.44. The row over the macro alternates VSS and VDDA, so that VDDA has
+# its four bumps, one over the middle of each slice, and every slice returns its current through a
+# VSS bump at either end. Seven rows above, 30 um apart, carry VDD and VSS in a checkerboard.
 set bump_pad 16.0
 set bumps {
-  {VDDA  55.44  22.5} {VSS   85.44  22.5} {VDDA 115.44  22.5} {VSS  145.44  22.5}
-  {VDDA 175.44  22.5} {VSS  205.44  22.5} {VDDA 235.44  22.5}
+  {VSS   25.44  22.5} {VDDA  55.44  22.5} {VSS   85.44  22.5} {VDDA 115.44  22.5} {VSS  145.44  22.5}
+  {VDDA 175.44  22.5} {VSS  205.44  22.5} {VDDA 235.44  22.5} {VSS  265.44  22.5}
   {VDD   25.44  52.5} {VSS   55.44  52.5} {VDD   85.44  52.5} {VSS  115.44  52.5} {VDD  145.44  52.5} {VSS  175.44  52.5} {VDD  205.44  52.5} {VSS  235.44  52.5} {VDD  265.44  52.5}
   {VSS   25.44  82.5} {VDD   55.44  82.5} {VSS   85.44  82.5} {VDD  115.44  82.5} {VSS  145.44  82.5} {VDD  175.44  82.5} {VSS  205.44  82.5} {VDD  235.44  82.5} {VSS  265.44  82.5}
   {VDD   25.44 112.5} {VSS   55.44 112.5} {VDD   85.44 112.5} {VSS  115.44 112.5} {VDD  145.44 112.5} {VSS  175.44 112.5} {VDD  205.44 112.5} {VSS  235.44 112.5} {VDD  265.44 112.5}
