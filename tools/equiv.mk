@@ -29,3 +29,8 @@ $(CLUSTER_DIR)/equiv_final.pass: $(CLUSTER_DIR)/final.v $(CLUSTER_DIR)/equiv_fin
 	RTL_FILES="$(CLUSTER_RTL)" MACRO_LIBS="$(MEMORY_LIB) views/rx_macro_ss.lib" $(EQUIV_ENV) \
 	tools/eqcheck_final.sh xtc_cluster $(realpath $(CLUSTER_DIR))
 	touch $@
+
+# The lane's check as scripts/probe_checks.sh runs it on a netlist with one gate changed, and the
+# line that it must then end with: eqcheck exits 1 on an answer of not equivalent, 2 on none.
+PROBE_EQUIV_ENV = EQUIV_COMMAND=tools/eqcheck_final.sh EQUIV_DIFFERS='^equivalence check of the routed xtc_lane: exit 1, no proof' \
+  RTL_FILES="$(LANE_RTL)" MACRO_LIBS="$(MEMORY_LIB)" $(EQUIV_ENV)
