@@ -376,6 +376,13 @@ signoff: $(LANE_DIR)/final.gds $(LANE_DIR)/views/xtc_lane.lef $(CLUSTER_DIR)/fin
 	for check in $(SIGNOFF_SCRIPTS); do $(MAKE) $$check || { echo "FAILED: $$check"; status=1; }; done; \
 	test $$status -eq 0
 
+# Each own check once on a bad copy of the routed layouts, expected to fail with its own message.
+# The probes need a routed build, so neither CI nor make signoff runs them. PROBES names a subset.
+.PHONY: probe-checks
+probe-checks:
+	LAYOUT="$(LAYOUT)" PROBE_CLUSTER=$(CLUSTER_DIR) PROBE_LANE=$(LANE_DIR) PROBE_CELLS=$(CELLS_DIR) \
+	  FLAT_THREADS=$(FLAT_THREADS) $(PROBE_EQUIV_ENV) scripts/probe_checks.sh
+
 # Flat timing tables, hand-off views and the cell count by kind
 include timing.mk
 include handoff.mk
