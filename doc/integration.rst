@@ -131,8 +131,9 @@ x = 31.44 + 6k um, the power strap 1.5 um west of a centre and VSS 1.5 um east.
 The bump map that the cluster is analysed with is ``bumps`` in
 ``flow/xtc_cluster.settings.tcl``: 16 um pads in columns 30 um apart, centred
 on the macro (x = 145.44 um). The row over the macro holds the four VDDA bumps
-at 30 um and 90 um either side of its centre line, alternating with VSS, and
-seven rows above, 30 um apart, carry VDD and VSS in a checkerboard. Every pad
+at 30 um and 90 um either side of its centre line, alternating with five VSS
+bumps, one at each end of each of the macro's four slices, and seven rows
+above, 30 um apart, carry VDD and VSS in a checkerboard. Every pad
 also covers two straps of the other net, so the bump layer must land only on
 the straps of its own net. VDDA is kept apart from the digital grid and reaches
 only the macro.

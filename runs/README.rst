@@ -189,3 +189,25 @@ from p3 on use that RTL, and coverage is part of CI from this point.
      - drc pass
      - 3,558.4 um2
      - :doc:`r10-cluster-signoff`
+   * - p5
+     - 2c36744, on r10's build
+     - lane, cluster
+     - every own check not yet seen failing run once on a bad copy of the routed build: 11 probes, each failing with its own message
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - :doc:`p5-check-probes`
+   * - t1
+     - fc2cbe9 (flow), r9's synthesis
+     - cluster
+     - floorplan stage alone with a VSS strap at the macro's west edge and two more VSS bumps; the per-bar check read on its DEF: VSS at the macro's bars 1.67% (r10: 6.49%), VDDA 1.74%
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - :doc:`t1-macro-supply`
