@@ -395,6 +395,18 @@ holding registers. At the nominal clocks a snapshot completes every 4 to 6
 a read always shows what the ``clk`` side holds, a reset of either domain
 cannot leave a stale copy behind.
 
+The holding registers load only at the ``clk`` edge at which the acknowledge
+toggles, and the ring side copies them only at the third ``ring_clk`` edge
+after that, once the acknowledge has passed both synchronizer stages. They are
+therefore stable while they are copied, and every bit of a read comes from the
+same capture. Seen from the ring, a read shows the ``clk`` registers as they
+stood at one instant more than 3 and at most 3 plus one snapshot interval
+``ring_clk`` cycles (12 to 36 ns at the nominal clocks) before the edge at which
+the addressed node samples the address byte. Node n (0 for the top, L + 1 for
+lane L) samples byte 1 of a frame n + 1 edges after the top samples byte 0. For
+example, a read of lane 0 whose byte 0 the top samples at edge 100 is decided
+at edge 102 and shows the ``clk`` side as it stood between edges 93 and 99.
+
 A node leaves the accepted bit clear on a frame for a ``clk``-domain register
 while the ``clk`` domain is in reset, while its write crossing is busy, and
 until a snapshot that started after the last applied write, and after the end
