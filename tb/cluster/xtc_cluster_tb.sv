@@ -320,6 +320,8 @@ module xtc_cluster_tb;
   end
 
   // record the launch of every edge
+  realtime launch_time = 0.0;
+
   always @(posedge rx_refclk) begin
     logic [3:0] launched;
     int slot;
@@ -332,6 +334,7 @@ module xtc_cluster_tb;
       slot_word[slot][lane][1] = plan_word[lane][1];
     end
     launched = rx_macro_feed::valid;
+    if (launched != 4'h0) launch_time = $realtime;
     assert (valid_may_differ || launched == 4'h0 || launched == 4'hF)
     else fail($sformatf("smp_valid bits differ (%b) at edge %0d", launched, cycle));
   end
@@ -1391,7 +1394,117 @@ module xtc_cluster_tb;
     feed_words(1);
     wait_clk(20);
     for (int lane = 0; lane < LANES; lane++) ring_check(lane + 1, REG_COEF, 16'h0000);
+
+    // reads of a coefficient while it moves, in each of the four ring phases
+    for (int lane = 0; lane < LANES; lane++) begin
+      for (int phase = 0; phase < 4; phase++) snapshot_burst(lane, phase, coefficient_after_word(steps[2]));
+    end
     steady_samples = 1'b0;
+  endtask
+
+  // A read shows the clk side as one capture saw it, more than 3 and at most 9
+  // ring_clk cycles before its node samples the address byte. A younger value
+  // means that the holding registers moved while the ring side copied them.
+  localparam real SNAPSHOT_YOUNGEST_NS = 3.0 * RING_PERIOD_NS;
+  localparam real SNAPSHOT_OLDEST_NS = 9.0 * RING_PERIOD_NS;
+  localparam int BURST_READS = 40;
+  localparam int BURST_SPACING = 47;
+  localparam int BURST_WORDS = 14;
+
+  realtime burst_take [BURST_READS];
+  realtime change_time [BURST_WORDS];
+  logic [15:0] change_value [BURST_WORDS];
+  int changes = 0;
+  logic [15:0] value_before_burst = '0;
+
+  // value of the coefficient register just before the given instant
+  function automatic logic [15:0] coefficient_at(input realtime instant);
+    logic [15:0] value;
+    value = value_before_burst;
+    for (int i = 0; i < changes; i++) begin
+      if (change_time[i] < instant) value = change_value[i];
+    end
+    return value;
+  endfunction
+
+  // whether some capture instant that the specification allows held this value
+  function automatic logic snapshot_allows(input realtime take, input logic [15:0] data);
+    realtime oldest;
+    realtime youngest;
+    oldest = take - SNAPSHOT_OLDEST_NS;
+    youngest = take - SNAPSHOT_YOUNGEST_NS;
+    if (data === coefficient_at(oldest)) return 1'b1;
+    for (int i = 0; i < changes; i++) begin
+      if (change_time[i] >= oldest && change_time[i] < youngest && data === change_value[i]) return 1'b1;
+    end
+    return 1'b0;
+  endfunction
+
+  // Read frames back to back, one every 4 ring_clk cycles. Node hop samples
+  // the address byte hop + 2 edges after byte 0 is driven.
+  task automatic send_read_burst(input int hop, input logic [7:0] address);
+    logic [31:0] frame;
+    frame = make_frame(hop, 1'b0, address, 16'h0000);
+    for (int i = 0; i < 4 * BURST_READS; i++) begin
+      @(negedge host_clk);
+      if (i % 4 == 0) burst_take[i / 4] = ring_edge_time + real'(hop + 2) * RING_PERIOD_NS;
+      ring_in_valid = 1'b1;
+      ring_in_data = frame[8 * (i % 4) +: 8];
+    end
+    @(negedge host_clk);
+    ring_in_valid = 1'b0;
+    ring_in_data = '0;
+  endtask
+
+  // One steady word every BURST_SPACING cycles toggles the lanes' first
+  // coefficient between 0 and its one-word value at edge c + 10, while a burst
+  // reads it from one lane. The spacing is longer than the oldest allowed age,
+  // so a read has at most two values to choose from, and it moves the change
+  // across the phases of the snapshot.
+  task automatic snapshot_burst(input int lane, input int phase, input logic [15:0] stepped);
+    logic [31:0] frame;
+    logic [31:0] returned;
+    int length;
+    longint unsigned arrival;
+    logic [15:0] value;
+    int near;
+    value_before_burst = '0;
+    changes = 0;
+    near = 0;
+    frame = make_frame(lane + 1, 1'b0, REG_COEF, 16'h0000);
+    flush_frames();
+    while (ring_cycle % 4 != longint'(phase)) @(posedge host_clk);
+    fork
+      send_read_burst(lane + 1, REG_COEF);
+      begin
+        wait_clk(20);
+        value = '0;
+        for (int word = 0; word < BURST_WORDS; word++) begin
+          feed_words(1);
+          #(period_ns / 4.0);
+          value = (value == 16'h0000) ? stepped : 16'h0000;
+          change_time[word] = launch_time + 10.0 * period_ns;
+          change_value[word] = value;
+          changes++;
+          wait_clk(BURST_SPACING - 2);
+        end
+      end
+    join
+    for (int i = 0; i < BURST_READS; i++) begin
+      ring_receive(returned, length, arrival);
+      check_returned(frame, returned, length);
+      if (length != 4 || returned[15] !== 1'b1) begin
+        fail($sformatf("lane %0d coefficient read %0d of a burst not taken", lane, i));
+      end else if (!snapshot_allows(burst_take[i], returned[31:16])) begin
+        fail($sformatf("lane %0d: coefficient read %0d shows %h, held by the register at no instant from %0.3f to %0.3f ns",
+                       lane, i, returned[31:16], burst_take[i] - SNAPSHOT_OLDEST_NS,
+                       burst_take[i] - SNAPSHOT_YOUNGEST_NS));
+      end
+      if (coefficient_at(burst_take[i]) !== coefficient_at(burst_take[i] - SNAPSHOT_OLDEST_NS)) near++;
+    end
+    ring_check(lane + 1, REG_COEF, 16'h0000);
+    $display("lane %0d, ring phase %0d: %0d of %0d reads within %0.1f ns of a change", lane, phase, near,
+             BURST_READS, SNAPSHOT_OLDEST_NS);
   endtask
 
   // Test mode with scan_en low: both clock muxes take scan_clk and every reset
