@@ -217,6 +217,24 @@ def test_lms_converges_from_zero():
         assert abs(value - target) <= 3
 
 
+def test_steady_words_toggle_coefficient():
+    # the cluster bench's snapshot bursts: every sample +32, one word every 47 cycles
+    lane = Lane()
+    lane.write(LANE["LMS_CTRL"], 9)
+    lane.write(LANE["TAP_CTRL_0"], ENABLE | 144)
+    for cycle in range(8):
+        lane.step(cycle, 1, [32] * SYMBOLS)
+    lane.finish()
+    lane.write(LANE["COEF_0"], 0)
+    values = []
+    for word in range(6):
+        record = lane.step(60 + 47 * word, 1, [32] * SYMBOLS)
+        assert record["active"] == [0]
+        lane.finish()
+        values.append(lane.read(LANE["COEF_0"]))
+    assert values == [6, 0, 6, 0, 6, 0]
+
+
 def test_frozen_tap_keeps_coefficient():
     channel = Channel(7, held_high(300, 1), [Echo(0, 200, 9)], lanes=1)
     ring = [(LANE["LMS_CTRL"], 0x10 | 8), (LANE["TAP_CTRL_0"], ENABLE | 200),
