@@ -183,6 +183,98 @@ n + 3. After the last line valid stays low, and after 64 ``clk`` and 16
 output word's ``err_sign`` appears one cycle after its ``dec_data``, and the
 bench pairs them by order.
 
+Mutants
+-------
+
+The sign-off command's mutant check draws single-bit faults of the RTL and
+runs the benches on each. A mutant that survives gets a better test, or is
+shown to change nothing at any port under the specification's rules of use,
+such as the minimum reset length. The design and the draw stay as they are.
+Run r9 left five survivors.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level, number
+     - Change
+     - Answer
+   * - cluster 91
+     - ``xtc_ring_node.sv:262`` in ``u_lane0``, ``snapshot_acknowledge`` stuck
+       at 1 in ``capture``
+     - caught by the lms run (run m1)
+   * - cluster 108
+     - ``xtc_ring_node.sv:251`` in ``u_lane0``, ``snapshot_done`` inverted as
+       the condition of ``status_copy <= status_hold``
+     - caught by the lms run (run m1)
+   * - lane 12
+     - ``lane_search.sv:27``, ``rst_n_clk`` stuck at 0 in the search clock
+       gate's enable
+     - no port can differ
+   * - lane 23
+     - ``xtc_search_core.sv:267``, ``!rst_n`` stuck at 0 in the reset of
+       ``sums_final``
+     - no port can differ after a reset of the minimum length
+   * - lane 103
+     - ``xtc_search_core.sv:123``, ``rst_n`` stuck at 1 in the reset of
+       ``running``, ``primed`` and ``dwell_count``
+     - no port can differ
+
+Cluster 91 makes the ``clk`` side load the holding registers in every cycle in
+which the synchronized request is low, which is every other snapshot, so the
+ring side copies registers that can change at that very edge. Cluster 108
+copies the holding registers in every ``ring_clk`` cycle except the one after
+the acknowledge arrives, so it copies them while a capture loads them. On
+silicon both give torn reads. In a zero-delay simulation every flop still
+takes one clean value, and what the ports show instead is a read that is too
+young: 4 to 8 ns between the capture and the address byte, where the
+synchronizer makes it more than 12 ns. The benches used to read registers only
+after traffic had stopped, when every snapshot holds the same values, so both
+survived.
+
+The lms run of the cluster bench now reads a coefficient while it moves. Each
+lane's first reflection tap runs at 144 UI on steady samples (every sample +32
+with AMP 32), so each valid word moves COEF_0 between 0 and 6 at step 9 (the
+model's test ``test_steady_words_toggle_coefficient``), and the register takes
+the new value at edge c + 10 of that word. One word goes in
+every 47 cycles (41.7 ns, longer than the oldest age a read may have), while 40
+reads of one lane's COEF_0 run back to back, one every 4 ``ring_clk`` cycles.
+The burst is repeated for each lane in each of the four ``ring_clk`` phases,
+640 reads in all. Every read must show a value that the register held at some
+instant 12 to 36 ns before its node sampled the address byte (the
+specification, Register ring). In run m1 the RTL passed with 503 of the 640
+reads near a change. Mutant 91 failed with 4 reads and mutant 108 with 6, all
+in lane 0 and each showing a value that the register took less than 12 ns
+before the address byte.
+
+Lane 12 keeps the search's clock gate open while the search is idle. An idle
+search has ``busy``, ``running`` and every valid flag of its pipeline at 0
+(``read_tag``, ``read_counted``, ``tag_counted``, ``count_counted``,
+``sums_last``, ``offer_left`` and ``candidate_valid``), because ``running``
+never outlasts ``busy`` and a reset clears them all. The extra edges then load
+those flags with 0 again and move only data registers (the window and its
+tags, ``count``, the candidate's value and delay), which reach neither the
+peak list nor a port without a flag. ``running``, ``busy``, ``done`` and the
+peaks change only on a start, a reset or a valid candidate. A start clears the
+flags and reloads the group state, and ``sums`` and ``previous`` are written by
+a group's first word before they are read. The memory's read enable,
+``word_valid`` and ``running``, is the same in every cycle.
+
+Lane 23 takes away the reset of ``sums_final``. The search's clock gate ORs the
+reset into its enable, so during a reset ``count_counted`` is cleared at the
+first edge and ``sums_final`` loads 0 from it at the second. The specification's
+minimum reset is 27 ``clk`` cycles, so every reset ends with ``sums_final`` at
+0, as in the design. Its only reader, ``offer_final``, loads it only with
+``sums_last``, which the reset clears at the first edge.
+
+Lane 103 leaves ``running``, ``primed`` and ``dwell_count`` as they were
+through a reset, so a reset in mid-sweep ends with ``running`` at 1. The reset
+clears ``busy``, and the core takes no edge after the one at which the reset
+ends (``word_valid`` is still 0 at that edge) until a start, which reloads all
+three. Until then ``running`` only raises the search memory's read enable
+with each valid word. Those reads can be at any address, the one being written
+included, and their data go nowhere, since ``read_tag`` stays 0. The same
+holds after power-up, where the mutant never clears the random start value.
+
 Checks on the layout
 --------------------
 
