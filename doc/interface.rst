@@ -369,9 +369,9 @@ Where requests meet
        must be sent again. A read that is taken always shows the write.
    * - Read of a ``clk`` register while the datapath changes it (a coefficient
        while its tap adapts, search status and peaks)
-     - Every bit comes from one capture of the ``clk`` side, taken more than 3
-       and at most 9 ``ring_clk`` cycles before the node samples the address
-       byte, as :doc:`specification` gives under Register ring.
+     - Every bit comes from one capture of the ``clk`` side, taken 12 to 36 ns
+       before the node samples the address byte at the nominal clocks, as
+       :doc:`specification` gives under Register ring.
    * - Unequal ``smp_valid`` bits
      - The sticky bit is set. The top writes no copy and sends no window for
        that cycle. A lane with its own valid high still decides the word with
