@@ -211,3 +211,14 @@ from p3 on use that RTL, and coverage is part of CI from this point.
      - n/a
      - n/a
      - :doc:`t1-macro-supply`
+   * - m1
+     - b018abf (bench), r9's netlists for gatesim
+     - cluster
+     - function checks with the lms run's snapshot bursts: the mutant check catches all 50 of the draw, gatesim passes
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - :doc:`m1-mutants`
