@@ -367,14 +367,16 @@ vdda-bars: $(CLUSTER_DIR)/final.def
 
 # Every level rebuilt to GDS, the sign-off command run whole on each, lane first, and the project's
 # own checks on the layouts. Every step runs, and the target fails at the end if any step failed.
-# SIGNOFF_FLAGS=--release judges both levels by the release bars.
+# SIGNOFF_FLAGS=--release SIGNOFF_RECORD= judges both levels by the release bars, against the
+# figures that the last recorded run left in runs/signoff.csv.
 SIGNOFF_FLAGS ?=
+SIGNOFF_RECORD ?= --record
 SIGNOFF_SCRIPTS = check-floorplan check-cluster-floorplan scan-shift-lane-final scan-shift-cluster-final \
   xcheck xcheck-final flat-timing clock-insertion slvt-share-final vdda-bars
 signoff: $(LANE_DIR)/final.gds $(LANE_DIR)/views/xtc_lane.lef $(CLUSTER_DIR)/final.gds
 	status=0; \
-	signoff run signoff/xtc_lane.toml $(SIGNOFF_FLAGS) --record --out build/signoff/xtc_lane || status=1; \
-	signoff run signoff/xtc_cluster.toml $(SIGNOFF_FLAGS) --record --out build/signoff/xtc_cluster || status=1; \
+	signoff run signoff/xtc_lane.toml $(SIGNOFF_FLAGS) $(SIGNOFF_RECORD) --out build/signoff/xtc_lane || status=1; \
+	signoff run signoff/xtc_cluster.toml $(SIGNOFF_FLAGS) $(SIGNOFF_RECORD) --out build/signoff/xtc_cluster || status=1; \
 	for check in $(SIGNOFF_SCRIPTS); do $(MAKE) $$check || { echo "FAILED: $$check"; status=1; }; done; \
 	test $$status -eq 0
 
