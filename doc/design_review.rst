@@ -178,7 +178,7 @@ r5 was built, with cases worked on r4's reports and on r5's trial placements.
        macro row's three VSS bumps with the macro current alone, read 6.49% at
        slice 3 and 5.95% at slice 0. A VSS strap at the macro's west edge and
        two VSS bumps at the row's ends bring them to 1.67% (floorplan trial
-       t1). Sign-off still draws the macro at the joined node, so the figures
+       t1, and the routed layout of run r12). Sign-off still draws the macro at the joined node, so the figures
        at the macro stay estimates.
    * - 17
      - A ``scan_out`` of one cluster joined to the ``scan_in`` of another
@@ -208,8 +208,9 @@ r5 was built, with cases worked on r4's reports and on r5's trial placements.
      - Scan test gives ``scan_en`` a 500 ps budget after the rising edge of
        ``scan_clk``, and the flat timing times it in a capture set of
        constraints with ``scan_en`` free (``make flat-timing``).
-     - Closed in flat timing on the layout of run r10: capture passes at SS,
-       TT and FF, ``scan_en`` itself with +242 ps of setup at SS. The
+     - Closed in flat timing on the layouts of runs r10 and r12: capture
+       passes at SS, TT and FF, ``scan_en`` itself with +242.1 ps of setup at
+       SS and +50.2 ps of hold at FF (r12). The
        layout's own repair still sees ``scan_en`` held high.
    * - 20
      - Every 16 um bump pad covers two straps of the other net, so a landing

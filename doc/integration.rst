@@ -8,9 +8,8 @@ the north edge. The chip places it, feeds its three supplies from bumps on
 M9, brings ``rx_refclk``, ``ring_clk`` and the test clock to its west edge, and
 takes the decisions from its north edge.
 
-The views below are those of run r8. Its lane passes the sign-off command,
-and its cluster misses three checks (see `What was not checked`_), so the
-cluster is not signed off.
+The views below are built from the layouts of run r12, which give SIGNOFF
+PASS at both levels, by the ``make handoff`` of release 1.0.
 
 Hand-off views
 --------------
@@ -21,8 +20,9 @@ layouts through their own make targets, so a changed layout input rebuilds
 the layout first, and up-to-date layouts are only read. The abstract and the
 timing views are written by the router with three threads
 (``HANDOFF_THREADS``), one session a corner. The target ends by writing
-``MANIFEST``, which lists every other file with its size and sha256. On run r8
-it wrote 26 files, 192.4 MB, in a few minutes. Nothing it builds is committed.
+``MANIFEST``, which lists every other file with its size and sha256. For
+release 1.0 it wrote 29 files, 189.3 MB, on run r12's layouts (run r13).
+Nothing it builds is committed.
 
 .. list-table::
    :header-rows: 1
@@ -61,7 +61,7 @@ it wrote 26 files, 192.4 MB, in a few minutes. Nothing it builds is committed.
        (``rx_macro.sv`` with its feed package ``rx_macro_feed.sv``)
      - ``views/``, ``models/``
    * - ``timing/``
-     - the flat timing reports of both modes, as ``make flat-timing`` last
+     - the flat timing reports of func, shift and capture, as ``make flat-timing`` last
        wrote them
      - ``scripts/flat_timing.tcl``
    * - ``logs/``
@@ -88,7 +88,8 @@ Outline and pins
 
 The cluster is 290.712 x 243.984 um with its origin at the south-west corner.
 Every signal pin is on M4 (west and east edges) or M5 (north edge). The
-positions below are those of run r4, and the LEF gives each pin exactly.
+positions below are read from the abstract of run r12, and the LEF gives each
+pin exactly.
 
 .. list-table::
    :header-rows: 1
@@ -164,14 +165,14 @@ The table gives the insertion that the cluster presents behind each clock,
 counted from ``u_rx/clk_out`` for ``clk`` and from the port for the others,
 to every register and memory clock pin in the top and inside the lanes. A
 pin's insertion is the middle of its early and late arrival with sign-off's
-5% derates. SS and FF come from the flat report of run r8
+5% derates. SS and FF come from the flat report of run r12
 (``build/xtc_cluster/reports/clock_insertion_func.txt``, both levels' netlists and
-parasitics). TT and ``scan_clk`` come from the top's own report of run r8
+parasitics). TT and ``scan_clk`` come from the top's own report of run r12
 (``final_insertion.txt``), where each lane counts with its mean insertion
 from its timing view. Figures for ``clk`` rest on the macro's own view of its
 arc and of the drive at ``clk_out``, so they are estimates.
 
-.. list-table:: Insertion of run r8 (ps)
+.. list-table:: Insertion of run r12 (ps)
    :header-rows: 1
 
    * - Clock
@@ -182,58 +183,58 @@ arc and of the drive at ``clk_out``, so they are estimates.
      - Spread
    * - ``clk`` (estimate)
      - SS
-     - 364.1
-     - 405.9
-     - 443.1
-     - 79.0
+     - 385.9
+     - 420.2
+     - 447.8
+     - 61.9
    * - ``clk`` (estimate)
      - TT
-     - 279.3
-     - 304.2
-     - 345.5
-     - 66.2
+     - 294.2
+     - 315.1
+     - 349.2
+     - 55.0
    * - ``clk`` (estimate)
      - FF
-     - 233.8
-     - 247.0
-     - 282.3
-     - 48.6
+     - 242.7
+     - 255.5
+     - 285.0
+     - 42.3
    * - ``ring_clk``
      - SS
-     - 387.1
-     - 446.8
-     - 467.5
-     - 80.4
+     - 380.3
+     - 447.2
+     - 468.1
+     - 87.8
    * - ``ring_clk``
      - TT
-     - 302.3
-     - 308.9
-     - 352.4
-     - 50.0
+     - 298.3
+     - 312.9
+     - 355.3
+     - 57.0
    * - ``ring_clk``
      - FF
-     - 246.1
-     - 274.0
-     - 284.0
-     - 37.9
+     - 243.2
+     - 276.3
+     - 286.9
+     - 43.7
    * - ``scan_clk`` (shift)
      - SS
-     - 448.2
-     - 468.9
-     - 518.7
-     - 70.6
+     - 467.9
+     - 481.4
+     - 524.1
+     - 56.1
    * - ``scan_clk`` (shift)
      - TT
-     - 345.8
-     - 361.6
-     - 401.5
-     - 55.7
+     - 358.6
+     - 371.7
+     - 402.7
+     - 44.1
    * - ``scan_clk`` (shift)
      - FF
-     - 281.8
-     - 304.9
-     - 343.1
-     - 61.3
+     - 291.1
+     - 313.6
+     - 343.3
+     - 52.2
 
 The timing views carry the same trees as the minimum and maximum clock tree
 path of each clock port. Note that the minimum at ``rx_refclk`` (10.6 ps) is
@@ -298,7 +299,7 @@ Port budgets
 port from the cluster's flat timing, in each mode and corner, and writes a
 budget SDC per lane and mode (``build/xtc_cluster/reports/flat/budgets/``) and
 the table below, which sets each port group against the lane's own
-constraints. The copy here is from run r8.
+constraints. The copy here is from run r12.
 
 .. include:: generated/port_budgets.rst
 
@@ -306,7 +307,7 @@ Macro interface
 ---------------
 
 Every ``smp_data`` and ``smp_valid`` capture's worst setup and hold slack per
-mode and corner, from the same flat sessions of run r8. In shift ``rx_refclk``
+mode and corner, from the same flat sessions of run r12. In shift ``rx_refclk``
 is held low, so the macro launches nothing and no transfer across the
 interface is timed (the specification, Macro interface). Every capture meets
 setup and hold at SS, TT and FF in func.
@@ -337,15 +338,18 @@ the chip's own constraints set the budgets at its ports.
 What was not checked
 --------------------
 
-- Flat timing of run r8 misses setup in func at SS by 45.8 ps, on the
-  half-cycle paths from the top's falling-edge sample registers, and
-  ``timing/`` delivers its reports as they are. Shift passes at SS, TT and FF.
-  The cluster's sign-off also misses setup (-38.7 ps) on the same paths, the
-  slew at two clock gates' scan enables and the skew of two PCS port registers.
-  Each stands in ``signoff/pending``.
-- The reports in ``timing/`` were made with the constraints of run r8, and
-  ``sdc/`` holds those of the checkout that ran ``make handoff``. They differ
-  wherever the constraints changed after the run.
+- The cluster's tightest paths are the half-cycle paths from the top's
+  falling-edge sample registers: +0.8 ps of setup at SS in sign-off and
+  +4.0 ps in flat timing on run r12. The chip has no margin to take from
+  them.
+- The reports in ``timing/`` are those of the release's ``make signoff``, made
+  with the constraints of the release commit, which ``sdc/`` holds too.
+- ``scan_en`` is timed only in the capture constraints, by the flat timing.
+  The sign-off command and the layout's repair see it held high in shift.
+- The drop at the receive macro rests on its abstract. Sign-off draws its
+  current at one node, and the per-bar figures (VDDA 1.74%, VSS 1.67% from
+  the macro's current alone, run r12) come from the project's own resistor
+  model of the straps over the macro.
 - Every path through a memory rests on its typical-only view, and every
   sample capture and every ``clk`` arc on the receive macro's own views, so
   the timing views and flat timing figures on those paths are estimates.

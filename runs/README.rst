@@ -222,3 +222,25 @@ from p3 on use that RTL, and coverage is part of CI from this point.
      - n/a
      - n/a
      - :doc:`m1-mutants`
+   * - r12
+     - fc2cbe9
+     - lane, cluster
+     - ``make signoff`` from a clean checkout: SIGNOFF PASS at both levels, every own check passes
+     - +0.8 (sign-off), +4.0 (flat func), +177.1 (flat shift and capture)
+     - 0 (sign-off)
+     - +13.3 (sign-off), +12.2 (flat func, FF), +6.2 (flat shift, FF)
+     - 0 after detailed route
+     - 0 router markers, drc pass
+     - 27,743 cells, 3,562.0 um2
+     - :doc:`r12-release`
+   * - r13
+     - 9b60623, in r12's build
+     - lane, cluster
+     - ``make signoff`` with the release bars on r12's layouts, no layout stage rerun: SIGNOFF PASS at both levels
+     - as r12
+     - as r12
+     - as r12
+     - as r12
+     - as r12
+     - as r12
+     - :doc:`r12-release`
