@@ -61,8 +61,8 @@ a memory on its typical-only view, so they are estimates.
 | Throughput | 24 symbols a cycle a lane | 24 (bench `FIGURE lane_symbols_per_cycle`) | met | bench |
 | In-lane loop | at most 6 cycles | 6 cycles, 144 UI echo cancelled exactly | met | bench |
 | Cross-lane loop | at most 11 cycles | 8 cycles, 264 UI echo cancelled exactly | met | bench |
-| Coverage | 90% of lines and branches | cluster 99.7% lines, 97.7% branches | met | r12 |
-| Mutants | every survivor caught or shown equivalent | cluster 50 of 50 caught (m1); the lane's three survivors shown equivalent in `doc/verification.rst` | met | m1, r12 |
+| Coverage | 90% of lines and branches | cluster 99.7% lines, 97.7% branches; lane 99.8%, 98.4% | met | r13 |
+| Mutants | every survivor caught or shown equivalent | cluster 50 of 50 caught; lane 47 of 50, the three survivors shown equivalent in `doc/verification.rst` | met | r13 |
 | Lane size | about 24,000 cells | 23,573 at synthesis (4 taps) | near | r12 |
 | Top's own size | about 13,000 cells | 13,172 at synthesis | near | r12 |
 | SLVT share | at most 32% | lane 10.2%, top 16.7%, cluster 11.5% routed | met | r12 |
