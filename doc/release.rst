@@ -3,7 +3,7 @@ Release 1.0
 
 Release 1.0 hands the cluster ``xtc_cluster`` to chip integration: the
 receive macro's views, four placements of the hardened lane ``xtc_lane`` and
-the top, signed off at both levels. It is commit ``9b60623``.
+the top, signed off at both levels. It is commit ``661ca3b``.
 
 Runs behind it
 --------------
@@ -19,7 +19,10 @@ of commit ``9b60623`` in r12's build folder. Every layout stage found its
 inputs unchanged and was not run again, so r13 judged r12's layouts with the
 release bars and the release commit's benches, and ran the project's checks
 again. ``make handoff``, ``make flat-timing-tables FLAT_RUN=r12`` and ``make
-cell-breakdown`` then ran in the same folder. The records are
+cell-breakdown`` then ran in the same folder. Commit ``661ca3b`` adds a
+``tool:`` row to ``signoff/pending`` (see Open items), and run r14 ran the
+sign-off command with the release bars on both levels again at that commit, in
+the same folder. The records are
 ``runs/r12-release.rst`` and ``runs/signoff.csv``.
 
 Contents
@@ -66,7 +69,7 @@ Figures
      - r12
    * - Release bars, lane and cluster
      - SIGNOFF PASS at both levels (lane 29 checks, cluster 30)
-     - r13
+     - r13, r14
    * - Cluster setup and hold in sign-off
      - +0.8 ps at SS, +13.3 ps at FF
      - r12
@@ -113,7 +116,14 @@ shorts.
 Open items
 ----------
 
-Nothing stands in ``signoff/pending``. The weaknesses that remain are listed
+One row stands in ``signoff/pending``, and its reason starts with ``tool:``.
+The sign-off command draws the receive macro's current at one node joined to
+the centres of its supply bars, so the current splits among the bars by their
+conductance and not by slice, and its VDDA and VSS figures at the macro
+understate the drop at the outer bars. ``make vdda-bars`` stands in with each
+slice drawing its share along its own bars: VDDA 1.74% and VSS 1.67% from the
+macro's current alone, against 2.0% (run r12, estimates on the macro's
+abstract). The weaknesses that remain are listed
 in the README (Open) and in the integration notes (What was not checked). The
 one that matters most to the chip is the margin of the half-cycle paths from
 the top's falling-edge sample registers, +0.8 ps at SS in sign-off.

@@ -244,3 +244,14 @@ from p3 on use that RTL, and coverage is part of CI from this point.
      - as r12
      - as r12
      - :doc:`r12-release`
+   * - r14
+     - 661ca3b, in r12's build
+     - lane, cluster
+     - the sign-off command's release bars with the ``tool:`` row in ``signoff/pending``: SIGNOFF PASS at both levels
+     - as r12
+     - as r12
+     - as r12
+     - as r12
+     - as r12
+     - as r12
+     - :doc:`r12-release`

@@ -1,5 +1,5 @@
-Runs r12 and r13: sign-off from a clean checkout, and the release bars
-======================================================================
+Runs r12 to r14: sign-off from a clean checkout, and the release bars
+=====================================================================
 
 Run r12 is ``make signoff`` from a clean checkout of commit ``fc2cbe9`` into
 an empty build folder, on 8 threads, 2 h 31 min. Against run r9 the commit
@@ -133,6 +133,20 @@ script are the same, so make did not repeat them; the sign-off command's own
 ``equiv`` passed in r13. ``make flat-timing-tables FLAT_RUN=r12``, ``make
 cell-breakdown`` and ``make handoff`` ran in the same folder. The tables in the integration
 notes come from them.
+
+Run r14: the release bars with the tool: row
+--------------------------------------------
+
+Commit ``661ca3b`` adds one row to ``signoff/pending``, a ``tool:`` row for the
+drop at the receive macro's bars, which the sign-off command draws at one node
+joined to the bar centres. Run r14 is ``signoff run --release`` on each level
+at that commit, in r12's build folder, one after the other::
+
+   SIGNOFF PASS xtc_lane: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+   SIGNOFF PASS xtc_cluster: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+
+The project's checks were not run again in r14, since nothing that they read
+changed after r13.
 
 Not run
 -------

@@ -21,10 +21,19 @@ commit `fc2cbe9` into an empty build folder, gives SIGNOFF PASS for the lane
 layouts passes: flat timing in func, shift and capture at SS, TT and FF,
 clock insertion, scan shift, the four-state reset check, SLVT share, the
 per-bar drop at the receive macro and the equivalence of both routed netlists
-with their RTL. Release 1.0 (`doc/release.rst`) is commit `9b60623`, which
-changes no layout input of `fc2cbe9`: its `make signoff` with the release bars
-(run r13) judged r12's layouts again in r12's build folder and rebuilt none of
-them. Nothing stands in `signoff/pending`.
+with their RTL. Release 1.0 (`doc/release.rst`) is commit `661ca3b`, which
+changes no layout input of `fc2cbe9`. Its release bars were judged on r12's
+layouts in r12's build folder, where no layout stage was rebuilt: run r13 ran
+`make signoff` with the release bars at `9b60623`, and run r14 ran the sign-off
+command's release bars again at `661ca3b`, which adds the one row of
+`signoff/pending`. Both give SIGNOFF PASS at both levels.
+
+That row is a `tool:` row. The sign-off command draws the receive macro's
+current at one node joined to the centres of its supply bars, so it cannot
+show the drop with each slice of the macro drawing its own share. The
+project's `make vdda-bars` stands in: a resistor model of the straps over the
+macro, in which VDDA reads 1.74% and VSS 1.67% from the macro's current alone
+against 2.0% (run r12).
 
 RTL freeze is declared at commit `ce73e95`, the last commit that changed
 `rtl/`. From there on coverage is part of CI, and an RTL change needs a reason
@@ -126,7 +135,7 @@ FLAT_RUN=NAME` writes the macro interface and port budget tables,
 
 ## Open
 
-Nothing is pending. These are the known weaknesses:
+`signoff/pending` holds the `tool:` row above. These are the known weaknesses:
 
 - The half-cycle paths from the top's falling-edge sample registers are the
   design's tightest: +0.8 ps at SS in sign-off and +4.0 ps in flat timing
@@ -135,10 +144,8 @@ Nothing is pending. These are the known weaknesses:
 - The lane's timing views keep the data inputs' driving cell, which the views
   count into each input arc. Flat timing, which reads both routed netlists,
   is the check on the paths across the lane's edge, and it passes.
-- Sign-off draws the receive macro's current at one node joined to its bar
-  centres. The per-bar figures come from the project's own resistor model of
-  the straps over the macro, which leaves out the digital current on VSS
-  (see the specification, Power).
+- The per-bar model at the receive macro leaves out the digital current on
+  VSS (see the specification, Power).
 - The layout and sign-off time shift with `scan_en` held high. Its switch to
   capture is timed only by the project's flat timing in the capture
   constraints.
