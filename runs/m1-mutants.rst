@@ -32,7 +32,6 @@ machine that other runs shared::
 
    signoff run signoff/xtc_cluster.toml -j 3 --only lock,design,bench,mutants,coverage --out build/signoff/mut-ci
 
-   N/A   lock         there is no ../shared/lock, so nothing was compared
    PASS  design       14 of 14 items passed, 11 s
    PASS  bench        16 of 16 items passed, 250 s
    PASS  coverage     3 of 3 items passed, 260 s
@@ -42,7 +41,7 @@ machine that other runs shared::
 
 The second command is CI's cluster function step. It took 18.8 min here, with
 the checks running side by side. The lock check had nothing to compare in this
-build folder, which has no ``../shared/lock``.
+checkout, which has no locked limits beside it.
 
 .. list-table::
    :header-rows: 1

@@ -151,6 +151,6 @@ changed after r13.
 Not run
 -------
 
-The clean checkout of r12 held no ``../shared/lock``, so ``lock`` and
+The clean checkout of r12 had no locked limits beside it, so ``lock`` and
 ``record`` were first judged by r13. The probes of run p5 were not repeated on
 r12's layout.
