@@ -1,9 +1,12 @@
 # xtc_cluster, functional mode (ps, fF)
 
 # Clocks
-# clk enters at rx_refclk and reaches the tree through the receive macro's refclk to clk_out arc.
-# Should that arc not time or tree, the fallback is create_clock -name clk on u_rx/clk_out.
-create_clock -name clk -period 888 [get_ports rx_refclk]
+# The receive macro forwards rx_refclk at clk_out, so clk is generated there. Traced as one clock
+# from rx_refclk through the macro's arc, the tree's common part earned no reconvergence credit in
+# sign-off (run r12's hold reports), and every clk path paid the derates on about 300 ps of tree.
+# The macro's samples launch from rx_refclk itself.
+create_clock -name rx_refclk -period 888 [get_ports rx_refclk]
+create_generated_clock -name clk -source [get_ports rx_refclk] -divide_by 1 [get_pins u_rx/clk_out]
 create_clock -name ring_clk -period 4000 [get_ports ring_clk]
 set_clock_uncertainty -setup 27 [all_clocks]
 set_clock_uncertainty -hold 8 [all_clocks]

@@ -45,6 +45,7 @@ proc read_modes {} {
 }
 
 # Reconvergence credit
-# Sign-off's timer gives the routed cluster no clock reconvergence credit on paths whose clock
-# leaves carry extracted parasitics, so repair takes none either.
-sta::set_crpr_enabled 0
+# Sign-off credits the common part of two clock paths, up to 57 ps at SS inside one tree and 4.5 ps
+# at FF between the top's trees in shift (run r12's hold reports), so repair takes the same credit.
+# Without it, nearly every shift hop of the top took a delay cell.
+sta::set_crpr_enabled 1
