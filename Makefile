@@ -160,8 +160,8 @@ slvt-share: $(LANE_DIR)/placed.def $(CLUSTER_DIR)/placed.def
 # Routed netlists and chain orders for the checks on the layout. They can name copies of an earlier run.
 CLUSTER_FINAL_V ?= $(CLUSTER_DIR)/final.v
 LANE_FINAL_V ?= $(LANE_DIR)/final.v
-CLUSTER_CHAINS ?= $(CLUSTER_DIR)/reports/scan_chains.txt
-LANE_CHAINS ?= $(LANE_DIR)/reports/scan_chains.txt
+CLUSTER_CHAINS ?= $(CLUSTER_DIR)/reports/scan_chains_ordered.txt
+LANE_CHAINS ?= $(LANE_DIR)/reports/scan_chains_ordered.txt
 
 .PHONY: scan-shift-cluster-final xcheck-final
 
@@ -183,7 +183,8 @@ xcheck-final: $(CLUSTER_FINAL_V) $(LANE_FINAL_V)
 LAYOUT_THREADS ?= 8
 LANE_STAGE_ENV = $(LANE_ENV) LAYOUT_THREADS=$(LAYOUT_THREADS)
 LANE_LAYOUT_TCL = flow/xtc_lane.settings.tcl flow/xtc_lane.scenes.tcl flow/xtc_lane.insertion.tcl \
-  flow/xtc_lane.reports.tcl constraints/xtc_lane.func.sdc constraints/xtc_lane.shift.sdc tools/layout_hooks.tcl
+  flow/xtc_lane.reports.tcl constraints/xtc_lane.func.sdc constraints/xtc_lane.shift.sdc tools/layout_hooks.tcl \
+  flow/scan_hold.tcl
 
 .PHONY: cts-lane route-lane final-lane gds-lane views-lane scan-shift-lane-final
 
@@ -193,7 +194,7 @@ final-lane: $(LANE_DIR)/final.def
 gds-lane: $(LANE_DIR)/final.gds
 views-lane: $(LANE_DIR)/views/xtc_lane.lef
 
-$(LANE_DIR)/cts.digest: $(LANE_LAYOUT_TCL) flow/xtc_lane.cts.tcl FORCE
+$(LANE_DIR)/cts.digest: $(LANE_LAYOUT_TCL) flow/xtc_lane.cts.tcl flow/scan_order.tcl FORCE
 	$(write_digest)
 
 $(LANE_DIR)/cts.odb: $(LANE_DIR)/placed.def $(LANE_DIR)/cts.digest
@@ -251,7 +252,7 @@ $(LANE_DIR)/views/xtc_lane_ss.lib $(LANE_DIR)/views/xtc_lane_tt.lib $(LANE_DIR)/
 
 # Shift through every chain of the routed netlist, with its clock tree, gate copies and hold buffers
 scan-shift-lane-final: $(LANE_DIR)/final.def
-	python3 scripts/scan_shift.py --netlist $(LANE_DIR)/final.v --chains $(LANE_DIR)/reports/scan_chains.txt \
+	python3 scripts/scan_shift.py --netlist $(LANE_DIR)/final.v --chains $(LANE_CHAINS) \
 	  --clock clk --clock ring_clk --simulate "$(SIMULATE)" --work $(CHECKS_DIR)/scan_lane_final
 
 # Whole sign-off of the lane, from a rebuilt layout, and the project's own checks on it
@@ -271,7 +272,8 @@ CLUSTER_LAYOUT_TCL = flow/xtc_cluster.settings.tcl flow/xtc_cluster.scenes.tcl f
   flow/xtc_lane.reports.tcl constraints/xtc_cluster.func.sdc constraints/xtc_cluster.shift.sdc \
   views/rx_macro_ss.lib views/rx_macro_tt.lib views/rx_macro_ff.lib $(LANE_VIEWS)/xtc_lane.lef \
   $(LANE_VIEWS)/xtc_lane_ss.lib $(LANE_VIEWS)/xtc_lane_tt.lib $(LANE_VIEWS)/xtc_lane_ff.lib \
-  $(LANE_VIEWS)/clock_ss.txt $(LANE_VIEWS)/clock_tt.txt $(LANE_VIEWS)/clock_ff.txt tools/layout_hooks.tcl
+  $(LANE_VIEWS)/clock_ss.txt $(LANE_VIEWS)/clock_tt.txt $(LANE_VIEWS)/clock_ff.txt tools/layout_hooks.tcl \
+  flow/scan_hold.tcl
 
 .PHONY: cts-cluster route-cluster eco-cluster final-cluster gds-cluster
 
@@ -281,7 +283,7 @@ eco-cluster: $(CLUSTER_DIR)/eco.odb
 final-cluster: $(CLUSTER_DIR)/final.def
 gds-cluster: $(CLUSTER_DIR)/final.gds
 
-$(CLUSTER_DIR)/cts.digest: $(CLUSTER_LAYOUT_TCL) flow/xtc_cluster.cts.tcl FORCE
+$(CLUSTER_DIR)/cts.digest: $(CLUSTER_LAYOUT_TCL) flow/xtc_cluster.cts.tcl flow/scan_order.tcl flow/share_ties.tcl FORCE
 	$(write_digest)
 
 $(CLUSTER_DIR)/cts.odb: $(CLUSTER_DIR)/placed.def $(CLUSTER_DIR)/cts.digest

@@ -4,6 +4,8 @@ source $::env(LAYOUT_HOOKS)
 source flow/xtc_cluster.scenes.tcl
 source flow/xtc_cluster.insertion.tcl
 source flow/xtc_lane.reports.tcl
+source flow/scan_hold.tcl
+source flow/share_ties.tcl
 read_db $::env(RESULTS_DIR)/placed.odb
 
 # The constraints are read afresh, so the placement's estimated insertion is gone from here on.
@@ -619,16 +621,21 @@ close $out
 report_clock_skew -digits 1 > $report_dir/cts_skew.txt
 report_clock_skew -hold -digits 1 >> $report_dir/cts_skew.txt
 
+# Scan chains in tree order
+source flow/scan_order.tcl
+
 # Setup and hold repair at both corners in both modes
 # Slew and load are repaired on placement estimates, timing on global routes.
 estimate_parasitics -placement
 repair_design
+puts "ties: [share_ties $tie_reach $tie_fanout] tie cells shared"
 detailed_placement
 global_route
 estimate_parasitics -global_routing
 global_route -start_incremental
 repair_timing -setup -skip_pin_swap -setup_margin $setup_margin
 unset_dont_use [get_lib_cells $delay_cells]
+puts "scan hold: [repair_scan_hold $hold_margin] delay cells on scan inputs"
 repair_timing -hold -skip_pin_swap -hold_margin $hold_margin -max_buffer_percent $hold_buffer_percent
 set_dont_use [get_lib_cells $delay_cells]
 detailed_placement

@@ -4,6 +4,7 @@ source $::env(LAYOUT_HOOKS)
 source flow/xtc_cluster.scenes.tcl
 source flow/xtc_cluster.insertion.tcl
 source flow/xtc_lane.reports.tcl
+source flow/scan_hold.tcl
 read_db $::env(RESULTS_DIR)/cts.odb
 set clock_tree_built 1
 read_modes
@@ -66,6 +67,7 @@ report_scenes $report_dir/route_global_slack.txt
 global_route -start_incremental
 repair_timing -setup -skip_pin_swap -setup_margin $setup_margin
 unset_dont_use [get_lib_cells $delay_cells]
+puts "scan hold: [repair_scan_hold $hold_margin] delay cells on scan inputs"
 repair_timing -hold -skip_pin_swap -hold_margin $hold_margin -max_buffer_percent $hold_buffer_percent
 set_dont_use [get_lib_cells $delay_cells]
 detailed_placement

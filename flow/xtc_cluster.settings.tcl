@@ -144,13 +144,15 @@ set clock_target 400
 set lane_clock_delay 15
 set clock_root_delay_limit 24
 
+# Tie cells, shared by constant pins of one memory within this reach in um
+set tie_reach 10.0
+set tie_fanout 16
+
 # Repair after the clock tree
 set setup_margin 5.0
 set hold_margin 10.0
-# Without reconvergence credit nearly every scan hop misses hold by 10 to 40 ps, so hold repair may
-# add buffers up to half the cell count, and it may use the kit's delay cells, which the platform
-# bars with every fractional-drive cell, in hold repair alone. HB4xp67 gives about 36 ps at FF in
-# the area of a BUFx2.
+# Hold repair may use the kit's delay cells, which the platform bars with every fractional-drive
+# cell, in hold repair alone. HB4xp67 gives about 36 ps at FF in the area of a BUFx2.
 set hold_buffer_percent 50
 set delay_cells {HB1xp67_ASAP7_75t_* HB2xp67_ASAP7_75t_* HB3xp67_ASAP7_75t_* HB4xp67_ASAP7_75t_*}
 

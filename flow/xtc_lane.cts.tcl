@@ -4,6 +4,7 @@ source $::env(LAYOUT_HOOKS)
 source flow/xtc_lane.scenes.tcl
 source flow/xtc_lane.insertion.tcl
 source flow/xtc_lane.reports.tcl
+source flow/scan_hold.tcl
 read_db $::env(RESULTS_DIR)/placed.odb
 read_modes
 source $platform/setRC.tcl
@@ -334,11 +335,18 @@ close $out
 report_clock_skew -digits 1 > $report_dir/cts_skew.txt
 report_clock_skew -hold -digits 1 >> $report_dir/cts_skew.txt
 
+# Scan chains in tree order
+source flow/scan_order.tcl
+
 # Setup and hold repair at both corners in both modes
 # The hold margin covers the few picoseconds that flat timing of the cluster finds worse inside
-# the lane than the lane alone.
+# the lane than the lane alone. The kit's delay cells serve the scan inputs alone.
 repair_design
 repair_timing -setup -skip_pin_swap -setup_margin $setup_margin
+set scan_delay_cells [get_lib_cells {HB1xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R HB3xp67_ASAP7_75t_R HB4xp67_ASAP7_75t_R}]
+unset_dont_use $scan_delay_cells
+puts "scan hold: [repair_scan_hold $hold_margin] delay cells on scan inputs"
+set_dont_use $scan_delay_cells
 repair_timing -hold -skip_pin_swap -hold_margin $hold_margin
 detailed_placement
 

@@ -33,7 +33,7 @@ INSERTED = [
     (re.compile(r"clkbuf_\S+"), "clock"),
     (re.compile(r"eco_clock_delay_\d+"), "clock"),
     (GATE_COPY, "clock"),
-    (re.compile(r"hold\d+"), "hold"),
+    (re.compile(r"(scan_)?hold\d+"), "hold"),
     (re.compile(r"(rebuffer|split|load_slew|max_cap|max_length|wire)\d+"), "repair"),
     (re.compile(r"(scan_en|test_mode)_(buffer|group)\d+"), "test"),
     (re.compile(r"eco_(scan_enable|test_mode|gate_enable)_\d+"), "test"),
