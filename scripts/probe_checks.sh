@@ -73,7 +73,7 @@ import sys
 
 source, target, instance, count = sys.argv[1], sys.argv[2], sys.argv[3], int(sys.argv[4])
 text = open(source).read()
-match = re.search(rf"^ \w+ {re.escape(instance)}\s+\(.*?\);", text, re.M | re.S)
+match = re.search(rf"^\s*\w+ {re.escape(instance)}\s+\(.*?\);", text, re.M | re.S)
 if not match:
     sys.exit(f"no instance {instance} in {source}")
 clock = re.search(r"\.CLK\(([^()]+?)\s*\)", match.group(0))
@@ -98,11 +98,21 @@ flat_folder() {
 }
 
 # Clock insertion
-# A sample capture register two hold buffers late, then a rising-edge register four late.
+# The first falling-edge sample register on the clk tree two hold buffers late, then a rising-edge
+# register of that tree four late: insertion_probe NAME COUNT QUERY... -- PATTERN...
 insertion_probe() {
-  local name=$1 instance=$2 count=$3
-  shift 3
-  local folder=$work/$name
+  local name=$1 count=$2
+  shift 2
+  local query=()
+  while [ "$1" != "--" ]; do
+    query+=("$1")
+    shift
+  done
+  shift
+  local folder=$work/$name instance
+  instance=$(python3 scripts/probe_query.py clock-register --netlist "$cluster/final.v" --root u_rx/clk_out "${query[@]}") \
+    || exit 1
+  echo "probe $name: $count delay cells before $instance/CLK"
   flat_folder "$folder"
   delay_clock_pin "$cluster/final.v" "$folder/final.v" "$instance" "$count" || exit 1
   changed "$cluster/final.v" "$folder/final.v"
@@ -112,12 +122,12 @@ insertion_probe() {
 }
 
 if wanted clock-insertion-sample; then
-  insertion_probe clock-insertion-sample '\sample_valid[3]$_DFF_N_' 2 \
+  insertion_probe clock-insertion-sample 2 --edge falling -- \
     '^clk insertion [0-9.]+ ps at the sample capture register .* over the 452 ps'
 fi
 
 if wanted clock-insertion-limit; then
-  insertion_probe clock-insertion-limit '\u_xsearch.aggressor[0]$_DFFE_PP_' 4 \
+  insertion_probe clock-insertion-limit 4 --edge rising --name 'u_xsearch.aggressor[0]' -- \
     '^clk insertion [0-9.]+ ps at .* over 595 ps' '^clk skew [0-9.]+ ps across the levels, over 100 ps'
 fi
 
@@ -130,7 +140,10 @@ import re
 import sys
 
 text = open(sys.argv[1]).read()
-start = text.index(" xtc_lane u_lane3 (")
+lane = re.search(r"^\s*xtc_lane\s+u_lane3\s*\(", text, re.M)
+if not lane:
+    sys.exit("no instance u_lane3 of xtc_lane in " + sys.argv[1])
+start = lane.start()
 end = text.index(");", start)
 lane, count = re.subn(r"\.rx_valid\([^()]*\)", ".rx_valid(1'b0)", text[start:end])
 if count != 1:
@@ -211,8 +224,14 @@ import sys
 
 text = open(sys.argv[1]).read()
 width = int(re.search(r"^DIEAREA \( 0 0 \) \( (\d+) \d+ \)", text, re.M).group(1))
-start = text.index("    - ring_clk + NET ring_clk")
+pin = re.search(r"^\s*- ring_clk \+ NET ring_clk\b", text, re.M)
+if not pin:
+    sys.exit("no pin ring_clk in " + sys.argv[1])
+start = pin.start()
 end = text.index(";", start)
+west = re.search(r"PLACED \( (\d+) ", text[start:end])
+if not west or int(west.group(1)) > width // 4:
+    sys.exit("ring_clk is not on the west edge, so moving it east shows nothing")
 pin, count = re.subn(r"PLACED \( (\d+) (\d+) \)", lambda match: f"PLACED ( {width - int(match.group(1))} {match.group(2)} )",
                      text[start:end])
 if count != 1:
@@ -229,7 +248,18 @@ fi
 if wanted check-cluster-floorplan; then
   folder=$work/check-cluster-floorplan
   mkdir -p "$folder"
-  sed 's/^\(    - u_rx rx_macro + FIXED ( [0-9]* [0-9]* )\) N /\1 FS /' "$cluster/placed.def" > "$folder/placed.def"
+  python3 - "$cluster/placed.def" "$folder/placed.def" <<'EOF' || exit 1
+import re
+import sys
+
+text = open(sys.argv[1]).read()
+mirrored = {"N": "FS", "FS": "N", "S": "FN", "FN": "S"}
+text, count = re.subn(r"^(\s*- u_rx rx_macro \+ (?:FIXED|PLACED) \( -?\d+ -?\d+ \) )(N|FS|S|FN)\b",
+                      lambda match: match.group(1) + mirrored[match.group(2)], text, flags=re.M)
+if count != 1:
+    sys.exit("no placed receive macro u_rx in " + sys.argv[1])
+open(sys.argv[2], "w").write(text)
+EOF
   changed "$cluster/placed.def" "$folder/placed.def"
   probe check-cluster-floorplan "$folder/check.log" '^FAIL  receive macro' '^floorplan check failed' -- \
     python3 scripts/check_cluster_floorplan.py --def "$folder/placed.def" \
@@ -265,6 +295,10 @@ fi
 if wanted cell-breakdown; then
   folder=$work/cell-breakdown
   mkdir -p "$folder"
+  if ! grep -q '^inst hold[0-9]* ' "$cells/xtc_lane/final.txt"; then
+    echo "no hold buffer in $cells/xtc_lane/final.txt"
+    exit 1
+  fi
   sed '0,/^inst hold[0-9]* /s//inst eco_patch_1 /' "$cells/xtc_lane/final.txt" > "$folder/final.txt"
   changed "$cells/xtc_lane/final.txt" "$folder/final.txt"
   stages=()
@@ -276,13 +310,14 @@ if wanted cell-breakdown; then
     --stage final="$folder/final.txt" --out "$folder/xtc_lane.txt"
 fi
 
-# Equivalence of the routed lane: an AND2 on an LMS coefficient's input swapped for an OR2
+# Equivalence of the routed lane: the AND2 before the lowest LMS coefficient bit that has one made an OR2
 # The check writes its work beside the netlist and refuses paths through links, so the folder is resolved.
 if wanted equiv-lane-final; then
   folder=$work/equiv-lane-final
   rm -rf "$folder"
   mkdir -p "$folder"
-  sed 's/^ AND2x2_ASAP7_75t_R _27612_ (/ OR2x2_ASAP7_75t_R _27612_ (/' "$lane/final.v" > "$folder/final.v"
+  python3 scripts/probe_query.py swap-register-gate --netlist "$lane/final.v" --register u_lms.coefficient \
+    --cell AND2 --to OR2 --out "$folder/final.v" || exit 1
   changed "$lane/final.v" "$folder/final.v"
   cp -r "$lane/stages" "$folder/stages"
   probe equiv-lane-final "$folder/check.log" "$EQUIV_DIFFERS" -- \
