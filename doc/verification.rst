@@ -355,36 +355,45 @@ capture with a 2.0 ns budget on ``scan_en`` (setup -1258.0 ps at SS on r10's
 layout). ``vdda-bars`` failed on r10's own layout (the macro's VSS bars at
 6.49%, trial t1) and on a copy of the bump map with three of the four VDDA
 bumps taken out, which left slices 1 to 3 with no fed strap. The rest
-were probed in run p5 on copies of run r10's routed build. ``make
-probe-checks`` (``scripts/probe_checks.sh``) writes each bad input under
-``build/probes/``, runs the check's own command on it and fails unless the
-check exits non-zero with the message below. It needs a routed build, so it
-runs neither in CI nor in ``make signoff``.
+were probed in run p5 on copies of run r10's routed build, and again in run
+p6 on copies of run r12's. ``make probe-checks``
+(``scripts/probe_checks.sh``) writes each bad input under ``build/probes/``,
+runs the check's own command on it and fails unless the check exits non-zero
+with the message below. It needs a routed build, so it runs neither in CI nor
+in ``make signoff``.
+
+Each probe finds the object that it spoils in the layout it is given, so it
+runs on any routed build. In the netlists ``scripts/probe_query.py`` traces
+a register's clock pin back through the tree to its root, and finds the gate
+that drives a register's D input. The DEF probes find their pin or macro by
+name. When a query finds nothing, the driver stops with a message before any
+check runs.
 
 .. list-table::
    :header-rows: 1
 
    * - Target
      - Bad input
-     - Message in run p5
+     - Message in run p6
    * - ``clock-insertion``
-     - the top's netlist with two HB4xp67 delay cells between ``clk`` and the
-       clock pin of ``sample_valid[3]``, a falling-edge sample capture
-       register
-     - ``clk insertion 583.1 ps at the sample capture register
-       sample_valid[3]$_DFF_N_/CLK, over the 452 ps that its hold allows``
-       and ``clk skew 196.8 ps across the levels, over 100 ps``
+     - the top's netlist with two HB4xp67 delay cells before the clock pin
+       of the first falling-edge sample capture register on the tree of
+       ``u_rx/clk_out`` (``sample_valid[0]``)
+     - ``clk insertion 583.0 ps at the sample capture register
+       sample_valid[0]$_DFF_N_/CLK, over the 452 ps that its hold allows``
+       and ``clk skew 197.1 ps across the levels, over 100 ps``
    * - ``clock-insertion``
      - four delay cells before the clock pin of
-       ``u_xsearch.aggressor[0]``, a rising-edge register
-     - ``clk insertion 709.3 ps at u_xsearch.aggressor[0]$_DFFE_PP_/CLK, over
+       ``u_xsearch.aggressor[0]``, which must be a rising-edge register on
+       the same tree
+     - ``clk insertion 709.0 ps at u_xsearch.aggressor[0]$_DFFE_PP_/CLK, over
        595 ps`` and ``clk skew 323.1 ps across the levels, over 100 ps``
    * - ``flat-timing``
      - the top's netlist with ``u_lane3/rx_valid`` tied low
      - ``FLAT FAIL: no smp_valid capture in u_lane3 in func_ss``, and the
        same at TT and FF
    * - ``flat-timing-tables``
-     - r10's func dump without lane 2's ``smp_valid`` captures at TT
+     - the func dump without lane 2's ``smp_valid`` captures at TT
      - ``FLAT TABLES FAIL: no capture in [('func_tt', 'u_lane2',
        'smp_valid')]``
    * - ``flat-timing-tables``
@@ -394,7 +403,7 @@ runs neither in CI nor in ``make signoff``.
    * - ``slvt-share-final``
      - the lane's final DEF with every other RVT cell renamed to its SLVT twin
      - ``FAIL  xtc_lane: SLVT 45.7% of 27597 cells, limit 32%`` and ``FAIL
-       cluster: SLVT 39.8% of 138095 cells, limit 32%``
+       cluster: SLVT 39.9% of 138131 cells, limit 32%``
    * - ``check-floorplan``
      - the placed lane with ``ring_clk`` moved from the west edge to the east
      - ``FAIL  pin sides: 397 pins, ring_clk on east M4``
@@ -403,8 +412,9 @@ runs neither in CI nor in ``make signoff``.
      - ``FAIL  receive macro: at (25.44, 0.0), +0.084 um from the die's
        centre line``
    * - ``equiv-lane-final``
-     - the routed lane with the AND2 before ``u_lms.coefficient[2]`` swapped
-       for an OR2
+     - the routed lane with an AND2 swapped for an OR2, the one before the
+       lowest bit of ``u_lms.coefficient`` whose D input an AND2 drives
+       (``u_lms.coefficient[1]``)
      - ``equivalence check of the routed xtc_lane: exit 1, no proof``, the
        tool's answer being not equivalent
    * - ``check-views``
@@ -414,9 +424,10 @@ runs neither in CI nor in ``make signoff``.
      - the final lane's dump with a hold buffer renamed ``eco_patch_1``
      - ``cell breakdown: final: 1 instances match no rule``
 
-Apart from the delayed pin, the insertion tables of both probes were r10's,
-and the flat slacks moved by 0.1 ps at most (setup +4.2 ps at SS, hold
-+12.2 ps at FF), so each message comes from the bad input alone. In the first
-probe the 595 ps rule stayed quiet, and in the second the 452 ps rule did,
-because it bounds the sample capture registers alone. ``equiv-cluster-final`` runs the same
-script as the lane's target and was not probed by itself.
+In run p5, on r10's layout, the insertion tables of both probes were r10's
+apart from the delayed pin, and the flat slacks moved by 0.1 ps at most
+(setup +4.2 ps at SS, hold +12.2 ps at FF), so each message comes from the
+bad input alone. In both runs the 595 ps rule stayed quiet in the first
+probe, and the 452 ps rule in the second, because it bounds the sample
+capture registers alone. ``equiv-cluster-final`` runs the same script as the
+lane's target and was not probed by itself.

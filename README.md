@@ -149,5 +149,3 @@ FLAT_RUN=NAME` writes the macro interface and port budget tables,
 - The layout and sign-off time shift with `scan_en` held high. Its switch to
   capture is timed only by the project's flat timing in the capture
   constraints.
-- `make probe-checks` (run p5) uses instance names of run r10's layout, and
-  stops with an error where a rebuilt layout renamed one.
