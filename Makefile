@@ -393,4 +393,5 @@ probe-checks:
 include timing.mk
 include handoff.mk
 include cells.mk
+include causes.mk
 include tools/equiv.mk
