@@ -256,7 +256,7 @@ from p3 on use that RTL, and coverage is part of CI from this point.
      - as r12
      - :doc:`r12-release`
    * - p6
-     - a423d82, on r12's build
+     - e3d6dba, on r12's build
      - lane, cluster
      - the probes of p5 with their objects found by query on the layout given: 11 probes, each failing with its own message
      - n/a

@@ -23,8 +23,28 @@ function, so most hops share nearly all of their clock path. The derates of
 the shift constraints still open about 57 ps between the capture's late and
 the launch's early arrival at shift_ff, and the layout stages time without
 reconvergence credit (``flow/xtc_cluster.scenes.tcl``), so each of these hops
-reads as a hold violation and takes one or two delay cells. With credit, as
-sign-off reads it, nearly all of that spread comes back.
+reads as a hold violation and takes one or two delay cells. With credit,
+nearly all of that spread comes back.
+
+Sign-off, however, gave the credit in shift and on ``ring_clk`` only. Its hold
+reports of r12 show 0 ps of credit on every path of ``clk`` in func, also
+between two registers on one leaf, while shift paths inside one tree get 45 to
+54 ps at FF and ``ring_clk`` paths 20 to 35 ps. ``clk`` was created at
+``rx_refclk`` and traced through the receive macro's ``refclk`` to ``clk_out``
+arc, and the timer finds no common path through that arc. The SI pins are timed
+in func as well, since holding ``scan_en`` low does not remove their checks, so
+the padding on the ``clk`` tree's hops was needed by sign-off in func, at about
+48 ps a hop. The hop ``u_history.aligned[279]`` to ``aligned[270]`` on one
+``clk`` leaf reads -16.3 ps at func FF in sign-off's own timer without its HB3
+cell, and +29.5 ps in the router with credit.
+
+The cure is in the constraints, not in the flow. With ``clk`` generated at
+``u_rx/clk_out`` from ``rx_refclk`` (commit 9be03e5), sign-off credits the
+common tree. Its timing checks on r12's layout (``signoff run ... --only
+slack,clocks,sdc,constrained,crossings,exceptions``, run c1 too) then pass with
+setup +23.2 ps at SS, where r12 read +0.8 ps, and hold +16.9 ps, and ``clk``
+paths get 20 to 57 ps of credit. Only then may the layout stages take the
+credit too.
 
 =================================  =====  ======  =====  ======  ======  ===========  ==========
 class (shift_ff)                   hops   w/hold  cells  skew    credit  min slack    min slack
@@ -57,7 +77,7 @@ Functional setup through these cells
 ------------------------------------
 
 The worst functional setup paths at func_ss through a shift-path hold cell,
-with credit (as sign-off reads them) and without:
+with credit and without (sign-off read them without, as above):
 
 =========  ==========  ==================================================================
 credit on  credit off  path
@@ -120,4 +140,5 @@ need. The rule behind the ``wire`` prefix is read from the stage in which those
 buffers appear, since the logs do not split the design repair's count by rule.
 The crossbar is recognized by its registers and its lane pins, because its
 gates were flattened into unnamed cells. The tie sharing is a greedy count and
-ignores routing. Nothing was rebuilt, and no sign-off check was run.
+ignores routing. Nothing was rebuilt. The only sign-off checks run are the
+timing groups on r12's layout named above.

@@ -1,7 +1,7 @@
 Run p6: the check probes on r12's layouts
 =========================================
 
-``make probe-checks FLAT_THREADS=3 EQUIV_THREADS=3`` at commit ``a423d82``, in
+``make probe-checks FLAT_THREADS=3 EQUIV_THREADS=3`` at commit ``e3d6dba``, in
 a build folder holding a full copy of run r12's build. The whole run took
 10 min 13 s, most of it in the two insertion sessions (220 s and 256 s) and
 the equivalence check (79 s), at three threads or fewer.
