@@ -315,8 +315,13 @@ foreach scene $scene_names {
     }
   }
 }
-foreach clock [all_clocks] {
-  set name [get_name $clock]
+# rx_refclk reaches the lanes only as clk, which is generated from it at the macro's clk_out.
+set lane_clocks [expr {$mode eq "func" ? {clk ring_clk} : {scan_clk}}]
+foreach name $lane_clocks {
+  set clock [get_clocks $name]
+  if {$clock eq ""} {
+    give_up "the $mode constraints have no clock $name"
+  }
   set registers {}
   foreach pin [all_registers -rise_clock $clock -edge_triggered -clock_pins] {
     set cell [get_cells -of_objects $pin]
