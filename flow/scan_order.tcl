@@ -220,24 +220,20 @@ foreach chain $placed_chains {
     dict lappend groups [list $edge [lindex $path 0]] [list $flop $path [scan_location $flop]]
   }
 
-  # Falling edge first, then the trees, the one that the falling-edge flops share first, else
-  # the tree of the stitch's first flop, whose scan_in timing the port budgets were set for
+  # Falling edge first, then the trees, the tree of the stitch's last flop last. The chain's
+  # scan_out then keeps the clock that its port budget was set for, and where it ends on clk, the
+  # crossing between the trees runs into clk, the earlier tree in shift.
   set keys [lsort -index 1 [dict keys $groups]]
-  set first_tree [lindex [clock_path [[lindex $flops 0] findITerm CLK]] 0]
-  foreach key $keys {
-    if {[lindex $key 0] eq "falling"} {
-      set first_tree [lindex $key 1]
-    }
-  }
+  set last_tree [lindex [clock_path [[lindex $flops end] findITerm CLK]] 0]
   set ordered_keys {}
   foreach key $keys {
     if {[lindex $key 0] eq "falling"} { lappend ordered_keys $key }
   }
   foreach key $keys {
-    if {[lindex $key 0] eq "rising" && [lindex $key 1] eq $first_tree} { lappend ordered_keys $key }
+    if {[lindex $key 0] eq "rising" && [lindex $key 1] ne $last_tree} { lappend ordered_keys $key }
   }
   foreach key $keys {
-    if {[lindex $key 0] eq "rising" && [lindex $key 1] ne $first_tree} { lappend ordered_keys $key }
+    if {[lindex $key 0] eq "rising" && [lindex $key 1] eq $last_tree} { lappend ordered_keys $key }
   }
   set cursor [scan_location [lindex $flops 0]]
   set ordered {}
@@ -246,7 +242,12 @@ foreach chain $placed_chains {
     set root [lindex $members 0 1 0]
     lappend ordered {*}[walk_tree [list $root] $members cursor]
   }
-  incr crossings [expr {[llength [lsort -unique [lmap key $ordered_keys { lindex $key 1 }]]] - 1}]
+  set trees [lmap key $ordered_keys { lindex $key 1 }]
+  for {set index 1} {$index < [llength $trees]} {incr index} {
+    if {[lindex $trees $index] ne [lindex $trees $index-1]} {
+      incr crossings
+    }
+  }
 
   # A chain must not end on a synchronizer's first stage, so the last flop that is none moves to
   # the end.
