@@ -225,3 +225,69 @@ r5 was built, with cases worked on r4's reports and on r5's trial placements.
      - low
      - Corrected, and the figures name the run r5 record.
      - Text only.
+   * - 22
+     - The plan for release 1.1 took reconvergence credit in the layout
+       stages because sign-off gives it in shift. In func sign-off gave none
+       on ``clk``, even between two registers of one leaf: the hop
+       ``u_history.aligned[279]`` to ``aligned[270]`` read -16.3 ps at FF
+       without its delay cell, where the router with credit read +29.5 ps.
+       SI pins are timed in func too, so every ``clk`` hop would have been
+       under-repaired by up to about 48 ps.
+     - serious
+     - ``clk`` is generated at ``u_rx/clk_out`` from a clock on
+       ``rx_refclk`` (Macro interface), and sign-off then credits the common
+       tree. Only with that change do the layout stages take the credit.
+     - Sign-off's timing checks on r12's layout with the new constraints
+       (run c1): setup +23.2 ps, hold +16.9 ps, 20 to 57 ps of credit on
+       ``clk`` paths. Whole sign-off of the rebuilt layout: see
+       ``runs/README.rst``.
+   * - 23
+     - The timing ECO after routing delays some ``clk`` leaves by up to six
+       delay cells (about 57 ps at FF), after the chain order and its hold
+       repair were decided, so a hop into such a leaf loses that much hold.
+     - serious
+     - The ECO's repair on extracted wires repairs hold in every scene after
+       its clock cells, as before. The scan inputs' own pass does not run
+       there, so a delay cell it adds can sit ahead of a functional fork;
+       those cells are counted by ``make cell-breakdown``.
+     - Sign-off hold in shift and func of the rebuilt layout, and the count
+       of shift-path hold cells that also feed logic (see
+       ``runs/README.rst``).
+   * - 24
+     - A lockup latch on a chain's last hop releases at the falling edge in
+       func, about 100 ps past the 444 ps ``scan_out`` budget, and races the
+       next cluster's falling-edge head in a joined chain.
+     - serious
+     - No lockup latch is used (Scan and clock gating).
+     - Text only.
+   * - 25
+     - The planned order (falling edge, ``clk``, ``ring_clk``) crosses from
+       ``clk`` into ``ring_clk``, the later tree in shift: -49.3 ps at FF on
+       ``status_hold[267]`` to ``status_copy[257]`` without delay, against
+       -1.0 ps the other way. It also ended the lanes' chains on ``ring_clk``,
+       whose ``scan_out`` paths then missed the 888 ps crossing bound by up
+       to 32.7 ps at the tree stage (run t4).
+     - major
+     - The tree of the stitch's last flop comes last, so a chain that ends on
+       ``clk`` crosses from ``ring_clk`` into ``clk`` (Scan and clock gating).
+     - Sign-off slack of the rebuilt layouts (see ``runs/README.rst``).
+   * - 26
+     - With falling-edge flops heading a chain, the last of them and the
+       first rising-edge flop load the same bit, and the falling-edge flop's
+       captured value is overwritten at the first falling edge of the unload
+       before the rising-edge flop takes it. One sample capture register per
+       such chain is neither controllable nor observable on its own. This
+       holds since release 1.0.
+     - moderate
+     - Open. A latch transparent while the clock is high between the two
+       flops would restore both, at one more shift cycle for those chains
+       and a latch model in the scan shift check.
+     - Not covered.
+   * - 27
+     - The rule that a chain may not end on a synchronizer's first stage
+       swapped the last two flops repeatedly, so a chain ending on two first
+       stages lost one and held the other twice.
+     - minor
+     - The last flop that is no first stage moves to the end, and each
+       chain's members are compared with the stitch's after the order.
+     - ``flow/scan_order.tcl`` stops on a lost or repeated flop.

@@ -157,7 +157,10 @@ Clocks
 tree, at the centre of the macro's north edge. The wire takes 10.6 ps and the
 macro's arc about 20 ps at every corner, so ``u_rx/clk_out`` sees the edge
 about 31 ps after the port (an estimate, since the arc is the macro's own
-view). ``ring_clk`` and ``scan_clk`` have trees of their
+view). In the functional constraints the port carries the clock ``rx_refclk``
+and ``clk`` is generated from it at ``u_rx/clk_out``, from release 1.1 on. The
+chip's constraints should define the two the same way, or the common tree of
+``clk`` earns no reconvergence credit. ``ring_clk`` and ``scan_clk`` have trees of their
 own from their ports, and in shift both trees carry ``scan_clk`` through the
 clock muxes in the top.
 
@@ -277,8 +280,11 @@ third set of constraints, ``sdc/xtc_cluster.capture.sdc``.
      - 734 or 735
 
 A load therefore takes 1268 shift cycles. Each flop inverts the data that it
-passes on, so patterns need the chain orders (``reports/scan_chains.txt`` of
-each level), which are not part of the hand-off views.
+passes on, so patterns need the chain orders (``reports/scan_chains_ordered.txt``
+of each level), which are not part of the hand-off views. From release 1.1 the
+chains keep their flops, ports and lengths but are ordered along the clock
+trees (see the specification, Scan and clock gating), so patterns made for
+release 1.0's order do not apply.
 
 Resets
 ------
@@ -456,8 +462,9 @@ Lane scan chains
 Every flop is a scan flop (``SDFHx*`` on the rising edge, ``SDFLx*`` on the
 falling edge). The lane has four chains, from ``scan_in[i]`` to ``scan_out[i]``,
 of equal length within one flop, stitched by location in four columns of equal
-flop count. Each chain starts with its falling-edge sample registers near the
-south edge and ends near the north edge, and none ends on a synchronizer's
-first stage. ``SDFHx*`` and ``SDFLx*`` have only an inverted output, so a chain
+flop count after the first placement and ordered along the lane's two clock
+trees once they are built. Each chain starts with its falling-edge sample
+registers and ends on the tree of the flop that the stitch put last, near the
+north edge, and none ends on a synchronizer's first stage. ``SDFHx*`` and ``SDFLx*`` have only an inverted output, so a chain
 inverts at every flop and at any inverter that placement put between two flops.
-The order of each chain is written to ``build/xtc_lane/reports/scan_chains.txt``.
+The order of each chain is written to ``build/xtc_lane/reports/scan_chains_ordered.txt``.

@@ -502,9 +502,13 @@ arrival and the falling one as the early one. The arc through ``clk_out`` then
 lies on the capture side only. The three views hold the same numbers, so the
 constraints derate the macro by 10% as a typical-only view. The early launch
 then drops to 72 ps and the capture arc grows to 22 ps, and hold needs
-L <= 452 ps, about 3 ps tighter than the figure above. For the same reason the clock is created on the port
-``rx_refclk`` and not on ``u_rx/clk_out``, which would leave the sample
-launches unclocked.
+L <= 452 ps, about 3 ps tighter than the figure above. For the same reason a
+clock (``rx_refclk``) is created on the port, and ``clk`` is generated from it
+at ``u_rx/clk_out``, so that the sample launches keep a clock. Created on the
+port and traced through the macro's arc, ``clk`` got no clock reconvergence
+credit in sign-off, and every ``clk`` path paid the derates on the whole shared
+tree, about 48 ps at FF between two registers on one leaf (run c1). As a
+generated clock it gets the credit.
 
 In scan test ``rx_refclk`` is held low (see Scan test), so ``clk_out`` stands
 still and ``smp_data`` and ``smp_valid`` keep the values they had. The capture
@@ -699,9 +703,25 @@ Scan and clock gating
 ---------------------
 
 Full scan uses ``SDFHx*`` and ``SDFLx*`` flops, swapped in after the floorplan
-and stitched by location. A lane has 4 chains and the top 20 ports, 16 of them
-passed to the lanes and 4 for its own chains. Falling-edge registers head their
-chains. Clock gates (``ICGx1`` behind ``xtc_clock_gate``) take ``scan_en`` as
+and stitched by location after the first global placement, which fixes each
+chain's flops, ports and length. A lane has 4 chains and the top 20 ports, 16
+of them passed to the lanes and 4 for its own chains. Falling-edge registers
+head their chains.
+
+Once the clock trees are built, each chain is ordered again along them
+(``flow/scan_order.tcl``): the falling-edge flops first, then the flops of one
+tree and then of the other, each tree walked depth first with the nearest
+branch next, and the tree of the chain's last flop last, so that ``scan_out``
+keeps the clock its budget was set for. A shift hop then runs between flops of
+one leaf or of neighbouring leaves, whose common tree earns the reconvergence
+credit, and a chain changes tree at most twice. Where a chain ends on ``clk``,
+its crossing runs from the ``ring_clk`` tree into the ``clk`` tree, which is the
+earlier one in shift. No lockup latch is used: a crossing costs a delay cell or
+two, a latch on the last hop would break the ``scan_out`` budget in func, and
+the scan shift check does not model latches. Hold repair on a shift hop puts its
+delay cells in front of the SI pin alone, after the flop's output forks to its
+functional loads. The order used is written to
+``reports/scan_chains_ordered.txt`` of each level. Clock gates (``ICGx1`` behind ``xtc_clock_gate``) take ``scan_en`` as
 test enable. They gate the LMS accumulators, the search units and the
 configuration banks.
 
