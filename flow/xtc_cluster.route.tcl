@@ -68,7 +68,7 @@ global_route -start_incremental
 repair_timing -setup -skip_pin_swap -setup_margin $setup_margin
 unset_dont_use [get_lib_cells $delay_cells]
 puts "scan hold: [repair_scan_hold $hold_margin] delay cells on scan inputs"
-repair_timing -hold -skip_pin_swap -hold_margin $hold_margin -max_buffer_percent $hold_buffer_percent
+repair_hold $hold_margin -max_buffer_percent $hold_buffer_percent
 set_dont_use [get_lib_cells $delay_cells]
 detailed_placement
 global_route -end_incremental

@@ -347,7 +347,7 @@ set scan_delay_cells [get_lib_cells {HB1xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R HB3
 unset_dont_use $scan_delay_cells
 puts "scan hold: [repair_scan_hold $hold_margin] delay cells on scan inputs"
 set_dont_use $scan_delay_cells
-repair_timing -hold -skip_pin_swap -hold_margin $hold_margin
+repair_hold $hold_margin
 detailed_placement
 
 # Checks
