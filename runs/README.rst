@@ -266,3 +266,58 @@ from p3 on use that RTL, and coverage is part of CI from this point.
      - n/a
      - n/a
      - :doc:`p6-check-probes`
+   * - c1
+     - 9be03e5, on r12's build
+     - cluster
+     - cause tables of r12's hold, repair and tie cells; sign-off's timing checks on r12's layout with ``clk`` generated at the macro's ``clk_out``: setup +23.2 ps, hold +16.9 ps
+     - +23.2
+     - 0
+     - +16.9
+     - n/a
+     - n/a
+     - top 27,743 cells (r12)
+     - :doc:`c1-causes`
+   * - t2
+     - 8ea1317, on r12's placement
+     - cluster
+     - clock tree stage with credit and the chains in tree order: 21,142 cells, 1,599 hold cells
+     - -54.9
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - top 21,142 cells
+     - :doc:`t5-scan-order`
+   * - t3
+     - 8ea1317
+     - cluster
+     - clock tree stage; ties shared at placement split again by the tree stage's design repair
+     - -33.5
+     - -180.1
+     - +18.1
+     - n/a
+     - n/a
+     - top 21,390 cells
+     - :doc:`t5-scan-order`
+   * - t4
+     - 0d03b4b
+     - lane, cluster
+     - lane routed; cluster to the tree stage, where the lanes' ``scan_out`` paths ending on ``ring_clk`` missed the crossing bound by 32.7 ps; stopped
+     - -60.1
+     - -498.1
+     - +19.7
+     - n/a
+     - n/a
+     - top 21,592 cells at the tree stage
+     - :doc:`t5-scan-order`
+   * - t5
+     - b512b33
+     - lane, cluster
+     - lane routed (+23.3 / +12.4 ps, scan shift passes); cluster routed, then stopped in the ECO after the router padded ends that met hold with 5,510 buffers
+     - +3.5
+     - 0
+     - +7.7
+     - 0
+     - 0
+     - top 25,147 cells routed, 4,875 hold
+     - :doc:`t5-scan-order`
