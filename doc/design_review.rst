@@ -268,8 +268,10 @@ r5 was built, with cases worked on r4's reports and on r5's trial placements.
        whose ``scan_out`` paths then missed the 888 ps crossing bound by up
        to 32.7 ps at the tree stage (run t4).
      - major
-     - The tree of the stitch's last flop comes last, so a chain that ends on
-       ``clk`` crosses from ``ring_clk`` into ``clk`` (Scan and clock gating).
+     - The ``clk`` tree comes last, so every chain ends on ``clk``, on which
+       ``scan_out`` is timed, and crosses from ``ring_clk`` into ``clk`` (Scan
+       and clock gating). A chain of the top that the stitch had ended on
+       ``ring_clk`` gave an unlisted crossing into ``scan_out[16]`` in run r15.
      - Sign-off slack of the rebuilt layouts (see ``runs/README.rst``).
    * - 26
      - With falling-edge flops heading a chain, the last of them and the

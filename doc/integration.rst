@@ -464,7 +464,7 @@ falling edge). The lane has four chains, from ``scan_in[i]`` to ``scan_out[i]``,
 of equal length within one flop, stitched by location in four columns of equal
 flop count after the first placement and ordered along the lane's two clock
 trees once they are built. Each chain starts with its falling-edge sample
-registers and ends on the tree of the flop that the stitch put last, near the
-north edge, and none ends on a synchronizer's first stage. ``SDFHx*`` and ``SDFLx*`` have only an inverted output, so a chain
+registers and ends on the ``clk`` tree, near the north edge, and none ends on a
+synchronizer's first stage. ``SDFHx*`` and ``SDFLx*`` have only an inverted output, so a chain
 inverts at every flop and at any inverter that placement put between two flops.
 The order of each chain is written to ``build/xtc_lane/reports/scan_chains_ordered.txt``.

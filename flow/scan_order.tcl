@@ -190,6 +190,29 @@ proc read_chains {path} {
 }
 
 set placed_chains [read_chains $::env(REPORTS_DIR)/scan_chains.txt]
+
+# Tree of the scan outputs
+# scan_out is timed on clk in func, so every chain ends on the clk tree: the tree of the
+# falling-edge sample registers, or where a level has none, the tree with the most flops.
+set tree_counts {}
+set falling_tree ""
+foreach chain $placed_chains {
+  foreach name [lindex $chain 3] {
+    set inst [$block findInst $name]
+    if {$inst eq "NULL"} {
+      error "scan order: the layout lacks $name"
+    }
+    set root [lindex [clock_path [$inst findITerm CLK]] 0]
+    dict incr tree_counts $root
+    if {[string match SDFL* [[$inst getMaster] getName]]} {
+      set falling_tree $root
+    }
+  }
+}
+set last_tree $falling_tree
+if {$last_tree eq ""} {
+  set last_tree [lindex [lsort -stride 2 -index 1 -integer -decreasing $tree_counts] 0]
+}
 set ordered_chains {}
 set crossings 0
 foreach chain $placed_chains {
@@ -220,11 +243,9 @@ foreach chain $placed_chains {
     dict lappend groups [list $edge [lindex $path 0]] [list $flop $path [scan_location $flop]]
   }
 
-  # Falling edge first, then the trees, the tree of the stitch's last flop last. The chain's
-  # scan_out then keeps the clock that its port budget was set for, and where it ends on clk, the
-  # crossing between the trees runs into clk, the earlier tree in shift.
+  # Falling edge first, then the trees, the clk tree last, so that the crossing between the trees
+  # runs into clk, the earlier tree in shift.
   set keys [lsort -index 1 [dict keys $groups]]
-  set last_tree [lindex [clock_path [[lindex $flops end] findITerm CLK]] 0]
   set ordered_keys {}
   foreach key $keys {
     if {[lindex $key 0] eq "falling"} { lappend ordered_keys $key }
