@@ -283,7 +283,7 @@ eco-cluster: $(CLUSTER_DIR)/eco.odb
 final-cluster: $(CLUSTER_DIR)/final.def
 gds-cluster: $(CLUSTER_DIR)/final.gds
 
-$(CLUSTER_DIR)/cts.digest: $(CLUSTER_LAYOUT_TCL) flow/xtc_cluster.cts.tcl flow/scan_order.tcl flow/share_ties.tcl FORCE
+$(CLUSTER_DIR)/cts.digest: $(CLUSTER_LAYOUT_TCL) flow/xtc_cluster.cts.tcl flow/scan_order.tcl FORCE
 	$(write_digest)
 
 $(CLUSTER_DIR)/cts.odb: $(CLUSTER_DIR)/placed.def $(CLUSTER_DIR)/cts.digest
@@ -301,7 +301,7 @@ $(CLUSTER_DIR)/routed.odb: $(CLUSTER_DIR)/cts.odb $(CLUSTER_DIR)/route.digest
 	cat $(CLUSTER_DIR)/reports/route_slack.txt
 	grep '^router markers' $(CLUSTER_DIR)/route.log
 
-$(CLUSTER_DIR)/eco.digest: $(CLUSTER_LAYOUT_TCL) flow/xtc_cluster.eco.tcl FORCE
+$(CLUSTER_DIR)/eco.digest: $(CLUSTER_LAYOUT_TCL) flow/xtc_cluster.eco.tcl flow/share_ties.tcl FORCE
 	$(write_digest)
 
 $(CLUSTER_DIR)/eco.odb: $(CLUSTER_DIR)/routed.odb $(CLUSTER_DIR)/eco.digest

@@ -1,7 +1,8 @@
 # Shared tie cells
-# repair_design gives each constant pin a tie cell of its own, 830 of them in run r12, all on the
-# memories' wmask_in and wdata_in pins. After the last repair_design, up to a fanout of pins of one
-# cell within a reach of each other along its edge share one tie, the one nearest their middle.
+# Every repair gives each constant pin a tie cell of its own, 830 of them in run r12, all on the
+# memories' wmask_in and wdata_in pins. After the last repair, up to a fanout of pins of one cell
+# within a reach of each other along its edge share one tie, the one nearest their middle. Returns
+# the count of ties removed and the names of the nets that took more pins.
 proc share_ties {reach fanout} {
   set dbu [[[ord::get_db] getTech] getDbUnitsPerMicron]
   set groups {}
@@ -28,6 +29,7 @@ proc share_ties {reach fanout} {
   }
 
   set removed 0
+  set grown {}
   dict for {key members} $groups {
     set clusters {}
     set cluster {}
@@ -50,8 +52,9 @@ proc share_ties {reach fanout} {
         odb::dbInst_destroy $inst
         odb::dbNet_destroy $net
         incr removed
+        lappend grown [$kept_net getName]
       }
     }
   }
-  return $removed
+  list $removed [lsort -unique $grown]
 }

@@ -5,7 +5,6 @@ source flow/xtc_cluster.scenes.tcl
 source flow/xtc_cluster.insertion.tcl
 source flow/xtc_lane.reports.tcl
 source flow/scan_hold.tcl
-source flow/share_ties.tcl
 read_db $::env(RESULTS_DIR)/placed.odb
 
 # The constraints are read afresh, so the placement's estimated insertion is gone from here on.
@@ -628,7 +627,6 @@ source flow/scan_order.tcl
 # Slew and load are repaired on placement estimates, timing on global routes.
 estimate_parasitics -placement
 repair_design
-puts "ties: [share_ties $tie_reach $tie_fanout] tie cells shared"
 detailed_placement
 global_route
 estimate_parasitics -global_routing

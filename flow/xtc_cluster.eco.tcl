@@ -4,6 +4,7 @@ source $::env(LAYOUT_HOOKS)
 source flow/xtc_cluster.scenes.tcl
 source flow/xtc_cluster.insertion.tcl
 source flow/xtc_lane.reports.tcl
+source flow/share_ties.tcl
 read_db $::env(RESULTS_DIR)/routed.odb
 set clock_tree_built 1
 read_modes
@@ -278,6 +279,22 @@ if {$clock_delay_cells + $enable_buffers + [llength $resized] > 0} {
 repair_on_extracted_wires $eco_setup_margin $hold_margin [list -ext_model_file $platform/rcx_patterns.rules] \
   [list -output_drc $report_dir/eco_drc.rpt -bottom_routing_layer $min_routing_layer \
     -top_routing_layer $max_routing_layer] [list -max_buffer_percent $hold_buffer_percent]
+
+# Shared tie cells
+# Each repair above gave every constant pin its own tie again (run r15), so the ties are shared
+# here, after the last repair, and their nets routed again.
+global_route -start_incremental
+lassign [share_ties $tie_reach $tie_fanout] ties_removed tie_nets
+foreach name $tie_nets {
+  set wire [[$block findNet $name] getWire]
+  if {$wire ne "NULL"} {
+    odb::dbWire_destroy $wire
+  }
+}
+global_route -end_incremental
+detailed_route -output_drc $report_dir/eco_tie_drc.rpt -bottom_routing_layer $min_routing_layer \
+  -top_routing_layer $max_routing_layer -droute_time_limit $detailed_route_time_limit
+puts "eco: $ties_removed tie cells shared, [llength $tie_nets] tie nets routed again"
 
 # After
 extract_parasitics -ext_model_file $platform/rcx_patterns.rules -for_timing
