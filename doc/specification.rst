@@ -709,13 +709,14 @@ of them passed to the lanes and 4 for its own chains. Falling-edge registers
 head their chains.
 
 Once the clock trees are built, each chain is ordered again along them
-(``flow/scan_order.tcl``): the falling-edge flops first, then the flops of one
-tree and then of the other, each tree walked depth first with the nearest
-branch next, and the ``clk`` tree last, since ``scan_out`` is timed on ``clk``
-in func. A shift hop then runs between flops of
-one leaf or of neighbouring leaves, whose common tree earns the reconvergence
-credit, and a chain changes tree at most twice. Its crossing then runs from the ``ring_clk``
-tree into the ``clk`` tree, which is the earlier one in shift. No lockup latch is used: a crossing costs a delay cell or
+(``flow/scan_order.tcl``). Each tree is walked depth first with the nearest
+branch next. A chain starts and ends on the ``clk`` tree, on which ``scan_in``
+and ``scan_out`` are timed in func: its falling-edge flops first, or else one
+``clk`` flop, then its ``ring_clk`` flops, then the rest of its ``clk`` flops.
+A shift hop then runs between flops of one leaf or of neighbouring leaves,
+whose common tree earns the reconvergence credit, and a chain changes tree
+twice at most. Its crossing back runs from the ``ring_clk`` tree into the
+``clk`` tree, which is the earlier one in shift. No lockup latch is used: a crossing costs a delay cell or
 two, a latch on the last hop would break the ``scan_out`` budget in func, and
 the scan shift check does not model latches. Hold repair on a shift hop puts its
 delay cells in front of the SI pin alone, after the flop's output forks to its

@@ -243,31 +243,47 @@ foreach chain $placed_chains {
     dict lappend groups [list $edge [lindex $path 0]] [list $flop $path [scan_location $flop]]
   }
 
-  # Falling edge first, then the trees, the clk tree last, so that the crossing between the trees
-  # runs into clk, the earlier tree in shift.
-  set keys [lsort -index 1 [dict keys $groups]]
-  set ordered_keys {}
-  foreach key $keys {
-    if {[lindex $key 0] eq "falling"} { lappend ordered_keys $key }
-  }
-  foreach key $keys {
-    if {[lindex $key 0] eq "rising" && [lindex $key 1] ne $last_tree} { lappend ordered_keys $key }
-  }
-  foreach key $keys {
-    if {[lindex $key 0] eq "rising" && [lindex $key 1] eq $last_tree} { lappend ordered_keys $key }
+  # Order of the groups
+  # The chain starts and ends on the clk tree, on which scan_in and scan_out are timed in func: the
+  # falling-edge flops first, or else one clk flop, then the other tree, then the rest of the clk
+  # tree. Headed by a ring_clk flop, a chain's scan_in path missed the 888 ps crossing bound in flat
+  # timing (run r15). Its crossing back runs into clk, the earlier tree in shift.
+  set falling {}
+  set clk_members {}
+  set other_keys {}
+  foreach key [lsort -index 1 [dict keys $groups]] {
+    if {[lindex $key 0] eq "falling"} {
+      lappend falling {*}[dict get $groups $key]
+    } elseif {[lindex $key 1] eq $last_tree} {
+      set clk_members [dict get $groups $key]
+    } else {
+      lappend other_keys $key
+    }
   }
   set cursor [scan_location [lindex $flops 0]]
   set ordered {}
-  foreach key $ordered_keys {
-    set members [dict get $groups $key]
-    set root [lindex $members 0 1 0]
-    lappend ordered {*}[walk_tree [list $root] $members cursor]
+  if {[llength $falling] > 0} {
+    lappend ordered {*}[walk_tree [list [lindex $falling 0 1 0]] $falling cursor]
+  } elseif {[llength $other_keys] > 0 && [llength $clk_members] > 0} {
+    set head [lindex [walk_tree [list $last_tree] $clk_members cursor] 0]
+    lappend ordered $head
+    set cursor [scan_location $head]
+    set clk_members [lsearch -all -inline -not -index 0 $clk_members $head]
   }
-  set trees [lmap key $ordered_keys { lindex $key 1 }]
-  for {set index 1} {$index < [llength $trees]} {incr index} {
-    if {[lindex $trees $index] ne [lindex $trees $index-1]} {
+  foreach key $other_keys {
+    set members [dict get $groups $key]
+    lappend ordered {*}[walk_tree [list [lindex $members 0 1 0]] $members cursor]
+  }
+  if {[llength $clk_members] > 0} {
+    lappend ordered {*}[walk_tree [list $last_tree] $clk_members cursor]
+  }
+  set previous_tree ""
+  foreach flop $ordered {
+    set tree [lindex [clock_path [$flop findITerm CLK]] 0]
+    if {$previous_tree ne "" && $tree ne $previous_tree} {
       incr crossings
     }
+    set previous_tree $tree
   }
 
   # A chain must not end on a synchronizer's first stage, so the last flop that is none moves to
