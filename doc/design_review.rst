@@ -239,8 +239,8 @@ r5 was built, with cases worked on r4's reports and on r5's trial placements.
        tree. Only with that change do the layout stages take the credit.
      - Sign-off's timing checks on r12's layout with the new constraints
        (run c1): setup +23.2 ps, hold +16.9 ps, 20 to 57 ps of credit on
-       ``clk`` paths. Whole sign-off of the rebuilt layout: see
-       ``runs/README.rst``.
+       ``clk`` paths. Whole sign-off of the rebuilt layouts (run r18): SIGNOFF
+       PASS, cluster hold +7.5 ps at FF, flat func hold +10.4 ps.
    * - 23
      - The timing ECO after routing delays some ``clk`` leaves by up to six
        delay cells (about 57 ps at FF), after the chain order and its hold
@@ -250,9 +250,9 @@ r5 was built, with cases worked on r4's reports and on r5's trial placements.
        its clock cells, as before. The scan inputs' own pass does not run
        there, so a delay cell it adds can sit ahead of a functional fork;
        those cells are counted by ``make cell-breakdown``.
-     - Sign-off hold in shift and func of the rebuilt layout, and the count
-       of shift-path hold cells that also feed logic (see
-       ``runs/README.rst``).
+     - Run r18: the ECO delayed no leaf (``eco: 0 clock delay cells``), sign-off
+       hold passes in shift and func at every corner, and 0 of the top's 23
+       shift-path hold cells feed logic.
    * - 24
      - A lockup latch on a chain's last hop releases at the falling edge in
        func, about 100 ps past the 444 ps ``scan_out`` budget, and races the
@@ -272,7 +272,8 @@ r5 was built, with cases worked on r4's reports and on r5's trial placements.
        ``scan_out`` is timed, and crosses from ``ring_clk`` into ``clk`` (Scan
        and clock gating). A chain of the top that the stitch had ended on
        ``ring_clk`` gave an unlisted crossing into ``scan_out[16]`` in run r15.
-     - Sign-off slack of the rebuilt layouts (see ``runs/README.rst``).
+     - Run r18: crossings and slack pass in sign-off, flat timing passes,
+       with a flat func setup of +10.3 ps at SS.
    * - 26
      - With falling-edge flops heading a chain, the last of them and the
        first rising-edge flop load the same bit, and the falling-edge flop's

@@ -8,8 +8,17 @@ the north edge. The chip places it, feeds its three supplies from bumps on
 M9, brings ``rx_refclk``, ``ring_clk`` and the test clock to its west edge, and
 takes the decisions from its north edge.
 
-The views below are built from the layouts of run r12, which give SIGNOFF
-PASS at both levels, by the ``make handoff`` of release 1.0.
+The views below are built from the layouts of run r18, which give SIGNOFF
+PASS at both levels, by the ``make handoff`` of release 1.1. For chip
+integration release 1.1 changes the scan chains' order inside each chain, the
+definition of ``clk`` in the constraints (see Clocks) and the places of 209
+signal pins along their edges. The ports, outline, supplies and bumps are
+unchanged, and every pin keeps its edge and layer, but the top's placement
+changed with its synthesis, and the placement stage puts the north and west
+pins by the placement: ``pcs_data`` moved by up to 24.2 um, ``pcs_valid`` by
+18.8 um, the ring ports by up to 3.3 um and the top's scan ports by up to
+44.7 um, against release 1.0's abstract (runs r12 and r18). The chip must take
+release 1.1's LEF.
 
 Hand-off views
 --------------
@@ -21,7 +30,8 @@ the layout first, and up-to-date layouts are only read. The abstract and the
 timing views are written by the router with three threads
 (``HANDOFF_THREADS``), one session a corner. The target ends by writing
 ``MANIFEST``, which lists every other file with its size and sha256. For
-release 1.0 it wrote 29 files, 189.3 MB, on run r12's layouts (run r13).
+release 1.1 it wrote 29 files, 182.3 MB, on run r18's layouts, and for
+release 1.0 29 files, 189.3 MB, on run r12's (run r13).
 Nothing it builds is committed.
 
 .. list-table::
@@ -88,7 +98,7 @@ Outline and pins
 
 The cluster is 290.712 x 243.984 um with its origin at the south-west corner.
 Every signal pin is on M4 (west and east edges) or M5 (north edge). The
-positions below are read from the abstract of run r12, and the LEF gives each
+positions below are read from the abstract of run r18, and the LEF gives each
 pin exactly.
 
 .. list-table::
@@ -168,14 +178,14 @@ The table gives the insertion that the cluster presents behind each clock,
 counted from ``u_rx/clk_out`` for ``clk`` and from the port for the others,
 to every register and memory clock pin in the top and inside the lanes. A
 pin's insertion is the middle of its early and late arrival with sign-off's
-5% derates. SS and FF come from the flat report of run r12
+5% derates. SS and FF come from the flat report of run r18
 (``build/xtc_cluster/reports/clock_insertion_func.txt``, both levels' netlists and
-parasitics). TT and ``scan_clk`` come from the top's own report of run r12
+parasitics). TT and ``scan_clk`` come from the top's own report of run r18
 (``final_insertion.txt``), where each lane counts with its mean insertion
 from its timing view. Figures for ``clk`` rest on the macro's own view of its
 arc and of the drive at ``clk_out``, so they are estimates.
 
-.. list-table:: Insertion of run r12 (ps)
+.. list-table:: Insertion of run r18 (ps)
    :header-rows: 1
 
    * - Clock
@@ -186,58 +196,58 @@ arc and of the drive at ``clk_out``, so they are estimates.
      - Spread
    * - ``clk`` (estimate)
      - SS
-     - 385.9
-     - 420.2
-     - 447.8
-     - 61.9
+     - 372.3
+     - 413.6
+     - 432.3
+     - 60.0
    * - ``clk`` (estimate)
      - TT
-     - 294.2
-     - 315.1
-     - 349.2
-     - 55.0
+     - 286.5
+     - 306.4
+     - 325.3
+     - 38.8
    * - ``clk`` (estimate)
      - FF
-     - 242.7
-     - 255.5
-     - 285.0
-     - 42.3
+     - 235.4
+     - 251.9
+     - 262.8
+     - 27.4
    * - ``ring_clk``
      - SS
-     - 380.3
-     - 447.2
-     - 468.1
-     - 87.8
+     - 395.6
+     - 444.4
+     - 463.6
+     - 68.0
    * - ``ring_clk``
      - TT
-     - 298.3
-     - 312.9
-     - 355.3
-     - 57.0
+     - 309.8
+     - 313.7
+     - 351.4
+     - 41.6
    * - ``ring_clk``
      - FF
-     - 243.2
-     - 276.3
-     - 286.9
-     - 43.7
+     - 251.7
+     - 273.3
+     - 283.2
+     - 31.4
    * - ``scan_clk`` (shift)
      - SS
-     - 467.9
-     - 481.4
-     - 524.1
-     - 56.1
+     - 448.5
+     - 470.9
+     - 510.3
+     - 61.8
    * - ``scan_clk`` (shift)
      - TT
-     - 358.6
-     - 371.7
-     - 402.7
-     - 44.1
+     - 347.3
+     - 364.1
+     - 399.2
+     - 51.9
    * - ``scan_clk`` (shift)
      - FF
-     - 291.1
-     - 313.6
-     - 343.3
-     - 52.2
+     - 289.1
+     - 307.5
+     - 341.4
+     - 52.3
 
 The timing views carry the same trees as the minimum and maximum clock tree
 path of each clock port. Note that the minimum at ``rx_refclk`` (10.6 ps) is
@@ -305,7 +315,7 @@ Port budgets
 port from the cluster's flat timing, in each mode and corner, and writes a
 budget SDC per lane and mode (``build/xtc_cluster/reports/flat/budgets/``) and
 the table below, which sets each port group against the lane's own
-constraints. The copy here is from run r12.
+constraints. The copy here is from run r18.
 
 .. include:: generated/port_budgets.rst
 
@@ -313,7 +323,7 @@ Macro interface
 ---------------
 
 Every ``smp_data`` and ``smp_valid`` capture's worst setup and hold slack per
-mode and corner, from the same flat sessions of run r12. In shift ``rx_refclk``
+mode and corner, from the same flat sessions of run r18. In shift ``rx_refclk``
 is held low, so the macro launches nothing and no transfer across the
 interface is timed (the specification, Macro interface). Every capture meets
 setup and hold at SS, TT and FF in func.
@@ -344,17 +354,17 @@ the chip's own constraints set the budgets at its ports.
 What was not checked
 --------------------
 
-- The cluster's tightest paths are the half-cycle paths from the top's
-  falling-edge sample registers: +0.8 ps of setup at SS in sign-off and
-  +4.0 ps in flat timing on run r12. The chip has no margin to take from
-  them.
+- The cluster's tightest setup paths are a memory's reads into the history's
+  aligned words, +31.0 ps at SS in sign-off, and in flat timing the paths
+  from the scan inputs, +10.3 ps (run r18). Hold at FF has +7.5 ps in
+  sign-off and +10.4 ps in flat timing.
 - The reports in ``timing/`` are those of the release's ``make signoff``, made
   with the constraints of the release commit, which ``sdc/`` holds too.
 - ``scan_en`` is timed only in the capture constraints, by the flat timing.
   The sign-off command and the layout's repair see it held high in shift.
 - The drop at the receive macro rests on its abstract. Sign-off draws its
   current at one node, and the per-bar figures (VDDA 1.74%, VSS 1.67% from
-  the macro's current alone, run r12) come from the project's own resistor
+  the macro's current alone, runs r12 and r18) come from the project's own resistor
   model of the straps over the macro.
 - Every path through a memory rests on its typical-only view, and every
   sample capture and every ``clk`` arc on the receive macro's own views, so

@@ -1,12 +1,106 @@
+Releases
+========
+
+Release 1.1
+-----------
+
+Release 1.1 hands chip integration the same cluster with its back end
+rebuilt. It is commit ``86f1341``. The RTL, the benches, the ports, the
+outline, the supplies and the bumps are those of release 1.0.
+
+What changed
+~~~~~~~~~~~~
+
+- ``clk`` is generated at ``u_rx/clk_out`` from a clock on ``rx_refclk``.
+  Traced as one clock through the receive macro's arc, it earned no clock
+  reconvergence credit in sign-off, so every ``clk`` path paid the derates on
+  the whole shared tree (run c1). The layout stages now take the credit too.
+- After the clock tree each scan chain keeps its flops, ports and length but
+  is ordered along the trees, starting and ending on ``clk``. Hold repair on a
+  shift hop puts its delay cells in front of the SI pin alone.
+- Hold repair mends only the ends under the margin, tie cells are shared
+  after the last repair, and the timing ECO repairs the scan inputs against
+  the budget that flat timing applies.
+- 209 signal pins on the north and west edges moved along their edges, by up
+  to 44.7 um, because the top's placement changed with its synthesis
+  (see the integration notes, Hand-off views). Every pin keeps its edge and
+  layer.
+
+Runs behind it
+~~~~~~~~~~~~~~
+
+The layouts come from run r18, ``make signoff`` from a clean checkout of
+commit ``3338db5`` into an empty build folder, 88 min on 8 cores: SIGNOFF PASS
+for the lane (27 checks) and the cluster (28), and every project check on the
+layouts passes. ``make handoff cell-breakdown`` followed in the same folder
+(29 files, 182.3 MB), and ``make flat-timing-tables FLAT_RUN=r18`` wrote the
+tables in the integration notes. Commit ``86f1341`` records r18's figures in
+``runs/signoff.csv`` and adds the ``top_cells`` row to ``signoff/pending``; it
+changes no layout input. Run r19 is ``make signoff SIGNOFF_FLAGS=--release
+SIGNOFF_RECORD=`` of that commit in r18's build folder, where every layout
+stage found its inputs unchanged: RELEASEBARS. The records are
+``runs/r18-release.rst`` and ``runs/t5-scan-order.rst``.
+
+Figures
+~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Release 1.0 (r12)
+     - Release 1.1 (r18)
+   * - Top's routed standard cells
+     - 27,743
+     - 21,934
+   * - Top's hold cells
+     - 7,517
+     - 752
+   * - Top's shift-path hold cells feeding logic
+     - 2,455
+     - 0
+   * - Lane's hold cells on SI pins
+     - 601
+     - 8
+   * - Cluster setup at SS, hold at FF, sign-off
+     - +0.8 ps, +13.3 ps
+     - +31.0 ps, +7.5 ps
+   * - Lane setup at SS, hold at FF, sign-off
+     - +33.8 ps, +12.0 ps
+     - +37.9 ps, +6.0 ps
+   * - Flat func setup, hold
+     - +4.0 ps, +12.2 ps
+     - +10.3 ps, +10.4 ps
+   * - Drop from the bumps, VDD, VSS, VDDA
+     - 1.64, 1.63, 0.34%
+     - 1.90, 1.91, 0.34%
+   * - Power, cluster and the top's own share
+     - 324.63 mW, 7.48 mW
+     - 324.29 mW, 7.40 mW
+
+Open items
+~~~~~~~~~~
+
+- ``signoff/pending`` keeps the ``macro_bars`` ``tool:`` row of release 1.0
+  and adds ``top_cells``: the top has 21,934 cells against the 21,000 aimed
+  at, because setup repair buys near misses with buffers (2,153 of them at the
+  clock tree stage and on extracted wires, against 460 in r12).
+- Hold at FF stands closer to its bound than in release 1.0, and the drop
+  from the bumps rose by about 0.27 points at an equal power, for a cause not
+  yet found.
+- With falling-edge flops at a chain's head, one sample capture register per
+  such chain is neither controllable nor observable on its own (design review
+  row 26), as in release 1.0.
+
 Release 1.0
-===========
+-----------
 
 Release 1.0 hands the cluster ``xtc_cluster`` to chip integration: the
 receive macro's views, four placements of the hardened lane ``xtc_lane`` and
 the top, signed off at both levels. It is commit ``661ca3b``.
 
 Runs behind it
---------------
+~~~~~~~~~~~~~~
 
 The layouts come from run r12, ``make signoff`` from a clean checkout of
 commit ``fc2cbe9`` into an empty build folder, 2 h 31 min on 8 cores. Both
@@ -26,7 +120,7 @@ the same folder. The records are
 ``runs/r12-release.rst`` and ``runs/signoff.csv``.
 
 Contents
---------
+~~~~~~~~
 
 ``make handoff`` builds every delivered view from the layouts into
 ``build/handoff/``, and ``MANIFEST`` lists them with their sizes and sha256.
@@ -56,7 +150,7 @@ it. In short:
      - ``timing/``, the reports of func, shift and capture
 
 Figures
--------
+~~~~~~~
 
 .. list-table::
    :header-rows: 1
@@ -114,7 +208,7 @@ low, so the macro launches nothing. VDDA is separate in LVS: the excerpt in
 shorts.
 
 Open items
-----------
+~~~~~~~~~~
 
 One row stands in ``signoff/pending``, and its reason starts with ``tool:``.
 The sign-off command draws the receive macro's current at one node joined to

@@ -292,8 +292,9 @@ after the command on both levels.
    * - ``scan-shift-lane-final``, ``scan-shift-cluster-final``
      - a pattern shifted through every chain of the routed netlists, the
        lane's four chains and the cluster's 20 (the routed lane netlist stands
-       in each lane's place), against the chain order that the stitch wrote
-     - any mismatch, a flop on no chain, a chain that differs from the stitch
+       in each lane's place), against the chain order that the clock tree
+       stage wrote (``reports/scan_chains_ordered.txt``)
+     - any mismatch, a flop on no chain, a chain that differs from that order
    * - ``xcheck``, ``xcheck-final``
      - both resets asserted for their minimum from an all-X start, then
        traffic, on the RTL and on the routed netlists with the kit's cell

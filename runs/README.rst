@@ -321,3 +321,36 @@ from p3 on use that RTL, and coverage is part of CI from this point.
      - 0
      - top 25,147 cells routed, 4,875 hold
      - :doc:`t5-scan-order`
+   * - r15
+     - 74beffd, clean checkout, empty build folder
+     - lane, cluster
+     - ``make signoff``: lane SIGNOFF PASS (27 checks); cluster SIGNOFF FAIL on one unlisted crossing (chain 16 ending on ``ring_clk`` into ``scan_out[16]``), flat func setup -28.6 ps on four ``scan_in`` paths
+     - +7.3
+     - 0
+     - +7.6
+     - 0
+     - 0
+     - top 22,277 cells routed, 721 hold, 832 ties
+     - :doc:`r18-release`
+   * - r18
+     - 3338db5, clean checkout, empty build folder
+     - lane, cluster
+     - ``make signoff`` in 88 min: SIGNOFF PASS at both levels (lane 27 checks, cluster 28) and every own check; ``make handoff cell-breakdown`` (29 files, 182.3 MB)
+     - +31.0
+     - 0
+     - +7.5
+     - 0
+     - 0
+     - top 21,934 cells routed, 752 hold, 52 ties; lane 26,465
+     - :doc:`r18-release`
+   * - r19
+     - 86f1341, in r18's build
+     - lane, cluster
+     - ``make signoff`` with the release bars on r18's layouts, no layout stage rebuilt: R19RESULT
+     - as r18
+     - as r18
+     - as r18
+     - as r18
+     - as r18
+     - as r18
+     - :doc:`r18-release`

@@ -10,30 +10,34 @@ sign-sign LMS and searches for echo delays by correlation. The cluster
 a top with the decision copies, the crossbar, the crosstalk search and the
 register ring, with 31 memories in all.
 
-![Routed cluster](runs/r12-cluster-routed.png)
+![Routed cluster](runs/r18-cluster-routed.png)
 
-The routed cluster (run r12): the receive macro on the south edge, the four
+The routed cluster (run r18): the receive macro on the south edge, the four
 lanes over it, and the top's logic and 11 memories in the north strip.
 
-The design is **signed off**. Run r12, `make signoff` from a clean checkout of
-commit `fc2cbe9` into an empty build folder, gives SIGNOFF PASS for the lane
-(27 checks) and for the cluster (28 checks), and every project check on the
-layouts passes: flat timing in func, shift and capture at SS, TT and FF,
-clock insertion, scan shift, the four-state reset check, SLVT share, the
-per-bar drop at the receive macro and the equivalence of both routed netlists
-with their RTL. Release 1.0 (`doc/release.rst`) is commit `661ca3b`, which
-changes no layout input of `fc2cbe9`. Its release bars were judged on r12's
-layouts in r12's build folder, where no layout stage was rebuilt: run r13 ran
-`make signoff` with the release bars at `9b60623`, and run r14 ran the sign-off
-command's release bars again at `661ca3b`, which adds the one row of
-`signoff/pending`. Both give SIGNOFF PASS at both levels.
+The design is **signed off**. Release 1.1 (`doc/release.rst`) comes from run
+r18, `make signoff` from a clean checkout of commit `3338db5` into an empty
+build folder: SIGNOFF PASS for the lane (27 checks) and the cluster (28
+checks), and every project check on the layouts passes: flat timing in func,
+shift and capture at SS, TT and FF, clock insertion, scan shift, the
+four-state reset check, SLVT share, the per-bar drop at the receive macro and
+the equivalence of both routed netlists with their RTL. Run r19 judged r18's
+layouts with the release bars at the release commit, where no layout stage was
+rebuilt. Release 1.1 changes the back end only: `clk` is generated at the
+receive macro's `clk_out`, so that sign-off credits the common clock tree, the
+scan chains are ordered along the clock trees, and hold repair, ties and the
+timing ECO work at their causes. The top shrinks from 27,743 to 21,934 cells
+and its hold cells from 7,517 to 752 (runs c1, t2 to t5 and r15 to r19 in
+`runs/`). Release 1.0 (commit `661ca3b`, run r12) stays recorded as it was.
 
-That row is a `tool:` row. The sign-off command draws the receive macro's
-current at one node joined to the centres of its supply bars, so it cannot
-show the drop with each slice of the macro drawing its own share. The
-project's `make vdda-bars` stands in: a resistor model of the straps over the
-macro, in which VDDA reads 1.74% and VSS 1.67% from the macro's current alone
-against 2.0% (run r12).
+`signoff/pending` holds two rows. `macro_bars` is a `tool:` row: the sign-off
+command draws the receive macro's current at one node joined to the centres of
+its supply bars, so it cannot show the drop with each slice of the macro
+drawing its own share. The project's `make vdda-bars` stands in: a resistor
+model of the straps over the macro, in which VDDA reads 1.74% and VSS 1.67%
+from the macro's current alone against 2.0% (run r18). `top_cells` records
+that the top's 21,934 cells miss the 21,000 aimed at; its reason gives what
+limits the figure.
 
 RTL freeze is declared at commit `ce73e95`, the last commit that changed
 `rtl/`. From there on coverage is part of CI, and an RTL change needs a reason
@@ -43,44 +47,46 @@ from a report, a review or a failing test. The lane outline is fixed at
 
 ## Targets against results
 
-Figures come from the runs named in the last column (records in `runs/`); r12
-is the `make signoff` described above. Runs p3 and p4 used the RTL of commit
-`ce73e95` and the flow of `58692f7`; runs r1 and r2 signed off the lane layout
-of commit `f265447`, which r4 to r12 rebuilt unchanged and judged again.
-Figures at the receive macro rest on its abstract and views, and paths through
-a memory on its typical-only view, so they are estimates.
+Figures come from the runs named in the last column (records in `runs/`); r18
+is the `make signoff` of commit `3338db5` described above and r19 its release
+bars. Runs p3 and p4 used the RTL of commit `ce73e95` and the flow of
+`58692f7`. Figures at the receive macro rest on its abstract and views, and
+paths through a memory on its typical-only view, so they are estimates.
 
 | Target (specification) | Limit | Result | Status | Run |
 |---|---|---|---|---|
-| Lane sign-off | SIGNOFF PASS | SIGNOFF PASS, 27 checks | met | r12 |
-| Cluster sign-off | SIGNOFF PASS | SIGNOFF PASS, 28 checks | met | r12 |
-| Main clock, lane, routed | 0.888 ns at SS and FF | setup +33.8 ps, hold +12.0 ps in sign-off, func and shift | met | r12 |
-| Main clock, cluster, routed | 0.888 ns at SS and FF | setup +0.8 ps, hold +13.3 ps in sign-off | met | r12 |
-| Flat timing across the levels | no negative slack at SS, TT and FF | func: setup +4.0 ps, hold +12.2 ps; shift and capture: setup +177.1 ps, hold +6.2 ps; sample capture +14.4 / +71.3 ps; `scan_en` +242.1 / +50.2 ps | met | r12 |
-| Insertion, clk, cluster | 595 ps; 452 ps at the sample capture registers | 385.9 to 447.8 ps at SS | met | r12 |
-| Skew across lanes and top | 100 ps | clk 61.9 ps, ring_clk 87.8 ps | met | r12 |
-| Insertion, ring_clk | 595 ps | 380.3 to 468.1 ps | met | r12 |
-| Lane insertion and skew | inside the cluster's window | 201.8 to 215.3 ps from the lane's clk pin at SS, skew 13.5 ps | met in the lane | r12 |
-| Static IR drop, cluster, fed from the bumps | VDD and VSS 2.0% in the top, VDDA 2% | VDD 1.64%, VSS 1.63%, VDDA 0.34% (sign-off, macro drawn at one node) | met | r12 |
-| Drop at the receive macro's bars, each slice drawing its share | VDDA 2%, VSS 2.0% | VDDA 1.74%, VSS 1.67% from the macro's current alone (estimates) | met | r12 |
-| Lanes' two clock pins in shift | reported; flat shift timing is the check | -14.2 to -3.2 ps at SS, up to +4.3 ps at FF; flat shift hold +6.2 ps | met | r12 |
-| Lane IR drop | 0.5% (its share of 2.5%) | 0.34% | met | r12 |
-| DRC, LVS, routing | clean | pass at both levels, 0 router markers | met | r12 |
-| Equivalence of the routed netlists | equivalent to the RTL | both levels equivalent | met | r12 |
+| Lane sign-off | SIGNOFF PASS | SIGNOFF PASS, 27 checks | met | r18 |
+| Cluster sign-off | SIGNOFF PASS | SIGNOFF PASS, 28 checks | met | r18 |
+| Main clock, lane, routed | 0.888 ns at SS and FF | setup +37.9 ps, hold +6.0 ps in sign-off, func and shift | met | r18 |
+| Main clock, cluster, routed | 0.888 ns at SS and FF | setup +31.0 ps (r12: +0.8), hold +7.5 ps in sign-off | met | r18 |
+| Flat timing across the levels | no negative slack at SS, TT and FF | func: setup +10.3 ps, hold +10.4 ps; shift and capture: setup +202.2 ps, hold +9.8 ps; sample capture +33.3 / +61.6 ps; `scan_en` +826.1 / +57.8 ps | met | r18 |
+| Top's routed standard cells | at most 21,000 | 21,934 (r12: 27,743), in `signoff/pending` | not met | r18 |
+| Top's hold cells | at most 2,500 | 752 (r12: 7,517) | met | r18 |
+| Top's shift-path hold cells that also feed logic | 0 | 0 of 23 (r12: 2,455 of 5,354) | met | r18 |
+| Lane's hold cells on SI pins | at most 300 | 8 (r12: 601) | met | r18 |
+| Power in sign-off | lower than release 1.0 | cluster 324.29 mW (r12: 324.63), lane 42.17 (42.23), top's own 7.40 (7.48) | met | r18 |
+| Insertion, clk, cluster | 595 ps; 452 ps at the sample capture registers | 372.3 to 432.3 ps at SS | met | r18 |
+| Skew across lanes and top | 100 ps | clk 60.0 ps, ring_clk 68.0 ps | met | r18 |
+| Insertion, ring_clk | 595 ps | 395.6 to 463.6 ps | met | r18 |
+| Static IR drop, cluster, fed from the bumps | VDD and VSS 2.0% in the top, VDDA 2% | VDD 1.90%, VSS 1.91%, VDDA 0.34% (sign-off, macro drawn at one node) | met | r18 |
+| Drop at the receive macro's bars, each slice drawing its share | VDDA 2%, VSS 2.0% | VDDA 1.74%, VSS 1.67% from the macro's current alone (estimates) | met | r18 |
+| Lane IR drop | 0.5% (its share of 2.5%) | 0.34% | met | r18 |
+| DRC, LVS, routing | clean | pass at both levels, 0 router markers | met | r18 |
+| Equivalence of the routed netlists | equivalent to the RTL | both levels equivalent | met | r18 |
 | Throughput | 24 symbols a cycle a lane | 24 (bench `FIGURE lane_symbols_per_cycle`) | met | bench |
 | In-lane loop | at most 6 cycles | 6 cycles, 144 UI echo cancelled exactly | met | bench |
 | Cross-lane loop | at most 11 cycles | 8 cycles, 264 UI echo cancelled exactly | met | bench |
 | Coverage | 90% of lines and branches | cluster 99.7% lines, 97.7% branches; lane 99.8%, 98.4% | met | r13 |
 | Mutants | every survivor caught or shown equivalent | cluster 50 of 50 caught; lane 47 of 50, the three survivors shown equivalent in `doc/verification.rst` | met | r13 |
-| Lane size | about 24,000 cells | 23,573 at synthesis (4 taps) | near | r12 |
-| Top's own size | about 13,000 cells | 13,172 at synthesis | near | r12 |
-| SLVT share | at most 32% | lane 10.2%, top 16.7%, cluster 11.5% routed | met | r12 |
+| Lane size | about 24,000 cells | 23,573 at synthesis (4 taps) | near | r18 |
+| Top's own size | about 13,000 cells | 13,177 at synthesis | near | r18 |
+| SLVT share | at most 32% | lane 10.2%, top 16.9%, cluster 11.3% routed | met | r18 |
 | Lane outline | 52% utilization, about 1:2.5 | 64.368 x 157.680 um, 52.3% at floorplan | met | p3 |
 | Channels between lanes | at most 12 um | 9.024 um | met | p4 |
-| Reserved M6 over the lanes | a third of the tracks | 32.9% of the height in 18 bands | met | p3 |
-| Scan chains | full scan, every chain shifts | lane 4 chains, cluster 20, all shift on the routed netlists | met | r12 |
-| No unknown control output after reset | four-state | none unknown on the RTL and the routed netlists | met | r12 |
-| Port budgets (PCS 400 ps, ring 1.8/2.0 ns, scan 2.0 ns) | as stated | sign-off port checks pass | met | r12 |
+| Reserved M6 over the lanes | a third of the tracks | 32.9% of the height in 18 bands | met | r18 |
+| Scan chains | full scan, every chain shifts | lane 4 chains, cluster 20, ordered along the clock trees, all shift on the routed netlists | met | r18 |
+| No unknown control output after reset | four-state | none unknown on the RTL and the routed netlists | met | r18 |
+| Port budgets (PCS 400 ps, ring 1.8/2.0 ns, scan 2.0 ns) | as stated | sign-off port checks pass | met | r18 |
 
 ## Layout of the repository
 
@@ -123,7 +129,7 @@ both levels.
 `make signoff` rebuilds both levels to GDS, runs the sign-off command on the
 lane and then on the cluster, and then the project's own checks on the
 layouts (see `doc/verification.rst`). It fails at the end if any step failed.
-It runs outside CI and took 2 h 31 min on 8 cores (run r12).
+It runs outside CI and took 88 min on 8 cores (run r18).
 `SIGNOFF_FLAGS=--release SIGNOFF_RECORD=` judges both levels by the release
 bars against the figures recorded in `runs/signoff.csv`.
 
@@ -135,15 +141,26 @@ FLAT_RUN=NAME` writes the macro interface and port budget tables,
 
 ## Open
 
-`signoff/pending` holds the `tool:` row above. These are the known weaknesses:
+`signoff/pending` holds the two rows above. These are the known weaknesses:
 
-- The half-cycle paths from the top's falling-edge sample registers are the
-  design's tightest: +0.8 ps at SS in sign-off and +4.0 ps in flat timing
-  (run r12). Any change to the top's placement or tree needs them judged
-  again.
+- The top's cell count misses 21,000 by 934 cells (run r18). Setup repair at
+  the clock tree stage and on extracted wires buys near misses with buffers
+  (2,153 against 460 in r12); its price for them is the next thing to bound.
+- Hold at FF now stands closer to its bound: +7.5 ps in the cluster and
+  +6.0 ps in the lane in sign-off, since no end is padded past the flow's
+  10 ps margin (run r18).
+- The drop from the bumps rose from 1.64 to 1.91% at an equal power between
+  runs r12 and r18, and its cause was not found.
 - The lane's timing views keep the data inputs' driving cell, which the views
-  count into each input arc. Flat timing, which reads both routed netlists,
-  is the check on the paths across the lane's edge, and it passes.
+  count into each input arc, and the top's own timing counts the scan inputs'
+  budget from a mean arrival 28.5 ps earlier than flat timing does. Flat
+  timing, which reads both routed netlists, is the check on the paths across
+  the lane's edge, and the timing ECO repairs the scan inputs against a 160 ps
+  budget for it.
+- With falling-edge flops at a chain's head, the last of them and the first
+  rising-edge flop load the same bit, and the falling-edge flop's captured
+  value is lost in the unload (design review row 26). This holds since
+  release 1.0.
 - The per-bar model at the receive macro leaves out the digital current on
   VSS (see the specification, Power).
 - The layout and sign-off time shift with `scan_en` held high. Its switch to
