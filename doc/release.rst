@@ -38,7 +38,7 @@ tables in the integration notes. Commit ``86f1341`` records r18's figures in
 ``runs/signoff.csv`` and adds the ``top_cells`` row to ``signoff/pending``; it
 changes no layout input. Run r19 is ``make signoff SIGNOFF_FLAGS=--release
 SIGNOFF_RECORD=`` of that commit in r18's build folder, where every layout
-stage found its inputs unchanged: RELEASEBARS. The records are
+stage found its inputs unchanged: SIGNOFF PASS with the release bars, lane 29 checks and cluster 30 (lock and record included). The records are
 ``runs/r18-release.rst`` and ``runs/t5-scan-order.rst``.
 
 Figures

@@ -346,7 +346,7 @@ from p3 on use that RTL, and coverage is part of CI from this point.
    * - r19
      - 86f1341, in r18's build
      - lane, cluster
-     - ``make signoff`` with the release bars on r18's layouts, no layout stage rebuilt: R19RESULT
+     - ``make signoff`` with the release bars on r18's layouts, no layout stage rebuilt: SIGNOFF PASS with the release bars, lane 29 checks and cluster 30 (lock and record included)
      - as r18
      - as r18
      - as r18

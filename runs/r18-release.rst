@@ -126,4 +126,26 @@ not found in this release.
 r19: release bars
 -----------------
 
-RELEASEBARS
+Commit 86f1341 records r18's figures in ``runs/signoff.csv`` and adds the
+``top_cells`` row to ``signoff/pending``, and changes no layout input. Run r19
+ran ``make signoff SIGNOFF_FLAGS=--release SIGNOFF_RECORD=`` of that commit in
+r18's build folder, where every layout stage found its inputs unchanged:
+
+::
+
+   SIGNOFF PASS xtc_lane: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+   SIGNOFF PASS xtc_cluster: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+
+Every own check on the layouts passed again in the same run (``r19 rc=0``,
+42 min): floorplan checks, scan shift through all 20 chains, the four-state
+check, flat timing in func, shift and capture, clock insertion, SLVT share,
+the per-bar drop and the equivalence of both routed netlists.
+
+What was not run
+----------------
+
+The top's cell count was not brought under 21,000 in this release, and the rise
+of the drop from the bumps was not traced to its cause. The probes of ``make
+probe-checks`` ran on r12's layouts (run p6), not on r18's. Coverage and mutant
+figures are those of run r13, since the benches and the RTL did not change;
+the release bars ran the benches and mutants again and passed.
