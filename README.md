@@ -15,7 +15,8 @@ register ring, with 31 memories in all.
 The routed cluster (run r18): the receive macro on the south edge, the four
 lanes over it, and the top's logic and 11 memories in the north strip.
 
-The design is **signed off**. Release 1.1 (`doc/release.rst`) comes from run
+The design is **signed off**. Release 1.1 (`doc/release.rst`), commit
+`86f1341`, comes from run
 r18, `make signoff` from a clean checkout of commit `3338db5` into an empty
 build folder: SIGNOFF PASS for the lane (27 checks) and the cluster (28
 checks), and every project check on the layouts passes: flat timing in func,
