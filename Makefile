@@ -29,7 +29,7 @@ include tools/tools.mk
 
 DIGEST_VARS = $(SYNTH_VT) $(PLATFORM_DIR)
 
-.PHONY: all synth-lane floorplan-lane place-lane check-floorplan equiv-lane synth-cluster \
+.PHONY: pin-plan all synth-lane floorplan-lane place-lane check-floorplan equiv-lane synth-cluster \
   floorplan-cluster place-cluster check-cluster-floorplan check-views pictures test-model test
 
 all: place-lane check-floorplan equiv-lane gds-lane views-lane place-cluster check-cluster-floorplan
@@ -52,6 +52,12 @@ check-cluster-floorplan: $(CLUSTER_DIR)/placed.def
 	  $(foreach vt,R L SL,$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
 	  --settings flow/xtc_cluster.settings.tcl --chains $(CLUSTER_DIR)/reports/scan_chains.txt
 
+# Pin plans, generated from release 1.1's abstracts and committed
+pin-plan:
+	for level in xtc_lane xtc_cluster; do \
+	  python3 scripts/pin_plan.py --lef views/release-1.1/$$level.lef --out flow/$$level.pins.def || exit 1; \
+	done
+
 check-views:
 	python3 scripts/check_views.py
 
@@ -67,18 +73,18 @@ $(CLUSTER_DIR)/synth.digest: $(CLUSTER_RTL) constraints/xtc_cluster.func.sdc too
 	$(write_digest)
 
 # Lane layout
-LANE_ENV = NETLIST=$(LANE_DIR)/synth.v SDC_FILE=constraints/xtc_lane.func.sdc \
+LANE_ENV = NETLIST=$(LANE_DIR)/synth.v SDC_FILE=constraints/xtc_lane.func.sdc PIN_PLAN=flow/xtc_lane.pins.def \
   RESULTS_DIR=$(LANE_DIR) REPORTS_DIR=$(LANE_DIR)/reports
 
 $(LANE_DIR)/floorplan.digest: constraints/xtc_lane.func.sdc flow/xtc_lane.settings.tcl flow/read_libraries.tcl \
-  flow/xtc_lane.floorplan.tcl flow/xtc_lane.pdn.tcl flow/scan_swap.tcl FORCE
+  flow/xtc_lane.floorplan.tcl flow/xtc_lane.pdn.tcl flow/scan_swap.tcl flow/pin_plan.tcl flow/xtc_lane.pins.def FORCE
 	$(write_digest)
 
 $(LANE_DIR)/floorplan.odb: $(LANE_DIR)/synth.v $(LANE_DIR)/floorplan.digest
 	mkdir -p $(LANE_DIR)/reports
 	$(LANE_ENV) $(LAYOUT) flow/xtc_lane.floorplan.tcl > $(LANE_DIR)/floorplan.log 2>&1 \
 	  || { tail -20 $(LANE_DIR)/floorplan.log; exit 1; }
-	grep -E '^outline|^Design area' $(LANE_DIR)/floorplan.log
+	grep -E '^outline|^pin plan|^Design area' $(LANE_DIR)/floorplan.log
 
 $(LANE_DIR)/place.digest: flow/xtc_lane.settings.tcl flow/read_libraries.tcl flow/xtc_lane.place.tcl \
   flow/scan_stitch.tcl FORCE
@@ -92,20 +98,20 @@ $(LANE_DIR)/placed.def: $(LANE_DIR)/floorplan.odb $(LANE_DIR)/place.digest
 $(LANE_DIR)/placed.v: $(LANE_DIR)/placed.def
 
 # Cluster layout
-CLUSTER_ENV = NETLIST=$(CLUSTER_DIR)/synth.v SDC_FILE=constraints/xtc_cluster.func.sdc \
+CLUSTER_ENV = NETLIST=$(CLUSTER_DIR)/synth.v SDC_FILE=constraints/xtc_cluster.func.sdc PIN_PLAN=flow/xtc_cluster.pins.def \
   LANE_LEF=$(LANE_VIEWS)/xtc_lane.lef LANE_LIB=$(LANE_VIEWS)/xtc_lane_ss.lib \
   RESULTS_DIR=$(CLUSTER_DIR) REPORTS_DIR=$(CLUSTER_DIR)/reports
 
 $(CLUSTER_DIR)/floorplan.digest: constraints/xtc_cluster.func.sdc flow/xtc_cluster.settings.tcl \
   flow/read_libraries.tcl views/rx_macro.lef views/rx_macro_ss.lib flow/xtc_cluster.floorplan.tcl \
-  flow/xtc_cluster.pdn.tcl flow/scan_swap.tcl FORCE
+  flow/xtc_cluster.pdn.tcl flow/scan_swap.tcl flow/pin_plan.tcl flow/xtc_cluster.pins.def FORCE
 	$(write_digest)
 
 $(CLUSTER_DIR)/floorplan.odb: $(CLUSTER_DIR)/synth.v $(LANE_VIEWS)/xtc_lane.lef $(CLUSTER_DIR)/floorplan.digest
 	mkdir -p $(CLUSTER_DIR)/reports
 	$(CLUSTER_ENV) $(LAYOUT) flow/xtc_cluster.floorplan.tcl > $(CLUSTER_DIR)/floorplan.log 2>&1 \
 	  || { tail -20 $(CLUSTER_DIR)/floorplan.log; exit 1; }
-	grep -E '^outline|^channel|^pdn:|^clock mux|^Design area' $(CLUSTER_DIR)/floorplan.log
+	grep -E '^outline|^channel|^pin plan|^pdn:|^clock mux|^Design area' $(CLUSTER_DIR)/floorplan.log
 
 $(CLUSTER_DIR)/place.digest: flow/xtc_cluster.settings.tcl flow/read_libraries.tcl flow/xtc_cluster.place.tcl \
   flow/scan_stitch.tcl FORCE

@@ -183,77 +183,9 @@ foreach name $memories {
 }
 
 # Pins
-# Decisions and scan outputs of lane L leave the north edge above it, and so do the top's own
-# chains, whose pins move over their ends once they are stitched. The ring enters west at the
-# strip and leaves east beside lane 3's ring output. Clocks, resets and test inputs that feed the
-# lanes' south edges and the clock muxes enter low on the side edges, in the band over the macro.
-proc ports {patterns} {
-  set names {}
-  foreach pattern $patterns {
-    foreach port [get_ports $pattern] {
-      lappend names [get_full_name $port]
-    }
-  }
-  return [lsort -dictionary $names]
-}
-
-proc pin_span {inst pattern} {
-  set low {}
-  set high {}
-  foreach pin [$inst getITerms] {
-    if {![string match $pattern [[$pin getMTerm] getName]]} continue
-    set box [$pin getBBox]
-    set low [expr {$low eq {} ? [$box yMin] : min($low, [$box yMin])}]
-    set high [expr {$high eq {} ? [$box yMax] : max($high, [$box yMax])}]
-  }
-  return [list [microns $low] [microns $high]]
-}
-
-# Top ports wired straight to a lane's pins
-proc lane_ports {lane pattern} {
-  set names {}
-  foreach port [get_ports -of_objects [get_nets -of_objects [get_pins $lane/$pattern]]] {
-    lappend names [get_full_name $port]
-  }
-  return [lsort -dictionary $names]
-}
-
-set pcs_bits [expr {[llength [get_ports pcs_data*]] / [llength $lanes]}]
-foreach name $lanes box $lane_boxes {
-  set lane [regsub {^u_lane} $name {}]
-  set bits {}
-  for {set bit [expr {$pcs_bits * $lane}]} {$bit < $pcs_bits * ($lane + 1)} {incr bit} {
-    lappend bits "pcs_data\[$bit\]"
-  }
-  lappend bits "pcs_valid\[$lane\]" {*}[lane_ports $name scan_out*]
-  set_io_pin_constraint -pin_names $bits -region top:[lindex $box 0]-[lindex $box 2]
-}
-
-set strip_region [expr {$lanes_top}]-[expr {$die_height - $core_margin}]
-set_io_pin_constraint -pin_names [ports {ring_in_* ring_clk ring_rst_n}] -region left:$strip_region
-set top_chains {}
-for {set chain $scan_first_chain} {$chain < $scan_first_chain + $scan_chains} {incr chain} {
-  lappend top_chains "scan_in\[$chain\]" "scan_out\[$chain\]"
-}
-set_io_pin_constraint -pin_names $top_chains -region top:*
-
-lassign [pin_span [$block findInst [lindex $lanes end]] ring_out_*] low high
-set_io_pin_constraint -pin_names [ports {ring_out_*}] -region right:[expr {$low - 5}]-[expr {$high + 5}]
-
-set low_band $core_margin-[expr {$lane_y - $core_margin}]
-set west_low [ports {rx_refclk scan_clk rst_n test_mode scan_en}]
-set east_low {}
-foreach name $lanes box $lane_boxes {
-  if {[lindex $box 0] + $lane_width / 2 < $die_width / 2} {
-    lappend west_low {*}[lane_ports $name scan_in*]
-  } else {
-    lappend east_low {*}[lane_ports $name scan_in*]
-  }
-}
-set_io_pin_constraint -pin_names $west_low -region left:$low_band
-set_io_pin_constraint -pin_names $east_low -region right:$low_band
-
-place_pins -hor_layers $pin_layer_vertical_edges -ver_layers $pin_layer_horizontal_edges
+# Every signal pin stands where release 1.1 put it (flow/xtc_cluster.pins.def), which the chip's
+# floorplan takes as the cluster's abstract.
+source flow/pin_plan.tcl
 
 # Taps
 # The end caps are tap cells too, so the short rows in the channels and between memories keep

@@ -32,46 +32,13 @@ set dbu [[[ord::get_db] getTech] getDbUnitsPerMicron]
 global_placement -density $place_density
 source flow/scan_stitch.tcl
 
-# Scan pins of the top's chains, on the north edge over the first and last flop of each
-# The lanes' chains own the scan ports below scan_first_chain, so each of the top's chains is
-# held to end on its own scan_out port.
-# A pin whose flop lies under another port's pin moves to the nearest free M5 track.
-set layer $pin_layer_horizontal_edges
-set die_top [expr {double([[$block getDieArea] yMax]) / $dbu}]
-set track [[$block findTrackGrid [[ord::get_db_tech] findLayer $layer]] getGridX]
-set track_origin [expr {double([lindex $track 0]) / $dbu}]
-set track_pitch [expr {double([lindex $track 1] - [lindex $track 0]) / $dbu}]
-set taken {}
-foreach bterm [$block getBTerms] {
-  foreach pin [$bterm getBPins] {
-    set box [$pin getBBox]
-    if {[$box yMax] == [[$block getDieArea] yMax]} {
-      lappend taken [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}]
-    }
-  }
-}
-proc free_track {x} {
-  global track_origin track_pitch taken
-  set base [expr {$track_origin + $track_pitch * round(($x - $track_origin) / $track_pitch)}]
-  for {set step 0} {1} {incr step} {
-    foreach candidate [list [expr {$base + $step * $track_pitch}] [expr {$base - $step * $track_pitch}]] {
-      if {[llength [lmap other $taken { expr {abs($other - $candidate) < 1.5 * $track_pitch ? 1 : [continue]} }]] == 0} {
-        lappend taken $candidate
-        return $candidate
-      }
-    }
-  }
-}
+# The top's chains end on their own scan_out ports, since the lanes' chains own the ports below
+# scan_first_chain.
 set chain $scan_first_chain
 foreach ordered $chains {
   set tail [[[lindex $ordered end] findITerm QN] getNet]
   if {$tail ne [[$block findBTerm "scan_out\[$chain\]"] getNet]} {
     error "the top's chain $chain does not end on scan_out\[$chain\]"
-  }
-  foreach {port flop} [list "scan_in\[$chain\]" [lindex $ordered 0] "scan_out\[$chain\]" [lindex $ordered end]] {
-    set box [$flop getBBox]
-    set x [free_track [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}]]
-    place_pin -pin_name $port -layer $layer -location [list $x $die_top] -force_to_die_boundary
   }
   incr chain
 }

@@ -50,14 +50,12 @@ proc place_memory_column {names x orient} {
   set step [expr {$die_height_step * ceil(($memory_height + 2 * $macro_halo) / $die_height_step)}]
   set column_height [expr {([llength $names] - 1) * $step + $memory_height}]
   set y [expr {$die_height_step * round(($die_height - $column_height) / 2 / $die_height_step)}]
-  set low [expr {$y - $macro_halo}]
   set halo [expr {round($macro_halo * $dbu)}]
   foreach name $names {
     place_macro -macro_name $name -location [list $x $y] -orientation $orient -exact
     odb::dbBox_create [$block findInst $name] $halo $halo $halo $halo
     set y [expr {$y + $step}]
   }
-  return [list $low [expr {$y - $step + $memory_height + $macro_halo}]]
 }
 
 set memories {}
@@ -71,64 +69,13 @@ set west_count [expr {([llength $memories] + 1) / 2}]
 set memory_master [[$block findInst [lindex $memories 0]] getMaster]
 set memory_width [expr {double([$memory_master getWidth]) / $dbu}]
 set memory_height [expr {double([$memory_master getHeight]) / $dbu}]
-lassign [place_memory_column [lrange $memories 0 $west_count-1] $core_margin MY] west_low west_high
-lassign [place_memory_column [lrange $memories $west_count end] \
-  [expr {$die_width - $core_margin - $memory_width}] R0] east_low east_high
+place_memory_column [lrange $memories 0 $west_count-1] $core_margin MY
+place_memory_column [lrange $memories $west_count end] [expr {$die_width - $core_margin - $memory_width}] R0
 
-# Sample pins
-# rx_data and rx_valid are grouped at the middle of the south edge, bits rising from west to east,
-# two M5 tracks apart, so that they line up with the receive macro's pins below.
-set sample_pins {}
-foreach port [get_ports rx_data*] {
-  lappend sample_pins [get_full_name $port]
-}
-set sample_pins [lsort -dictionary $sample_pins]
-lappend sample_pins rx_valid
-set track_grid [$block findTrackGrid [[$db getTech] findLayer $pin_layer_horizontal_edges]]
-set tracks [$track_grid getGridX]
-set track_pitch [expr {double([lindex $tracks 1] - [lindex $tracks 0]) / $dbu}]
-set step [expr {round($sample_pin_pitch / $track_pitch)}]
-set group_width [expr {([llength $sample_pins] - 1) * $sample_pin_pitch}]
-set first_track [expr {round(($die_width - $group_width) / 2 / $track_pitch)}]
-set index $first_track
-foreach name $sample_pins {
-  set x [expr {double([lindex $tracks $index]) / $dbu}]
-  place_pin -pin_name $name -layer $pin_layer_horizontal_edges -location [list $x 0] -force_to_die_boundary
-  incr index $step
-}
-set sample_west [expr {double([lindex $tracks $first_track]) / $dbu}]
-set sample_east [expr {double([lindex $tracks [expr {$index - $step}]]) / $dbu}]
-
-# The clock pin sits just west of the samples, where the top's tree reaches the lane.
-set clock_track [expr {$first_track - round($clock_pin_gap / $track_pitch)}]
-set x [expr {double([lindex $tracks $clock_track]) / $dbu}]
-place_pin -pin_name clk -layer $pin_layer_horizontal_edges -location [list $x 0] -force_to_die_boundary
-
-# Other pins by edge
-set south {}
-foreach port [get_ports {rst_n scan_en test_mode scan_in*}] {
-  lappend south [get_full_name $port]
-}
-set north {}
-foreach port [get_ports {dec_* err_* agg_* scan_out*}] {
-  lappend north [get_full_name $port]
-}
-set west {}
-foreach port [get_ports {ring_in_* ring_clk ring_rst_n}] {
-  lappend west [get_full_name $port]
-}
-set east {}
-foreach port [get_ports ring_out_*] {
-  lappend east [get_full_name $port]
-}
-set_io_pin_constraint -pin_names $south -region bottom:*
-set_io_pin_constraint -pin_names $north -region top:*
-set_io_pin_constraint -pin_names $west -region left:*
-set_io_pin_constraint -pin_names $east -region right:*
-place_pins -hor_layers $pin_layer_vertical_edges -ver_layers $pin_layer_horizontal_edges \
-  -exclude bottom:[expr {$sample_west - $clock_pin_gap - 1}]-[expr {$sample_east + 1}] \
-  -exclude left:$west_low-$west_high \
-  -exclude right:$east_low-$east_high
+# Pins
+# Every signal pin stands where release 1.1 put it (flow/xtc_lane.pins.def), so the cluster's
+# wiring to the lanes keeps its pins whatever the placement does.
+source flow/pin_plan.tcl
 
 # Taps
 # The halo cuts the rows around the memories, and the memories stand flush with the core edge,

@@ -99,3 +99,8 @@ scheme = "qualified"
 from = ["u_ring.u_node.status_hold"]
 to = ["u_ring.u_node.status_copy"]
 reason = "held status, copied on the ring side only after the synchronized snapshot acknowledge toggles"
+
+# Pins, their order along each edge, outline and ports of release 1.1
+[frozen]
+start = "views/release-1.1/xtc_lane.floorplan.def"
+keep = ["pins", "pin_order", "outline", "ports"]
