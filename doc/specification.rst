@@ -586,6 +586,17 @@ mirrored so that their pins face the datapath. Samples enter on the south edge,
 decisions, error signs and windows use the north edge, and the ring enters west
 and leaves east.
 
+Since release 1.2 the pins of both levels no longer follow the placement. Release
+1.1's abstracts (``views/release-1.1``) are the contract with chip integration,
+and ``scripts/pin_plan.py`` turns each into a pin plan (``flow/xtc_lane.pins.def``
+and ``flow/xtc_cluster.pins.def``) that holds every signal pin's edge, layer,
+rectangle and place. The floorplan stage creates the pins from the plan alone, and
+no later stage moves one. The top's own chains therefore start and end at fixed
+north-edge ports, where release 1.1's chain heads and tails stood. Sign-off's
+frozen check compares pins, their order along each edge, the outline and the
+ports with release 1.1's floorplan (``views/release-1.1/*.floorplan.def``,
+outline, rows, macros and signal pins of run r18's layouts).
+
 Power
 -----
 
