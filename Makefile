@@ -87,7 +87,7 @@ $(LANE_DIR)/floorplan.odb: $(LANE_DIR)/synth.v $(LANE_DIR)/floorplan.digest
 	grep -E '^outline|^pin plan|^Design area' $(LANE_DIR)/floorplan.log
 
 $(LANE_DIR)/place.digest: flow/xtc_lane.settings.tcl flow/read_libraries.tcl flow/xtc_lane.place.tcl \
-  flow/scan_stitch.tcl FORCE
+  flow/scan_stitch.tcl flow/spares.tcl FORCE
 	$(write_digest)
 
 $(LANE_DIR)/placed.def: $(LANE_DIR)/floorplan.odb $(LANE_DIR)/place.digest
@@ -114,7 +114,7 @@ $(CLUSTER_DIR)/floorplan.odb: $(CLUSTER_DIR)/synth.v $(LANE_VIEWS)/xtc_lane.lef 
 	grep -E '^outline|^channel|^pin plan|^pdn:|^clock mux|^Design area' $(CLUSTER_DIR)/floorplan.log
 
 $(CLUSTER_DIR)/place.digest: flow/xtc_cluster.settings.tcl flow/read_libraries.tcl flow/xtc_cluster.place.tcl \
-  flow/scan_stitch.tcl FORCE
+  flow/scan_stitch.tcl flow/spares.tcl FORCE
 	$(write_digest)
 
 $(CLUSTER_DIR)/placed.def: $(CLUSTER_DIR)/floorplan.odb $(CLUSTER_DIR)/place.digest

@@ -50,9 +50,10 @@ proc remove_unloaded {net} {
 
 # Flops by place
 set flops {}
+# Spare flops stay off the chains.
 foreach inst [$block getInsts] {
   set master [[$inst getMaster] getName]
-  if {![regexp {^SDF(H|L)x} $master -> edge]} continue
+  if {![regexp {^SDF(H|L)x} $master -> edge] || [string match $spare_prefix* [$inst getName]]} continue
   set box [$inst getBBox]
   set x [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}]
   set y [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]

@@ -7,7 +7,7 @@ proc share_ties {reach fanout} {
   set dbu [[[ord::get_db] getTech] getDbUnitsPerMicron]
   set groups {}
   foreach inst [[ord::get_db_block] getInsts] {
-    if {![regexp {^TIE(HI|LO)} [[$inst getMaster] getName] -> level]} continue
+    if {![regexp {^TIE(HI|LO)} [[$inst getMaster] getName] -> level] || [$inst isDoNotTouch]} continue
     set net ""
     foreach iterm [$inst getITerms] {
       if {[$iterm isOutputSignal]} {

@@ -84,6 +84,11 @@ foreach inst $sample_registers {
 # Timing-driven placement
 # The placer's own buffering is left virtual, since repair below buffers the same long nets again.
 global_placement -timing_driven -keep_resize_below_overflow 0 -density $place_density
+
+# Spare cells
+# The spare flops join the tree of the clock mux's output, as the registers do.
+set spare_clock_net [get_full_name $clock_net]
+source flow/spares.tcl
 detailed_placement
 
 # Channels open to buffers

@@ -129,10 +129,11 @@ proc split_sinks {members limit} {
 # them gets its own copy of the gate, fed by the region's tap and placed among its registers, and
 # a region with more than clock_gate_max_sinks gets several. Fewer than the least go with the
 # nearest region that has a copy.
+# Spare clock gates drive nothing and stay out.
 set gated_nets {}
 foreach gate [$block getInsts] {
   set master [$gate getMaster]
-  if {![string match ICG* [$master getName]]} continue
+  if {![string match ICG* [$master getName]] || [string match $spare_prefix* [$gate getName]]} continue
   set groups {}
   foreach sink [[[$gate findITerm GCLK] getNet] getITerms] {
     if {[$sink isInputSignal]} {

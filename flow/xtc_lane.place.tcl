@@ -19,6 +19,11 @@ foreach port {test_mode scan_en} {
 
 # Timing-driven placement
 global_placement -timing_driven -density $place_density
+
+# Spare cells
+set spare_clock_net clk
+source flow/spares.tcl
+
 estimate_parasitics -placement
 # scan_en is held in the functional constraints, and its tree to every scan flop is built here all the same.
 repair_design -case_ports

@@ -57,6 +57,35 @@ set synchronizer_first_stage {*.stage1$*}
 # Placement
 set place_density 0.60
 
+# Spare cells, after global placement
+# Groups stand at the middle of the cells of a grid over the placement area, each cell at most
+# spare_pitch on a side. Every point of a cell then lies within spare_pitch of its grid point along
+# x plus y, and the 3 um left of the 25 um reach let a group move off a halo or a channel. Points
+# still out of reach get a group of their own.
+set spare_prefix spare_
+set spare_reach 25.0
+set spare_reach_margin 1.0
+set spare_pitch 22.0
+set spare_edge_margin 2.0
+set spare_search 6.0
+set spare_search_step 0.54
+set spare_group_rows 3
+set spare_share 0.01
+# The logic's most used sizes of each type, all RVT, which most of the logic is. The ASAP7 library
+# has no mux, and synthesis builds muxes from AO22 and AO32.
+set spare_cells {
+  inverter_0 INVx1_ASAP7_75t_R inverter_1 INVx1_ASAP7_75t_R buffer BUFx2_ASAP7_75t_R
+  nand NAND2x1_ASAP7_75t_R nor NOR2x1_ASAP7_75t_R
+  aoi21 AOI21x1_ASAP7_75t_R aoi22 AOI22x1_ASAP7_75t_R oai21 OAI21x1_ASAP7_75t_R oai22 OAI22x1_ASAP7_75t_R
+  xor XOR2x2_ASAP7_75t_R ao22 AO22x1_ASAP7_75t_R ao32 AO32x1_ASAP7_75t_R
+  flop SDFHx1_ASAP7_75t_R clock_gate ICGx1_ASAP7_75t_R
+}
+set spare_clock_pins {{flop CLK}}
+set spare_tie TIELOx1_ASAP7_75t_R
+set spare_tie_fanout 16
+# Blocks below the placement area
+set spare_floor_masters {}
+
 # Timing from the clock tree on
 set timing_corners {SS FF}
 set timing_modes {func constraints/xtc_lane.func.sdc shift constraints/xtc_lane.shift.sdc}
