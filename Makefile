@@ -217,7 +217,7 @@ $(LANE_DIR)/routed.odb: $(LANE_DIR)/cts.odb $(LANE_DIR)/route.digest
 	  || { tail -20 $(LANE_DIR)/route.log; exit 1; }
 	cat $(LANE_DIR)/reports/route_slack.txt
 
-$(LANE_DIR)/finish.digest: $(LANE_LAYOUT_TCL) flow/xtc_lane.finish.tcl FORCE
+$(LANE_DIR)/finish.digest: $(LANE_LAYOUT_TCL) flow/xtc_lane.finish.tcl flow/spares_report.tcl FORCE
 	$(write_digest)
 
 $(LANE_DIR)/final.def: $(LANE_DIR)/routed.odb $(LANE_DIR)/finish.digest
@@ -317,7 +317,7 @@ $(CLUSTER_DIR)/eco.odb: $(CLUSTER_DIR)/routed.odb $(CLUSTER_DIR)/eco.digest
 	grep '^eco:\|^router markers' $(CLUSTER_DIR)/eco.log
 	cat $(CLUSTER_DIR)/reports/eco_slack.txt
 
-$(CLUSTER_DIR)/finish.digest: $(CLUSTER_LAYOUT_TCL) flow/xtc_cluster.finish.tcl FORCE
+$(CLUSTER_DIR)/finish.digest: $(CLUSTER_LAYOUT_TCL) flow/xtc_cluster.finish.tcl flow/spares_report.tcl FORCE
 	$(write_digest)
 
 $(CLUSTER_DIR)/final.def: $(CLUSTER_DIR)/eco.odb $(CLUSTER_DIR)/finish.digest

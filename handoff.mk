@@ -19,6 +19,7 @@ HANDOFF_FILES = $(addprefix $(HANDOFF_DIR)/, \
   lef/xtc_cluster.lef lef/xtc_cluster.bumps.csv \
   $(foreach corner,$(HANDOFF_CORNERS),lib/xtc_cluster_$(corner).lib) \
   spef/xtc_cluster.spef spef/xtc_lane.spef \
+  spares/xtc_cluster.spares.txt spares/xtc_lane.spares.txt \
   $(addprefix rx_macro/,$(notdir $(RX_MACRO_VIEWS) $(RX_MACRO_MODELS))))
 
 .PHONY: handoff handoff-sdc handoff-timing
@@ -74,6 +75,14 @@ $(HANDOFF_DIR)/spef/%.spef:
 	mkdir -p $(@D)
 	head -5 $(firstword $^) | grep -q '^\*DESIGN "$*"' || { echo "handoff: $(firstword $^) is not the SPEF of $*"; exit 1; }
 	cp $(firstword $^) $@
+
+# Spare cells of each level, as the finish stage listed them from the final layout
+$(HANDOFF_DIR)/spares/xtc_cluster.spares.txt: $(CLUSTER_DIR)/final.def
+$(HANDOFF_DIR)/spares/xtc_lane.spares.txt: $(LANE_DIR)/final.def
+$(HANDOFF_DIR)/spares/%.spares.txt:
+	mkdir -p $(@D)
+	test $(dir $<)reports/spares.txt -nt $< || { echo "handoff: $(dir $<)reports/spares.txt is missing or older than $<"; exit 1; }
+	cp $(dir $<)reports/spares.txt $@
 
 # Receive macro's views and model, as the project wrote them
 $(addprefix $(HANDOFF_DIR)/rx_macro/,$(notdir $(RX_MACRO_VIEWS))): $(HANDOFF_DIR)/rx_macro/%: views/%

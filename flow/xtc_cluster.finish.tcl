@@ -20,6 +20,7 @@ check_placement
 write_db $::env(RESULTS_DIR)/final.odb
 write_def $::env(RESULTS_DIR)/final.def
 write_verilog -remove_cells [concat $tap_cell $filler_cells] $::env(RESULTS_DIR)/final.v
+source flow/spares_report.tcl
 
 # Checks
 foreach net {VDD VSS VDDA} {

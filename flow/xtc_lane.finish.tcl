@@ -26,6 +26,7 @@ puts "router markers: [count_markers $report_dir/final_drc.rpt]"
 write_db $::env(RESULTS_DIR)/final.odb
 write_def $::env(RESULTS_DIR)/final.def
 write_verilog -remove_cells [concat $tap_cell $filler_cells] $::env(RESULTS_DIR)/final.v
+source flow/spares_report.tcl
 
 # Parasitics for the views and for flat timing
 extract_parasitics -ext_model_file $platform/rcx_patterns.rules
