@@ -369,6 +369,17 @@ bump-sources: $(CLUSTER_DIR)/floorplan.odb
 slvt-share-final: $(LANE_DIR)/final.def $(CLUSTER_DIR)/final.def
 	python3 scripts/slvt_share.py --level xtc_lane=$(LANE_DIR)/final.def --level xtc_cluster=$(CLUSTER_DIR)/final.def
 
+# Spare cells of the final layouts: their reach over each level's placement area and their share of its cells
+.PHONY: check-spares
+check-spares: $(LANE_DIR)/final.def $(CLUSTER_DIR)/final.def
+	status=0; \
+	python3 scripts/check_spares.py --level xtc_lane --def $(LANE_DIR)/final.def --spares $(LANE_DIR)/reports/spares.txt \
+	  --settings flow/xtc_lane.settings.tcl --lef $(LANE_GDS_LEFS) || status=1; \
+	python3 scripts/check_spares.py --level xtc_cluster --def $(CLUSTER_DIR)/final.def \
+	  --spares $(CLUSTER_DIR)/reports/spares.txt --settings flow/xtc_cluster.settings.tcl \
+	  --lef $(LANE_GDS_LEFS) $(LANE_VIEWS)/xtc_lane.lef views/rx_macro.lef || status=1; \
+	test $$status -eq 0
+
 # Drop at the receive macro's VDDA and VSS bars, each slice drawing its share along its own bars
 vdda-bars: $(CLUSTER_DIR)/final.def
 	python3 scripts/vdda_bars.py --def $(CLUSTER_DIR)/final.def --lef views/rx_macro.lef \
@@ -381,7 +392,7 @@ vdda-bars: $(CLUSTER_DIR)/final.def
 SIGNOFF_FLAGS ?=
 SIGNOFF_RECORD ?= --record
 SIGNOFF_SCRIPTS = check-floorplan check-cluster-floorplan scan-shift-lane-final scan-shift-cluster-final \
-  xcheck xcheck-final flat-timing clock-insertion slvt-share-final vdda-bars
+  xcheck xcheck-final flat-timing clock-insertion slvt-share-final vdda-bars check-spares
 signoff: $(LANE_DIR)/final.gds $(LANE_DIR)/views/xtc_lane.lef $(CLUSTER_DIR)/final.gds
 	status=0; \
 	signoff run signoff/xtc_lane.toml $(SIGNOFF_FLAGS) $(SIGNOFF_RECORD) --out build/signoff/xtc_lane || status=1; \

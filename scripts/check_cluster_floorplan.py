@@ -49,7 +49,7 @@ def read_settings(path):
     needed = [
         "channel_limit", "macro_halo", "min_routing_layer", "max_routing_layer", "memory_order",
         "memory_groups", "place_density", "scan_chains", "scan_first_chain", "synchronizer_first_stage",
-        "bumps",
+        "bumps", "spare_prefix",
     ]
     missing = [name for name in needed if name not in settings]
     if missing:
@@ -347,7 +347,8 @@ def main():
     first = int(settings["scan_first_chain"])
     count = int(settings["scan_chains"])
     listed = {int(number): int(length) for number, length in re.findall(r"^chain (\d+) (\d+) ", chains_text, re.M)}
-    flops = sum(1 for item in components.values() if item["master"].startswith("SDF"))
+    flops = sum(1 for name, item in components.items() if item["master"].startswith("SDF")
+                and not name.startswith(settings["spare_prefix"]))
     tails = re.findall(r"^chain \d+ .*?\n((?:  .*\n)*)", chains_text, re.M)
     ends = [block.strip().splitlines()[-1].split()[0].replace("\\", "") for block in tails if block.strip()]
     bad_ends = [end for end in ends if fnmatch.fnmatchcase(end, settings["synchronizer_first_stage"])]

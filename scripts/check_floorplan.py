@@ -43,7 +43,7 @@ def read_settings(path):
         "core_utilization", "core_margin", "macro_halo", "sample_pin_pitch",
         "pin_layer_horizontal_edges", "pin_layer_vertical_edges", "max_routing_layer",
         "reserved_layer", "reserved_period", "reserved_band", "scan_chains",
-        "synchronizer_first_stage",
+        "synchronizer_first_stage", "spare_prefix",
     ]
     missing = [name for name in needed if name not in settings]
     if missing:
@@ -383,7 +383,9 @@ def check_scan(report, design, settings):
     components = design["components"]
     nets = design["nets"]
     plain = sorted(name for name, component in components.items() if re.match(r"DFF|DHL|DLL", component["master"]))
-    flops = {name for name, component in components.items() if re.match(r"SDF[HL]x", component["master"])}
+    # Spare flops stay off the chains.
+    flops = {name for name, component in components.items() if re.match(r"SDF[HL]x", component["master"])
+             and not name.startswith(settings["spare_prefix"])}
     report.check(not plain and flops, "scan flops",
                  f"{len(flops)} scan flops" + (f", plain: {', '.join(plain[:4])}" if plain else ", no plain flop or latch"))
 

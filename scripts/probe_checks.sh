@@ -268,6 +268,38 @@ EOF
     --settings flow/xtc_cluster.settings.tcl --chains "$cluster/reports/scan_chains.txt"
 fi
 
+# Spare cells: the lane's northmost groups removed from the final layout and from its list
+if wanted check-spares; then
+  folder=$work/check-spares
+  mkdir -p "$folder"
+  python3 - "$lane/final.def" "$lane/reports/spares.txt" "$folder/final.def" "$folder/spares.txt" <<'EOF' || exit 1
+import re
+import sys
+
+rows = [line.split() for line in open(sys.argv[2]).read().splitlines()[1:]]
+heights = {}
+for name, master, x, y, group in rows:
+    heights.setdefault(group, []).append(float(y))
+centres = {group: sum(ys) / len(ys) for group, ys in heights.items()}
+removed = {group for group, y in centres.items() if y > max(centres.values()) - 10.0}
+names = {name for name, master, x, y, group in rows if group in removed}
+text = open(sys.argv[1]).read()
+text = re.sub(r"^\s*- (\S+) \S+ [^;]*;\n", lambda match: "" if match.group(1) in names else match.group(0),
+              text, flags=re.M)
+open(sys.argv[3], "w").write(text)
+with open(sys.argv[4], "w") as handle:
+    handle.write("name master x y group\n")
+    handle.writelines(" ".join(row) + "\n" for row in rows if row[4] not in removed)
+print(f"removed {len(removed)} groups, {len(names)} cells")
+EOF
+  changed "$lane/final.def" "$folder/final.def"
+  probe check-spares "$folder/check.log" '^FAIL  xtc_lane: reach' '^SPARES FAIL' -- \
+    python3 scripts/check_spares.py --level xtc_lane --def "$folder/final.def" --spares "$folder/spares.txt" \
+    --settings flow/xtc_lane.settings.tcl \
+    --lef "$platform"/lef/asap7_tech_1x_201209.lef "$platform"/lef/asap7sc7p5t_28_{R,L,SL}_1x_220121a.lef \
+    "$platform/lef/fakeregfile_64x64.lef"
+fi
+
 # Receive macro views: smp_data[5] moved 10 nm east, off its M5 track
 if wanted check-views; then
   folder=$work/check-views
