@@ -8,7 +8,7 @@ import sys
 
 # Standard cells without taps and fill, as the runs table counts them, and the rest
 COUNTED = ["logic", "flops", "clock", "hold", "repair", "test", "ports", "ties"]
-KINDS = COUNTED + ["taps", "fill", "macros"]
+KINDS = COUNTED + ["spares", "taps", "fill", "macros"]
 KIND_TITLES = {
     "logic": "logic from synthesis",
     "flops": "flops (scan twins from the floorplan on)",
@@ -18,6 +18,7 @@ KIND_TITLES = {
     "test": "scan_en and test_mode buffer trees",
     "ports": "port buffers",
     "ties": "tie cells",
+    "spares": "spare cells and their ties",
     "taps": "taps and end caps",
     "fill": "fill",
     "macros": "memories, lanes and the receive macro",
@@ -46,6 +47,8 @@ STANDARD_CELL = re.compile(r"^\w+_ASAP7_75t_(R|L|SL)$")
 FLOP = re.compile(r"^(SDF|DFF|DHL|DLL|ASYNC_DFF)")
 CLOCK_GATE = re.compile(r"^ICG")
 TIE = re.compile(r"^TIE(HI|LO)")
+# Names that the spare cell stage gives, the tie cells of each group among them
+SPARE = re.compile(r"spare_\d+_\w+")
 TAP = re.compile(r"^TAPCELL")
 FILL = re.compile(r"^(FILLER|DECAP)")
 # Cells with one input that the trace passes through
@@ -159,6 +162,8 @@ def classify(design, synthesized):
             kind = "taps"
         elif FILL.match(master) or kind_type == "CORE_SPACER":
             kind = "fill"
+        elif SPARE.fullmatch(name) and name not in synthesized:
+            kind = "spares"
         elif TIE.match(master):
             kind = "ties"
         elif name in synthesized:
@@ -232,7 +237,7 @@ def stage_table(level, rows):
         lines.append("".join(f"{value:>{width},}" if index else f"{value:<{width}}"
                              for index, (value, width) in enumerate(zip(values, widths))))
     lines.append("")
-    lines.append("cells counts the standard cells without taps and fill.")
+    lines.append("cells counts the standard cells without spares, taps and fill.")
     for kind in KINDS:
         lines.append(f"  {kind:<8} {KIND_TITLES[kind]}")
     return lines
