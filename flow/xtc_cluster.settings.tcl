@@ -121,8 +121,8 @@ set spare_search 6.0
 set spare_search_step 0.54
 set spare_group_rows 3
 set spare_share 0.01
-# The logic's most used sizes of each type, all RVT, which most of the logic is. The ASAP7 library
-# has no mux, and synthesis builds muxes from AO22 and AO32.
+# The logic's most used sizes of each type, all RVT, which most of the logic is. The library has no
+# mux, so AO22 stands in for one, beside AO32, the most used gate after the inverter.
 set spare_cells {
   inverter_0 INVx1_ASAP7_75t_R inverter_1 INVx1_ASAP7_75t_R buffer BUFx2_ASAP7_75t_R
   nand NAND2x1_ASAP7_75t_R nor NOR2x1_ASAP7_75t_R
