@@ -61,6 +61,11 @@ Nothing it builds is committed.
    * - ``spef/xtc_cluster.spef``, ``spef/xtc_lane.spef``
      - extracted parasitics of the top and of one lane
      - the finish step of each level
+   * - ``spares/xtc_cluster.spares.txt``, ``spares/xtc_lane.spares.txt``
+     - spare cells of the top and of one lane, one a line (name, cell, centre
+       in um, group), for logic fixes in the metal layers (see the
+       specification, Spare cells)
+     - the finish step of each level
    * - ``sdc/xtc_cluster.func.sdc``, ``sdc/xtc_cluster.shift.sdc``,
        ``sdc/xtc_cluster.capture.sdc``
      - constraints of each mode, and of capture (shift with ``scan_en``

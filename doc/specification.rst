@@ -805,3 +805,102 @@ that. These budgets do not add up across clusters: a ``scan_out`` of one
 cluster joined to the ``scan_in`` of another needs about 640 ps of half-cycle
 path, so the chip must time joined chains in its shift mode and not in func
 (see the integration notes).
+
+Spare cells
+-----------
+
+Both levels carry spare cells, so that a late logic fix can be made in the
+metal layers alone, by joining gates that already stand in the layout. They
+are added by ``flow/spares.tcl`` in the placement stage of each level, right
+after the timing-driven global placement and before repair and detailed
+placement. Every spare cell is named ``spare_<group>_<type>``, for example
+``spare_7_nand``, and its tie cells and their nets
+``spare_<group>_tie_<n>`` and ``spare_<group>_low_<n>``, so that later stages
+and checks find them by name.
+
+A group holds the types that the logic uses most, in the size and threshold
+voltage most used, counted in the final netlists of both levels of run r18.
+ASAP7 has no mux cell, so the group has an AO22, which makes a 2:1 mux with
+one of its inverters, and an AO32, the logic's most used gate after the
+inverter. All cells are RVT, which most of the logic is, so the
+spares do not add to the SLVT share.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Type
+     - Cell
+     - In a group
+   * - inverter
+     - ``INVx1_ASAP7_75t_R``
+     - 2
+   * - buffer
+     - ``BUFx2_ASAP7_75t_R``
+     - 1
+   * - NAND, NOR
+     - ``NAND2x1``, ``NOR2x1``
+     - 1 each
+   * - AOI, OAI
+     - ``AOI21x1``, ``AOI22x1``, ``OAI21x1``, ``OAI22x1``
+     - 1 each
+   * - XOR
+     - ``XOR2x2``
+     - 1
+   * - mux
+     - ``AO22x1``, ``AO32x1``
+     - 1 each
+   * - scan flop
+     - ``SDFHx1_ASAP7_75t_R``
+     - 1
+   * - clock gate
+     - ``ICGx1_ASAP7_75t_R``
+     - 1
+   * - tie
+     - ``TIELOx1_ASAP7_75t_R``
+     - 3
+
+Groups stand on a grid over each level's placement area. In a lane that is
+its rows, which the floorplan has already cut around the memories and their
+halos. In the top it is the rows of the strip above the lanes, where global
+placement puts the top's logic, less the memories and their halos. The
+channels between the lanes and the side margins take only buffers and get
+no group. The grid divides the area into cells of at most 22 um on a side,
+and each group is placed as near the middle of its cell as the rows allow.
+A point of a cell then lies at most 22 um from the middle along x plus y,
+which leaves 3 um of the 25 um reach for moving a group off a halo. A group
+keeps 2 um from the core's edges and from the strip's lower edge.
+
+To place a group, the script looks for free rows around its grid point: every
+position on the rows within a growing reach where all its cells fit inside
+the area, and among those nearest the point, the one that overlaps the
+globally placed cells least. Detailed placement then legalizes the group
+with the rest. Where a grid point falls on a memory pair in the top, its
+group moves into the gap between pairs or to the rows below the memories, and
+grid points that end within 11 um of another group are dropped. Any point of
+the area that is then still out of reach gets a group of its own. On r18's
+floorplans the lane has 3 by 8 grid cells of 20.7 x 19.4 um and 24 groups,
+and the top's strip 14 by 2 cells of 20.6 x 17.0 um and 25 groups, three of
+them under the memories and ten in the gaps between them (run sp1).
+
+Every input of a spare cell is tied low, to one of the group's three tie
+cells, each driving at most 16 pins. The spare gates, the clock gate, the
+ties and their nets are set dont_touch, so that repair, buffering and the
+sharing of tie cells in the cluster's timing ECO leave them alone. The spare
+flop is left free, because the clock tree stage must move its clock pin
+like any other register's.
+
+The spare flop's ``CLK`` pin is on the level's ``clk`` net from the start: the
+lane's ``clk`` port, and in the top the output of the clock mux behind
+``u_rx/clk_out``. The clock tree stage therefore takes it as a sink, moves it
+to the leaf of its region and balances it with the other registers. Its
+``D``, ``SE`` and ``SI`` are tied low and ``QN`` is left open, and the scan
+stitch and the floorplan checks pass over spare flops, so they are on no
+chain. The spare clock gate has ``CLK``, ``ENA`` and ``SE`` tied low and
+``GCLK`` open, and the clock tree stage leaves it out of its gate copies. A
+fix that uses it joins its ``CLK`` to a ``clk`` leaf net, its ``SE`` to
+``scan_en`` and its ``GCLK`` to the registers it gates.
+
+The finish stage of each level writes ``reports/spares.txt``, one line a
+cell with its name, cell, centre in um and group, from the final layout, and
+``make handoff`` delivers both lists. ``make check-spares`` holds the final
+layout of each level to these rules.

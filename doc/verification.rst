@@ -347,6 +347,16 @@ after the command on both levels.
      - utilization, outline, keep-outs, pin sides, macro orientation, chains
        and routing layers against the settings
      - any difference
+   * - ``check-spares``
+     - each level's spare groups in its final DEF against ``reports/spares.txt``
+       and the settings: every group complete, every spare input on one of
+       its group's ties and every spare flop's clock pin on a net of the
+       design, the distance along x plus y from each point of the placement
+       area (every 0.5 um along the rows, above the lanes in the top) to the
+       nearest group centre, and the spares' share of the other standard
+       cells (see the specification, Spare cells)
+     - a point more than 25 um from a group, a share under 1%, a list that
+       differs from the layout, an unreadable input or no spare cell at all
 
 Each check has been seen to fail on a bad input. The shift checks failed on a
 chain with one flop bypassed and the four-state check on a control register
@@ -424,6 +434,11 @@ check runs.
    * - ``cell-breakdown``
      - the final lane's dump with a hold buffer renamed ``eco_patch_1``
      - ``cell breakdown: final: 1 instances match no rule``
+   * - ``check-spares``
+     - the lane's layout and spare list without the three northmost groups
+     - ``FAIL  xtc_lane: reach: farthest point of the placement area (62.8,
+       156.5) um is 41.3 um from a group centre along x plus y, limit 25.0
+       um`` (run sp1, on the tree stage's layout in place of a final one)
 
 In run p5, on r10's layout, the insertion tables of both probes were r10's
 apart from the delayed pin, and the flat slacks moved by 0.1 ps at most
