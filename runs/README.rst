@@ -354,3 +354,14 @@ from p3 on use that RTL, and coverage is part of CI from this point.
      - as r18
      - as r18
      - :doc:`r18-release`
+   * - sp1
+     - 6d5adfa to fc9ad33, on copies of r18's floorplans
+     - lane, cluster
+     - spare cells: lane clock tree, cluster placement
+     - lane +27.2 after the tree, cluster +57.3 placed
+     - 0
+     - lane +10.1 after the tree
+     - not run
+     - not run
+     - lane 26,508 cells and 408 spares, cluster 425 spares placed
+     - :doc:`sp1-spares`
