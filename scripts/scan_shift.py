@@ -1,8 +1,9 @@
 #!/usr/bin/env python3
-"""Shift simulation through every scan chain of a placed or routed netlist."""
+"""Shift, or load, capture and unload, through every scan chain of a placed or routed netlist."""
 
 import argparse
 import gzip
+import math
 import os
 import random
 import re
@@ -270,7 +271,7 @@ def read_cell(name, text, start):
         group = GROUP.match(line)
         if group:
             kind, argument = group.group(1), group.group(2).strip().strip('"')
-            if len(stack) == 1 and kind == "pin":
+            if len(stack) == 1 and kind in ("pin", "bus"):
                 pin = argument
                 cell.pin_attributes[pin] = {}
             elif len(stack) == 1 and kind in ("ff", "latch", "statetable"):
@@ -284,7 +285,7 @@ def read_cell(name, text, start):
                 key, value = attribute.group(1), attribute.group(2).strip('"')
                 if len(stack) == 1:
                     cell.attributes[key] = value
-                elif len(stack) == 2 and stack[1] == "pin":
+                elif len(stack) == 2 and stack[1] in ("pin", "bus"):
                     cell.pin_attributes[pin][key] = value
                 elif len(stack) == 2 and stack[1] in ("ff", "latch"):
                     cell.storage_attributes[key] = value
@@ -491,6 +492,7 @@ class Design:
         self.drivers = {}
         self.black_boxes = set()
         self.physical = set()
+        self.instance_paths = {}
         for module in modules.values():
             self.drivers[module.name] = self.find_drivers(module)
 
@@ -552,7 +554,7 @@ class Design:
             raise CheckError(f"{instance.name} connects {len(nets)} bits of {name}, which has {len(bits)}")
         return nets[bits.index(port_bit)]
 
-    def trace(self, module, net, path, limit):
+    def trace(self, module, net, path, limit, hierarchy=()):
         """Follows a chain back from a net to an input port, last element first."""
         elements = []
         drivers = self.drivers[module.name]
@@ -575,7 +577,7 @@ class Design:
             if instance.cell in self.modules:
                 inner, start = self.trace(self.modules[instance.cell],
                                           self.block_port_bit(instance, pin, index),
-                                          f"{path}{plain(instance.name)}/", limit)
+                                          f"{path}{plain(instance.name)}/", limit, hierarchy + (instance.name,))
                 elements.extend(inner)
                 net = self.block_connection(instance, start)
                 continue
@@ -588,6 +590,7 @@ class Design:
                 net = instance.connections[cell.through][0]
             elif cell.role == "flop" and cell.scan:
                 elements.append(("flop", name, cell))
+                self.instance_paths[name] = hierarchy + (instance.name,)
                 if not instance.connections.get("SI"):
                     raise CheckError(f"{name} has no scan input")
                 net = instance.connections["SI"][0]
@@ -719,14 +722,8 @@ def write_reduced(path, design, kept):
     used_cells = set()
     for name, instance_ids in kept.items():
         module = design.modules[name]
-        lines.append(f"module {module.name} ({', '.join(module.port_order)});")
-        declared = set()
-        for port in module.port_order:
-            direction = module.ports[port]
-            vector = module.vectors.get(port)
-            width = f" [{vector[0]}:{vector[1]}]" if vector else ""
-            lines.append(f"  {direction}{width} {verilog_name(port)};")
-            declared.update(module.bits(port))
+        header, declared = module_header(module)
+        lines.extend(header)
         body = []
         nets = set()
         for instance in module.instances:
@@ -758,24 +755,41 @@ def write_reduced(path, design, kept):
         for left, right in module.assigns:
             nets.update((left, right))
             body.append(f"  assign {verilog_name(left)} = {verilog_name(right)};")
-        vectors = set()
-        for net in sorted(nets - declared):
-            if net.startswith("1'b"):
-                continue
-            base = net.split("[")[0]
-            if not net.startswith("\\") and base in module.vectors:
-                if base not in vectors:
-                    msb, lsb = module.vectors[base]
-                    lines.append(f"  wire [{msb}:{lsb}] {base};")
-                    vectors.add(base)
-            else:
-                lines.append(f"  wire {verilog_name(net)};")
+        lines.extend(net_declarations(module, nets - declared))
         lines.extend(body)
         lines.append("endmodule")
         lines.append("")
     with open(path, "w", encoding="utf-8") as handle:
         handle.write("\n".join(lines))
     return used_cells
+
+
+def net_declarations(module, nets):
+    lines = []
+    vectors = set()
+    for net in sorted(nets):
+        if net.startswith("1'b"):
+            continue
+        base = net.split("[")[0]
+        if not net.startswith("\\") and base in module.vectors:
+            if base not in vectors:
+                msb, lsb = module.vectors[base]
+                lines.append(f"  wire [{msb}:{lsb}] {base};")
+                vectors.add(base)
+        else:
+            lines.append(f"  wire {verilog_name(net)};")
+    return lines
+
+
+def module_header(module):
+    lines = [f"module {module.name} ({', '.join(module.port_order)});"]
+    declared = set()
+    for port in module.port_order:
+        vector = module.vectors.get(port)
+        width = f" [{vector[0]}:{vector[1]}]" if vector else ""
+        lines.append(f"  {module.ports[port]}{width} {verilog_name(port)};")
+        declared.update(module.bits(port))
+    return lines, declared
 
 
 def shift_latency(elements):
@@ -886,6 +900,362 @@ endmodule
         handle.write(text)
 
 
+# Capture through every chain
+# A test program is named by the order of the two edges of its capture pulse. scan_en changes
+# after the edge that ends the pulse, so every load and unload cycle has the same two edges in the
+# same order.
+
+PROGRAMS = {"fall-rise": ("L", "H"), "rise-fall": ("H", "L")}
+EDGE_WORDS = {"L": "falling", "H": "rising"}
+
+
+def edge_offset(program, edge):
+    return 0.25 if PROGRAMS[program][0] == edge else 0.75
+
+
+def next_edge(time_now, offset):
+    """The first edge at the given offset into a cycle strictly after time_now."""
+    return math.floor(time_now - offset) + 1 + offset
+
+
+def capture_plan(chain, program, load_cycles):
+    """Which scan_in bit each flop holds after the load, and when each captured bit reaches scan_out.
+
+    Time counts in cycles from the first load cycle. Each cycle drives scan_in and scan_en at its
+    start, has its two edges a quarter and three quarters in, and samples scan_out at its start.
+    """
+    # Parities count from scan_in to each flop's output.
+    flops = []
+    parity = 0
+    arrival = 0.0
+    for kind, name, cell in chain["elements"]:
+        parity ^= int(cell.inverting)
+        if kind != "flop":
+            continue
+        arrival = next_edge(arrival, edge_offset(program, cell.edge))
+        flops.append({"name": name, "cell": cell, "edge": cell.edge, "parity": parity, "arrival": arrival})
+    out_parity = parity
+
+    # Load: flop i holds the bit driven in cycle load_cycles - ceil(arrival). Flops with equal
+    # arrival cycles hold one bit, which is given to the one nearest scan_out.
+    owners = {}
+    for index, flop in enumerate(flops):
+        flop["source"] = load_cycles - math.ceil(flop["arrival"])
+        owners[flop["source"]] = index
+    for index, flop in enumerate(flops):
+        flop["owner"] = owners[flop["source"]]
+
+    # Unload: a captured bit passes to the next flop unless its own flop's edge comes first in the cycle.
+    start = load_cycles + 1
+    last = flops[-1]
+    for index, flop in enumerate(flops):
+        flop["exit_parity"] = flop["parity"] ^ out_parity
+        if index == len(flops) - 1:
+            flop["exit"] = start
+            continue
+        following = flops[index + 1]
+        if edge_offset(program, following["edge"]) > edge_offset(program, flop["edge"]):
+            flop["exit"] = None
+            flop["lost_to"] = flops[index - 1]["name"] if index else "scan_in"
+            flop["taker"] = following["name"]
+            continue
+        reached = start + edge_offset(program, following["edge"])
+        flop["exit"] = math.ceil(reached + last["arrival"] - following["arrival"])
+    return flops
+
+
+def load_cycles_needed(chains, program):
+    needed = 0
+    for chain in chains:
+        flops = capture_plan(chain, program, 0)
+        needed = max(needed, math.ceil(flops[-1]["arrival"]))
+    return needed
+
+
+def hierarchical_reference(design, name, pin):
+    return "dut." + ".".join(verilog_name(part) for part in design.instance_paths[name]) + "." + pin
+
+
+def read_macro_pins(paths, wanted):
+    cells = read_library(paths, wanted)
+    pins = {}
+    for name, cell in cells.items():
+        pins[name] = {pin: "input" for pin in cell.inputs}
+        pins[name].update({pin: "output" for pin in cell.outputs})
+    return pins
+
+
+def write_whole(path, design, macro_pins, generator):
+    """Every module with every instance. A black box becomes a stub that drives random constants."""
+    lines = ["`timescale 1ns/1ps", ""]
+    used_cells = set()
+    black_boxes = {}
+    for module in design.modules.values():
+        header, declared = module_header(module)
+        lines.extend(header)
+        body = []
+        nets = set()
+        for instance in module.instances:
+            if not instance.connections:
+                continue
+            pins = []
+            if instance.cell in design.modules or instance.cell not in design.library:
+                widths = {} if instance.cell in design.modules else black_boxes.setdefault(instance.cell, {})
+                for pin, bits in instance.connections.items():
+                    if not bits:
+                        continue
+                    nets.update(bits)
+                    widths[pin] = max(widths.get(pin, 0), len(bits))
+                    pins.append(f".{pin}({{{', '.join(verilog_name(bit) for bit in bits)}}})")
+            else:
+                cell = design.library[instance.cell]
+                if cell.role == "unsupported":
+                    raise CheckError(f"{instance.cell} {plain(instance.name)} has no model here")
+                used_cells.add(cell)
+                for pin in cell.inputs + cell.outputs:
+                    bits = instance.connections.get(pin, [])
+                    if bits:
+                        nets.update(bits)
+                        pins.append(f".{pin}({verilog_name(bits[0])})")
+                    elif pin in cell.inputs:
+                        pins.append(f".{pin}(1'bx)")
+            body.append(f"  {instance.cell} {verilog_name(instance.name)} ({', '.join(pins)});")
+        for left, right in module.assigns:
+            nets.update((left, right))
+            body.append(f"  assign {verilog_name(left)} = {verilog_name(right)};")
+        lines.extend(net_declarations(module, nets - declared))
+        lines.extend(body)
+        lines.append("endmodule")
+        lines.append("")
+
+    # Stubs of the macros
+    for name in sorted(black_boxes):
+        directions = macro_pins.get(name)
+        if directions is None:
+            raise CheckError(f"black box {name} has no Liberty view, so its outputs cannot be driven")
+        pins = sorted(black_boxes[name])
+        lines.append(f"module {name} ({', '.join(pins)});")
+        for pin in pins:
+            if pin not in directions:
+                raise CheckError(f"the Liberty view of {name} has no pin {pin}")
+            width = black_boxes[name][pin]
+            lines.append(f"  {directions[pin]} [{width - 1}:0] {pin};")
+            if directions[pin] == "output":
+                value = "".join(str(generator.randint(0, 1)) for _ in range(width))
+                lines.append(f"  assign {pin} = {width}'b{value};")
+        lines.append("endmodule")
+        lines.append("")
+    with open(path, "w", encoding="utf-8") as handle:
+        handle.write("\n".join(lines))
+    return used_cells, sorted(black_boxes)
+
+
+def write_capture_bench(path, design, module, chains, clocks, held, program, cycles, load_cycles, pattern_file,
+                        generator):
+    count = len(chains)
+    first_level = "1'b1" if PROGRAMS[program][0] == "H" else "1'b0"
+    connections = []
+    for port in module.port_order:
+        direction = module.ports[port]
+        vector = module.vectors.get(port)
+        width = vector[0] - vector[1] + 1 if vector else 1
+        if port in clocks:
+            connections.append(f".{port}(scan_clock)")
+        elif port in held:
+            connections.append(f".{port}(1'b{held[port]})")
+        elif port == "scan_en":
+            connections.append(f".{port}(scan_enable)")
+        elif port == "scan_in":
+            connections.append(f".{port}(scan_in_bits)")
+        elif port == "scan_out":
+            connections.append(f".{port}(scan_out_bits)")
+        elif direction == "input":
+            value = "".join(str(generator.randint(0, 1)) for _ in range(width))
+            connections.append(f".{port}({width}'b{value})")
+    scan_in_width = module.vectors.get("scan_in", (0, 0))
+    scan_out_width = module.vectors.get("scan_out", (0, 0))
+    bits = ", ".join(str(chain["bit"]) for chain in chains)
+    report = []
+    for chain in chains:
+        references = [hierarchical_reference(design, name, cell.outputs[0]) for _, name, cell in chain["flops"]]
+        report.append(f'    $display("state %s {chain["bit"]} %b", what, {{{", ".join(references)}}});')
+    report_lines = "\n".join(report)
+    text = f"""`timescale 1ns/1ps
+
+module scan_capture_tb;
+  localparam int CHAINS = {count};
+  localparam int CYCLES = {cycles};
+  localparam int LOAD = {load_cycles};
+  localparam int PORT_BIT [CHAINS] = '{{{bits}}};
+
+  logic scan_clock = ~{first_level};
+  logic scan_enable = 1'b1;
+  logic [{scan_in_width[0]}:{scan_in_width[1]}] scan_in_bits = 'x;
+  wire [{scan_out_width[0]}:{scan_out_width[1]}] scan_out_bits;
+  logic [CHAINS:0] pattern [CYCLES];
+
+  {module.name} dut ({', '.join(connections)});
+
+  task automatic report_state(input string what);
+{report_lines}
+  endtask
+
+  initial begin
+    $readmemb("{pattern_file}", pattern);
+    for (int cycle = 0; cycle <= CYCLES; cycle++) begin
+      $write("out %0d ", cycle);
+      for (int chain = 0; chain < CHAINS; chain++)
+        $write("%b", scan_out_bits[PORT_BIT[chain]]);
+      $write("\\n");
+      if (cycle == LOAD)
+        report_state("load");
+      if (cycle == LOAD + 1)
+        report_state("capture");
+      if (cycle == CYCLES)
+        break;
+      scan_enable = pattern[cycle][CHAINS];
+      for (int chain = 0; chain < CHAINS; chain++)
+        scan_in_bits[PORT_BIT[chain]] = pattern[cycle][chain];
+      #1.25 scan_clock = {first_level};
+      #2.5 scan_clock = ~{first_level};
+      #1.25;
+    end
+    $display("scan capture done");
+    $finish;
+  end
+endmodule
+"""
+    with open(path, "w", encoding="utf-8") as handle:
+        handle.write(text)
+
+
+def run_capture(args, design, top, chains, held, failures, started):
+    program = args.capture
+    generator = random.Random(args.seed)
+    load_cycles = load_cycles_needed(chains, program)
+    plans = {chain["bit"]: capture_plan(chain, program, load_cycles) for chain in chains}
+    exits = [flop["exit"] for plan in plans.values() for flop in plan if flop["exit"] is not None]
+    cycles = max(exits)
+    first, second = (EDGE_WORDS[edge] for edge in PROGRAMS[program])
+    print(f"INFO  capture program {program}: scan_en changes after {second} edges, capture = {first} edge "
+          f"then {second} edge; {load_cycles} load cycles, 1 capture cycle, {cycles - load_cycles - 1} unload cycles")
+
+    # Wanted bit of every flop, and the scan_in stream that loads it
+    streams = {}
+    wanted = {}
+    for chain in chains:
+        plan = plans[chain["bit"]]
+        stream = [generator.randint(0, 1) for _ in range(cycles)]
+        wanted[chain["bit"]] = [generator.randint(0, 1) for _ in plan]
+        for index, flop in enumerate(plan):
+            if flop["owner"] == index:
+                stream[flop["source"]] = wanted[chain["bit"]][index] ^ flop["parity"]
+        streams[chain["bit"]] = stream
+    rows = []
+    for cycle in range(cycles):
+        enable = "0" if cycle == load_cycles else "1"
+        rows.append(enable + "".join(str(streams[chain["bit"]][cycle]) for chain in reversed(chains)))
+    pattern_path = os.path.abspath(os.path.join(args.work, "capture_pattern.mem"))
+    with open(pattern_path, "w", encoding="utf-8") as handle:
+        handle.write("\n".join(rows) + "\n")
+
+    # Whole netlist, models and bench
+    macro_pins = read_macro_pins(args.macro_liberty, design.black_boxes) if args.macro_liberty else {}
+    netlist_path = os.path.join(args.work, "capture_netlist.v")
+    used, stubs = write_whole(netlist_path, design, macro_pins, generator)
+    models_path = os.path.join(args.work, "capture_cell_models.v")
+    write_models(models_path, used)
+    print(f"INFO  whole netlist: {len(used)} cell types, stubs with random outputs: {', '.join(stubs) or 'none'}")
+    bench_path = os.path.join(args.work, "scan_capture_tb.sv")
+    write_capture_bench(bench_path, design, top, chains, set(args.clock), held, program, cycles, load_cycles,
+                        pattern_path, generator)
+    file_list = os.path.join(args.work, "capture_files.f")
+    with open(file_list, "w", encoding="utf-8") as handle:
+        for path in (models_path, netlist_path, bench_path):
+            handle.write(os.path.abspath(path) + "\n")
+
+    # Simulation
+    command = args.simulate.split() + [os.path.abspath(file_list), "scan_capture_tb"]
+    if os.sep in command[0] and os.path.exists(command[0]):
+        command[0] = os.path.abspath(command[0])
+    log_path = os.path.join(args.work, "capture_simulation.log")
+    try:
+        result = subprocess.run(command, cwd=args.work, capture_output=True, text=True)
+    except OSError as error:
+        raise CheckError(f"cannot run the simulator ({' '.join(command)}): {error.strerror}") from error
+    with open(log_path, "w", encoding="utf-8") as handle:
+        handle.write(result.stdout + result.stderr)
+    if result.returncode != 0 or "scan capture done" not in result.stdout:
+        raise CheckError(f"the simulation ended with status {result.returncode}; see {log_path}")
+    samples = {}
+    states = {}
+    for line in result.stdout.splitlines():
+        words = line.split()
+        if len(words) == 3 and words[0] == "out":
+            samples[int(words[1])] = words[2]
+        elif len(words) == 4 and words[0] == "state":
+            states[(words[1], int(words[2]))] = words[3]
+    if len(samples) != cycles + 1:
+        raise CheckError(f"the simulation log holds {len(samples)} scan_out samples of {cycles + 1}")
+
+    # Controllability and observability, chain by chain
+    failed = 0
+    totals = {"controllable": 0, "observable": 0, "flops": 0, "changed": 0}
+    for position, chain in enumerate(chains):
+        bit = chain["bit"]
+        plan = plans[bit]
+        loaded = states.get(("load", bit))
+        captured = states.get(("capture", bit))
+        if loaded is None or captured is None or len(loaded) != len(plan) or len(captured) != len(plan):
+            raise CheckError(f"the simulation log has no whole state of chain {bit}")
+        stream = streams[bit]
+        uncontrolled = []
+        unobserved = []
+        for index, flop in enumerate(plan):
+            predicted = str(stream[flop["source"]] ^ flop["parity"])
+            if loaded[index] != predicted:
+                uncontrolled.append((flop["name"], f"loaded {loaded[index]} where the chain should have put "
+                                                   f"{predicted}"))
+            elif flop["owner"] != index:
+                uncontrolled.append((flop["name"], f"loads the same bit as {plan[flop['owner']]['name']}"))
+            if captured[index] not in "01":
+                unobserved.append((flop["name"], f"captured {captured[index]}, so its unload proves nothing"))
+            elif flop["exit"] is None:
+                unobserved.append((flop["name"], f"its captured bit is overwritten from {flop['lost_to']} at the "
+                                                 f"first {EDGE_WORDS[flop['edge']]} edge of the unload, before "
+                                                 f"{flop['taker']} takes it"))
+            else:
+                expected = str(int(captured[index]) ^ flop["exit_parity"])
+                seen = samples[flop["exit"]][position]
+                if seen != expected:
+                    unobserved.append((flop["name"], f"scan_out showed {seen} in unload cycle "
+                                                     f"{flop['exit'] - load_cycles - 1}, where it captured "
+                                                     f"{captured[index]} (expected {expected})"))
+        totals["flops"] += len(plan)
+        totals["changed"] += sum(1 for before, after in zip(loaded, captured) if before != after)
+        totals["controllable"] += len(plan) - len(uncontrolled)
+        totals["observable"] += len(plan) - len(unobserved)
+        edges = "".join(flop["edge"] for flop in plan)
+        if not uncontrolled and not unobserved:
+            print(f"PASS  chain {bit}: {len(plan)} flops ({edges.count('L')} on the falling edge), every one "
+                  "controllable and observable")
+            continue
+        failed += 1
+        print(f"FAIL  chain {bit}: {len(plan)} flops ({edges.count('L')} on the falling edge), "
+              f"{len(uncontrolled)} not controllable, {len(unobserved)} not observable")
+        for name, reason in uncontrolled:
+            print(f"FAIL  chain {bit} {name}: not controllable, {reason}")
+        for name, reason in unobserved:
+            print(f"FAIL  chain {bit} {name}: not observable, {reason}")
+    print(f"INFO  {totals['flops']} flops on {len(chains)} chains: {totals['controllable']} controllable, "
+          f"{totals['observable']} observable, {totals['changed']} changed by the capture")
+    for failure in failures:
+        print(f"FAIL  {failure}")
+        failed += 1
+    print(f"INFO  {cycles} cycles, {time.time() - started:.0f} s")
+    return 1 if failed else 0
+
+
 def read_chain_report(path):
     chains = {}
     current = None
@@ -963,6 +1333,10 @@ def main():
     parser.add_argument("--simulate", required=True,
                         help="simulator command, run as: COMMAND FILE_LIST TOP")
     parser.add_argument("--seed", type=int, default=1)
+    parser.add_argument("--capture", choices=sorted(PROGRAMS),
+                        help="load, capture and unload with this capture pulse in place of the shift alone")
+    parser.add_argument("--macro-liberty", action="append", default=[],
+                        help="Liberty view of a black box, whose outputs the capture drives with constants")
     args = parser.parse_args()
 
     started = time.time()
@@ -1002,7 +1376,9 @@ def run(args, started):
         if value not in ("0", "1"):
             raise CheckError(f"--hold {item} needs a value of 0 or 1")
         held[port] = value
-    for port in list(args.clock) + list(held) + ["scan_in", "scan_out"]:
+    if args.capture:
+        held.pop("scan_en", None)
+    for port in list(args.clock) + list(held) + ["scan_in", "scan_out"] + (["scan_en"] if args.capture else []):
         if port not in top.ports:
             raise CheckError(f"{top_name} has no port {port}")
 
@@ -1081,6 +1457,9 @@ def run(args, started):
         for failure in failures:
             print(f"FAIL  {failure}")
         return 1
+
+    if args.capture:
+        return run_capture(args, design, top, chains, held, failures, started)
 
     # Reduced netlist, cell models, pattern and bench
     kept = design.cone(top_name, top.bits("scan_out"))
