@@ -214,23 +214,32 @@ foreach scene $scene_names {
 
 # Scan enable
 # In capture scan_en switches, so its worst paths to the scan enables and clock gates are listed
-# apart. They count in the slack above like any other path.
+# apart, and those into the falling-edge registers once more. They count in the slack above like
+# any other path.
 if {$mode eq "capture"} {
-  lappend lines "" [format "%-10s %14s %14s" scene scan_en_setup scan_en_hold]
+  set falling [all_registers -fall_clock [get_clocks scan_clk] -edge_triggered -data_pins]
+  if {![llength $falling]} {
+    give_up "no falling-edge register of scan_clk"
+  }
+  lappend lines "" [format "%-10s %14s %14s %14s %14s" scene scan_en_setup scan_en_hold falling_setup falling_hold]
   foreach scene $scene_names {
     set worst {}
-    foreach delay {max min} {
-      set paths [find_timing_paths -from [get_ports scan_en] -path_delay $delay -scenes $scene -group_path_count 1]
-      if {![llength $paths]} {
-        give_up "no $delay path from scan_en in $scene"
+    foreach endpoints [list {} $falling] {
+      foreach delay {max min} {
+        set to [expr {[llength $endpoints] ? [list -to $endpoints] : {}}]
+        set paths [find_timing_paths -from [get_ports scan_en] {*}$to -path_delay $delay -scenes $scene \
+          -group_path_count 1]
+        if {![llength $paths]} {
+          give_up "no $delay path from scan_en[expr {[llength $endpoints] ? " to a falling-edge register" : ""}] in $scene"
+        }
+        set slack [get_property [lindex $paths 0] slack]
+        if {![string is double -strict $slack]} {
+          give_up "unparsed slack $slack from scan_en in $scene"
+        }
+        lappend worst [format %.1f $slack]
       }
-      set slack [get_property [lindex $paths 0] slack]
-      if {![string is double -strict $slack]} {
-        give_up "unparsed slack $slack from scan_en in $scene"
-      }
-      lappend worst [format %.1f $slack]
     }
-    lappend lines [format "%-10s %14s %14s" $scene {*}$worst]
+    lappend lines [format "%-10s %14s %14s %14s %14s" $scene {*}$worst]
   }
 }
 
