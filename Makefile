@@ -169,13 +169,24 @@ LANE_FINAL_V ?= $(LANE_DIR)/final.v
 CLUSTER_CHAINS ?= $(CLUSTER_DIR)/reports/scan_chains_ordered.txt
 LANE_CHAINS ?= $(LANE_DIR)/reports/scan_chains_ordered.txt
 
-.PHONY: scan-shift-cluster-final xcheck-final
+.PHONY: scan-shift-cluster-final scan-capture-cluster-final xcheck-final
 
 # Shift through all 20 chains of the routed cluster, with the routed lane in each of its four places
 scan-shift-cluster-final: $(CLUSTER_FINAL_V) $(LANE_FINAL_V)
 	python3 scripts/scan_shift.py --netlist $(CLUSTER_FINAL_V) --block $(LANE_FINAL_V) \
 	  --chains $(CLUSTER_CHAINS) --block-chains xtc_lane=$(LANE_CHAINS) --clock scan_clk \
 	  --simulate "$(SIMULATE)" --work $(CHECKS_DIR)/scan_cluster_final
+
+# Load, one capture pulse and unload through every chain, as the test program runs them: scan_en
+# changes after falling edges, so a capture pulse is a rising edge and then a falling edge.
+CAPTURE_PROGRAM ?= rise-fall
+
+scan-capture-cluster-final: $(CLUSTER_FINAL_V) $(LANE_FINAL_V)
+	python3 scripts/scan_shift.py --netlist $(CLUSTER_FINAL_V) --block $(LANE_FINAL_V) \
+	  --chains $(CLUSTER_CHAINS) --block-chains xtc_lane=$(LANE_CHAINS) --clock scan_clk \
+	  --hold rst_n=1 --hold ring_rst_n=1 --hold rx_refclk=0 --hold ring_clk=0 --capture $(CAPTURE_PROGRAM) \
+	  --macro-liberty $(MEMORY_LIB) --macro-liberty views/rx_macro_ss.lib \
+	  --simulate "$(SIMULATE)" --work $(CHECKS_DIR)/capture_cluster_final
 
 # Four-state reset check of the routed cluster and lanes on the kit's cell models
 xcheck-final: $(CLUSTER_FINAL_V) $(LANE_FINAL_V)
@@ -192,7 +203,7 @@ LANE_LAYOUT_TCL = flow/xtc_lane.settings.tcl flow/xtc_lane.scenes.tcl flow/xtc_l
   flow/xtc_lane.reports.tcl constraints/xtc_lane.func.sdc constraints/xtc_lane.shift.sdc tools/layout_hooks.tcl \
   flow/scan_hold.tcl
 
-.PHONY: cts-lane route-lane final-lane gds-lane views-lane scan-shift-lane-final
+.PHONY: cts-lane route-lane final-lane gds-lane views-lane scan-shift-lane-final scan-capture-lane-final
 
 cts-lane: $(LANE_DIR)/cts.odb
 route-lane: $(LANE_DIR)/routed.odb
@@ -261,11 +272,16 @@ scan-shift-lane-final: $(LANE_DIR)/final.def
 	python3 scripts/scan_shift.py --netlist $(LANE_DIR)/final.v --chains $(LANE_CHAINS) \
 	  --clock clk --clock ring_clk --simulate "$(SIMULATE)" --work $(CHECKS_DIR)/scan_lane_final
 
+scan-capture-lane-final: $(LANE_FINAL_V)
+	python3 scripts/scan_shift.py --netlist $(LANE_FINAL_V) --chains $(LANE_CHAINS) \
+	  --clock clk --clock ring_clk --hold rst_n=1 --hold ring_rst_n=1 --capture $(CAPTURE_PROGRAM) \
+	  --macro-liberty $(MEMORY_LIB) --simulate "$(SIMULATE)" --work $(CHECKS_DIR)/capture_lane_final
+
 # Whole sign-off of the lane, from a rebuilt layout, and the project's own checks on it
 .PHONY: signoff-lane
 signoff-lane: $(LANE_DIR)/final.gds $(LANE_DIR)/views/xtc_lane.lef
 	signoff run signoff/xtc_lane.toml --out build/signoff/xtc_lane
-	$(MAKE) scan-shift-lane-final
+	$(MAKE) -k scan-shift-lane-final scan-capture-lane-final
 	python3 scripts/slvt_share.py --level xtc_lane=$(LANE_DIR)/final.def
 
 # Continuous integration: the checks that every landing runs
@@ -359,7 +375,7 @@ clock-insertion: $(CLUSTER_DIR)/final.def $(LANE_DIR)/final.def
 # Whole sign-off of the cluster, after the lane's own, and the project's checks across the levels
 signoff-cluster: $(CLUSTER_DIR)/final.gds $(LANE_VIEWS)/xtc_lane.lef
 	signoff run signoff/xtc_cluster.toml --out build/signoff/xtc_cluster
-	$(MAKE) -k flat-timing clock-insertion scan-shift-cluster-final xcheck-final
+	$(MAKE) -k flat-timing clock-insertion scan-shift-cluster-final scan-capture-cluster-final xcheck-final
 
 # Feed points of the bumps on the M9 straps, for the [power] sources of the cluster's sign-off
 .PHONY: bump-sources slvt-share-final vdda-bars signoff
@@ -392,7 +408,8 @@ vdda-bars: $(CLUSTER_DIR)/final.def
 SIGNOFF_FLAGS ?=
 SIGNOFF_RECORD ?= --record
 SIGNOFF_SCRIPTS = check-floorplan check-cluster-floorplan scan-shift-lane-final scan-shift-cluster-final \
-  xcheck xcheck-final flat-timing clock-insertion slvt-share-final vdda-bars check-spares
+  scan-capture-lane-final scan-capture-cluster-final xcheck xcheck-final flat-timing clock-insertion \
+  slvt-share-final vdda-bars check-spares
 signoff: $(LANE_DIR)/final.gds $(LANE_DIR)/views/xtc_lane.lef $(CLUSTER_DIR)/final.gds
 	status=0; \
 	signoff run signoff/xtc_lane.toml $(SIGNOFF_FLAGS) $(SIGNOFF_RECORD) --out build/signoff/xtc_lane || status=1; \
@@ -404,8 +421,9 @@ signoff: $(LANE_DIR)/final.gds $(LANE_DIR)/views/xtc_lane.lef $(CLUSTER_DIR)/fin
 # The probes need a routed build, so neither CI nor make signoff runs them. PROBES names a subset.
 .PHONY: probe-checks
 probe-checks:
-	LAYOUT="$(LAYOUT)" PROBE_CLUSTER=$(CLUSTER_DIR) PROBE_LANE=$(LANE_DIR) PROBE_CELLS=$(CELLS_DIR) \
-	  FLAT_THREADS=$(FLAT_THREADS) $(PROBE_EQUIV_ENV) scripts/probe_checks.sh
+	LAYOUT="$(LAYOUT)" SIMULATE="$(SIMULATE)" MEMORY_LIB=$(MEMORY_LIB) PROBE_CLUSTER=$(CLUSTER_DIR) \
+	  PROBE_LANE=$(LANE_DIR) PROBE_CELLS=$(CELLS_DIR) FLAT_THREADS=$(FLAT_THREADS) $(PROBE_EQUIV_ENV) \
+	  scripts/probe_checks.sh
 
 # Flat timing tables, hand-off views and the cell count by kind
 include timing.mk
