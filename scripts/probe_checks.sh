@@ -8,8 +8,10 @@ lane=${PROBE_LANE:-build/xtc_lane}
 cells=${PROBE_CELLS:-build/cells}
 work=${PROBE_DIR:-build/probes}
 platform=${PLATFORM_DIR:-/opt/orfs/flow/platforms/asap7}
+memory_lib=${MEMORY_LIB:-$platform/lib/NLDM/fakeregfile_64x64.lib}
 selected=${PROBES:-all}
 : "${LAYOUT:?the router's command, as the Makefile sets it}"
+: "${SIMULATE:?the simulator command, as tools/checks.mk sets it}"
 : "${EQUIV_COMMAND:?the routed-netlist equivalence command, as tools/equiv.mk sets it}"
 : "${EQUIV_DIFFERS:?the equivalence check's answer for a netlist that differs}"
 
@@ -340,6 +342,18 @@ if wanted cell-breakdown; then
   probe cell-breakdown "$folder/check.log" '^cell breakdown: final: 1 instances match no rule' -- \
     python3 scripts/cell_breakdown.py --level xtc_lane --synth "$lane/synth.v" "${stages[@]}" \
     --stage final="$folder/final.txt" --out "$folder/xtc_lane.txt"
+fi
+
+# Scan capture of the routed lane by release 1.1's test program, whose capture pulse is a falling
+# edge then a rising edge, so the last falling-edge flop of each chain shares its bit with the next
+if wanted scan-capture-lane-final; then
+  folder=$work/scan-capture-lane-final
+  mkdir -p "$folder"
+  probe scan-capture-lane-final "$folder/check.log" '^FAIL  chain [0-9]+ .*: not controllable, loads the same bit as' \
+    '^FAIL  chain [0-9]+ .*: not observable, its captured bit is overwritten' -- \
+    python3 scripts/scan_shift.py --netlist "$lane/final.v" --chains "$lane/reports/scan_chains_ordered.txt" \
+    --clock clk --clock ring_clk --hold rst_n=1 --hold ring_rst_n=1 --capture fall-rise \
+    --macro-liberty "$memory_lib" --simulate "$SIMULATE" --work "$folder"
 fi
 
 # Equivalence of the routed lane: the AND2 before the lowest LMS coefficient bit that has one made an OR2
