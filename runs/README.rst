@@ -365,3 +365,14 @@ from p3 on use that RTL, and coverage is part of CI from this point.
      - not run
      - lane 26,508 cells and 408 spares, cluster 425 spares placed
      - :doc:`sp1-spares`
+   * - r20
+     - 6caa8d9, on copies of r18's routed netlists
+     - lane, cluster
+     - scan capture check and flat timing in capture: every register controllable and observable with ``scan_en`` after the falling edge (4 and 17 fail with release 1.1's program), flat capture passes
+     - +158.5 (capture)
+     - 0
+     - +9.8 (capture, FF)
+     - n/a
+     - n/a
+     - as r18
+     - :doc:`r20-scan-capture`
