@@ -282,10 +282,18 @@ r5 was built, with cases worked on r4's reports and on r5's trial placements.
        such chain is neither controllable nor observable on its own. This
        holds since release 1.0.
      - moderate
-     - Open. A latch transparent while the clock is high between the two
-       flops would restore both, at one more shift cycle for those chains
-       and a latch model in the scan shift check.
-     - Not covered.
+     - Fixed by the test program: ``scan_en`` changes only after falling
+       edges, so a capture pulse is a rising edge then a falling edge, and at
+       every rising edge the first rising-edge flop takes the last
+       falling-edge flop's bit before that flop takes the next (Scan test).
+       The netlists are unchanged. The capture constraints budget
+       ``scan_en`` from the falling edge.
+     - ``scan-capture-lane-final`` and ``scan-capture-cluster-final`` load,
+       capture and unload every chain of the routed netlists and name every
+       register that is not controllable or not observable. Run r20 on r18's
+       netlists: all 5,071 lane and 23,223 cluster registers pass with the
+       new program, and the old one fails on 4 and 17. Flat capture timing:
+       ``scan_en`` setup +158.5 ps at SS, hold +70.2 ps at FF.
    * - 27
      - The rule that a chain may not end on a synchronizer's first stage
        swapped the last two flops repeatedly, so a chain ending on two first

@@ -275,11 +275,34 @@ these do not add up across clusters: a ``scan_out`` joined to another cluster's
 ``scan_in`` needs about 640 ps of half-cycle path. Joined chains are therefore
 timed in the chip's shift mode, and in func the chip must treat the paths from
 one cluster's ``scan_out`` to another's ``scan_in`` as false, since ``scan_en``
-is low there and no flop takes its scan input. ``scan_en`` must change at most
-500 ps after a rising edge of ``scan_clk``, counted from the mean clock
-arrival, because the falling-edge registers at the chain heads take it half a
-period later. Both modes hold it constant, so the flat timing times it in a
-third set of constraints, ``sdc/xtc_cluster.capture.sdc``.
+is low there and no flop takes its scan input.
+
+From release 1.2 the chip's test program changes ``scan_en`` only after
+falling edges of ``scan_clk``, at most 500 ps after one, counted from the mean
+clock arrival of that edge. A capture pulse is a rising edge followed by a
+falling edge, and the unload starts at the next rising edge. Release 1.1's
+program changed ``scan_en`` after rising edges and captured on a falling edge
+then a rising edge. The last falling-edge flop of every chain headed by
+falling-edge flops then shared its bit with the next flop and lost its
+captured bit in the unload (the specification, Scan test), so patterns made
+for that program must be made again. The layouts and the chain orders stay as
+they are. With the new program a load of a lane chain takes as many cycles as
+the chain has flops, 1268 at most, where the old program's loads were one
+cycle shorter on chains headed by falling-edge flops. Both modes hold
+``scan_en`` constant, so the flat timing times it in a third set of
+constraints, ``sdc/xtc_cluster.capture.sdc``. On r18's layouts it has
++158.5 ps of setup at SS into the rising-edge registers and +70.2 ps of hold
+at FF into the falling-edge registers (run r20), so the program needs no
+minimum delay after the falling edge.
+
+The same rule applies where the chip joins chains. Every chain ends on a
+rising-edge flop, and lane chains and chain 18 of the top start with
+falling-edge flops. Joined straight from a ``scan_out`` to such a ``scan_in``,
+the two flops at the join take the same bit in every shift cycle, and the
+first one's captured bit is lost in the unload, as in release 1.1 inside the
+cluster. A joined chain therefore needs a rising-edge flop, or a latch that is
+open while ``scan_clk`` is low, between the two clusters, or each chain keeps
+its own tester pins. No joined chain was simulated here.
 
 .. list-table::
    :header-rows: 1
@@ -365,8 +388,9 @@ What was not checked
   sign-off and +10.4 ps in flat timing.
 - The reports in ``timing/`` are those of the release's ``make signoff``, made
   with the constraints of the release commit, which ``sdc/`` holds too.
-- ``scan_en`` is timed only in the capture constraints, by the flat timing.
-  The sign-off command and the layout's repair see it held high in shift.
+- ``scan_en`` is timed only in the capture constraints, by the flat timing,
+  from the falling edge of ``scan_clk`` since release 1.2. The sign-off
+  command and the layout's repair see it held high in shift.
 - The drop at the receive macro rests on its abstract. Sign-off draws its
   current at one node, and the per-bar figures (VDDA 1.74%, VSS 1.67% from
   the macro's current alone, runs r12 and r18) come from the project's own resistor

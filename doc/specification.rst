@@ -717,7 +717,11 @@ Full scan uses ``SDFHx*`` and ``SDFLx*`` flops, swapped in after the floorplan
 and stitched by location after the first global placement, which fixes each
 chain's flops, ports and length. A lane has 4 chains and the top 20 ports, 16
 of them passed to the lanes and 4 for its own chains. Falling-edge registers
-head their chains.
+head their chains, so every shift cycle and every capture pulse of the test
+program is a rising edge followed by a falling edge (see Scan test). At each
+rising edge the first rising-edge flop of a chain takes the bit that the last
+falling-edge flop has held since the previous falling edge, before that flop
+takes the next one.
 
 Once the clock trees are built, each chain is ordered again along them
 (``flow/scan_order.tcl``). Each tree is walked depth first with the nearest
@@ -734,7 +738,9 @@ delay cells in front of the SI pin alone, after the flop's output forks to its
 functional loads. The order used is written to
 ``reports/scan_chains_ordered.txt`` of each level. Clock gates (``ICGx1`` behind ``xtc_clock_gate``) take ``scan_en`` as
 test enable. They gate the LMS accumulators, the search units and the
-configuration banks.
+configuration banks. ``scan_en`` changes while ``scan_clk`` is low, when the
+gate's latch is open, so the rising edge of a capture pulse is gated by the
+functional enable and the first rising edge of the unload passes again.
 
 Scan test
 ---------
@@ -770,7 +776,7 @@ Each mode's constraints follow from this:
    * - ``scan_en``
      - held low
      - high while shifting and low for each capture pulse, changing at most
-       500 ps after a rising edge of ``scan_clk``
+       500 ps after a falling edge of ``scan_clk``
    * - ``rx_refclk``, ``ring_clk``
      - clocks
      - held low
@@ -785,15 +791,38 @@ the switch to capture and back is timed by the project's flat timing in a
 third set of constraints, capture (``constraints/xtc_cluster.capture.sdc``).
 It is shift with ``scan_en`` free and budgeted, so every path into a scan
 enable, a clock gate's test enable and a functional D input is timed at the
-5.0 ns ``scan_clk``. The falling-edge registers at the chain heads take
-``scan_en`` half a period after the rising edge, through a buffer tree that
-takes about 1.6 ns at SS, which leaves about 740 ps for the tester. The test
-program therefore changes ``scan_en`` at most 500 ps after a rising edge of
-``scan_clk``, counted like the other scan budgets from the mean clock arrival.
-A change 2.0 ns after the edge, the scan inputs' budget, missed setup by
-1258 ps at those registers on the layout of run r10. Since ``scan_en`` changes
-only after rising edges, one capture pulse is a falling edge for the
-falling-edge registers followed by a rising edge for the others.
+5.0 ns ``scan_clk``.
+
+The test program changes ``scan_en`` only after falling edges of
+``scan_clk``, at most 500 ps after one, counted like the other scan budgets
+from the mean clock arrival (here of the falling edge). A capture pulse is
+then a rising edge for the rising-edge registers followed by a falling edge
+for the falling-edge registers, and the unload starts at the next rising
+edge. Take a lane chain that starts with the sample capture registers F1 to
+F34 and goes on with R1 to R1233 on the rising edge. In every load cycle R1
+takes F34's bit at the rising edge and F34 takes F33's at the falling edge,
+so after 1267 cycles each flop holds a bit of its own. At the capture the
+rising-edge registers load their D inputs from the loaded state, and then the
+falling-edge registers load theirs. In the first unload cycle R1 takes F34's
+captured bit before the falling edge loads F34 again. Every register is
+therefore both controllable and observable.
+
+The rising-edge registers and the clock gates take the change half a period
+later, through a ``scan_en`` buffer tree of about 1.6 ns at SS. With the
+500 ps budget that left +158.5 ps of setup at SS on r18's layouts (run r20).
+The falling-edge registers must still shift at the falling edge that
+launches the change. The buffer tree keeps them in hold by +70.2 ps at FF
+with the change at the edge itself (run r20), so the program needs no
+minimum delay after the edge.
+
+Release 1.1's program changed ``scan_en`` after rising edges, so its capture
+pulse was a falling edge followed by a rising edge. The last falling-edge flop
+and the first rising-edge flop of a chain then took the same bit in every
+load cycle, and the falling-edge flop's captured bit was overwritten at the
+first falling edge of the unload before the rising-edge flop took it. That
+left one sample capture register in each chain headed by falling-edge flops
+neither controllable nor observable, 4 in the lane and 17 in the cluster on
+r18's netlists (run r20). The layouts need no change for the new program.
 
 In func ``scan_en`` is low and no flop takes its scan input. We still time the
 scan ports like the other ``clk`` ports, so that no path of the cluster is left

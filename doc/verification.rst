@@ -1,6 +1,5 @@
 Verification
-============
-
+=====
 Reference model and vectors
 ---------------------------
 
@@ -295,6 +294,15 @@ after the command on both levels.
        in each lane's place), against the chain order that the clock tree
        stage wrote (``reports/scan_chains_ordered.txt``)
      - any mismatch, a flop on no chain, a chain that differs from that order
+   * - ``scan-capture-lane-final``, ``scan-capture-cluster-final``
+     - a random pattern loaded through every chain of the routed netlists,
+       one capture pulse with ``scan_en`` low in the test program's edge
+       order (``CAPTURE_PROGRAM``, rising then falling), and the unload, on
+       the whole netlists with the macros' outputs and the functional inputs
+       at random constants (see below)
+     - a register whose loaded bit is not its own or not the pattern's, a
+       captured bit that is unknown, lost in the unload or wrong at
+       ``scan_out``, and everything the shift check fails on
    * - ``xcheck``, ``xcheck-final``
      - both resets asserted for their minimum from an all-X start, then
        traffic, on the RTL and on the routed netlists with the kit's cell
@@ -306,9 +314,11 @@ after the command on both levels.
      - both levels' routed netlists and parasitics as one design, func, shift
        and capture (shift with ``scan_en`` switching, see the specification,
        Scan test) at SS, TT and FF, sample capture paths and ``scan_en``'s
-       worst paths reported apart
+       worst paths reported apart, and those into the falling-edge registers
+       once more
      - negative setup slack at SS or hold slack at any corner, no sample
-       capture path in func, no path from ``scan_en`` in capture
+       capture path in func, no path from ``scan_en`` in capture, or none
+       into a falling-edge register
    * - ``flat-timing-tables``
      - the same sessions, with every ``smp_data`` and ``smp_valid`` capture's
        worst setup and hold per mode and corner, and each lane's port budgets
@@ -358,6 +368,48 @@ after the command on both levels.
      - a point more than 25 um from a group, a share under 1%, a list that
        differs from the layout, an unreadable input or no spare cell at all
 
+The capture check runs the test program of the specification (Scan test) on
+the whole routed netlists. Every functional input and every output of the
+memories and the receive macro is held at a random constant, both resets are
+held high and ``test_mode`` is 1, so every captured bit is known. Each shift
+cycle drives ``scan_in`` and ``scan_en``, then gives the two edges in the
+program's order, and ``scan_out`` is sampled at the start of the next cycle.
+From the traced chain, with the edge and inversion of every flop and buffer,
+the check works out which ``scan_in`` bit each flop holds after the load and
+in which unload cycle each captured bit reaches ``scan_out``. Flops that hold
+one bit lose it to the one nearest ``scan_out``, and a flop whose captured bit
+is overwritten before the next flop takes it has no unload cycle. The bench
+prints every flop's output after the load and right after the capture, and
+the check compares the first with the pattern and the second with what comes
+out at ``scan_out``. It names every flop that fails, chain by chain.
+
+.. list-table:: Capture check on r18's routed netlists (run r20)
+   :header-rows: 1
+
+   * - Level
+     - Flops
+     - Rising then falling (1.2)
+     - Falling then rising (1.1)
+     - Changed by the capture (1.2)
+   * - lane
+     - 5,071 on 4 chains
+     - all controllable and observable (10 s)
+     - 4 fail both, one a chain
+     - 1,854
+   * - cluster
+     - 23,223 on 20 chains
+     - all controllable and observable (37 s)
+     - 17 fail both, in every lane chain and in chain 18 of the top
+     - 9,204
+
+With release 1.1's program each failing flop is the last falling-edge flop of
+its chain, for example ``u_input.capture_data[48]`` in the lane's chain 0,
+which loads the same bit as ``u_ring.u_node.status_copy[20]`` and whose
+captured bit is overwritten from ``u_input.capture_data[28]`` at the first
+falling edge of the unload. In the top it is ``sample_valid[2]`` of chain 18.
+The top's chains 16, 17 and 19 start on a ``clk`` flop and pass with either
+program.
+
 Each check has been seen to fail on a bad input. The shift checks failed on a
 chain with one flop bypassed and the four-state check on a control register
 whose D input was forced unknown. Flat timing failed on the routed layouts of
@@ -365,9 +417,10 @@ runs r4 and r5 (setup -0.3 ps in func and -130.8 ps in shift on r4), and in
 capture with a 2.0 ns budget on ``scan_en`` (setup -1258.0 ps at SS on r10's
 layout). ``vdda-bars`` failed on r10's own layout (the macro's VSS bars at
 6.49%, trial t1) and on a copy of the bump map with three of the four VDDA
-bumps taken out, which left slices 1 to 3 with no fed strap. The rest
-were probed in run p5 on copies of run r10's routed build, and again in run
-p6 on copies of run r12's. ``make probe-checks``
+bumps taken out, which left slices 1 to 3 with no fed strap. The capture
+check failed with release 1.1's program (run r20, and its probe below). The
+rest were probed in run p5 on copies of run r10's routed build, and again in
+run p6 on copies of run r12's. ``make probe-checks``
 (``scripts/probe_checks.sh``) writes each bad input under ``build/probes/``,
 runs the check's own command on it and fails unless the check exits non-zero
 with the message below. It needs a routed build, so it runs neither in CI nor
@@ -385,7 +438,7 @@ check runs.
 
    * - Target
      - Bad input
-     - Message in run p6
+     - Message, in run p6 unless another run is named
    * - ``clock-insertion``
      - the top's netlist with two HB4xp67 delay cells before the clock pin
        of the first falling-edge sample capture register on the tree of
@@ -439,6 +492,14 @@ check runs.
      - ``FAIL  xtc_lane: reach: farthest point of the placement area (62.8,
        156.5) um is 41.3 um from a group centre along x plus y, limit 25.0
        um`` (run sp1, on the tree stage's layout in place of a final one)
+=======
+   * - ``scan-capture-lane-final``
+     - the routed lane captured by release 1.1's program, falling edge then
+       rising edge
+     - ``FAIL  chain 0 u_input.capture_data[48]$_DFF_N_: not controllable,
+       loads the same bit as u_ring.u_node.status_copy[20]$_DFFE_PP_`` and
+       ``... not observable, its captured bit is overwritten ...`` (run r20,
+       on r18's lane)
 
 In run p5, on r10's layout, the insertion tables of both probes were r10's
 apart from the delayed pin, and the flat slacks moved by 0.1 ps at most

@@ -60,7 +60,7 @@ paths through a memory on its typical-only view, so they are estimates.
 | Cluster sign-off | SIGNOFF PASS | SIGNOFF PASS, 28 checks | met | r18 |
 | Main clock, lane, routed | 0.888 ns at SS and FF | setup +37.9 ps, hold +6.0 ps in sign-off, func and shift | met | r18 |
 | Main clock, cluster, routed | 0.888 ns at SS and FF | setup +31.0 ps (r12: +0.8), hold +7.5 ps in sign-off | met | r18 |
-| Flat timing across the levels | no negative slack at SS, TT and FF | func: setup +10.3 ps, hold +10.4 ps; shift and capture: setup +202.2 ps, hold +9.8 ps; sample capture +33.3 / +61.6 ps; `scan_en` +826.1 / +57.8 ps | met | r18 |
+| Flat timing across the levels | no negative slack at SS, TT and FF | func: setup +10.3 ps, hold +10.4 ps; shift: setup +202.2 ps, hold +9.8 ps; sample capture +33.3 / +61.6 ps (r18); capture with `scan_en` after the falling edge: setup +158.5 ps, hold +9.8 ps, `scan_en` +158.5 / +70.2 ps (r20) | met | r18, r20 |
 | Top's routed standard cells | at most 21,000 | 21,934 (r12: 27,743), in `signoff/pending` | not met | r18 |
 | Top's hold cells | at most 2,500 | 752 (r12: 7,517) | met | r18 |
 | Top's shift-path hold cells that also feed logic | 0 | 0 of 23 (r12: 2,455 of 5,354) | met | r18 |
@@ -85,7 +85,7 @@ paths through a memory on its typical-only view, so they are estimates.
 | Lane outline | 52% utilization, about 1:2.5 | 64.368 x 157.680 um, 52.3% at floorplan | met | p3 |
 | Channels between lanes | at most 12 um | 9.024 um | met | p4 |
 | Reserved M6 over the lanes | a third of the tracks | 32.9% of the height in 18 bands | met | r18 |
-| Scan chains | full scan, every chain shifts | lane 4 chains, cluster 20, ordered along the clock trees, all shift on the routed netlists | met | r18 |
+| Scan chains | full scan, every chain shifts | lane 4 chains, cluster 20, ordered along the clock trees, all shift on the routed netlists (r18); with the test program's rising-then-falling capture all 5,071 lane and 23,223 cluster registers are controllable and observable (r20) | met | r18, r20 |
 | No unknown control output after reset | four-state | none unknown on the RTL and the routed netlists | met | r18 |
 | Port budgets (PCS 400 ps, ring 1.8/2.0 ns, scan 2.0 ns) | as stated | sign-off port checks pass | met | r18 |
 
@@ -158,10 +158,13 @@ FLAT_RUN=NAME` writes the macro interface and port budget tables,
   timing, which reads both routed netlists, is the check on the paths across
   the lane's edge, and the timing ECO repairs the scan inputs against a 160 ps
   budget for it.
-- With falling-edge flops at a chain's head, the last of them and the first
-  rising-edge flop load the same bit, and the falling-edge flop's captured
-  value is lost in the unload (design review row 26). This holds since
-  release 1.0.
+- Release 1.1's test program, which changed `scan_en` after rising edges,
+  left the last falling-edge flop of each chain headed by falling-edge flops
+  neither controllable nor observable (design review row 26). From release
+  1.2 `scan_en` changes after falling edges, and the capture check passes on
+  every register of r18's netlists (run r20). A chip that joins a cluster's
+  `scan_out` straight to a `scan_in` headed by falling-edge flops meets the
+  same loss at the join (see `doc/integration.rst`).
 - The per-bar model at the receive macro leaves out the digital current on
   VSS (see the specification, Power).
 - The layout and sign-off time shift with `scan_en` held high. Its switch to
