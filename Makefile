@@ -144,13 +144,16 @@ CHECKS_DIR = build/checks
 
 checks: scan-shift-lane scan-shift-cluster xcheck slvt-share
 
+# Spare cells carry this prefix (flow/*.settings.tcl), and their flops stay off the chains
+SPARE_PREFIX = spare_
+
 scan-shift-lane: $(LANE_DIR)/placed.v
-	python3 scripts/scan_shift.py --netlist $(LANE_DIR)/placed.v --chains $(LANE_DIR)/reports/scan_chains.txt \
+	python3 scripts/scan_shift.py --spares $(SPARE_PREFIX) --netlist $(LANE_DIR)/placed.v --chains $(LANE_DIR)/reports/scan_chains.txt \
 	  --clock clk --clock ring_clk --simulate "$(SIMULATE)" --work $(CHECKS_DIR)/scan_lane
 
 # The lanes' own netlist stands in for their black boxes, so all 20 chains shift from the cluster's ports.
 scan-shift-cluster: $(CLUSTER_DIR)/placed.def $(LANE_DIR)/placed.v
-	python3 scripts/scan_shift.py --netlist $(CLUSTER_DIR)/placed.v --block $(LANE_DIR)/placed.v \
+	python3 scripts/scan_shift.py --spares $(SPARE_PREFIX) --netlist $(CLUSTER_DIR)/placed.v --block $(LANE_DIR)/placed.v \
 	  --chains $(CLUSTER_DIR)/reports/scan_chains.txt --clock scan_clk --simulate "$(SIMULATE)" \
 	  --work $(CHECKS_DIR)/scan_cluster
 
@@ -173,7 +176,7 @@ LANE_CHAINS ?= $(LANE_DIR)/reports/scan_chains_ordered.txt
 
 # Shift through all 20 chains of the routed cluster, with the routed lane in each of its four places
 scan-shift-cluster-final: $(CLUSTER_FINAL_V) $(LANE_FINAL_V)
-	python3 scripts/scan_shift.py --netlist $(CLUSTER_FINAL_V) --block $(LANE_FINAL_V) \
+	python3 scripts/scan_shift.py --spares $(SPARE_PREFIX) --netlist $(CLUSTER_FINAL_V) --block $(LANE_FINAL_V) \
 	  --chains $(CLUSTER_CHAINS) --block-chains xtc_lane=$(LANE_CHAINS) --clock scan_clk \
 	  --simulate "$(SIMULATE)" --work $(CHECKS_DIR)/scan_cluster_final
 
@@ -182,7 +185,7 @@ scan-shift-cluster-final: $(CLUSTER_FINAL_V) $(LANE_FINAL_V)
 CAPTURE_PROGRAM ?= rise-fall
 
 scan-capture-cluster-final: $(CLUSTER_FINAL_V) $(LANE_FINAL_V)
-	python3 scripts/scan_shift.py --netlist $(CLUSTER_FINAL_V) --block $(LANE_FINAL_V) \
+	python3 scripts/scan_shift.py --spares $(SPARE_PREFIX) --netlist $(CLUSTER_FINAL_V) --block $(LANE_FINAL_V) \
 	  --chains $(CLUSTER_CHAINS) --block-chains xtc_lane=$(LANE_CHAINS) --clock scan_clk \
 	  --hold rst_n=1 --hold ring_rst_n=1 --hold rx_refclk=0 --hold ring_clk=0 --capture $(CAPTURE_PROGRAM) \
 	  --macro-liberty $(MEMORY_LIB) --macro-liberty views/rx_macro_ss.lib \
@@ -269,11 +272,11 @@ $(LANE_DIR)/views/xtc_lane_ss.lib $(LANE_DIR)/views/xtc_lane_tt.lib $(LANE_DIR)/
 
 # Shift through every chain of the routed netlist, with its clock tree, gate copies and hold buffers
 scan-shift-lane-final: $(LANE_DIR)/final.def
-	python3 scripts/scan_shift.py --netlist $(LANE_DIR)/final.v --chains $(LANE_CHAINS) \
+	python3 scripts/scan_shift.py --spares $(SPARE_PREFIX) --netlist $(LANE_DIR)/final.v --chains $(LANE_CHAINS) \
 	  --clock clk --clock ring_clk --simulate "$(SIMULATE)" --work $(CHECKS_DIR)/scan_lane_final
 
 scan-capture-lane-final: $(LANE_FINAL_V)
-	python3 scripts/scan_shift.py --netlist $(LANE_FINAL_V) --chains $(LANE_CHAINS) \
+	python3 scripts/scan_shift.py --spares $(SPARE_PREFIX) --netlist $(LANE_FINAL_V) --chains $(LANE_CHAINS) \
 	  --clock clk --clock ring_clk --hold rst_n=1 --hold ring_rst_n=1 --capture $(CAPTURE_PROGRAM) \
 	  --macro-liberty $(MEMORY_LIB) --simulate "$(SIMULATE)" --work $(CHECKS_DIR)/capture_lane_final
 

@@ -351,7 +351,7 @@ if wanted scan-capture-lane-final; then
   mkdir -p "$folder"
   probe scan-capture-lane-final "$folder/check.log" '^FAIL  chain [0-9]+ .*: not controllable, loads the same bit as' \
     '^FAIL  chain [0-9]+ .*: not observable, its captured bit is overwritten' -- \
-    python3 scripts/scan_shift.py --netlist "$lane/final.v" --chains "$lane/reports/scan_chains_ordered.txt" \
+    python3 scripts/scan_shift.py --spares spare_ --netlist "$lane/final.v" --chains "$lane/reports/scan_chains_ordered.txt" \
     --clock clk --clock ring_clk --hold rst_n=1 --hold ring_rst_n=1 --capture fall-rise \
     --macro-liberty "$memory_lib" --simulate "$SIMULATE" --work "$folder"
 fi

@@ -1333,6 +1333,8 @@ def main():
     parser.add_argument("--simulate", required=True,
                         help="simulator command, run as: COMMAND FILE_LIST TOP")
     parser.add_argument("--seed", type=int, default=1)
+    parser.add_argument("--spares", metavar="PREFIX",
+                        help="instance name prefix of spare cells, whose flops stay off the chains")
     parser.add_argument("--capture", choices=sorted(PROGRAMS),
                         help="load, capture and unload with this capture pulse in place of the shift alone")
     parser.add_argument("--macro-liberty", action="append", default=[],
@@ -1405,6 +1407,11 @@ def run(args, started):
 
     # Every flop and latch on exactly one chain
     sequential = design.sequential(top)
+    if args.spares:
+        spares = [name for name in sequential if name.rsplit("/", 1)[-1].startswith(args.spares)]
+        for name in spares:
+            del sequential[name]
+        print(f"{len(spares)} spare flops left off the chains")
     on_chains = {}
     for chain in chains:
         for _, name, _ in chain["flops"]:
