@@ -404,6 +404,14 @@ vdda-bars: $(CLUSTER_DIR)/final.def
 	python3 scripts/vdda_bars.py --def $(CLUSTER_DIR)/final.def --lef views/rx_macro.lef \
 	  --settings flow/xtc_cluster.settings.tcl --report $(CLUSTER_DIR)/reports/vdda_bars.txt
 
+# Drop from the bumps of two builds side by side: worst nodes and their rail ends, load by region,
+# and whether the supply wires and feeds are the same (IR_RUNS names each build, as NAME=FOLDER)
+IR_RUNS ?= before=build after=build
+.PHONY: ir-compare
+ir-compare:
+	python3 scripts/ir_compare.py --memory-lef $(PLATFORM_DIR)/lef/fakeregfile_64x64.lef \
+	  $(foreach run,$(IR_RUNS),--run $(firstword $(subst =, ,$(run))) $(lastword $(subst =, ,$(run))))
+
 # Every level rebuilt to GDS, the sign-off command run whole on each, lane first, and the project's
 # own checks on the layouts. Every step runs, and the target fails at the end if any step failed.
 # SIGNOFF_FLAGS=--release SIGNOFF_RECORD= judges both levels by the release bars, against the
