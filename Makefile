@@ -412,6 +412,17 @@ ir-compare:
 	python3 scripts/ir_compare.py --memory-lef $(PLATFORM_DIR)/lef/fakeregfile_64x64.lef \
 	  $(foreach run,$(IR_RUNS),--run $(firstword $(subst =, ,$(run))) $(lastword $(subst =, ,$(run))))
 
+# The cluster's grid rebuilt by GRID_SCRIPT on a routed layout, written as a DEF for a drop trial
+GRID_LAYOUT ?= $(CLUSTER_DIR)/final.odb
+GRID_SCRIPT ?= flow/xtc_cluster.pdn.tcl
+GRID_DEF ?= $(CLUSTER_DIR)/grid_trial.def
+.PHONY: grid-trial
+grid-trial:
+	GRID_TRIAL_ODB=$(GRID_LAYOUT) GRID_TRIAL_SCRIPT=$(GRID_SCRIPT) GRID_TRIAL_DEF=$(GRID_DEF) \
+	  LAYOUT_THREADS=3 $(LAYOUT) scripts/grid_trial.tcl > $(GRID_DEF:.def=.log) 2>&1 \
+	  || { tail -20 $(GRID_DEF:.def=.log); exit 1; }
+	grep -E '^pdn:|connected' $(GRID_DEF:.def=.log)
+
 # Every level rebuilt to GDS, the sign-off command run whole on each, lane first, and the project's
 # own checks on the layouts. Every step runs, and the target fails at the end if any step failed.
 # SIGNOFF_FLAGS=--release SIGNOFF_RECORD= judges both levels by the release bars, against the
