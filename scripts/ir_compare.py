@@ -160,6 +160,30 @@ def near(data, x, y):
     return sorted(cells, reverse=True)
 
 
+def memory_clock_drivers(path, components):
+    """The cells that drive each memory's wclk and rclk, from the final netlist."""
+    netlist = open(path).read()
+    drivers = {}
+    for memory in re.finditer(r"fakeregfile_64x64 \\?(\S+)\s+\((.*?)\);", netlist, re.S):
+        for pin in ("wclk", "rclk"):
+            net = re.search(r"\." + pin + r"\((\S+?)\)", memory.group(2)).group(1)
+            driver = re.search(r"\n\s*\w+ \\?(\S+) \([^;]*?\.Y\(" + re.escape(net) + r"\)\);", netlist)
+            if driver and driver.group(1) in components:
+                drivers.setdefault(memory.group(1), []).append(driver.group(1))
+    return drivers
+
+
+def pair_drop(data, names, net):
+    """Worst drop on the rails that a memory's clock drivers sit on."""
+    boxes = [data["components"][name][1:] for name in names]
+    x_low = min(x for x, _ in boxes) - 0.6
+    x_high = max(x for x, _ in boxes) + 1.0
+    y_low = min(y for _, y in boxes) - 0.3
+    y_high = max(y for _, y in boxes) + 0.6
+    drops = [node[3] for node in data["nodes"][net] if x_low <= node[1] <= x_high and y_low <= node[2] <= y_high]
+    return max(drops) if drops else 0.0
+
+
 def row_profile(data, net, y, x_low, x_high):
     points = {}
     for _, x, node_y, drop in data["nodes"][net]:
@@ -211,6 +235,15 @@ def main():
                 f"nearest {net} M5 strap at x = {strap_x:.2f} ({abs(strap_x - x):.2f} um along the rail), "
                 f"{strap_drop:.2f} mV beside it" if strap_drop is not None else f"nearest M5 strap at {strap_x:.2f}")
             print(f"  {data['run']} {net}: {drop:.2f} mV ({drop / SUPPLY / 10:.3f}%) at {name} ({x:.3f}, {y:.3f}); {strap}")
+
+    print("\nWorst drop in mV at each memory's wclk and rclk drivers")
+    pairs = [memory_clock_drivers(f"{build}/xtc_cluster/final.v", data["components"])
+             for data, (_, build) in zip(runs, args.run)]
+    print(f"  {'memory':36s}" + "".join(f"{data['run'] + ' ' + net:>12s}" for data in runs for net in NETS))
+    for memory in sorted(pairs[0]):
+        drops = [pair_drop(data, found.get(memory, []), net) if found.get(memory) else 0.0
+                 for data, found in zip(runs, pairs) for net in NETS]
+        print(f"  {memory:36s}" + "".join(f"{drop:12.2f}" for drop in drops))
 
     print(f"\nCells within {NEAR_X:g} x {NEAR_Y:g} um of each worst node, in each run")
     for spot_run, net, x, y in spots:
