@@ -376,3 +376,14 @@ from p3 on use that RTL, and coverage is part of CI from this point.
      - n/a
      - as r18
      - :doc:`r20-scan-capture`
+   * - i1
+     - 3338db5, on r12's and r18's builds
+     - cluster
+     - drop from the bumps of r12 and r18 compared (same grid, feeds and load; worst nodes at memory clock buffers on rail ends), and r18's grid rebuilt with the rail ends fed: VDD 1.90 to 1.42%, VSS 1.91 to 1.61% in sign-off's ir check
+     - as r18
+     - as r18
+     - as r18
+     - n/a
+     - not run
+     - as r18
+     - :doc:`i1-drop`
