@@ -18,3 +18,10 @@ proc repair_on_extracted_wires {setup_margin hold_margin extract_args route_args
 proc repair_hold {hold_margin args} {
   repair_timing -hold -skip_pin_swap -hold_margin $hold_margin -hold_missed_only {*}$args
 }
+
+# The grid with a strap wherever a rail runs on past half a pitch beyond its last strap
+# Without them a memory's clock buffers at a row end beside its halo hang on up to 5 um of rail,
+# which set the top's worst drop in runs r12 and r18.
+proc build_power_grid {} {
+  pdngen -feed_rail_ends
+}
