@@ -104,7 +104,7 @@ CLUSTER_ENV = NETLIST=$(CLUSTER_DIR)/synth.v SDC_FILE=constraints/xtc_cluster.fu
 
 $(CLUSTER_DIR)/floorplan.digest: constraints/xtc_cluster.func.sdc flow/xtc_cluster.settings.tcl \
   flow/read_libraries.tcl views/rx_macro.lef views/rx_macro_ss.lib flow/xtc_cluster.floorplan.tcl \
-  flow/xtc_cluster.pdn.tcl flow/scan_swap.tcl flow/pin_plan.tcl flow/xtc_cluster.pins.def FORCE
+  flow/xtc_cluster.pdn.tcl flow/scan_swap.tcl flow/pin_plan.tcl flow/xtc_cluster.pins.def tools/layout_hooks.tcl FORCE
 	$(write_digest)
 
 $(CLUSTER_DIR)/floorplan.odb: $(CLUSTER_DIR)/synth.v $(LANE_VIEWS)/xtc_lane.lef $(CLUSTER_DIR)/floorplan.digest

@@ -1,6 +1,7 @@
 # Cluster floorplan: receive macro, lanes, memories, pins, taps, power grid and scan flops
 source flow/xtc_cluster.settings.tcl
 source flow/read_libraries.tcl
+source $::env(LAYOUT_HOOKS)
 read_lef views/rx_macro.lef
 read_lef $::env(LANE_LEF)
 read_liberty views/rx_macro_ss.lib

@@ -70,7 +70,7 @@ add_pdn_stripe -grid receiver -layer M9 -width $mesh_strap_width -spacing $mesh_
   -pitch $mesh_strap_pitch -offset $receiver_mesh_offset -nets {VSS VDDA}
 add_pdn_connect -grid receiver -layers {M8 M9} -cut_pitch $v8_cut_pitch
 
-pdngen
+build_power_grid
 
 # VSS across the halo
 # pdngen leaves the receive macro's VSS straps apart from the core's, so each pair of straps that

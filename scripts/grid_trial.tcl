@@ -1,5 +1,6 @@
 # Grid rebuilt on a routed cluster, for a drop trial on that placement
 source flow/xtc_cluster.settings.tcl
+source $::env(LAYOUT_HOOKS)
 set_thread_count $::env(LAYOUT_THREADS)
 read_db $::env(GRID_TRIAL_ODB)
 set db [ord::get_db]
