@@ -255,7 +255,7 @@ $(LANE_DIR)/final.gds: $(LANE_DIR)/final.def flow/xtc_lane.stream.py
 
 # Views for the cluster, each corner in a session of its own
 $(LANE_DIR)/views.digest: flow/xtc_lane.settings.tcl flow/read_libraries.tcl flow/xtc_lane.insertion.tcl \
-  flow/xtc_lane.views.tcl flow/cluster_lane_abstract.py constraints/xtc_lane.func.sdc FORCE
+  flow/xtc_lane.views.tcl flow/lane_view_resets.py flow/cluster_lane_abstract.py constraints/xtc_lane.func.sdc FORCE
 	$(write_digest)
 
 $(LANE_DIR)/views/xtc_lane.lef: $(LANE_DIR)/final.def $(LANE_DIR)/views.digest
@@ -263,6 +263,9 @@ $(LANE_DIR)/views/xtc_lane.lef: $(LANE_DIR)/final.def $(LANE_DIR)/views.digest
 	for corner in ss tt ff; do \
 	  LANE_CORNER=$$corner $(LANE_STAGE_ENV) $(LAYOUT) flow/xtc_lane.views.tcl > $(LANE_DIR)/views/$$corner.log 2>&1 \
 	    || { tail -20 $(LANE_DIR)/views/$$corner.log; exit 1; }; \
+	  python3 flow/lane_view_resets.py --view $(LANE_DIR)/views/xtc_lane_$$corner.lib \
+	    --resets $(LANE_DIR)/views/xtc_lane_$$corner.resets.lib --pin rst_n --pin ring_rst_n \
+	    --out $(LANE_DIR)/views/xtc_lane_$$corner.lib || exit 1; \
 	done
 	python3 flow/cluster_lane_abstract.py --lef $(LANE_DIR)/views/xtc_lane.raw.lef \
 	  --settings flow/xtc_lane.settings.tcl --out $@

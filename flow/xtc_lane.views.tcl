@@ -25,12 +25,37 @@ puts $out [report_clock_pin_slew]
 close $out
 
 # Derates
-# The cluster's constraints derate the lane's arcs by 5% as they do every cell, so the view leaves
-# that out. The memory keeps the 5% beyond it that its typical-only view takes.
-unset_timing_derate
-set_timing_derate -early -cell_delay 0.95 [get_lib_cells */fakeregfile_64x64]
-set_timing_derate -late -cell_delay 1.05 [get_lib_cells */fakeregfile_64x64]
+# The lane's derates stay. write_timing_model derates the checks at the inputs, which the cluster
+# can't derate, and writes the arcs to the outputs and the clock tree paths plain, which the
+# cluster derates like every cell (run h1: without them the top read every input 9 to 16 ps better
+# than flat timing).
 
 # Timing view, without source latency, which would be counted into every arc
 set_clock_latency -source 0 [all_clocks]
 write_timing_model -library_name xtc_lane_$corner $views/xtc_lane_$corner.lib
+
+# Checks of the reset synchronizers' first stages
+# The cluster bounds ring_rst_n, and rst_n into the ring_clk domain, by one clk period with
+# -ignore_clock_latency, but a check at an input counts from the lane's clock pin, so it would take
+# the lane's own insertion off that bound (about 190 ps at SS). Those first stages are therefore
+# written once more with no clock latency, and flow/lane_view_resets.py takes the checks of the
+# two reset pins from that view.
+set first_stages {}
+foreach {port clock} {ring_rst_n {clk ring_clk} rst_n ring_clk} {
+  foreach pin [get_fanout -from [get_ports $port] -endpoints_only] {
+    foreach clock_pin [get_pins -of_objects [get_cells -of_objects $pin] -filter "is_clock"] {
+      foreach found [get_property $clock_pin clocks] {
+        if {[get_name $found] in $clock} {
+          lappend first_stages $clock_pin
+          break
+        }
+      }
+    }
+  }
+}
+if {[llength $first_stages] != 3} {
+  error "expected three reset first stages, found [lmap pin $first_stages { get_full_name $pin }]"
+}
+puts "reset first stages: [lmap pin $first_stages { get_full_name $pin }]"
+set_clock_latency 0 $first_stages
+write_timing_model -library_name xtc_lane_$corner $views/xtc_lane_$corner.resets.lib
