@@ -364,9 +364,15 @@ $(CLUSTER_DIR)/final.gds: $(CLUSTER_DIR)/final.def $(LANE_DIR)/final.gds flow/xt
 # Flat timing and clock insertion of the routed cluster with its lanes' netlists and parasitics
 .PHONY: flat-timing clock-insertion signoff-cluster
 
-flat-timing: $(CLUSTER_DIR)/final.def $(LANE_DIR)/final.def
+# The port budgets count from the registers that the top's own timing takes, written first by a load
+# with the lanes' views.
+flat-timing: $(CLUSTER_DIR)/final.def $(LANE_DIR)/final.def $(LANE_VIEWS)/xtc_lane.lef
 	status=0; for mode in func shift capture; do \
-	  FLAT_MODE=$$mode $(LAYOUT) -no_init scripts/flat_timing.tcl > $(CLUSTER_DIR)/reports/flat_timing_$$mode.log 2>&1 \
+	  references=$(CLUSTER_DIR)/reports/flat_references_$$mode.txt; \
+	  FLAT_MODE=$$mode FLAT_LANE_VIEWS=$(LANE_VIEWS) FLAT_REFERENCES=$$references $(LAYOUT) -no_init \
+	    scripts/flat_references.tcl > $(CLUSTER_DIR)/reports/flat_references_$$mode.log 2>&1 \
+	    && FLAT_MODE=$$mode FLAT_REFERENCES=$$references $(LAYOUT) -no_init scripts/flat_timing.tcl \
+	      > $(CLUSTER_DIR)/reports/flat_timing_$$mode.log 2>&1 \
 	    && grep -q '^FLAT PASS' $(CLUSTER_DIR)/reports/flat_timing_$$mode.log || status=1; \
 	  grep -A3 '^scene' $(CLUSTER_DIR)/reports/flat_timing_$$mode.log; tail -2 $(CLUSTER_DIR)/reports/flat_timing_$$mode.log; \
 	done; test $$status -eq 0

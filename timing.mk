@@ -9,15 +9,20 @@ FLAT_RUN ?= unnamed
 
 .PHONY: flat-timing-tables
 
-# One session a mode at SS, TT and FF, then the tables from their dumps. The tables are made even
+# One session a mode at SS, TT and FF, each after a load with the lanes' views that names the port
+# budgets' reference registers, then the tables from their dumps. The tables are made even
 # when a mode misses, because they show where, and the target fails at the end if either step did.
 # It times the routed layouts where they are and rebuilds none of them, so it has no prerequisites,
 # and a missing layout fails the session.
 flat-timing-tables:
 	mkdir -p $(FLAT_DIR)
 	status=0; for mode in $(FLAT_MODES); do \
-	  FLAT_MODE=$$mode FLAT_CLUSTER=$(CLUSTER_DIR) FLAT_LANE=$(LANE_DIR) FLAT_REPORT=$(FLAT_DIR)/flat_timing_$$mode.txt \
-	    FLAT_TABLES=$(FLAT_DIR) FLAT_THREADS=$(FLAT_THREADS) $(LAYOUT) -no_init scripts/flat_timing.tcl > $(FLAT_DIR)/flat_timing_$$mode.log 2>&1 \
+	  references=$(FLAT_DIR)/references_$$mode.txt; \
+	  FLAT_MODE=$$mode FLAT_CLUSTER=$(CLUSTER_DIR) FLAT_LANE_VIEWS=$(LANE_VIEWS) FLAT_REFERENCES=$$references \
+	    FLAT_THREADS=$(FLAT_THREADS) $(LAYOUT) -no_init scripts/flat_references.tcl > $(FLAT_DIR)/references_$$mode.log 2>&1 \
+	    && FLAT_MODE=$$mode FLAT_CLUSTER=$(CLUSTER_DIR) FLAT_LANE=$(LANE_DIR) FLAT_REPORT=$(FLAT_DIR)/flat_timing_$$mode.txt \
+	    FLAT_TABLES=$(FLAT_DIR) FLAT_THREADS=$(FLAT_THREADS) FLAT_REFERENCES=$$references $(LAYOUT) -no_init \
+	      scripts/flat_timing.tcl > $(FLAT_DIR)/flat_timing_$$mode.log 2>&1 \
 	    && grep -q '^FLAT PASS' $(FLAT_DIR)/flat_timing_$$mode.log || status=1; \
 	  grep -A3 '^scene' $(FLAT_DIR)/flat_timing_$$mode.log; tail -1 $(FLAT_DIR)/flat_timing_$$mode.log; \
 	done; \

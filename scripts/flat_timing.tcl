@@ -5,6 +5,9 @@
 # FLAT_REPORT names the report, FLAT_TABLES the folder for the dumps that scripts/flat_tables.py turns
 # into the macro interface and port budget tables, and FLAT_CLUSTER and FLAT_LANE the two levels'
 # build folders. FLAT_SDC replaces the mode's constraints and FLAT_THREADS the thread count (3).
+# FLAT_LANE_VIEWS names a folder of the lane's timing views, which then stand in for its netlist
+# and parasitics, so that the top is timed as its own flow and sign-off see it, and FLAT_REFERENCES
+# the port budgets' reference registers (below).
 # On the top's leaf nets with extracted parasitics, sta gave no clock reconvergence credit (run r3),
 # so with 5% derates on a 450 ps tree it read same-edge paths up to about 45 ps short. The router's
 # timer applies the credit, so this script runs there.
@@ -15,6 +18,7 @@ proc setting {name default} {
 set platform [setting PLATFORM_DIR /opt/orfs/flow/platforms/asap7]
 set cluster_dir [setting FLAT_CLUSTER build/xtc_cluster]
 set lane_dir [setting FLAT_LANE build/xtc_lane]
+set lane_views [setting FLAT_LANE_VIEWS ""]
 # Callers that only load the design (the clock insertion check) time SS and FF alone.
 set corners [expr {[info exists flat_load_only] ? {SS FF} : {SS TT FF}}]
 # The constraints' port budgets hang on reference pins, which one session can't hold for two modes.
@@ -26,17 +30,76 @@ if {[info commands set_thread_count] ne ""} {
 }
 
 # A missing input ends the run, and the caller's check fails with it.
-foreach file [list $cluster_dir/final.v $cluster_dir/final.spef $lane_dir/final.v $lane_dir/final.spef \
-                {*}[dict values $modes]] {
+if {$lane_views eq ""} {
+  set lane_files [list $lane_dir/final.v $lane_dir/final.spef]
+} else {
+  set lane_files [lmap corner $corners { file join $lane_views xtc_lane_[string tolower $corner].lib }]
+}
+foreach file [list $cluster_dir/final.v $cluster_dir/final.spef {*}$lane_files {*}[dict values $modes]] {
   if {![file readable $file]} {
     puts "FLAT FAIL: $file is missing"
     exit 1
   }
 }
 
+# Port budget references
+# The top's port budgets count from the mean clock arrival at the registers that the top's own
+# timing sees, its own alone, because the lanes are blocks there (sign-off and the flow's ECO).
+# Taken flat, the mean would count the lanes' registers too, 23 ps later for clk at SS, and one line
+# of the constraints would launch at two times (paths to the ports read up to 96 ps apart, run v1). A load
+# of the lanes' views (scripts/flat_references.tcl) therefore writes the register that the
+# constraints take for each clock into FLAT_REFERENCES, and a load given that file reads a copy of
+# the constraints that names it. The copy still calls the helper, which also propagates the clocks,
+# and keeps only its -clock words.
+proc mean_arrival_clocks {sdc} {
+  set in [open $sdc]
+  set text [read $in]
+  close $in
+  set clocks {}
+  foreach {call clock} [regexp -all -inline {\[at_mean_arrival (\S+)\]} $text] {
+    lappend clocks $clock
+  }
+  return [list $text [lsort -unique $clocks]]
+}
+set references [setting FLAT_REFERENCES ""]
+if {$references ne "" && ![info exists flat_references_only]} {
+  if {![file readable $references]} {
+    puts "FLAT FAIL: $references is missing"
+    exit 1
+  }
+  set in [open $references]
+  set reference_pins {}
+  foreach line [split [read $in] \n] {
+    if {[string trim $line] eq ""} continue
+    if {[catch {llength $line} count] || $count != 2} {
+      puts "FLAT FAIL: unparsed line in $references: $line"
+      exit 1
+    }
+    dict set reference_pins {*}$line
+  }
+  close $in
+  dict for {mode sdc} $modes {
+    lassign [mean_arrival_clocks $sdc] text clocks
+    foreach clock $clocks {
+      if {![dict exists $reference_pins $clock]} {
+        puts "FLAT FAIL: $references names no register for $clock"
+        exit 1
+      }
+      set name [string map {[ \\[ ] \\]} [dict get $reference_pins $clock]]
+      set text [string map [list "\[at_mean_arrival $clock\]" \
+        "\[list {*}\[lrange \[at_mean_arrival $clock\] 0 1\] -reference_pin \[get_pins {$name}\]\]"] $text]
+    }
+    set copy $references.$mode.sdc
+    set out [open $copy w]
+    puts -nonewline $out $text
+    close $out
+    dict set modes $mode $copy
+  }
+}
+
 # Libraries by corner
-# The lanes are read as netlists, so their views are not loaded. The memory has a typical view
-# alone, which serves every corner.
+# The lanes are read as netlists unless their views are named. The memory has a typical view alone,
+# which serves every corner.
 set corner_libraries {}
 foreach corner $corners {
   foreach vt {R L SL} {
@@ -48,13 +111,18 @@ foreach corner $corners {
   }
   dict lappend corner_libraries $corner $platform/lib/NLDM/fakeregfile_64x64.lib \
     views/rx_macro_[string tolower $corner].lib
+  if {$lane_views ne ""} {
+    dict lappend corner_libraries $corner [file join $lane_views xtc_lane_[string tolower $corner].lib]
+  }
 }
 foreach library [lsort -unique [concat {*}[dict values $corner_libraries]]] {
   read_liberty $library
 }
 
 # Both levels' netlists and parasitics
-read_verilog $lane_dir/final.v
+if {$lane_views eq ""} {
+  read_verilog $lane_dir/final.v
+}
 read_verilog $cluster_dir/final.v
 link_design xtc_cluster
 
@@ -70,8 +138,10 @@ dict for {mode sdc} $modes {
   }
 }
 read_spef $cluster_dir/final.spef
-foreach lane $lanes {
-  read_spef -path $lane $lane_dir/final.spef
+if {$lane_views eq ""} {
+  foreach lane $lanes {
+    read_spef -path $lane $lane_dir/final.spef
+  }
 }
 
 # The port budgets count from the registers' mean arrival in each scene, which exists only now
@@ -80,6 +150,26 @@ dict for {mode sdc} $modes {
   read_sdc -mode $mode $sdc
 }
 set scene_names [lmap scene [sta::scenes] { expr {[catch {$scene name} name] ? $scene : $name} }]
+
+if {[info exists flat_references_only]} {
+  if {$lane_views eq "" || $references eq ""} {
+    puts "FLAT FAIL: the reference pins are taken with the lanes' views, into FLAT_REFERENCES"
+    exit 1
+  }
+  set out [open $references w]
+  dict for {mode sdc} $modes {
+    foreach clock [lindex [mean_arrival_clocks $sdc] 1] {
+      set words [at_mean_arrival $clock]
+      if {[lindex $words 2] ne "-reference_pin"} {
+        puts "FLAT FAIL: no reference register for $clock: $words"
+        exit 1
+      }
+      puts $out [list $clock [get_full_name [lindex $words 3]]]
+    }
+  }
+  close $out
+  return
+}
 
 if {[info exists flat_load_only]} return
 
