@@ -29,3 +29,26 @@ flat-timing-tables:
 	python3 scripts/flat_tables.py --tables $(FLAT_DIR) --run "$(FLAT_RUN)" \
 	  --sources "$(CLUSTER_DIR) and $(LANE_DIR)" --modes $(FLAT_MODES) || status=1; \
 	test $$status -eq 0
+
+# Lane edge timing: the routed cluster timed with the lanes' views, as the top's own flow and sign-off
+# see it, and flat, with every path across a lane's edge set side by side in func at SS and FF. Both
+# loads take the port budgets from the registers that the top's own timing takes. It fails where a
+# group differs by more than 5 ps. EDGE_VIEWS names other views of the same lane, such as an earlier
+# release's, and like flat-timing-tables it rebuilds nothing.
+EDGE_DIR ?= $(CLUSTER_DIR)/reports/edge
+EDGE_VIEWS ?= $(LANE_VIEWS)
+EDGE_RUN ?= $(FLAT_RUN)
+EDGE_ENV = FLAT_MODE=func FLAT_CLUSTER=$(CLUSTER_DIR) FLAT_LANE=$(LANE_DIR) FLAT_THREADS=$(FLAT_THREADS) \
+  FLAT_REFERENCES=$(EDGE_DIR)/references_func.txt
+
+.PHONY: edge-timing
+edge-timing:
+	mkdir -p $(EDGE_DIR)
+	$(EDGE_ENV) FLAT_LANE_VIEWS=$(EDGE_VIEWS) $(LAYOUT) -no_init scripts/flat_references.tcl \
+	  > $(EDGE_DIR)/references.log 2>&1 || { tail -5 $(EDGE_DIR)/references.log; exit 1; }
+	$(EDGE_ENV) FLAT_LANE_VIEWS=$(EDGE_VIEWS) EDGE_TABLE=$(EDGE_DIR)/views.tsv $(LAYOUT) -no_init scripts/edge_timing.tcl \
+	  > $(EDGE_DIR)/views.log 2>&1 || { tail -5 $(EDGE_DIR)/views.log; exit 1; }
+	$(EDGE_ENV) EDGE_TABLE=$(EDGE_DIR)/flat.tsv $(LAYOUT) -no_init scripts/edge_timing.tcl \
+	  > $(EDGE_DIR)/flat.log 2>&1 || { tail -5 $(EDGE_DIR)/flat.log; exit 1; }
+	python3 scripts/edge_compare.py --views $(EDGE_DIR)/views.tsv --flat $(EDGE_DIR)/flat.tsv --limit 5 \
+	  --run "$(EDGE_RUN)" --report $(EDGE_DIR)/edge_timing.txt
