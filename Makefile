@@ -329,8 +329,7 @@ $(CLUSTER_DIR)/routed.odb: $(CLUSTER_DIR)/cts.odb $(CLUSTER_DIR)/route.digest
 	cat $(CLUSTER_DIR)/reports/route_slack.txt
 	grep '^router markers' $(CLUSTER_DIR)/route.log
 
-$(CLUSTER_DIR)/eco.digest: $(CLUSTER_LAYOUT_TCL) flow/xtc_cluster.eco.tcl flow/share_ties.tcl \
-  flow/xtc_cluster.eco_targets.sdc FORCE
+$(CLUSTER_DIR)/eco.digest: $(CLUSTER_LAYOUT_TCL) flow/xtc_cluster.eco.tcl flow/share_ties.tcl FORCE
 	$(write_digest)
 
 $(CLUSTER_DIR)/eco.odb: $(CLUSTER_DIR)/routed.odb $(CLUSTER_DIR)/eco.digest

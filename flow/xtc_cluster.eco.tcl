@@ -8,7 +8,6 @@ source flow/share_ties.tcl
 read_db $::env(RESULTS_DIR)/routed.odb
 set clock_tree_built 1
 read_modes
-read_sdc -mode func flow/xtc_cluster.eco_targets.sdc
 source $platform/setRC.tcl
 set_dont_use $dont_use_cells
 set_thread_count $::env(LAYOUT_THREADS)
