@@ -100,7 +100,8 @@ def main():
         elif kind not in ("min_clock_tree_path", "max_clock_tree_path"):
             strays.append(key)
     if strays:
-        print(f"lane view resets: groups other than the reset checks differ: {sorted(strays)}")
+        named = ", ".join(f"{pin} {kind}" for pin, kind, _ in sorted(strays)[:5])
+        print(f"lane view resets: {len(strays)} groups other than the reset checks differ, first {named}")
         return 1
     if not taken:
         print(f"lane view resets: no check of {', '.join(args.pin)} differs, so the first stages kept their latency")
