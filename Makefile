@@ -386,7 +386,7 @@ clock-insertion: $(CLUSTER_DIR)/final.def $(LANE_DIR)/final.def
 # Whole sign-off of the cluster, after the lane's own, and the project's checks across the levels
 signoff-cluster: $(CLUSTER_DIR)/final.gds $(LANE_VIEWS)/xtc_lane.lef
 	signoff run signoff/xtc_cluster.toml --out build/signoff/xtc_cluster
-	$(MAKE) -k flat-timing clock-insertion scan-shift-cluster-final scan-capture-cluster-final xcheck-final
+	$(MAKE) -k flat-timing edge-timing clock-insertion scan-shift-cluster-final scan-capture-cluster-final xcheck-final
 
 # Feed points of the bumps on the M9 straps, for the [power] sources of the cluster's sign-off
 .PHONY: bump-sources slvt-share-final vdda-bars signoff
@@ -438,7 +438,7 @@ grid-trial:
 SIGNOFF_FLAGS ?=
 SIGNOFF_RECORD ?= --record
 SIGNOFF_SCRIPTS = check-floorplan check-cluster-floorplan scan-shift-lane-final scan-shift-cluster-final \
-  scan-capture-lane-final scan-capture-cluster-final xcheck xcheck-final flat-timing clock-insertion \
+  scan-capture-lane-final scan-capture-cluster-final xcheck xcheck-final flat-timing edge-timing clock-insertion \
   slvt-share-final vdda-bars check-spares
 signoff: $(LANE_DIR)/final.gds $(LANE_DIR)/views/xtc_lane.lef $(CLUSTER_DIR)/final.gds
 	status=0; \
