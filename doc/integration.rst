@@ -343,7 +343,8 @@ Port budgets
 port from the cluster's flat timing, in each mode and corner, and writes a
 budget SDC per lane and mode (``build/xtc_cluster/reports/flat/budgets/``) and
 the table below, which sets each port group against the lane's own
-constraints. The copy here is from run r18.
+constraints. The copy here is from run r18's layouts, timed with the
+reference registers of run v1 (see Reading the constraints).
 
 .. include:: generated/port_budgets.rst
 
@@ -370,22 +371,37 @@ variable ``clock_tree_built`` is set to 1 it returns ``-clock`` with a
 before that ``-clock`` alone. It is written for OpenSTA's Tcl commands, so
 the constraints read in sta or OpenROAD.
 
-The reference pins lie inside the cluster and can lie inside a lane, so the
-constraints time the cluster as a whole from ``netlist/xtc_cluster.v`` and
-the two SPEF files (each lane's parasitics read under its instance path), not
-against the Liberty view. They must be read after the parasitics, because
-the mean arrival exists only then, and one mode a session, because the
-reference pins of two modes cannot be held at once. ``scripts/flat_timing.tcl``
-reads them this way. At the chip the Liberty views stand for the cluster, and
-the chip's own constraints set the budgets at its ports.
+The reference pins lie inside the cluster, so the constraints time the
+cluster as a whole from ``netlist/xtc_cluster.v`` and the two SPEF files
+(each lane's parasitics read under its instance path), not against the
+Liberty view. They must be read after the parasitics, because the mean
+arrival exists only then, and one mode a session, because the reference pins
+of two modes cannot be held at once. ``scripts/flat_timing.tcl`` reads them
+this way. At the chip the Liberty views stand for the cluster, and the chip's
+own constraints set the budgets at its ports.
+
+Read flat, the helper's mean counts the lanes' registers too and picks a
+register inside a lane, 23 ps later for ``clk`` at SS on r18's layouts. The
+cluster was closed and signed off with the lanes as blocks, where the mean
+covers the top's registers alone. From run v1 on, the project's flat timing
+therefore reads a copy of the constraints that names the registers which a
+load with the lanes' views picks (``scripts/flat_references.tcl``). On r18's
+layouts these are ``u_ring.u_node.status_hold[151]`` for ``clk`` and
+``u_ring.u_node.read_hold[11]`` for ``ring_clk`` in func, and
+``u_xsearch.u_core.sums[4][13]`` for ``scan_clk`` in shift and capture. An
+integrator who times the cluster flat should name the same registers. The
+reports in ``timing/`` of release 1.1 were made before this change, on the
+mean over every register.
 
 What was not checked
 --------------------
 
 - The cluster's tightest setup paths are a memory's reads into the history's
   aligned words, +31.0 ps at SS in sign-off, and in flat timing the paths
-  from the scan inputs, +10.3 ps (run r18). Hold at FF has +7.5 ps in
-  sign-off and +10.4 ps in flat timing.
+  from the crossbar's select registers into lane 0's ``agg_data``, +10.3 ps
+  (run r18). The scan inputs had +38.5 ps there, and +60.4 ps with the top's
+  reference registers (run v1). Hold at FF has +7.5 ps in sign-off and
+  +10.4 ps in flat timing.
 - The reports in ``timing/`` are those of the release's ``make signoff``, made
   with the constraints of the release commit, which ``sdc/`` holds too.
 - ``scan_en`` is timed only in the capture constraints, by the flat timing,
@@ -401,7 +417,10 @@ What was not checked
 - The timing views cover func alone. They leave out the exceptions that the
   router cannot model (those with ``-to`` or ``-through``, which bound the
   crossings inside the cluster), and they were not compared with flat timing
-  of the same layout.
+  of the same layout. They are written with the cluster's derates taken off,
+  as the lane's views were up to release 1.1, so their checks at the inputs
+  leave out the 5% derate of the paths inside the cluster (see Lane timing
+  views).
 - The kit has one set of extraction rules (``rcx_patterns.rules``, no corner
   models), so each level has one SPEF and the same parasitics serve SS, TT
   and FF. No wire corner was analysed.
@@ -507,3 +526,25 @@ registers and ends on the ``clk`` tree, near the north edge, and none ends on a
 synchronizer's first stage. ``SDFHx*`` and ``SDFLx*`` have only an inverted output, so a chain
 inverts at every flop and at any inverter that placement put between two flops.
 The order of each chain is written to ``build/xtc_lane/reports/scan_chains_ordered.txt``.
+
+Lane timing views
+~~~~~~~~~~~~~~~~~
+
+The views that the top reads stand in ``build/xtc_lane/views``: the abstract
+``xtc_lane.lef`` and the Liberty files ``xtc_lane_ss.lib``, ``_tt.lib`` and
+``_ff.lib``, one session a corner (``make views-lane``). Each session writes
+the model twice from the routed lane, the second time with no clock latency at
+the first stages of the reset synchronizers that ``ring_rst_n`` reaches and
+that ``rst_n`` reaches in the ``ring_clk`` domain, and
+``flow/lane_view_resets.py`` takes the checks of those two pins from the
+second model. The lane's derates stay in both models, and the clock ports have
+no driving cell. The specification (Timing across the levels) gives the
+reasons.
+
+``make edge-timing`` times the routed cluster once with these views and once
+flat and sets the worst slack of every lane, port, check and pair of clocks
+side by side. On r18's layouts the views of release 1.1 read the reset paths
+up to 205 ps, the ring inputs up to 43 ps and the other inputs 8 to 16 ps
+better than flat timing, and the new views agree with it within 1.2 ps at SS
+and FF (run v1). The cluster has not been rebuilt on the new views, so release
+1.1's layouts rest on the old ones.

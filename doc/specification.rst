@@ -561,6 +561,39 @@ shift, where hold repair would fill the top's crossings past their 888 ps
 bound in func. In func the two clocks are
 asynchronous and these figures bind nothing.
 
+Timing across the levels
+------------------------
+
+The top is laid out and signed off with each lane as its timing view, one
+Liberty file a corner written from the routed lane, while flat timing reads
+both routed netlists and their parasitics. The two must read every path
+across a lane's edge alike, within 5 ps at SS and FF, or the top's ECO
+repairs against one figure and flat timing judges another. The views are
+written so that they do:
+
+- The lane's 5% derates stay in the view session. The model puts them into
+  the setup and hold checks at the lane's inputs, which the top cannot
+  derate, and writes the arcs to the outputs and the clock tree paths plain,
+  which the top derates as it does every cell.
+- The clock ports have no driving cell in the view session. The data inputs'
+  driving cell and the outputs' load stay in the lane's constraints for the
+  lane's own sign-off, since the model counts neither.
+- The top bounds ``ring_rst_n``, and ``rst_n`` into the ``ring_clk`` domain,
+  by one ``clk`` period with the clock latency ignored. A check at a lane's
+  input counts from the lane's clock pin, so the lane's own insertion (about
+  190 ps at SS) would come off that bound. The checks of the two reset pins
+  are therefore taken from a second model with no latency at the three
+  synchronizer first stages that those bounds reach.
+
+The top's port budgets count from the register nearest the mean clock
+arrival, and with the lanes as blocks that mean covers the top's registers
+alone. Counted over the lanes' registers too, it falls 23 ps later for
+``clk`` at SS, so flat timing takes the reference registers that the top's
+own timing takes. The scan inputs' 100 ps budget then means the same launch
+time in the constraints, the ECO and flat timing, and the ECO repairs
+against it with no allowance. On run r18's layouts every path across a
+lane's edge agrees within 1.2 ps (run v1).
+
 Floorplan
 ---------
 

@@ -314,11 +314,20 @@ after the command on both levels.
      - both levels' routed netlists and parasitics as one design, func, shift
        and capture (shift with ``scan_en`` switching, see the specification,
        Scan test) at SS, TT and FF, sample capture paths and ``scan_en``'s
-       worst paths reported apart, and those into the falling-edge registers
-       once more
+       worst paths reported apart, those into the falling-edge registers
+       once more, and the port budgets counted from the registers that a load
+       with the lanes' views picks
      - negative setup slack at SS or hold slack at any corner, no sample
        capture path in func, no path from ``scan_en`` in capture, or none
-       into a falling-edge register
+       into a falling-edge register, a reference register that the design
+       does not have
+   * - ``edge-timing``
+     - the routed cluster in func at SS and FF, once with the lanes' timing
+       views and once flat, both on the same reference registers, with the
+       worst setup and hold slack of each lane, port (a bus counts as one)
+       and pair of launch and capture clocks side by side
+     - a difference over 5 ps, a group with paths on one side only, a lane
+       without a path in a scene, loads on different reference registers
    * - ``flat-timing-tables``
      - the same sessions, with every ``smp_data`` and ``smp_valid`` capture's
        worst setup and hold per mode and corner, and each lane's port budgets
@@ -415,7 +424,14 @@ chain with one flop bypassed and the four-state check on a control register
 whose D input was forced unknown. Flat timing failed on the routed layouts of
 runs r4 and r5 (setup -0.3 ps in func and -130.8 ps in shift on r4), and in
 capture with a 2.0 ns budget on ``scan_en`` (setup -1258.0 ps at SS on r10's
-layout). ``vdda-bars`` failed on r10's own layout (the macro's VSS bars at
+layout). ``edge-timing`` failed on r18's layouts with release 1.1's lane
+views (176 of 304 groups over 5 ps, the reset paths +204.6 ps, run v1), and
+flat timing stopped on a reference file that named a register the top does
+not have (``set_output_delay: -reference_pin names nothing``). The view
+session's merge (``flow/lane_view_resets.py``) failed when given the same
+model twice (``no check of rst_n, ring_rst_n differs``) and when given
+release 1.1's view as the second model (612 groups other than the reset
+checks differ). ``vdda-bars`` failed on r10's own layout (the macro's VSS bars at
 6.49%, trial t1) and on a copy of the bump map with three of the four VDDA
 bumps taken out, which left slices 1 to 3 with no fed strap. The capture
 check failed with release 1.1's program (run r20, and its probe below). The

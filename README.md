@@ -152,12 +152,14 @@ FLAT_RUN=NAME` writes the macro interface and port budget tables,
   10 ps margin (run r18).
 - The drop from the bumps rose from 1.64 to 1.91% at an equal power between
   runs r12 and r18, and its cause was not found.
-- The lane's timing views keep the data inputs' driving cell, which the views
-  count into each input arc, and the top's own timing counts the scan inputs'
-  budget from a mean arrival 28.5 ps earlier than flat timing does. Flat
-  timing, which reads both routed netlists, is the check on the paths across
-  the lane's edge, and the timing ECO repairs the scan inputs against a 160 ps
-  budget for it.
+- Release 1.1's lane views left the lane's derates out of the input checks
+  and counted the lane's insertion off the reset bounds, and flat timing took
+  the port budgets from a mean over the lanes' registers too, so the top's own
+  timing read the scan inputs 34 ps and the reset paths up to 205 ps better
+  than flat timing, and the timing ECO repaired the scan inputs against a
+  160 ps budget. The views and flat timing now agree within 1.2 ps on every
+  path across a lane's edge (`make edge-timing`, run v1), and the ECO keeps
+  the 100 ps budget, but the cluster has not been rebuilt on them.
 - Release 1.1's test program, which changed `scan_en` after rising edges,
   left the last falling-edge flop of each chain headed by falling-edge flops
   neither controllable nor observable (design review row 26). From release
