@@ -387,3 +387,14 @@ from p3 on use that RTL, and coverage is part of CI from this point.
      - not run
      - as r18
      - :doc:`i1-drop`
+   * - v1
+     - 3572a6a to 11ab786, in a copy of r18's build
+     - lane views, cluster timing
+     - new lane views and flat timing on the top's reference registers, ``make edge-timing`` and ``make flat-timing`` on r18's layouts, no layout stage rebuilt: every path across a lane's edge within 1.2 ps of flat timing (1.1's views: 176 of 304 groups over 5 ps)
+     - +10.3 (flat)
+     - 0
+     - +10.4 (flat, FF)
+     - as r18
+     - as r18
+     - as r18
+     - :doc:`v1-lane-views`
