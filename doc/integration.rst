@@ -380,7 +380,7 @@ of two modes cannot be held at once. ``scripts/flat_timing.tcl`` reads them
 this way. At the chip the Liberty views stand for the cluster, and the chip's
 own constraints set the budgets at its ports.
 
-Read flat, the helper's mean counts the lanes' registers too and picks a
+Read flat, ``at_mean_arrival`` counts the lanes' registers too and picks a
 register inside a lane, 23 ps later for ``clk`` at SS on r18's layouts. The
 cluster was closed and signed off with the lanes as blocks, where the mean
 covers the top's registers alone. From run v1 on, the project's flat timing

@@ -426,8 +426,8 @@ runs r4 and r5 (setup -0.3 ps in func and -130.8 ps in shift on r4), and in
 capture with a 2.0 ns budget on ``scan_en`` (setup -1258.0 ps at SS on r10's
 layout). ``edge-timing`` failed on r18's layouts with release 1.1's lane
 views (176 of 304 groups over 5 ps, the reset paths +204.6 ps, run v1), and
-flat timing stopped on a reference file that named a register the top does
-not have (``set_output_delay: -reference_pin names nothing``). The view
+flat timing stopped with an error in the constraints' copy on a reference
+file that named a register the top does not have. The view
 session's merge (``flow/lane_view_resets.py``) failed when given the same
 model twice (``no check of rst_n, ring_rst_n differs``) and when given
 release 1.1's view as the second model (612 groups other than the reset

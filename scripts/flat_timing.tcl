@@ -49,8 +49,8 @@ foreach file [list $cluster_dir/final.v $cluster_dir/final.spef {*}$lane_files {
 # of the constraints would launch at two times (paths to the ports read up to 96 ps apart, run v1). A load
 # of the lanes' views (scripts/flat_references.tcl) therefore writes the register that the
 # constraints take for each clock into FLAT_REFERENCES, and a load given that file reads a copy of
-# the constraints that names it. The copy still calls the helper, which also propagates the clocks,
-# and keeps only its -clock words.
+# the constraints that names it. The copy still calls at_mean_arrival, which also propagates the
+# clocks, and keeps only its -clock words.
 proc mean_arrival_clocks {sdc} {
   set in [open $sdc]
   set text [read $in]
