@@ -149,9 +149,14 @@ Not checked
 - The cluster was not rebuilt on the new views, so no ECO or sign-off has run
   on them, and the layouts of release 1.1 rest on 1.1's views and the 160 ps
   target.
-- Sign-off times each corner in a session of its own and may pick another
-  reference register than the flow's three-corner sessions. Its choice was not
-  read.
+- Sign-off times each corner in a session of its own and picks another
+  reference register at each. A sign-off run of the cluster on these views
+  was stopped after its timing check, so it gave no verdict. Its reports name
+  ``u_history.g_copy[*]`` registers for ``clk`` and ``u_ring.u_node.status_copy[*]``
+  registers for ``ring_clk``, each nearest the top's mean at its corner, and
+  its worst func slack equals r18's (setup +37.5 ps at SS, hold +7.5 ps at
+  FF, both on paths inside the top). Its slack on the paths across the lanes'
+  edges was not set against the edge tables.
 - ``make edge-timing`` covers func. Shift reads the lanes through the same
   func views and was not compared.
 - ``make flat-timing-tables FLAT_RUN=r18`` was run again with the new
