@@ -24,13 +24,11 @@ puts $out [report_insertion]
 puts $out [report_clock_pin_slew]
 close $out
 
-# Derates
-# The lane's derates stay. write_timing_model derates the checks at the inputs, which the cluster
-# can't derate, and writes the arcs to the outputs and the clock tree paths plain, which the
-# cluster derates like every cell (run h1: without them the top read every input 9 to 16 ps better
-# than flat timing).
-
 # Timing view, without source latency, which would be counted into every arc
+# The lane's derates stay. write_timing_model puts them into the checks at the inputs, which the
+# cluster can't derate, and writes the arcs to the outputs and the clock tree paths plain, which the
+# cluster derates like every cell. Without them the top read the inputs 8 to 43 ps better than flat
+# timing (run v1).
 set_clock_latency -source 0 [all_clocks]
 write_timing_model -library_name xtc_lane_$corner $views/xtc_lane_$corner.lib
 
