@@ -72,8 +72,8 @@ found no end under the margin:
 
 The router pads ends that meet the margin against coupling, which no limit
 asks for, and did so again on extracted wires (2,663 buffers). Hold repair now
-takes ``-hold_missed_only`` through ``repair_hold`` in ``tools/layout_hooks.tcl``
-(commits b1907ad and 74beffd). t5's routed top had 25,147 cells, 4,875 of
+mends only the ends under the margin, through ``repair_hold`` in
+``tools/layout_hooks.tcl`` (commits b1907ad and 74beffd). t5's routed top had 25,147 cells, 4,875 of
 them hold cells, setup +3.5 ps at func SS before the ECO, hold +7.7 ps in the
 flow's own reading and 0 router markers. The run was stopped in the ECO, and
 the release run r15 rebuilt everything from an empty folder with the fix.
