@@ -302,3 +302,67 @@ r5 was built, with cases worked on r4's reports and on r5's trial placements.
      - The last flop that is no first stage moves to the end, and each
        chain's members are compared with the stitch's after the order.
      - ``flow/scan_order.tcl`` stops on a lost or repeated flop.
+   * - 28
+     - Sign-off's frozen check needs a start that holds cells and rows. A
+       pin plan alone, written from the abstract, has neither, so it cannot
+       hold the outline (die and core) or the ports.
+     - moderate
+     - The frozen check starts from release 1.1's floorplan reduced to
+       outline, rows, macros and signal pins
+       (``views/release-1.1/*.floorplan.def``, ``scripts/release_floorplan.py``),
+       and the floorplan stage reads the pin plan.
+     - ``[frozen]`` in both sign-off configurations, run r21 (pins, pin
+       order, outline and ports unchanged at both levels).
+   * - 29
+     - Flat timing counted the port budgets from the mean clock arrival over
+       every register, the lanes' included, while the top's own timing and
+       sign-off count from the top's registers alone. At SS the two
+       references stood 23.6 ps apart on r18's layouts, so no view could
+       bring the top's own timing within 5 ps of flat timing at the lanes'
+       scan inputs.
+     - major
+     - Flat timing takes the reference registers that a load with the
+       lanes' views picks, and the lane views keep the lane's derates and
+       take the reset pins' checks without first-stage latency (Timing
+       across the levels). The timing ECO then repairs the scan inputs
+       against the 100 ps budget.
+     - ``make edge-timing``, run v1 on r18's layouts (every edge path within
+       1.2 ps at SS and FF).
+   * - 30
+     - A spare flop on no chain fails the scan checks, which want every flop
+       on exactly one chain, and the stitch would take a spare flop inserted
+       before it.
+     - moderate
+     - Spares go in after the stitch, the stitch passes over them by name,
+       and the scan checks leave flops named ``spare_*`` off the count and
+       say how many.
+     - Run r21: scan shift and capture checks pass at both levels with 24
+       and 25 spare flops. Without ``--spares`` the check fails on 24 flops
+       on no chain (trial's placed lane).
+   * - 31
+     - The spares' constant outputs and extra registers could fail
+       sign-off's structure and equivalence checks.
+     - moderate
+     - None needed: the checks pass over unloaded spares.
+     - Run r21: structure, equiv and rtl pass at both levels.
+   * - 32
+     - A 12-cell group on the 35 um grid that the 25 um reach allows gives
+       under half of the 1% share.
+     - minor
+     - A 14-cell group with three ties on a grid of at most 22 um cells.
+     - ``make check-spares``, run r21.
+   * - 33
+     - The spare clock gate's test enable is tied low, so a fix that uses it
+       without rewiring SE stops the chains behind it in shift.
+     - minor
+     - A fix that uses the spare clock gate joins its ``SE`` to ``scan_en``
+       and its enable through the domain's reset term, as every other gate
+       (Spare cells).
+     - Not covered. No metal-only fix has been made.
+   * - 34
+     - A lane spare can only be used by a change of the hardened lane, which
+       rebuilds its views and all four instances, and no metal-only change
+       flow exists for either level.
+     - minor
+     - Open. A metal-only change stage is for the change that needs it.
+     - Not covered.

@@ -960,7 +960,8 @@ stitch and the floorplan checks pass over spare flops, so they are on no
 chain. The spare clock gate has ``CLK``, ``ENA`` and ``SE`` tied low and
 ``GCLK`` open, and the clock tree stage leaves it out of its gate copies. A
 fix that uses it joins its ``CLK`` to a ``clk`` leaf net, its ``SE`` to
-``scan_en`` and its ``GCLK`` to the registers it gates.
+``scan_en``, its ``ENA`` to the enable together with the domain's reset term
+as at every other gate, and its ``GCLK`` to the registers it gates.
 
 The finish stage of each level writes ``reports/spares.txt``, one line a
 cell with its name, cell, centre in um and group, from the final layout, and
