@@ -93,6 +93,9 @@ gates = {}
 for match in statement.finditer(body):
     cell, name, connections = match.groups()
     pins = {key: net.strip() for key, net in pin.findall(connections)}
+    # Spare buffers and inverters leave Y open
+    if "Y" not in pins and (buffer_cell.fullmatch(cell) or inverter_cell.fullmatch(cell)):
+        continue
     if buffer_cell.fullmatch(cell):
         driver[pins["Y"]] = (pins["A"], False)
     elif inverter_cell.fullmatch(cell):
