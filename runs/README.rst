@@ -398,3 +398,14 @@ from p3 on use that RTL, and coverage is part of CI from this point.
      - as r18
      - as r18
      - :doc:`v1-lane-views`
+   * - r21
+     - 04f4493 to 7a58b7c
+     - lane, cluster
+     - sign-off: lane PASS, cluster FAIL on ``record`` alone (the spares' area)
+     - lane +34.7, cluster +38.0
+     - 0
+     - lane +7.2, cluster +7.6 (FF)
+     - 0
+     - clean
+     - top 22,382 cells and 425 spares
+     - :doc:`r21-pins-spares`
