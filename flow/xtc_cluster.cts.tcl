@@ -489,8 +489,10 @@ proc add_delay_cell {net name} {
 }
 
 # Brings the sinks behind a net as near to a target as one of the driver's sizes, or delay cells
-# in front of it, can. Each try is timed, and the best is kept.
-proc balance_branch {net clock scene target {measure ""}} {
+# in front of it, can. Each try is timed, and the best is kept. With a second scene and target the
+# size is chosen on the sum of both errors, so that a branch slowed by a weak driver at SS does not
+# come out early at FF.
+proc balance_branch {net clock scene target {measure ""} {fast_scene ""} {fast_target 0}} {
   global db clock_tap_sizes clock_delay_limit clock_balance_tolerance
   if {$measure eq ""} {
     set measure [list branch_mean_of $clock $scene]
@@ -498,10 +500,10 @@ proc balance_branch {net clock scene target {measure ""}} {
   set driver [[$net getFirstOutput] getInst]
   for {set step 0} {1} {incr step} {
     set best [[$driver getMaster] getName]
-    set error [expr {abs($target - [{*}$measure $net])}]
+    set error [balance_error $net $measure $target $clock $fast_scene $fast_target]
     foreach size $clock_tap_sizes {
       $driver swapMaster [$db findMaster $size]
-      set trial [expr {abs($target - [{*}$measure $net])}]
+      set trial [balance_error $net $measure $target $clock $fast_scene $fast_target]
       if {$trial < $error} {
         set best $size
         set error $trial
@@ -514,6 +516,14 @@ proc balance_branch {net clock scene target {measure ""}} {
     add_delay_cell $net "[$driver getName]_delay$step"
     update_estimates
   }
+}
+
+proc balance_error {net measure target clock fast_scene fast_target} {
+  set error [expr {abs($target - [{*}$measure $net])}]
+  if {$fast_scene ne ""} {
+    set error [expr {$error + abs($fast_target - [branch_mean $net $clock $fast_scene])}]
+  }
+  return $error
 }
 
 # Delay cells in front of a root until the mean of every sink behind it reaches a target
@@ -557,17 +567,26 @@ foreach lane $lanes net $lane_clk_pins mux $lane_shift_muxes {
 # their own insertion. The lanes' clk pins go a little later still, for the crossbar's paths into
 # the lanes, which cross the strip, where the lanes' outputs to the strip have time to spare.
 # Delay cells in front of the root then move the whole tree into the window.
+# Sizes are chosen at SS and FF together. In run r21 a tap slowed at SS by a weak driver clocked
+# the PCS registers 58 ps ahead of the reference register at FF on global routes, and hold repair
+# then padded their output ports.
 set branches [concat [lmap tap $strip_taps { lindex $tap 0 }] $lane_drivers]
 set means {}
+set fast_means {}
 foreach net $branches {
   dict set means [$net getName] [branch_mean $net clk func_ss]
+  dict set fast_means [$net getName] [branch_mean $net clk func_ff]
 }
 set latest [tcl::mathfunc::max {*}[dict values $means]]
+set fast_latest [tcl::mathfunc::max {*}[dict values $fast_means]]
+set fast_lane_delay [expr {$lane_clock_delay * $fast_latest / $latest}]
 set lane_driver_names [lmap net $lane_drivers { $net getName }]
 dict for {name mean} $means {
   set target [expr {$name in $lane_driver_names ? $latest + $lane_clock_delay : $latest}]
-  lassign [balance_branch [$block findNet $name] clk func_ss $target] size delays
-  puts [format "clk branch %s: %.1f ps, now %s with %d delay cells" $name $mean $size $delays]
+  set fast_target [expr {$name in $lane_driver_names ? $fast_latest + $fast_lane_delay : $fast_latest}]
+  lassign [balance_branch [$block findNet $name] clk func_ss $target "" func_ff $fast_target] size delays
+  puts [format "clk branch %s: %.1f ps, now %s with %d delay cells, %.1f ps at SS and %.1f ps at FF" $name $mean \
+    $size $delays [branch_mean [$block findNet $name] clk func_ss] [branch_mean [$block findNet $name] clk func_ff]]
 }
 set count [delay_root $clock_root clk func_ss $clock_target]
 puts [format "clk root: %d delay cells, mean %.1f ps" $count [branch_mean $clock_root clk func_ss]]
