@@ -409,3 +409,14 @@ from p3 on use that RTL, and coverage is part of CI from this point.
      - clean
      - top 22,382 cells and 425 spares
      - :doc:`r21-pins-spares`
+   * - r22
+     - 3906d0e, clean checkout, empty build folder
+     - lane, cluster
+     - sign-off: SIGNOFF PASS at both levels (28 and 29 checks); own checks pass but flat capture (-28.7 ps on ``scan_en``) and edge timing (5.3 ps on lane 3's ``rst_n``)
+     - lane +34.7, cluster +19.1
+     - 0
+     - lane +7.2, cluster +8.5 (FF)
+     - 0
+     - clean
+     - top 21,582 cells and 425 spares, hold 678
+     - :doc:`r22-release-candidate`
