@@ -9,16 +9,28 @@ M9, brings ``rx_refclk``, ``ring_clk`` and the test clock to its west edge, and
 takes the decisions from its north edge.
 
 The views below are built from the layouts of run r18, which give SIGNOFF
-PASS at both levels, by the ``make handoff`` of release 1.1. For chip
-integration release 1.1 changes the scan chains' order inside each chain, the
-definition of ``clk`` in the constraints (see Clocks) and the places of 209
-signal pins along their edges. The ports, outline, supplies and bumps are
-unchanged, and every pin keeps its edge and layer, but the top's placement
-changed with its synthesis, and the placement stage puts the north and west
-pins by the placement: ``pcs_data`` moved by up to 24.2 um, ``pcs_valid`` by
-18.8 um, the ring ports by up to 3.3 um and the top's scan ports by up to
-44.7 um, against release 1.0's abstract (runs r12 and r18). The chip must take
-release 1.1's LEF.
+PASS at both levels, by the ``make handoff`` of release 1.1. Release 1.2, not
+yet released, keeps the pins, the outline, the supplies and the bumps of
+release 1.1 exactly. Every signal pin of both levels is placed from a pin plan
+written from release 1.1's abstracts, and sign-off's frozen check holds pins,
+their order, the outline and the ports against release 1.1's floorplan. On
+its candidate layouts (run r22) the frozen check passed at both levels, and
+the hand-off's cluster abstract, the lane's abstract and the bump map equal release 1.1's
+but for the abstracts' first line. A chip that took release 1.1's abstract
+therefore needs no new pin placement.
+
+Two things change for the chip with release 1.2:
+
+- Both levels carry spare cells for a later metal-only fix, listed in
+  ``spares/`` of the hand-off (specification, Spare cells). The spare flops
+  hang on the ``clk`` tree, the other spares draw leakage alone, and none is
+  on a scan chain.
+- The test program changes ``scan_en`` after falling edges of ``scan_clk``
+  instead of rising edges, so a capture pulse is a rising edge followed by a
+  falling edge (see Modes and test ports).
+
+Release 1.1 moved 209 signal pins along their edges against release 1.0 (runs
+r12 and r18), and release 1.1's LEF is the one to take.
 
 Hand-off views
 --------------

@@ -15,30 +15,53 @@ register ring, with 31 memories in all.
 The routed cluster (run r18): the receive macro on the south edge, the four
 lanes over it, and the top's logic and 11 memories in the north strip.
 
-The design is **signed off**. Release 1.1 (`doc/release.rst`), commit
-`86f1341`, comes from run
-r18, `make signoff` from a clean checkout of commit `3338db5` into an empty
-build folder: SIGNOFF PASS for the lane (27 checks) and the cluster (28
-checks), and every project check on the layouts passes: flat timing in func,
-shift and capture at SS, TT and FF, clock insertion, scan shift, the
-four-state reset check, SLVT share, the per-bar drop at the receive macro and
-the equivalence of both routed netlists with their RTL. Run r19 judged r18's
-layouts with the release bars at the release commit, where no layout stage was
-rebuilt. Release 1.1 changes the back end only: `clk` is generated at the
-receive macro's `clk_out`, so that sign-off credits the common clock tree, the
-scan chains are ordered along the clock trees, and hold repair, ties and the
-timing ECO work at their causes. The top shrinks from 27,743 to 21,934 cells
-and its hold cells from 7,517 to 752 (runs c1, t2 to t5 and r15 to r19 in
-`runs/`). Release 1.0 (commit `661ca3b`, run r12) stays recorded as it was.
+The design is **signed off** at release 1.1 (`doc/release.rst`), commit
+`86f1341`, which comes from run r18, `make signoff` from a clean checkout of
+commit `3338db5` into an empty build folder: SIGNOFF PASS for the lane (27
+checks) and the cluster (28 checks), and every project check on the layouts
+passes: flat timing in func, shift and capture at SS, TT and FF, clock
+insertion, scan shift, the four-state reset check, SLVT share, the per-bar
+drop at the receive macro and the equivalence of both routed netlists with
+their RTL. Run r19 judged r18's layouts with the release bars at the release
+commit. Release 1.0 (commit `661ca3b`, run r12) stays recorded as it was.
 
-`signoff/pending` holds two rows. `macro_bars` is a `tool:` row: the sign-off
-command draws the receive macro's current at one node joined to the centres of
-its supply bars, so it cannot show the drop with each slice of the macro
-drawing its own share. The project's `make vdda-bars` stands in: a resistor
-model of the straps over the macro, in which VDDA reads 1.74% and VSS 1.67%
-from the macro's current alone against 2.0% (run r18). `top_cells` records
-that the top's 21,934 cells miss the 21,000 aimed at; its reason gives what
-limits the figure.
+Release 1.2 is **not yet released**. It keeps release 1.1's pins from a
+committed pin plan, adds spare cells at both levels, makes every scan register
+testable with a new capture program, feeds the grid's rail ends and writes
+lane views that agree with flat timing. Its candidate, run r22 (a clean
+`make signoff` of commit `3906d0e`), gives SIGNOFF PASS at both levels and
+meets most of its targets (table below), but two project checks fail on it
+and the cluster's setup stands 0.9 ps short of its +20 ps target, so it is
+no release run. The commits after it address those three (see Open).
+
+`signoff/pending` holds two rows, both from release 1.1. `macro_bars` is a
+`tool:` row: the sign-off command draws the receive macro's current at one
+node joined to the centres of its supply bars (r22's VSS figure is still that
+node, 11.3 mV at u_rx), so it cannot show the drop with each slice of the
+macro drawing its own share. The project's `make vdda-bars` stands in: a
+resistor model of the straps over the macro, in which VDDA reads 1.74% and
+VSS 1.67% from the macro's current alone against 2.0% (runs r18 and r22).
+`top_cells` records that the top's 21,934 cells of release 1.1 miss the
+21,000 aimed at; its reason gives what limits the figure.
+
+## Release 1.2 targets against run r22
+
+Run r22 is `make signoff` of commit `3906d0e` from a clean checkout into an
+empty build folder (`runs/r22-release-candidate.rst`), followed by
+`make handoff cell-breakdown probe-checks`.
+
+| Target | Release 1.1 (r18) | r22 | Status |
+|---|---|---|---|
+| Pins that differ from release 1.1's abstracts | 209 moved since 1.0 | 0: frozen check passes at both levels, both abstracts equal 1.1's | met |
+| Spare cells | none | lane 24 groups, 1.27%, every point within 22.3 um; top 25 groups, 1.62%, within 22.5 um | met |
+| Scan registers not controllable and observable | not checked | 0 of 5,071 (lane) and 23,223 (cluster) | met |
+| Drop from the bumps, VDD / VSS | 1.90 / 1.91%, cause unknown | 1.42 / 1.61%, cause in run i1 | met |
+| Top's own timing against flat at the lane's edge | 28.5 ps on scan inputs | 302 of 304 groups within 5 ps, lane 3's `rst_n` 5.3 ps | not met |
+| Sign-off setup at SS, cluster / lane | +31.0 / +37.9 ps | +19.1 / +34.7 ps | not met (cluster) |
+| Sign-off hold at FF, cluster / lane | +7.5 / +6.0 ps | +8.5 / +7.2 ps | met |
+| Top's routed standard cells, spares aside | 21,934 | 21,582 | met |
+| Sign-off, both levels | SIGNOFF PASS | SIGNOFF PASS (28 and 29 checks) | met |
+| Project checks on the layouts | all pass | all but flat capture (`scan_en` -28.7 ps at SS) and edge timing | not met |
 
 RTL freeze is declared at commit `ce73e95`, the last commit that changed
 `rtl/`. From there on coverage is part of CI, and an RTL change needs a reason
@@ -46,7 +69,7 @@ from a report, a review or a failing test. The lane outline is fixed at
 64.368 x 157.680 um (10,149.6 um2) and the cluster's die at
 290.712 x 243.984 um (70,929.1 um2).
 
-## Targets against results
+## Release 1.1 targets against results
 
 Figures come from the runs named in the last column (records in `runs/`); r18
 is the `make signoff` of commit `3338db5` described above and r19 its release
@@ -130,9 +153,15 @@ both levels.
 `make signoff` rebuilds both levels to GDS, runs the sign-off command on the
 lane and then on the cluster, and then the project's own checks on the
 layouts (see `doc/verification.rst`). It fails at the end if any step failed.
-It runs outside CI and took 88 min on 8 cores (run r18).
+It runs outside CI and took 88 min on 8 cores (run r18) and 114 min beside a CI run (run r22).
 `SIGNOFF_FLAGS=--release SIGNOFF_RECORD=` judges both levels by the release
 bars against the figures recorded in `runs/signoff.csv`.
+
+`make signoff`'s own checks include the load, capture and unload of every
+chain (`scan-capture-*-final`), the spare cells' reach and share
+(`check-spares`) and the comparison of the top's own timing with flat timing
+at the lanes' edges (`edge-timing`). `make pin-plan` writes the pin plans from
+release 1.1's abstracts in `views/release-1.1`.
 
 After `make signoff`, `make handoff` builds the views for chip integration into
 `build/handoff/` (see `doc/integration.rst`), `make flat-timing-tables
@@ -142,31 +171,38 @@ FLAT_RUN=NAME` writes the macro interface and port budget tables,
 
 ## Open
 
-`signoff/pending` holds the two rows above. These are the known weaknesses:
+`signoff/pending` holds the two rows above. Release 1.2 stands open on three
+findings of run r22, each with a change committed after it:
 
-- The top's cell count misses 21,000 by 934 cells (run r18). Setup repair at
-  the clock tree stage and on extracted wires buys near misses with buffers
-  (2,153 against 460 in r12); its price for them is the next thing to bound.
-- Hold at FF now stands closer to its bound: +7.5 ps in the cluster and
-  +6.0 ps in the lane in sign-off, since no end is padded past the flow's
-  10 ps margin (run r18).
-- The drop from the bumps rose from 1.64 to 1.91% at an equal power between
-  runs r12 and r18, and its cause was not found.
-- Release 1.1's lane views left the lane's derates out of the input checks
-  and counted the lane's insertion off the reset bounds, and flat timing took
-  the port budgets from a mean over the lanes' registers too, so the top's own
-  timing read the scan inputs 34 ps and the reset paths up to 205 ps better
-  than flat timing, and the timing ECO repaired the scan inputs against a
-  160 ps budget. The views and flat timing now agree within 1.2 ps on every
-  path across a lane's edge (`make edge-timing`, run v1), and the ECO keeps
-  the 100 ps budget, but the cluster has not been rebuilt on them.
-- Release 1.1's test program, which changed `scan_en` after rising edges,
-  left the last falling-edge flop of each chain headed by falling-edge flops
-  neither controllable nor observable (design review row 26). From release
-  1.2 `scan_en` changes after falling edges, and the capture check passes on
-  every register of r18's netlists (run r20). A chip that joins a cluster's
-  `scan_out` straight to a `scan_in` headed by falling-edge flops meets the
-  same loss at the join (see `doc/integration.rst`).
+- Flat timing in capture misses by 28.7 ps at SS on `scan_en` into the
+  rising-edge registers, which the new capture program gives half a period.
+  The flow holds `scan_en` constant, so its tree is repaired for slew alone,
+  and r22's ran 1.8 ns through a chain of slew buffers (r18's left +158.5 ps).
+  The test program now changes `scan_en` within 300 ps of the falling edge
+  instead of 500 ps. A tree timed in the flow would be the lasting fix.
+- The cluster's sign-off setup is +19.1 ps against +20 ps, on the strip's
+  paths into the lanes, which the new lane views charge with the lane's
+  derates. The lanes' clk pins now stand 23 ps behind the strip's taps
+  instead of 15 ps.
+- Edge timing reads the reset into lane 3 5.3 ps apart from flat timing, the
+  view on the pessimistic side, 0.3 ps past its bound. No change yet.
+
+These are the known weaknesses:
+
+- Release 1.1's top cell count misses 21,000 (21,934, run r18); r22's top has
+  21,582 cells beside its 425 spares.
+- Hold at FF stands close to its bound: +8.5 ps in the cluster and +7.2 ps in
+  the lane in r22's sign-off, since no end is padded past the flow's 10 ps
+  margin.
+- The drop from the bumps depends on where the legalizer puts the memories'
+  clock buffers on rail ends (run i1). The grid now feeds those ends, and
+  sign-off's VSS figure is the receive macro's single node (1.61%, r22).
+- With the new program a chip that joins a cluster's `scan_out` straight to a
+  `scan_in` headed by falling-edge flops loses one register's bit at the join
+  (see `doc/integration.rst`).
+- The spare cells serve a metal-only change that no flow stage makes yet, and
+  a lane spare can only be used by a change of the hardened lane (design
+  review rows 33 and 34).
 - The per-bar model at the receive macro leaves out the digital current on
   VSS (see the specification, Power).
 - The layout and sign-off time shift with `scan_en` held high. Its switch to
