@@ -30,11 +30,11 @@ source /opt/signoff/sdc.tcl
 set scan_edge [at_mean_arrival scan_clk]
 
 # Scan enable
-# The test program changes scan_en at most 500 ps after a falling edge of scan_clk (the
+# The test program changes scan_en at most 300 ps after a falling edge of scan_clk (the
 # specification, Scan test), so that a capture pulse is a rising edge followed by a falling edge.
 # The rising-edge registers and the clock gates take it half a period later, and the falling-edge
 # registers at the chain heads must not take it at the edge that launched it.
-set_input_delay -max 500 -clock_fall {*}$scan_edge [get_ports scan_en]
+set_input_delay -max 300 -clock_fall {*}$scan_edge [get_ports scan_en]
 set_input_delay -min 0 -clock_fall {*}$scan_edge [get_ports scan_en]
 
 # Scan chains

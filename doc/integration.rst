@@ -290,7 +290,7 @@ one cluster's ``scan_out`` to another's ``scan_in`` as false, since ``scan_en``
 is low there and no flop takes its scan input.
 
 From release 1.2 the chip's test program changes ``scan_en`` only after
-falling edges of ``scan_clk``, at most 500 ps after one, counted from the mean
+falling edges of ``scan_clk``, at most 300 ps after one, counted from the mean
 clock arrival of that edge. A capture pulse is a rising edge followed by a
 falling edge, and the unload starts at the next rising edge. Release 1.1's
 program changed ``scan_en`` after rising edges and captured on a falling edge

@@ -809,7 +809,7 @@ Each mode's constraints follow from this:
    * - ``scan_en``
      - held low
      - high while shifting and low for each capture pulse, changing at most
-       500 ps after a falling edge of ``scan_clk``
+       300 ps after a falling edge of ``scan_clk``
    * - ``rx_refclk``, ``ring_clk``
      - clocks
      - held low
@@ -827,7 +827,7 @@ enable, a clock gate's test enable and a functional D input is timed at the
 5.0 ns ``scan_clk``.
 
 The test program changes ``scan_en`` only after falling edges of
-``scan_clk``, at most 500 ps after one, counted like the other scan budgets
+``scan_clk``, at most 300 ps after one, counted like the other scan budgets
 from the mean clock arrival (here of the falling edge). A capture pulse is
 then a rising edge for the rising-edge registers followed by a falling edge
 for the falling-edge registers, and the unload starts at the next rising
@@ -841,8 +841,10 @@ captured bit before the falling edge loads F34 again. Every register is
 therefore both controllable and observable.
 
 The rising-edge registers and the clock gates take the change half a period
-later, through a ``scan_en`` buffer tree of about 1.6 ns at SS. With the
-500 ps budget that left +158.5 ps of setup at SS on r18's layouts (run r20).
+later, through a ``scan_en`` buffer tree of 1.6 to 1.8 ns at SS. A 500 ps
+budget left +158.5 ps of setup at SS on r18's layouts (run r20) but -28.7 ps
+on r22's, whose tree runs through a chain of slew buffers along the strip, so
+the program changes ``scan_en`` within 300 ps of the edge.
 The falling-edge registers must still shift at the falling edge that
 launches the change. The buffer tree keeps them in hold by +70.2 ps at FF
 with the change at the edge itself (run r20), so the program needs no
