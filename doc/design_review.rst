@@ -366,3 +366,26 @@ r5 was built, with cases worked on r4's reports and on r5's trial placements.
      - minor
      - Open. A metal-only change stage is for the change that needs it.
      - Not covered.
+   * - 35
+     - The new capture program gives ``scan_en`` half a period to reach the
+       rising-edge registers, but the flow holds ``scan_en`` constant and
+       repairs its tree for slew alone. In run r22 that tree ran 1.8 ns at SS
+       through a chain of slew buffers and missed the 500 ps budget by
+       28.7 ps in flat capture timing.
+     - moderate
+     - The test program changes ``scan_en`` within 300 ps of the falling
+       edge. A tree timed in the flow is left open.
+     - Flat timing in capture, run r23: ``scan_en`` setup +222.2 ps at SS,
+       hold +97.3 ps at FF.
+   * - 36
+     - Lane views that carry the lane's derates in their input checks charge
+       the strip's paths into the lanes 8 to 16 ps more than release 1.1's
+       views did, and they became the cluster's worst paths (+19.1 ps in
+       sign-off, run r22).
+     - minor
+     - Open. Run r23 set the lanes' clk pins 23 ps behind the strip's taps
+       instead of 15 ps. The paths into the lanes rose to +20.7 ps, but the
+       rebuilt tree left the memory reads into ``u_history.aligned`` at
+       +18.4 ps and the sample paths at -15.2 ps in flat timing, so the
+       change was not kept.
+     - Not covered.
