@@ -420,3 +420,14 @@ from p3 on use that RTL, and coverage is part of CI from this point.
      - clean
      - top 21,582 cells and 425 spares, hold 678
      - :doc:`r22-release-candidate`
+   * - r23
+     - 3906d0e with the 300 ps capture budget and ``lane_clock_delay`` 23, on r22's build
+     - cluster
+     - sign-off slack only, flat timing: capture passes, func fails
+     - cluster +18.4 (sign-off), -15.2 (flat)
+     - 
+     - cluster +7.1 (FF)
+     - 0
+     - not run
+     - as r22
+     - :doc:`r23-lane-clock`
