@@ -425,7 +425,7 @@ from p3 on use that RTL, and coverage is part of CI from this point.
      - cluster
      - sign-off slack only, flat timing: capture passes, func fails
      - cluster +18.4 (sign-off), -15.2 (flat)
-     - 
+     - n/a
      - cluster +7.1 (FF)
      - 0
      - not run
