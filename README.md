@@ -32,7 +32,7 @@ lane views that agree with flat timing. Its candidate, run r22 (a clean
 `make signoff` of commit `3906d0e`), gives SIGNOFF PASS at both levels and
 meets most of its targets (table below), but two project checks fail on it
 and the cluster's setup stands 0.9 ps short of its +20 ps target, so it is
-no release run. The commits after it address those three (see Open).
+no release run (see Open).
 
 `signoff/pending` holds two rows, both from release 1.1. `macro_bars` is a
 `tool:` row: the sign-off command draws the receive macro's current at one
@@ -61,7 +61,7 @@ empty build folder (`runs/r22-release-candidate.rst`), followed by
 | Sign-off hold at FF, cluster / lane | +7.5 / +6.0 ps | +8.5 / +7.2 ps | met |
 | Top's routed standard cells, spares aside | 21,934 | 21,582 | met |
 | Sign-off, both levels | SIGNOFF PASS | SIGNOFF PASS (28 and 29 checks) | met |
-| Project checks on the layouts | all pass | all but flat capture (`scan_en` -28.7 ps at SS) and edge timing | not met |
+| Project checks on the layouts | all pass | all but flat capture (`scan_en` -28.7 ps at SS, +222.2 ps with the 300 ps program in r23) and edge timing | not met |
 
 RTL freeze is declared at commit `ce73e95`, the last commit that changed
 `rtl/`. From there on coverage is part of CI, and an RTL change needs a reason
@@ -172,20 +172,23 @@ FLAT_RUN=NAME` writes the macro interface and port budget tables,
 ## Open
 
 `signoff/pending` holds the two rows above. Release 1.2 stands open on three
-findings of run r22, each with a change committed after it:
+findings of run r22:
 
-- Flat timing in capture misses by 28.7 ps at SS on `scan_en` into the
+- Flat timing in capture missed by 28.7 ps at SS on `scan_en` into the
   rising-edge registers, which the new capture program gives half a period.
   The flow holds `scan_en` constant, so its tree is repaired for slew alone,
   and r22's ran 1.8 ns through a chain of slew buffers (r18's left +158.5 ps).
   The test program now changes `scan_en` within 300 ps of the falling edge
-  instead of 500 ps. A tree timed in the flow would be the lasting fix.
-- The cluster's sign-off setup is +19.1 ps against +20 ps, on the strip's
-  paths into the lanes, which the new lane views charge with the lane's
-  derates. The lanes' clk pins now stand 23 ps behind the strip's taps
-  instead of 15 ps.
+  instead of 500 ps (commit `3c77f33`), and run r23 passes capture with
+  +222.2 ps. A tree timed in the flow would be the lasting fix.
+- The cluster's sign-off setup is +19.1 ps against the +20 ps aimed at, on
+  the strip's paths into the lanes, which the new lane views charge with the
+  lane's derates (design review row 36). One attempt, the lanes' clk pins
+  23 ps behind the strip's taps (run r23), left +18.4 ps on the memory reads
+  and broke flat func timing, and was not kept. Two more attempts are due
+  before the target can go to `signoff/pending`.
 - Edge timing reads the reset into lane 3 5.3 ps apart from flat timing, the
-  view on the pessimistic side, 0.3 ps past its bound. No change yet.
+  view on the pessimistic side, 0.3 ps past its bound. Not yet attempted.
 
 These are the known weaknesses:
 
