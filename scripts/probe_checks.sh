@@ -231,10 +231,11 @@ if not pin:
     sys.exit("no pin ring_clk in " + sys.argv[1])
 start = pin.start()
 end = text.index(";", start)
-west = re.search(r"PLACED \( (\d+) ", text[start:end])
+west = re.search(r"(?:PLACED|FIXED) \( (\d+) ", text[start:end])
 if not west or int(west.group(1)) > width // 4:
     sys.exit("ring_clk is not on the west edge, so moving it east shows nothing")
-pin, count = re.subn(r"PLACED \( (\d+) (\d+) \)", lambda match: f"PLACED ( {width - int(match.group(1))} {match.group(2)} )",
+pin, count = re.subn(r"(PLACED|FIXED) \( (\d+) (\d+) \)",
+                     lambda match: f"{match.group(1)} ( {width - int(match.group(2))} {match.group(3)} )",
                      text[start:end])
 if count != 1:
     sys.exit("ring_clk has no placed shape")
