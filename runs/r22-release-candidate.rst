@@ -104,7 +104,13 @@ sinks at 374.4 to 432.8 ps at SS (spread 58.3 ps), ``ring_clk`` at 393.3 to
 all chains of both levels, with 24 and 121 spare flops left off the chains,
 the four-state check passes, and both routed netlists are equivalent to their
 RTL. ``make handoff`` wrote 31 files, 185.4 MB. ``make cell-breakdown`` gave
-the counts above. The probes ran afterwards (see the runs table).
+the counts above. ``make probe-checks`` then ran on r22's build: 13 probes
+failed as expected and none did not, among them ``scan-capture-lane-final``
+(release 1.1's capture program on the routed lane names
+``u_input.capture_data[48]`` in chain 0) and ``check-spares``. The lane
+floorplan probe first stopped on the pins, which the pin plan places fixed
+where the probe looked for placed ones; commit ``08f6dcc`` mends the probe,
+and it and the six probes after it ran again.
 
 The hold cells came back to r18's level with the taps sized at SS and FF
 together: 678 in the top against 1,344 in r21 and 752 in r18. Sign-off's drop
