@@ -355,7 +355,7 @@ from p3 on use that RTL, and coverage is part of CI from this point.
      - as r18
      - :doc:`r18-release`
    * - sp1
-     - 6d5adfa to fc9ad33, on copies of r18's floorplans
+     - f101f84 to 1d4f32f, on copies of r18's floorplans
      - lane, cluster
      - spare cells: lane clock tree, cluster placement
      - lane +27.2 after the tree, cluster +57.3 placed
@@ -366,7 +366,7 @@ from p3 on use that RTL, and coverage is part of CI from this point.
      - lane 26,508 cells and 408 spares, cluster 425 spares placed
      - :doc:`sp1-spares`
    * - r20
-     - 6caa8d9, on copies of r18's routed netlists
+     - 91ace43, on copies of r18's routed netlists
      - lane, cluster
      - scan capture check and flat timing in capture: every register controllable and observable with ``scan_en`` after the falling edge (4 and 17 fail with release 1.1's program), flat capture passes
      - +158.5 (capture)
@@ -388,7 +388,7 @@ from p3 on use that RTL, and coverage is part of CI from this point.
      - as r18
      - :doc:`i1-drop`
    * - v1
-     - 3572a6a to 11ab786, in a copy of r18's build
+     - 5f1353b to 54c9e56, in a copy of r18's build
      - lane views, cluster timing
      - new lane views and flat timing on the top's reference registers, ``make edge-timing`` and ``make flat-timing`` on r18's layouts, no layout stage rebuilt: every path across a lane's edge within 1.2 ps of flat timing (1.1's views: 176 of 304 groups over 5 ps)
      - +10.3 (flat)

@@ -1,7 +1,7 @@
 Run r20: scan capture with scan_en after the falling edge
 =========================================================
 
-The checks of commits ``610c359`` to ``6caa8d9`` on copies of run r18's routed
+The checks of commits ``7801fbe`` to ``91ace43`` on copies of run r18's routed
 netlists, parasitics and chain orders (``final.v``, ``final.spef`` and
 ``reports/scan_chains_ordered.txt`` of both levels). No layout was rebuilt.
 

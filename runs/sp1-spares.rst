@@ -1,7 +1,7 @@
 Run sp1: spare cells on r18's floorplans
 ========================================
 
-The spare cell stage (commits ``6d5adfa`` to ``fc9ad33``) was tried on copies
+The spare cell stage (commits ``f101f84`` to ``1d4f32f``) was tried on copies
 of run r18's build, at four threads. For the lane, ``make place-lane`` and
 ``make cts-lane LAYOUT_THREADS=4`` ran the floorplan again from r18's
 synthesized netlist (about 2 s, since the settings had changed), then the
