@@ -431,3 +431,14 @@ from p3 on use that RTL, and coverage is part of CI from this point.
      - not run
      - as r22
      - :doc:`r23-lane-clock`
+   * - r24
+     - 3906d0e with a higher area price in the timing ECO, on r22's build
+     - cluster
+     - timing ECO and finish, sign-off slack only
+     - cluster +19.1 (sign-off), as r22
+     - n/a
+     - cluster +8.5 (FF)
+     - n/a
+     - not run
+     - as r22
+     - :doc:`r23-lane-clock`

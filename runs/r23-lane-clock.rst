@@ -44,3 +44,15 @@ paths:
 The capture change is kept (commit ``3c77f33``) and the lane clock change is
 not. Not run on r23: the rest of sign-off, the lane, the edge timing, the
 other own checks and the probes.
+
+Run r24: a higher price of slack in the timing ECO
+--------------------------------------------------
+
+Run r24 repeated only the timing ECO and the finish stage on a copy of r22's
+build, with the ECO's repair allowed to spend more area for slack (the
+router's area-per-period price raised to 10, set through a hook). The ECO's
+repair stopped at the same place, +1.7 ps in the flow's own reading on the
+sample paths into ``u_xsearch.u_core.group_quotient``, and the final layout
+kept r22's 22,007 cells. Sign-off's slack check read the same +19.1 ps at SS
+(``u_history.aligned[13]`` to ``u_lane2``) and +8.5 ps of hold at FF. The
+change was not kept. Nothing else ran on r24.

@@ -185,8 +185,9 @@ findings of run r22:
   the strip's paths into the lanes, which the new lane views charge with the
   lane's derates (design review row 36). One attempt, the lanes' clk pins
   23 ps behind the strip's taps (run r23), left +18.4 ps on the memory reads
-  and broke flat func timing, and was not kept. Two more attempts are due
-  before the target can go to `signoff/pending`.
+  and broke flat func timing. A second, a higher price of slack in the
+  timing ECO (run r24), changed nothing. Neither was kept, and a third
+  attempt is due before the target can go to `signoff/pending`.
 - Edge timing reads the reset into lane 3 5.3 ps apart from flat timing, the
   view on the pessimistic side, 0.3 ps past its bound. Not yet attempted.
 
