@@ -49,9 +49,8 @@ Run r24: a higher price of slack in the timing ECO
 --------------------------------------------------
 
 Run r24 repeated only the timing ECO and the finish stage on a copy of r22's
-build, with the ECO's repair allowed to spend more area for slack (the
-router's price of area against slack set about four times higher, through a
-hook). The ECO's
+build, with the ECO's repair allowed to spend more area for slack: through a hook, the router
+valued 1% of the period at 7.2% of area instead of 2.7%. The ECO's
 repair stopped at the same place, +1.7 ps in the flow's own reading on the
 sample paths into ``u_xsearch.u_core.group_quotient``, and the final layout
 kept r22's 22,007 cells. Sign-off's slack check read the same +19.1 ps at SS
