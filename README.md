@@ -52,7 +52,7 @@ empty build folder (`runs/r22-release-candidate.rst`), followed by
 
 | Target | Release 1.1 (r18) | r22 | Status |
 |---|---|---|---|
-| Pins that differ from release 1.1's abstracts | 209 moved since 1.0 | 0: frozen check passes at both levels, both abstracts equal 1.1's | met |
+| Pins that differ from release 1.1's abstracts | 209 moved since 1.0 | 0: frozen check passes at both levels, both abstracts equal 1.1's but for their first line | met |
 | Spare cells | none | lane 24 groups, 1.27%, every point within 22.3 um; top 25 groups, 1.62%, within 22.5 um | met |
 | Scan registers not controllable and observable | not checked | 0 of 5,071 (lane) and 23,223 (cluster) | met |
 | Drop from the bumps, VDD / VSS | 1.90 / 1.91%, cause unknown | 1.42 / 1.61%, cause in run i1 | met |
