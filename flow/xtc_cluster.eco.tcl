@@ -248,6 +248,36 @@ foreach load [[[$receiver findITerm clk_out] getNet] getITerms] {
 }
 puts "eco: [llength $resized] clock mux select inverters resized: $resized"
 
+# Lanes' reset pins
+# The top's rst_n tree reaches the four lanes from one chain of buffers, with the lanes' pins as loads
+# along it. A lane's view gives its pin the whole capacitance of the lane's wire behind it, where flat
+# timing sees that wire's resistance too, so each stage that drives a lane's pin reads slower with the
+# views; at lane 3, the chain's end, the top's own timing read rst_n 5.3 ps later than flat timing did
+# (run r22, make edge-timing, limit 5 ps). Each lane's rst_n takes a buffer of its own at the pin, so
+# that the chain drives only the top's cells and one short, strong stage drives each lane.
+set reset_buffer BUFx8_ASAP7_75t_SL
+set reset_buffers 0
+set lanes {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] eq "xtc_lane"} {
+    lappend lanes [$inst getName]
+  }
+}
+foreach lane [lsort $lanes] {
+  set iterm [[$block findInst $lane] findITerm rst_n]
+  if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} {
+    error "eco: $lane has no rst_n net"
+  }
+  lappend changed_nets [[$iterm getNet] getName]
+  lassign [$iterm getAvgXY] found x y
+  set buffer eco_lane_reset_$reset_buffers
+  insert_buffer -buffer_cell $reset_buffer -load_pins [get_pins $lane/rst_n] \
+    -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]] -buffer_name $buffer -net_name ${buffer}_net
+  lappend changed_nets [[$iterm getNet] getName]
+  incr reset_buffers
+}
+puts "eco: $reset_buffers buffers at the lanes' rst_n pins"
+
 # Legalization and routing of the clock changes
 # Unchanged cells are locked while the new ones are legalized.
 set locked {}
@@ -267,7 +297,7 @@ foreach name [lsort -unique $changed_nets] {
   }
 }
 global_route -end_incremental
-if {$clock_delay_cells + $enable_buffers + [llength $resized] > 0} {
+if {$clock_delay_cells + $enable_buffers + $reset_buffers + [llength $resized] > 0} {
   detailed_route -output_drc $report_dir/eco_clock_drc.rpt -bottom_routing_layer $min_routing_layer \
     -top_routing_layer $max_routing_layer -droute_time_limit $detailed_route_time_limit
 }
@@ -295,6 +325,90 @@ global_route -end_incremental
 detailed_route -output_drc $report_dir/eco_tie_drc.rpt -bottom_routing_layer $min_routing_layer \
   -top_routing_layer $max_routing_layer -droute_time_limit $detailed_route_time_limit
 puts "eco: $ties_removed tie cells shared, [llength $tie_nets] tie nets routed again"
+
+# Threshold voltage of the near misses
+# The repair above stops a few picoseconds short of its aim on the strip's paths into the lanes and
+# the ring's paths into the history's primed flags, where a step gains less than its price in area
+# (run r22), and a higher price of slack changed nothing (run r24). Sign-off read those paths 12 to
+# 13 ps better than this stage (r22: +19.1 to +22.9 ps at SS, here +5.9 to +10.8 ps), and each holds
+# one to eight RVT or LVT cells. On every func path at SS under vt_target, those cells take their SLVT twins, which have
+# the same footprint and pins, so no wire changes. Registers, clock gates, ties, spares and cells kept
+# from optimization keep their flavour. A swap is undone, and the cell kept as it was, where a hold
+# path through it falls under the hold margin, or under the worst hold slack before the swaps where
+# that is lower. The SLVT share stays bound by its own check (make slvt-share-final).
+set vt_target 15.0
+set vt_rounds 4
+extract_parasitics -ext_model_file $platform/rcx_patterns.rules -for_timing
+set hold_floor $hold_margin
+foreach scene [sta::scenes] {
+  set hold_floor [expr {min($hold_floor, [sta::worst_slack -min -scene [$scene name]])}]
+}
+proc swappable {inst} {
+  if {[$inst isDoNotTouch] || [string match spare_* [$inst getName]]} {
+    return ""
+  }
+  set master [[$inst getMaster] getName]
+  if {[regexp {^(SDF|DFF|ICG|DHL|DLL|TIE)} $master] || ![regexp {^(.*_ASAP7_75t_)(R|L)$} $master -> stem]} {
+    return ""
+  }
+  set twin ${stem}SL
+  if {[[ord::get_db] findMaster $twin] eq "NULL"} {
+    return ""
+  }
+  return $twin
+}
+set vt_swapped {}
+set vt_kept {}
+for {set round 0} {$round < $vt_rounds} {incr round} {
+  set swaps {}
+  foreach path [find_timing_paths -path_delay max -scenes func_ss -slack_max $vt_target \
+                  -group_path_count 1000 -endpoint_path_count 1] {
+    foreach point [get_property $path points] {
+      set pin [get_property $point pin]
+      if {[get_property $pin direction] ne "output" || [get_property $pin is_port]} continue
+      set name [get_full_name [get_property $pin instance]]
+      set inst [$block findInst $name]
+      if {$inst eq "NULL" || [dict exists $swaps $name] || $name in $vt_kept} continue
+      set twin [swappable $inst]
+      if {$twin eq ""} continue
+      dict set swaps $name [[$inst getMaster] getName]
+      replace_cell [get_cells $name] $twin
+    }
+  }
+  if {![dict size $swaps]} break
+  # Hold through the swapped cells
+  set undone 0
+  foreach scene [sta::scenes] {
+    foreach path [find_timing_paths -path_delay min -scenes [$scene name] -slack_max [expr {$hold_floor - 0.05}] \
+                    -group_path_count 1000 -endpoint_path_count 1] {
+      foreach point [get_property $path points] {
+        set pin [get_property $point pin]
+        if {[get_property $pin direction] ne "output" || [get_property $pin is_port]} continue
+        set name [get_full_name [get_property $pin instance]]
+        if {![dict exists $swaps $name]} continue
+        replace_cell [get_cells $name] [dict get $swaps $name]
+        dict unset swaps $name
+        lappend vt_kept $name
+        incr undone
+      }
+    }
+  }
+  dict for {name master} $swaps {
+    dict set vt_swapped $name $master
+  }
+  puts [format "eco: threshold round %d: %d cells to SLVT, %d undone for hold, func setup at SS %.1f ps" \
+    $round [dict size $swaps] $undone [sta::worst_slack -max -scene func_ss]]
+}
+puts "eco: [dict size $vt_swapped] cells to SLVT on near misses, [llength $vt_kept] kept for hold"
+set out [open $report_dir/eco_vt_swaps.txt w]
+puts $out "# cells that took their SLVT twin on func paths at SS under $vt_target ps: instance, former cell"
+dict for {name master} $vt_swapped {
+  puts $out "$name $master"
+}
+foreach name $vt_kept {
+  puts $out "# kept for hold: $name"
+}
+close $out
 
 # After
 extract_parasitics -ext_model_file $platform/rcx_patterns.rules -for_timing
