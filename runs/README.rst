@@ -442,3 +442,14 @@ from p3 on use that RTL, and coverage is part of CI from this point.
      - not run
      - as r22
      - :doc:`r23-lane-clock`
+   * - r25
+     - c74730f (lane reset buffers, SLVT twins on near misses), on r22's build
+     - cluster
+     - timing ECO and finish, sign-off slack and electrical, edge and flat timing
+     - cluster +23.0 (sign-off), +2.1 (flat)
+     - n/a
+     - cluster +8.5 (FF)
+     - n/a
+     - not run
+     - top 21,586 cells and 425 spares
+     - :doc:`r25-eco-threshold`
