@@ -383,9 +383,23 @@ r5 was built, with cases worked on r4's reports and on r5's trial placements.
        views did, and they became the cluster's worst paths (+19.1 ps in
        sign-off, run r22).
      - minor
-     - Open. Run r23 set the lanes' clk pins 23 ps behind the strip's taps
-       instead of 15 ps. The paths into the lanes rose to +20.7 ps, but the
-       rebuilt tree left the memory reads into ``u_history.aligned`` at
-       +18.4 ps and the sample paths at -15.2 ps in flat timing, so the
-       change was not kept.
-     - Not covered.
+     - The timing ECO gives the RVT and LVT cells of every func path under
+       15 ps at SS their SLVT twins in place, after its last repair, and
+       undoes a swap that takes hold under the margin. Two attempts before
+       it were not kept: the lanes' clk pins 23 ps behind the strip's taps
+       (run r23: +18.4 ps on the memory reads, -15.2 ps in flat func timing)
+       and a higher price of slack in the repair (run r24: no change).
+     - Runs r25 and r26 (release 1.2): 63 cells swapped, none undone;
+       sign-off setup +23.0 ps at SS, on the memory reads into
+       ``u_history.aligned``.
+   * - 37
+     - A lane's view lumps the lane's internal ``rst_n`` wire at its pin, and
+       the top drove the four pins from one chain of buffers, so every stage
+       that drives a pin read slower with the views than flat. The gaps added
+       up to 5.3 ps at lane 3, the chain's end, against the 5 ps bound (run
+       r22, ``make edge-timing``).
+     - minor
+     - The timing ECO gives each lane's ``rst_n`` a buffer of its own at the
+       pin, so the chain drives only the top's cells.
+     - Runs r25 and r26, ``make edge-timing``: 304 of 304 groups within
+       5 ps, lane 3's ``rst_n`` 3.1 ps.

@@ -8,16 +8,16 @@ the north edge. The chip places it, feeds its three supplies from bumps on
 M9, brings ``rx_refclk``, ``ring_clk`` and the test clock to its west edge, and
 takes the decisions from its north edge.
 
-The views below are built from the layouts of run r18, which give SIGNOFF
-PASS at both levels, by the ``make handoff`` of release 1.1. Release 1.2, not
-yet released, keeps the pins, the outline, the supplies and the bumps of
-release 1.1 exactly. Every signal pin of both levels is placed from a pin plan
-written from release 1.1's abstracts, and sign-off's frozen check holds pins,
-their order, the outline and the ports against release 1.1's floorplan. On
-its candidate layouts (run r22) the frozen check passed at both levels, and
-the hand-off's cluster abstract, the lane's abstract and the bump map equal release 1.1's
-but for the abstracts' first line. A chip that took release 1.1's abstract
-therefore needs no new pin placement.
+The views below are built from the layouts of run r26, which give SIGNOFF
+PASS at both levels, by the ``make handoff`` of release 1.2. Release 1.2 keeps
+the pins, the outline, the supplies and the bumps of release 1.1 exactly.
+Every signal pin of both levels is placed from a pin plan written from
+release 1.1's abstracts, and sign-off's frozen check holds pins, their order,
+the outline and the ports against release 1.1's floorplan. On r26's layouts
+the frozen check passed at both levels, and the hand-off's cluster abstract,
+the lane's abstract and the bump map equal release 1.1's but for the
+abstracts' first line. A chip that took release 1.1's abstract therefore
+needs no new pin placement.
 
 Two things change for the chip with release 1.2:
 
@@ -42,7 +42,8 @@ the layout first, and up-to-date layouts are only read. The abstract and the
 timing views are written by the router with three threads
 (``HANDOFF_THREADS``), one session a corner. The target ends by writing
 ``MANIFEST``, which lists every other file with its size and sha256. For
-release 1.1 it wrote 29 files, 182.3 MB, on run r18's layouts, and for
+release 1.2 it wrote 31 files, 185.4 MB, on run r26's layouts, for
+release 1.1 29 files, 182.3 MB, on run r18's, and for
 release 1.0 29 files, 189.3 MB, on run r12's (run r13).
 Nothing it builds is committed.
 
@@ -115,8 +116,8 @@ Outline and pins
 
 The cluster is 290.712 x 243.984 um with its origin at the south-west corner.
 Every signal pin is on M4 (west and east edges) or M5 (north edge). The
-positions below are read from the abstract of run r18, and the LEF gives each
-pin exactly.
+positions below are read from the abstract of run r18, which release 1.2's
+equals but for its first line (run r26), and the LEF gives each pin exactly.
 
 .. list-table::
    :header-rows: 1
@@ -271,6 +272,12 @@ path of each clock port. Note that the minimum at ``rx_refclk`` (10.6 ps) is
 the macro's own ``refclk`` pin and not a register, so a chip that balances its
 tree to the cluster takes the maximum, or the figures above.
 
+The table is release 1.1's. Release 1.2's trees (run r26, the same flat
+report) reach their sinks at these times: ``clk`` 374.5 to 434.0 ps at SS
+(spread 59.5 ps) and 232.2 to 275.1 ps at FF (43.0 ps), ``ring_clk`` 393.3
+to 475.7 ps at SS (82.3 ps) and 249.7 to 288.0 ps at FF (38.3 ps). Its TT and
+``scan_clk`` rows were not written out again.
+
 Modes and test ports
 --------------------
 
@@ -302,7 +309,9 @@ they are. With the new program a load of a lane chain takes as many cycles as
 the chain has flops, 1268 at most, where the old program's loads were one
 cycle shorter on chains headed by falling-edge flops. Both modes hold
 ``scan_en`` constant, so the flat timing times it in a third set of
-constraints, ``sdc/xtc_cluster.capture.sdc``. On r18's layouts it has
+constraints, ``sdc/xtc_cluster.capture.sdc``. On r26's layouts, with the
+300 ps budget, it has +171.1 ps of setup at SS and +100.7 ps of hold at FF.
+On r18's layouts, with 500 ps, it had
 +158.5 ps of setup at SS into the rising-edge registers and +70.2 ps of hold
 at FF into the falling-edge registers (run r20), so the program needs no
 minimum delay after the falling edge.
@@ -355,8 +364,8 @@ Port budgets
 port from the cluster's flat timing, in each mode and corner, and writes a
 budget SDC per lane and mode (``build/xtc_cluster/reports/flat/budgets/``) and
 the table below, which sets each port group against the lane's own
-constraints. The copy here is from run r18's layouts, timed with the
-reference registers of run v1 (see Reading the constraints).
+constraints. The copy here is from run r26's layouts, timed with the
+reference registers that the top's own timing takes (see Reading the constraints).
 
 .. include:: generated/port_budgets.rst
 
@@ -364,7 +373,7 @@ Macro interface
 ---------------
 
 Every ``smp_data`` and ``smp_valid`` capture's worst setup and hold slack per
-mode and corner, from the same flat sessions of run r18. In shift ``rx_refclk``
+mode and corner, from the same flat sessions of run r26. In shift ``rx_refclk``
 is held low, so the macro launches nothing and no transfer across the
 interface is timed (the specification, Macro interface). Every capture meets
 setup and hold at SS, TT and FF in func.
@@ -397,23 +406,25 @@ register inside a lane, 23 ps later for ``clk`` at SS on r18's layouts. The
 cluster was closed and signed off with the lanes as blocks, where the mean
 covers the top's registers alone. From run v1 on, the project's flat timing
 therefore reads a copy of the constraints that names the registers which a
-load with the lanes' views picks (``scripts/flat_references.tcl``). On r18's
-layouts these are ``u_ring.u_node.status_hold[151]`` for ``clk`` and
-``u_ring.u_node.read_hold[11]`` for ``ring_clk`` in func, and
-``u_xsearch.u_core.sums[4][13]`` for ``scan_clk`` in shift and capture. An
+load with the lanes' views picks (``scripts/flat_references.tcl``). On
+release 1.2's layouts (run r26) these are
+``u_history.g_copy[7].previous_word[3]`` for ``clk`` and
+``u_ring.u_node.hold_address[2]`` for ``ring_clk`` in func, and
+``u_history.g_copy[7].previous_word[17]`` for ``scan_clk`` in shift and
+capture; on r18's they were ``u_ring.u_node.status_hold[151]``,
+``u_ring.u_node.read_hold[11]`` and ``u_xsearch.u_core.sums[4][13]``. An
 integrator who times the cluster flat should name the same registers. The
-reports in ``timing/`` of release 1.1 were made before this change, on the
-mean over every register.
+reports in ``timing/`` of release 1.2 are made this way; those of release 1.1
+were made before this change, on the mean over every register.
 
 What was not checked
 --------------------
 
 - The cluster's tightest setup paths are a memory's reads into the history's
-  aligned words, +31.0 ps at SS in sign-off, and in flat timing the paths
-  from the crossbar's select registers into lane 0's ``agg_data``, +10.3 ps
-  (run r18). The scan inputs had +38.5 ps there, and +60.4 ps with the top's
-  reference registers (run v1). Hold at FF has +7.5 ps in sign-off and
-  +10.4 ps in flat timing.
+  aligned words, +23.0 ps at SS in sign-off, and in flat timing the
+  falling-edge sample registers' half-cycle paths into the crosstalk search,
+  +2.1 ps (run r26). Hold at FF has +8.5 ps in sign-off and +10.2 ps in flat
+  timing.
 - The reports in ``timing/`` are those of the release's ``make signoff``, made
   with the constraints of the release commit, which ``sdc/`` holds too.
 - ``scan_en`` is timed only in the capture constraints, by the flat timing,
@@ -421,7 +432,7 @@ What was not checked
   command and the layout's repair see it held high in shift.
 - The drop at the receive macro rests on its abstract. Sign-off draws its
   current at one node, and the per-bar figures (VDDA 1.74%, VSS 1.67% from
-  the macro's current alone, runs r12 and r18) come from the project's own resistor
+  the macro's current alone, runs r12, r18 and r26) come from the project's own resistor
   model of the straps over the macro.
 - Every path through a memory rests on its typical-only view, and every
   sample capture and every ``clk`` arc on the receive macro's own views, so
@@ -558,5 +569,7 @@ flat and sets the worst slack of every lane, port, check and pair of clocks
 side by side. On r18's layouts the views of release 1.1 read the reset paths
 up to 205 ps, the ring inputs up to 43 ps and the other inputs 8 to 16 ps
 better than flat timing, and the new views agree with it within 1.2 ps at SS
-and FF (run v1). The cluster has not been rebuilt on the new views, so release
-1.1's layouts rest on the old ones.
+and FF (run v1). Release 1.2's cluster is laid out on the new views. On its
+layouts (run r26) every one of 304 groups agrees within 3.1 ps at SS and FF,
+the worst being the reset into lane 3, after the timing ECO gave each lane's
+``rst_n`` a buffer of its own at the pin (run r25).

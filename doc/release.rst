@@ -1,6 +1,115 @@
 Releases
 ========
 
+Release 1.2
+-----------
+
+Release 1.2 hands chip integration a base layout that later changes can
+build on. It is the commit that adds this section. The RTL, the benches, the pins, the
+outline, the supplies and the bumps are those of release 1.1: sign-off's
+frozen check finds release 1.1's pins, their order, the outline and the ports
+at both levels, and the hand-off's cluster abstract, the lane's abstract and
+the bump map equal release 1.1's but for the abstracts' first line (run r26).
+
+What changed
+~~~~~~~~~~~~
+
+- Every signal pin of both levels is placed from a committed pin plan
+  written from release 1.1's abstracts (``make pin-plan``), and no stage
+  moves a pin.
+- Both levels carry spare cells for a later metal-only fix: 24 groups in the
+  lane and 25 in the top, each within 25 um of every point of its placement
+  area, listed in ``spares/`` of the hand-off (specification, Spare cells).
+- The test program changes ``scan_en`` within 300 ps after falling edges of
+  ``scan_clk``, and a capture is a rising edge followed by a falling edge, so
+  every scan register is controllable and observable (design review row 26).
+  Patterns made for release 1.1's program must be made again (integration
+  notes, Modes and test ports).
+- The power grid feeds the rails' ends, where the memories' clock buffers had
+  set the top's worst drop (run i1).
+- The lane's timing views keep the lane's derates and take the reset checks
+  from a model without first-stage latency, and flat timing counts the port
+  budgets from the top's reference registers, so the top's own timing and
+  flat timing agree at every lane edge within 5 ps.
+- The top's register clock taps are sized at SS and FF together, and the
+  timing ECO gives each lane's ``rst_n`` a buffer at the pin and the RVT and
+  LVT cells of the func paths under 15 ps at SS their SLVT twins.
+
+Runs behind it
+~~~~~~~~~~~~~~
+
+The layouts come from run r26, ``make signoff`` from a clean checkout of
+commit ``c74730f`` into an empty build folder, 74 min on 8 cores: SIGNOFF PASS
+for the lane (28 checks) and the cluster (29), and every project check on the
+layouts passes. ``make handoff cell-breakdown probe-checks`` followed in the
+same folder (31 files, 185.4 MB). The release commit records r26's figures in
+``runs/signoff.csv`` and changes no layout input. Run r27 is ``make signoff
+SIGNOFF_FLAGS=--release SIGNOFF_RECORD=`` of the release commit in r26's
+build folder. The records are ``runs/r26-release.rst`` for the release and
+``runs/r20-scan-capture.rst``, ``runs/sp1-spares.rst``, ``runs/v1-lane-views.rst``,
+``runs/r22-release-candidate.rst``, ``runs/r23-lane-clock.rst`` and
+``runs/r25-eco-threshold.rst`` for the work behind it.
+
+Figures
+~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Release 1.1 (r18)
+     - Release 1.2 (r26)
+   * - Pins that differ from release 1.1's abstracts
+     - 209 moved since release 1.0
+     - 0
+   * - Spare cells, lane and top
+     - none
+     - 1.27% and 1.62% of the standard cells, every point within 22.3 and
+       22.5 um of a group
+   * - Scan registers not controllable and observable
+     - 4 (lane) and 17 (cluster), run r20
+     - 0 of 5,071 and 0 of 23,223
+   * - Top's own timing against flat at the lanes' edges
+     - 28.5 ps on the scan inputs
+     - 304 of 304 groups within 5 ps, worst 3.1 ps
+   * - Top's routed standard cells, spares aside
+     - 21,934
+     - 21,586 (hold 678)
+   * - Cluster setup at SS, hold at FF, sign-off
+     - +31.0 ps, +7.5 ps
+     - +23.0 ps, +8.5 ps
+   * - Lane setup at SS, hold at FF, sign-off
+     - +37.9 ps, +6.0 ps
+     - +34.7 ps, +7.2 ps
+   * - Flat func setup, hold
+     - +10.3 ps, +10.4 ps
+     - +2.1 ps, +10.2 ps
+   * - Flat capture, ``scan_en`` setup at SS, hold at FF
+     - not timed from the falling edge
+     - +171.1 ps, +100.7 ps (300 ps budget)
+   * - Drop from the bumps, VDD, VSS, VDDA
+     - 1.90, 1.91, 0.34%
+     - 1.42, 1.61, 0.34%
+   * - Power, cluster and lane
+     - 324.29 mW, 42.17 mW
+     - 324.88 mW, 42.30 mW
+
+Open items
+~~~~~~~~~~
+
+- ``signoff/pending`` keeps its two rows: the ``macro_bars`` ``tool:`` row,
+  tried again with sign-off 1.6d and unchanged, with ``make vdda-bars``
+  standing in (VDDA 1.74%, VSS 1.67%), and ``top_cells``, 21,586 against the
+  21,000 aimed at in release 1.1.
+- The cluster's setup rests on the memory reads into ``u_history.aligned``
+  (+23.0 ps), and flat func setup on the falling-edge sample registers'
+  half-cycle paths (+2.1 ps). Power rose 0.59 mW against release 1.1, 0.50 mW
+  of it in the four lanes (42.30 against 42.17 mW each).
+- The ``scan_en`` tree is repaired for slew alone (design review row 35), the
+  spare cells have no metal-only change flow yet (rows 33 and 34), and
+  joined chains between clusters need the care that the integration notes
+  give.
+
 Release 1.1
 -----------
 

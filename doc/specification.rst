@@ -584,6 +584,12 @@ written so that they do:
   190 ps at SS) would come off that bound. The checks of the two reset pins
   are therefore taken from a second model with no latency at the three
   synchronizer first stages that those bounds reach.
+- A view puts the whole capacitance of the lane's wire behind an input at
+  the pin, where flat timing also sees that wire's resistance, so a stage
+  that drives a lane's pin reads slower with the views. Each lane's
+  ``rst_n`` therefore takes a buffer of its own at the pin, and the top's
+  reset chain drives only the top's cells. Hung along one chain, the four
+  pins read lane 3's reset 5.3 ps apart from flat timing (run r22).
 
 The top's port budgets count from the register nearest the mean clock
 arrival, and with the lanes as blocks that mean covers the top's registers
@@ -592,7 +598,16 @@ alone. Counted over the lanes' registers too, it falls 23 ps later for
 own timing takes. The scan inputs' 100 ps budget then means the same launch
 time in the constraints, the ECO and flat timing, and the ECO repairs
 against it with no allowance. On run r18's layouts every path across a
-lane's edge agrees within 1.2 ps (run v1).
+lane's edge agrees within 1.2 ps (run v1), and on run r25's within 3.1 ps.
+
+The views charge the strip's paths into the lanes with the lane's derates, so
+those paths and the memory reads into the history are the top's tightest in
+func at SS. After its last repair the timing ECO gives the RVT and LVT cells
+of every func path at SS under 15 ps their SLVT twins, which have the same
+footprint and pins and need no new wire, and undoes a swap that takes a hold
+path under the margin. Registers, clock cells, ties and spares keep their
+flavour, and the SLVT share stays within its 32% (run r25: 63 cells, the top
+at 18.5%).
 
 Floorplan
 ---------
@@ -844,7 +859,8 @@ The rising-edge registers and the clock gates take the change half a period
 later, through a ``scan_en`` buffer tree of 1.6 to 1.8 ns at SS. A 500 ps
 budget left +158.5 ps of setup at SS on r18's layouts (run r20) but -28.7 ps
 on r22's, whose tree runs through a chain of slew buffers along the strip, so
-the program changes ``scan_en`` within 300 ps of the edge.
+the program changes ``scan_en`` within 300 ps of the edge (run r26:
++171.1 ps of setup at SS).
 The falling-edge registers must still shift at the falling edge that
 launches the change. The buffer tree keeps them in hold by +70.2 ps at FF
 with the change at the edge itself (run r20), so the program needs no

@@ -453,3 +453,14 @@ from p3 on use that RTL, and coverage is part of CI from this point.
      - not run
      - top 21,586 cells and 425 spares
      - :doc:`r25-eco-threshold`
+   * - r26
+     - c74730f, clean checkout, empty build folder
+     - lane, cluster
+     - sign-off: SIGNOFF PASS at both levels (28 and 29 checks); every own check passes; release 1.2's layouts
+     - lane +34.7, cluster +23.0
+     - 0
+     - lane +7.2, cluster +8.5 (FF)
+     - 0
+     - clean
+     - top 21,586 cells and 425 spares, hold 678
+     - :doc:`r26-release`
