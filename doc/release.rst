@@ -5,7 +5,7 @@ Release 1.2
 -----------
 
 Release 1.2 hands chip integration a base layout that later changes can
-build on. It is the commit that adds this section. The RTL, the benches, the pins, the
+build on. It is commit ``83281d4``. The RTL, the benches, the pins, the
 outline, the supplies and the bumps are those of release 1.1: sign-off's
 frozen check finds release 1.1's pins, their order, the outline and the ports
 at both levels, and the hand-off's cluster abstract, the lane's abstract and
@@ -44,8 +44,11 @@ for the lane (28 checks) and the cluster (29), and every project check on the
 layouts passes. ``make handoff cell-breakdown probe-checks`` followed in the
 same folder (31 files, 185.4 MB). The release commit records r26's figures in
 ``runs/signoff.csv`` and changes no layout input. Run r27 is ``make signoff
-SIGNOFF_FLAGS=--release SIGNOFF_RECORD=`` of the release commit in r26's
-build folder. The records are ``runs/r26-release.rst`` for the release and
+SIGNOFF_FLAGS=--release SIGNOFF_RECORD=`` of the release commit in a copy of
+r26's build folder, where every layout stage found its inputs unchanged:
+SIGNOFF PASS with the release bars, lane 30 checks and cluster 31 (lock and
+record included), and every own check passes again (make kept r26's
+routed-netlist equivalence proofs, whose inputs were unchanged). The records are ``runs/r26-release.rst`` for the release and
 ``runs/r20-scan-capture.rst``, ``runs/sp1-spares.rst``, ``runs/v1-lane-views.rst``,
 ``runs/r22-release-candidate.rst``, ``runs/r23-lane-clock.rst`` and
 ``runs/r25-eco-threshold.rst`` for the work behind it.

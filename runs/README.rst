@@ -464,3 +464,14 @@ from p3 on use that RTL, and coverage is part of CI from this point.
      - clean
      - top 21,586 cells and 425 spares, hold 678
      - :doc:`r26-release`
+   * - r27
+     - 83281d4 (release 1.2), on a copy of r26's build
+     - lane, cluster
+     - release bars: SIGNOFF PASS at both levels (30 and 31 checks, lock and record included); own checks pass again; no layout stage rebuilt
+     - as r26
+     - 0
+     - as r26
+     - 0
+     - clean
+     - as r26
+     - :doc:`r26-release`

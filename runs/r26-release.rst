@@ -105,6 +105,29 @@ and +63.7 ps at SS. ``clk`` reaches its sinks at 374.5 to 434.0 ps at SS
 12.2% (cluster). Power is 324.88 mW for the cluster and 42.30 mW for the
 lane. Scan shift passes on all chains of both levels, with 24 and 121 spare
 flops left off the chains, and the four-state check passes. ``make handoff``
-wrote 31 files, 185.4 MB.
+wrote 31 files, 185.4 MB, and ``make cell-breakdown`` the counts above (after
+commit ``2dbaf4d`` taught it the lanes' reset pin buffers; at ``c74730f`` it
+stopped on them as instances of no rule). ``make flat-timing-tables
+FLAT_RUN=r26`` wrote the macro interface and port budget tables of the
+integration notes. ``make probe-checks`` ran on r26's build: 13 probes failed
+as expected and none did not.
 
 The picture is ``runs/r26-cluster-routed.png``.
+
+Run r27: the release bars
+-------------------------
+
+Run r27 is ``make signoff SIGNOFF_FLAGS=--release SIGNOFF_RECORD=`` of commit
+``83281d4``, the release commit, which records r26's figures in
+``runs/signoff.csv`` and changes no layout input, in a copy of r26's build
+folder. No layout stage ran again. It took 39 min and ended with rc=0:
+
+::
+
+   SIGNOFF PASS xtc_lane: 30 passed; not applicable: antenna, rebuilt, levels, faults
+   SIGNOFF PASS xtc_cluster: 31 passed; not applicable: antenna, rebuilt, faults
+
+The lock and record checks pass at both levels. The own checks ran again and
+passed, but for the two routed-netlist equivalence proofs, whose inputs were
+unchanged, so make kept r26's passes and did not run them again; sign-off's
+own equivalence check passed at both levels.

@@ -15,15 +15,16 @@ register ring, with 31 memories in all.
 The routed cluster (run r26): the receive macro on the south edge, the four
 lanes over it, and the top's logic and 11 memories in the north strip.
 
-The design is **signed off** at release 1.2 (`doc/release.rst`), whose layouts
-come from run r26, `make signoff` from a clean checkout of commit `c74730f`
+The design is **signed off** at release 1.2 (`doc/release.rst`), commit
+`83281d4`, whose layouts come from run r26, `make signoff` from a clean checkout of commit `c74730f`
 into an empty build folder: SIGNOFF PASS for the lane (28 checks) and the
 cluster (29 checks), and every project check on the layouts passes: flat
 timing in func, shift and capture at SS, TT and FF, the lanes' edge timing,
 clock insertion, scan shift and capture on the routed netlists, the
 four-state reset check, SLVT share, the per-bar drop at the receive macro,
 the spare cells and the equivalence of both routed netlists with their RTL.
-Release 1.2 keeps release 1.1's pins, outline, supplies and bumps, and adds
+Run r27 judged r26's layouts with the release bars at the release commit:
+SIGNOFF PASS, lane 30 and cluster 31 checks. Release 1.2 keeps release 1.1's pins, outline, supplies and bumps, and adds
 spare cells at both levels, a test program under which every scan register
 is controllable and observable, a grid that feeds its rail ends and lane
 views that agree with flat timing. Release 1.1 (commit `86f1341`, run r18)
