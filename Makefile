@@ -163,6 +163,20 @@ xcheck:
 	  || { tail -25 $(CHECKS_DIR)/xcheck/simulation.log; exit 1; }
 	grep -B1 '^XCHECK PASS' $(CHECKS_DIR)/xcheck/simulation.log
 
+# Ring rule of the specification's Register ring on the RTL: no node takes a frame whose accepted bit
+# arrives set. The lane's bench covers its node, the cluster's the top and every lane.
+RING_RULE_DIR = $(CHECKS_DIR)/ring_rule
+.PHONY: ring-rule ring-rule-final
+
+ring-rule:
+	mkdir -p $(RING_RULE_DIR)
+	status=0; for level in lane cluster; do \
+	  $(SIMULATE) tb/ring_rule/xtc_$${level}_ring_rule.f xtc_$${level}_ring_rule_tb > $(RING_RULE_DIR)/$$level.log 2>&1 \
+	    && tail -1 $(RING_RULE_DIR)/$$level.log | grep -q '^BENCH PASS' \
+	    || { tail -12 $(RING_RULE_DIR)/$$level.log; status=1; }; \
+	  grep -E '^BENCH (PASS|FAIL)' $(RING_RULE_DIR)/$$level.log | tail -1 | sed "s/^/$$level: /"; \
+	done; test $$status -eq 0
+
 slvt-share: $(LANE_DIR)/placed.def $(CLUSTER_DIR)/placed.def
 	python3 scripts/slvt_share.py --level xtc_lane=$(LANE_DIR)/placed.def --level xtc_cluster=$(CLUSTER_DIR)/placed.def
 
@@ -190,6 +204,21 @@ scan-capture-cluster-final: $(CLUSTER_FINAL_V) $(LANE_FINAL_V)
 	  --hold rst_n=1 --hold ring_rst_n=1 --hold rx_refclk=0 --hold ring_clk=0 --capture $(CAPTURE_PROGRAM) \
 	  --macro-liberty $(MEMORY_LIB) --macro-liberty views/rx_macro_ss.lib \
 	  --simulate "$(SIMULATE)" --work $(CHECKS_DIR)/capture_cluster_final
+
+# Ring rule on the routed lane alone, and on the routed cluster with the routed lane in its four places
+ring-rule-final: $(CLUSTER_FINAL_V) $(LANE_FINAL_V)
+	mkdir -p $(RING_RULE_DIR)
+	python3 tb/xcheck/netlist_files.py --sources tb/ring_rule/xtc_lane_ring_rule_bench.f \
+	  --netlist $(LANE_FINAL_V) --out $(RING_RULE_DIR)/lane_final.f
+	python3 tb/xcheck/netlist_files.py --sources tb/ring_rule/xtc_cluster_ring_rule_bench.f \
+	  --netlist $(LANE_FINAL_V) --netlist $(CLUSTER_FINAL_V) --out $(RING_RULE_DIR)/cluster_final.f
+	status=0; for level in lane cluster; do \
+	  $(SIMULATE_NETLIST) $(RING_RULE_DIR)/$${level}_final.f xtc_$${level}_ring_rule_tb \
+	    > $(RING_RULE_DIR)/$${level}_final.log 2>&1 \
+	    && tail -1 $(RING_RULE_DIR)/$${level}_final.log | grep -q '^BENCH PASS' \
+	    || { tail -12 $(RING_RULE_DIR)/$${level}_final.log; status=1; }; \
+	  grep -E '^BENCH (PASS|FAIL)' $(RING_RULE_DIR)/$${level}_final.log | tail -1 | sed "s/^/$$level final: /"; \
+	done; test $$status -eq 0
 
 # Four-state reset check of the routed cluster and lanes on the kit's cell models
 xcheck-final: $(CLUSTER_FINAL_V) $(LANE_FINAL_V)
@@ -439,7 +468,7 @@ SIGNOFF_FLAGS ?=
 SIGNOFF_RECORD ?= --record
 SIGNOFF_SCRIPTS = check-floorplan check-cluster-floorplan scan-shift-lane-final scan-shift-cluster-final \
   scan-capture-lane-final scan-capture-cluster-final xcheck xcheck-final flat-timing edge-timing clock-insertion \
-  slvt-share-final vdda-bars check-spares
+  slvt-share-final vdda-bars check-spares ring-rule ring-rule-final
 signoff: $(LANE_DIR)/final.gds $(LANE_DIR)/views/xtc_lane.lef $(CLUSTER_DIR)/final.gds
 	status=0; \
 	signoff run signoff/xtc_lane.toml $(SIGNOFF_FLAGS) $(SIGNOFF_RECORD) --out build/signoff/xtc_lane || status=1; \

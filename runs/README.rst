@@ -475,3 +475,14 @@ from p3 on use that RTL, and coverage is part of CI from this point.
      - clean
      - as r26
      - :doc:`r26-release`
+   * - e1
+     - RTL of bbc0fc9 (release 1.2), bench of the next commit
+     - lane, cluster
+     - the ring rule's test on release 1.2's RTL and on r26's routed netlists: fails at both levels, as it must
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - :doc:`e1-ring-rule-test`

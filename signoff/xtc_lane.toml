@@ -18,6 +18,13 @@ sdc = ["constraints/xtc_lane.func.sdc"]
 name = "shift"
 sdc = ["constraints/xtc_lane.shift.sdc"]
 
+# Release 1.3's ring rule: no node takes a frame whose accepted bit arrives set
+[[extra_bench]]
+top = "xtc_lane_ring_rule_tb"
+files = ["tb/ring_rule/xtc_lane_ring_rule_tb.sv"]
+timescale = "1ns/1ps"
+plusargs = ["+test=ring_rule"]
+
 [[inserted]]
 hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
