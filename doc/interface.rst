@@ -362,6 +362,10 @@ Where requests meet
      - Not accepted. ID and SCRATCH are still accepted.
    * - Frame for a ``clk`` register while the node's write crossing is busy
      - Not accepted, for reads and writes alike.
+   * - Frame whose accepted bit arrives set at the node it addresses
+     - Passed on as a frame for another node: hop count less one, the bit
+       still set, the data unchanged. No write is applied and no read is
+       made, whatever the address (release 1.3 on).
    * - Two frames back to back
      - Both are handled. After a ``clk``-domain write, every frame for a
        ``clk``-domain register is refused until the write has crossed and a

@@ -381,8 +381,18 @@ the frame. A write is applied after byte 3. A read puts the register's value
 into bytes 2 and 3. A frame that nobody takes leaves with the bit clear, and the
 host sends it again. An addressed frame to an unmapped address is accepted,
 reads 0 and writes nothing. A node never clears an accepted bit that arrives
-set. The host sends its frames with the bit clear; whether an addressed node
-also acts on a frame whose bit arrives set is not defined.
+set.
+
+A node takes a frame only when its accepted bit arrives clear. A frame whose
+bit arrives set passes the node it addresses exactly as it passes any other
+node, with the hop count less one, the bit still set and the data bytes
+unchanged, and no write is applied and no read is made. This holds for ID,
+SCRATCH, unmapped addresses and ``clk``-domain registers alike. The host sends
+its accesses with the bit clear. A frame sent with the bit set touches no
+register, so the host can use it to check that the ring is unbroken or to
+measure its latency, and a frame that one node has taken is never taken again
+further on. Releases up to 1.2 acted on such a frame; release 1.3 defines the
+rule and makes it in the metal layers of release 1.2's layouts.
 
 Registers of the ``clk`` domain are written through a crossing. The ring side
 holds the address and data, toggles a request, and the ``clk`` side applies the

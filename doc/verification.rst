@@ -274,6 +274,54 @@ with each valid word. Those reads can be at any address, the one being written
 included, and their data go nowhere, since ``read_tag`` stays 0. The same
 holds after power-up, where the mutant never clears the random start value.
 
+Ring rule
+---------
+
+Release 1.3 makes a node pass on, untouched, a frame whose accepted bit
+arrives set (specification, Register ring). No locked bench sends such a frame
+to the node it addresses: the cluster bench's one frame with the bit set goes
+to hop 6, which no node sees at 0. The rule has benches of its own,
+``tb/ring_rule/xtc_lane_ring_rule_tb.sv`` for the lane's node and
+``tb/ring_rule/xtc_cluster_ring_rule_tb.sv`` for the top's and every lane's.
+For each node they write a known value where the register is writable, send
+a read frame and a write frame addressed to the node with the bit set and
+data that differ from the register's value, and check that each comes back
+with the hop count less the number of nodes, the bit still set and the data
+unchanged. A normal read must then show the value kept. Each node is tried
+on ID, SCRATCH, the unmapped address 0x7F (bit 6 set, so that a node testing
+the wrong bit of byte 1 refuses it) and one ``clk``-domain register (the
+lane's AMP, the top's COPY_CTRL_0).
+
+``make ring-rule`` runs both benches on the RTL in the simulator and is a CI
+step. ``make ring-rule-final`` runs them on the routed lane alone and on the
+routed cluster with the routed lane in its four places, with the kit's cell
+models, and ``make signoff`` runs it. Both sign-off configurations list the
+benches as extra benches, which the command counts in coverage and mutants
+but runs in neither its bench nor its gatesim check, so the netlist runs are
+the project's own.
+
+The benches failed on release 1.2's RTL and on run r26's netlists, with 6
+errors at the lane and 40 at the cluster (run e1), and pass on release 1.3's
+RTL. Four mutants of the ring node, each on a copy of release 1.3's RTL, three
+of them of the new term, were caught by both benches in the simulator and in
+Verilator:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mutant
+     - First error
+   * - ``ring_in_data[7]`` for ``!ring_in_data[7]`` in ``take``
+     - a normal read of hop 0, address 0x00, never accepted
+   * - the term removed (release 1.2's ``take``)
+     - the read frame to ID with the bit set comes back with ID in it
+   * - the bit of byte 1 tested as ``ring_in_data[6]``
+     - as above
+   * - ``take`` alone into byte 1's bit 7 on the output, ``ring_in_data[7] ||``
+       dropped (the outgoing accepted bit, not the new term)
+     - the frame with the bit set comes back with it cleared (lane), a normal
+       read never accepted (cluster)
+
 Checks on the layout
 --------------------
 
@@ -508,7 +556,6 @@ check runs.
      - ``FAIL  xtc_lane: reach: farthest point of the placement area (62.8,
        156.5) um is 41.3 um from a group centre along x plus y, limit 25.0
        um`` (run sp1, on the tree stage's layout in place of a final one)
-=======
    * - ``scan-capture-lane-final``
      - the routed lane captured by release 1.1's program, falling edge then
        rising edge
