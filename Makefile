@@ -4,9 +4,26 @@ FLOW_HOME ?= /opt/orfs/flow
 PLATFORM_DIR ?= $(FLOW_HOME)/platforms/asap7
 export PLATFORM_DIR
 
-LANE_DIR = build/xtc_lane
-CLUSTER_DIR = build/xtc_cluster
+# Both levels come from release 1.2's routed layouts by a metal-only change (LAYOUT_FROM=release-1.2),
+# or from the RTL through every layout stage (LAYOUT_FROM=rtl), each in its own build folder.
+LAYOUT_FROM ?= release-1.2
+BUILD ?= build
+LANE_DIR = $(BUILD)/xtc_lane
+CLUSTER_DIR = $(BUILD)/xtc_cluster
 LANE_VIEWS = $(LANE_DIR)/views
+
+# Release 1.2 rebuilt from its own commit, the start of metal-only changes (change.mk)
+BASE_COMMIT = 83281d4
+BASE_DIR = build/release-1.2
+ifeq ($(LAYOUT_FROM),rtl)
+LANE_PLACED = $(LANE_DIR)
+CLUSTER_PLACED = $(CLUSTER_DIR)
+SIGNOFF_CONFIGS = $(BUILD)/configs
+else
+LANE_PLACED = $(BASE_DIR)/build/xtc_lane
+CLUSTER_PLACED = $(BASE_DIR)/build/xtc_cluster
+SIGNOFF_CONFIGS = signoff
+endif
 
 design_files = $(shell python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' $(1))
 LANE_RTL := $(call design_files,designs/xtc_lane.json)
@@ -42,15 +59,15 @@ synth-cluster: $(CLUSTER_DIR)/synth.v
 floorplan-cluster: $(CLUSTER_DIR)/floorplan.odb
 place-cluster: $(CLUSTER_DIR)/placed.def
 
-check-floorplan: $(LANE_DIR)/placed.def
-	python3 scripts/check_floorplan.py --def $(LANE_DIR)/placed.def --settings flow/xtc_lane.settings.tcl \
-	  --floorplan-def $(LANE_DIR)/floorplan.def
+check-floorplan: $(LANE_PLACED)/placed.def
+	python3 scripts/check_floorplan.py --def $(LANE_PLACED)/placed.def --settings flow/xtc_lane.settings.tcl \
+	  --floorplan-def $(LANE_PLACED)/floorplan.def
 
-check-cluster-floorplan: $(CLUSTER_DIR)/placed.def
-	python3 scripts/check_cluster_floorplan.py --def $(CLUSTER_DIR)/placed.def \
+check-cluster-floorplan: $(CLUSTER_PLACED)/placed.def
+	python3 scripts/check_cluster_floorplan.py --def $(CLUSTER_PLACED)/placed.def \
 	  --lef views/rx_macro.lef $(LANE_VIEWS)/xtc_lane.lef $(MEMORY_LEF) \
 	  $(foreach vt,R L SL,$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
-	  --settings flow/xtc_cluster.settings.tcl --chains $(CLUSTER_DIR)/reports/scan_chains.txt
+	  --settings flow/xtc_cluster.settings.tcl --chains $(CLUSTER_PLACED)/reports/scan_chains.txt
 
 # Pin plans, generated from release 1.1's abstracts and committed
 pin-plan:
@@ -60,6 +77,11 @@ pin-plan:
 
 check-views:
 	python3 scripts/check_views.py
+
+# The lane's abstract against release 1.1's, pin by pin
+.PHONY: check-abstract
+check-abstract: $(LANE_VIEWS)/xtc_lane.lef
+	python3 scripts/compare_abstract.py --old views/release-1.1/xtc_lane.lef --new $(LANE_VIEWS)/xtc_lane.lef
 
 test-model:
 	python3 -m pytest -q -p no:cacheprovider model
@@ -138,7 +160,11 @@ $(CLUSTER_DIR)/placed.png: $(CLUSTER_DIR)/placed.def $(LANE_VIEWS)/xtc_lane.lef 
 # Project's own checks: scan shift through every chain, four-state reset check, SLVT share
 include tools/checks.mk
 
-CHECKS_DIR = build/checks
+CHECKS_DIR = $(BUILD)/checks
+
+# Folders of the levels for the timing scripts, whose defaults are the release's
+export FLAT_CLUSTER = $(CLUSTER_DIR)
+export FLAT_LANE = $(LANE_DIR)
 
 .PHONY: checks scan-shift-lane scan-shift-cluster xcheck slvt-share
 
@@ -263,11 +289,13 @@ $(LANE_DIR)/routed.odb: $(LANE_DIR)/cts.odb $(LANE_DIR)/route.digest
 $(LANE_DIR)/finish.digest: $(LANE_LAYOUT_TCL) flow/xtc_lane.finish.tcl flow/spares_report.tcl FORCE
 	$(write_digest)
 
+ifeq ($(LAYOUT_FROM),rtl)
 $(LANE_DIR)/final.def: $(LANE_DIR)/routed.odb $(LANE_DIR)/finish.digest
 	$(LANE_STAGE_ENV) $(LAYOUT) flow/xtc_lane.finish.tcl > $(LANE_DIR)/finish.log 2>&1 \
 	  || { tail -20 $(LANE_DIR)/finish.log; exit 1; }
 	cat $(LANE_DIR)/reports/final_slack.txt
 	grep '^router markers' $(LANE_DIR)/finish.log
+endif
 
 $(LANE_DIR)/final.odb $(LANE_DIR)/final.v $(LANE_DIR)/final.spef: $(LANE_DIR)/final.def
 
@@ -315,7 +343,7 @@ scan-capture-lane-final: $(LANE_FINAL_V)
 # Whole sign-off of the lane, from a rebuilt layout, and the project's own checks on it
 .PHONY: signoff-lane
 signoff-lane: $(LANE_DIR)/final.gds $(LANE_DIR)/views/xtc_lane.lef
-	signoff run signoff/xtc_lane.toml --out build/signoff/xtc_lane
+	signoff run $(SIGNOFF_CONFIGS)/xtc_lane.toml --out $(BUILD)/signoff/xtc_lane
 	$(MAKE) -k scan-shift-lane-final scan-capture-lane-final
 	python3 scripts/slvt_share.py --level xtc_lane=$(LANE_DIR)/final.def
 
@@ -370,11 +398,13 @@ $(CLUSTER_DIR)/eco.odb: $(CLUSTER_DIR)/routed.odb $(CLUSTER_DIR)/eco.digest
 $(CLUSTER_DIR)/finish.digest: $(CLUSTER_LAYOUT_TCL) flow/xtc_cluster.finish.tcl flow/spares_report.tcl FORCE
 	$(write_digest)
 
+ifeq ($(LAYOUT_FROM),rtl)
 $(CLUSTER_DIR)/final.def: $(CLUSTER_DIR)/eco.odb $(CLUSTER_DIR)/finish.digest
 	$(CLUSTER_STAGE_ENV) $(LAYOUT) flow/xtc_cluster.finish.tcl > $(CLUSTER_DIR)/finish.log 2>&1 \
 	  || { tail -20 $(CLUSTER_DIR)/finish.log; exit 1; }
 	cat $(CLUSTER_DIR)/reports/final_slack.txt
 	grep '^router markers' $(CLUSTER_DIR)/finish.log
+endif
 
 $(CLUSTER_DIR)/final.odb $(CLUSTER_DIR)/final.v $(CLUSTER_DIR)/final.spef: $(CLUSTER_DIR)/final.def
 
@@ -414,7 +444,7 @@ clock-insertion: $(CLUSTER_DIR)/final.def $(LANE_DIR)/final.def
 
 # Whole sign-off of the cluster, after the lane's own, and the project's checks across the levels
 signoff-cluster: $(CLUSTER_DIR)/final.gds $(LANE_VIEWS)/xtc_lane.lef
-	signoff run signoff/xtc_cluster.toml --out build/signoff/xtc_cluster
+	signoff run $(SIGNOFF_CONFIGS)/xtc_cluster.toml --out $(BUILD)/signoff/xtc_cluster
 	$(MAKE) -k flat-timing edge-timing clock-insertion scan-shift-cluster-final scan-capture-cluster-final xcheck-final
 
 # Feed points of the bumps on the M9 straps, for the [power] sources of the cluster's sign-off
@@ -468,11 +498,12 @@ SIGNOFF_FLAGS ?=
 SIGNOFF_RECORD ?= --record
 SIGNOFF_SCRIPTS = check-floorplan check-cluster-floorplan scan-shift-lane-final scan-shift-cluster-final \
   scan-capture-lane-final scan-capture-cluster-final xcheck xcheck-final flat-timing edge-timing clock-insertion \
-  slvt-share-final vdda-bars check-spares ring-rule ring-rule-final
-signoff: $(LANE_DIR)/final.gds $(LANE_DIR)/views/xtc_lane.lef $(CLUSTER_DIR)/final.gds
+  slvt-share-final vdda-bars check-spares check-abstract ring-rule ring-rule-final check-rtl-change
+signoff: $(LANE_DIR)/final.gds $(LANE_DIR)/views/xtc_lane.lef $(CLUSTER_DIR)/final.gds $(LANE_DIR)/synth.v \
+  $(CLUSTER_DIR)/synth.v $(SIGNOFF_CONFIGS)/xtc_lane.toml $(SIGNOFF_CONFIGS)/xtc_cluster.toml
 	status=0; \
-	signoff run signoff/xtc_lane.toml $(SIGNOFF_FLAGS) $(SIGNOFF_RECORD) --out build/signoff/xtc_lane || status=1; \
-	signoff run signoff/xtc_cluster.toml $(SIGNOFF_FLAGS) $(SIGNOFF_RECORD) --out build/signoff/xtc_cluster || status=1; \
+	signoff run $(SIGNOFF_CONFIGS)/xtc_lane.toml $(SIGNOFF_FLAGS) $(SIGNOFF_RECORD) --out $(BUILD)/signoff/xtc_lane || status=1; \
+	signoff run $(SIGNOFF_CONFIGS)/xtc_cluster.toml $(SIGNOFF_FLAGS) $(SIGNOFF_RECORD) --out $(BUILD)/signoff/xtc_cluster || status=1; \
 	for check in $(SIGNOFF_SCRIPTS); do $(MAKE) $$check || { echo "FAILED: $$check"; status=1; }; done; \
 	test $$status -eq 0
 
@@ -483,6 +514,9 @@ probe-checks:
 	LAYOUT="$(LAYOUT)" SIMULATE="$(SIMULATE)" MEMORY_LIB=$(MEMORY_LIB) PROBE_CLUSTER=$(CLUSTER_DIR) \
 	  PROBE_LANE=$(LANE_DIR) PROBE_CELLS=$(CELLS_DIR) FLAT_THREADS=$(FLAT_THREADS) $(PROBE_EQUIV_ENV) \
 	  scripts/probe_checks.sh
+
+# Metal-only changes on release 1.2's layouts
+include change.mk
 
 # Flat timing tables, hand-off views and the cell count by kind
 include timing.mk

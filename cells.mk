@@ -2,22 +2,39 @@
 # The stage databases are read where the layout stages left them. The target has no prerequisites,
 # so it never rebuilds a layout, and a missing database fails it.
 
-CELLS_DIR ?= build/cells
+CELLS_DIR ?= $(BUILD)/cells
 LANE_CELL_STAGES = floorplan placed cts routed final
 CLUSTER_CELL_STAGES = floorplan placed cts routed eco final
 
-# Dump of each stage database of a level, then its tables: $(call cell_breakdown,LEVEL,DIR,STAGES)
+# Stage databases of each level as NAME=FILE, in flow order. After a metal-only change they are the
+# base's stages and then the changed layout.
+ifeq ($(LAYOUT_FROM),rtl)
+LANE_CELL_DBS = $(foreach stage,$(LANE_CELL_STAGES),$(stage)=$(LANE_DIR)/$(stage).odb)
+CLUSTER_CELL_DBS = $(foreach stage,$(CLUSTER_CELL_STAGES),$(stage)=$(CLUSTER_DIR)/$(stage).odb)
+LANE_CELL_SYNTH = $(LANE_DIR)/synth.v
+CLUSTER_CELL_SYNTH = $(CLUSTER_DIR)/synth.v
+else
+LANE_CELL_DBS = $(foreach stage,$(LANE_CELL_STAGES),$(stage)=$(BASE_LANE)/$(stage).odb) change=$(LANE_DIR)/final.odb
+CLUSTER_CELL_DBS = $(foreach stage,$(CLUSTER_CELL_STAGES),$(stage)=$(BASE_CLUSTER)/$(stage).odb) \
+  change=$(CLUSTER_DIR)/final.odb
+LANE_CELL_SYNTH = $(BASE_LANE)/synth.v
+CLUSTER_CELL_SYNTH = $(BASE_CLUSTER)/synth.v
+endif
+
+# Dump of each stage database of a level, then its tables: $(call cell_breakdown,LEVEL,SYNTH,DBS)
 define cell_breakdown
 mkdir -p $(CELLS_DIR)/$(1)
-for stage in $(3); do \
-  CELLS_DB=$(2)/$$stage.odb CELLS_OUT=$(CELLS_DIR)/$(1)/$$stage.txt $(LAYOUT) scripts/cell_dump.tcl \
+for item in $(3); do \
+  stage=$${item%%=*}; \
+  CELLS_DB=$${item#*=} CELLS_OUT=$(CELLS_DIR)/$(1)/$$stage.txt $(LAYOUT) scripts/cell_dump.tcl \
     > $(CELLS_DIR)/$(1)/$$stage.log 2>&1 || { tail -5 $(CELLS_DIR)/$(1)/$$stage.log; exit 1; }; \
 done
-python3 scripts/cell_breakdown.py --level $(1) --synth $(2)/synth.v \
-  $(foreach stage,$(3),--stage $(stage)=$(CELLS_DIR)/$(1)/$(stage).txt) --out $(CELLS_DIR)/$(1).txt
+python3 scripts/cell_breakdown.py --level $(1) --synth $(2) \
+  $(foreach item,$(3),--stage $(firstword $(subst =, ,$(item)))=$(CELLS_DIR)/$(1)/$(firstword $(subst =, ,$(item))).txt) \
+  --out $(CELLS_DIR)/$(1).txt
 endef
 
 .PHONY: cell-breakdown
 cell-breakdown:
-	$(call cell_breakdown,xtc_lane,$(LANE_DIR),$(LANE_CELL_STAGES))
-	$(call cell_breakdown,xtc_cluster,$(CLUSTER_DIR),$(CLUSTER_CELL_STAGES))
+	$(call cell_breakdown,xtc_lane,$(LANE_CELL_SYNTH),$(LANE_CELL_DBS))
+	$(call cell_breakdown,xtc_cluster,$(CLUSTER_CELL_SYNTH),$(CLUSTER_CELL_DBS))

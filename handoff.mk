@@ -1,6 +1,6 @@
 # Hand-off views of the routed cluster for chip integration (make handoff)
 
-HANDOFF_DIR ?= build/handoff
+HANDOFF_DIR ?= $(BUILD)/handoff
 HANDOFF_THREADS ?= 3
 HANDOFF_CORNERS = ss tt ff
 HANDOFF_LOGS = $(HANDOFF_DIR)/logs
@@ -59,6 +59,8 @@ $(HANDOFF_DIR)/lef/xtc_cluster.lef: $(CLUSTER_DIR)/final.def $(CLUSTER_DIR)/fina
 	    || { tail -20 $(HANDOFF_LOGS)/views_$$corner.log; rm -f $@; exit 1; }; \
 	done
 	test -s $@ || { echo "handoff: no abstract written"; exit 1; }
+	python3 scripts/compare_abstract.py --old views/release-1.1/xtc_cluster.lef --new $@ \
+	  || { rm -f $@; exit 1; }
 
 $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_DIR)/lib/xtc_cluster_$(corner).lib): $(HANDOFF_DIR)/lef/xtc_cluster.lef
 

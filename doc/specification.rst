@@ -992,6 +992,47 @@ fix that uses it joins its ``CLK`` to a ``clk`` leaf net, its ``SE`` to
 as at every other gate, and its ``GCLK`` to the registers it gates.
 
 The finish stage of each level writes ``reports/spares.txt``, one line a
-cell with its name, cell, centre in um and group, from the final layout, and
-``make handoff`` delivers both lists. ``make check-spares`` holds the final
-layout of each level to these rules.
+cell with its name, cell, centre in um, group and the change that used it
+(``-`` while unused), from the final layout, and ``make handoff`` delivers
+both lists. ``make check-spares`` holds the final layout of each level to
+these rules. A spare that a change has used counts as logic there, so the
+reach and the share are those of the spares still unused. The reach is held
+for the groups' centres and for each cell type on its own, because a change
+takes a type out of one group and can leave a point out of that type's reach
+where the groups are sparse, at the edges.
+
+Metal-only changes
+~~~~~~~~~~~~~~~~~~
+
+A late logic fix is made on a released layout without moving a cell. Make
+rebuilds the release from its own commit in ``build/release-1.2`` and stops
+unless its routed files equal those listed in
+``views/release-1.2/layout.sha256``. Each level then takes its patch files
+from ``eco/``, one change a file, in order. A patch names the spare cells it
+uses and, for every pin it moves, the net the pin leaves and the net it
+joins, so that a patch written for another layout stops at its first pin.
+
+``flow/change_route.tcl`` makes the connections, removes the wires of every
+net that gains or loses a pin, and holds all other nets by copying their
+wires as special wires, which the router neither moves nor rips up. It then
+routes the changed nets on M2 to M4 alone, so V4 and every layer above stay
+as they are, and gives the held nets their own wires back. No cell is added,
+removed, moved or resized, fill included. No antenna diode could be added
+either, but ASAP7 sets no antenna rule, so none is needed. A patch must cut
+the logic where the nets it changes lie below V4, because a changed net loses
+all its wires, and the script stops on a changed net with wires from V4 up.
+Loads stay on their sized drivers: a patch puts the spare gates ahead of the
+driver of a wide net rather than making a spare drive it.
+``flow/xtc_lane.change.tcl`` and ``flow/xtc_cluster.change.tcl`` then check
+the placement, the grid and the router's rules, and write the netlist, the
+parasitics, the spare list and the slack and path reports, as the finish
+stages do. The lane's GDS and timing views are rebuilt from that layout, and
+the cluster's change runs on the new lane views.
+
+Sign-off holds a change to this: its ``[frozen]`` table starts from the
+release's final layout and keeps the cells in place (``base_layers``), the
+pins, their order, the outline and the ports, and every wire and via from V4
+up. ``files.synth`` is the new RTL's synthesis, so ``equiv`` and ``rtl``
+compare the changed layout with the new RTL. ``make signoff-from-rtl`` builds
+both levels from the RTL through every stage instead, with release 1.1's
+pins, in ``build/from-rtl``, as the start of the next build on all layers.

@@ -126,3 +126,8 @@ set filler_cells {
   FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L
   FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL
 }
+
+# Metal-only changes on the routed layout
+# The changed nets route on M2 to M4 alone, so that V4 and every layer above stay as they are.
+set change_min_layer M2
+set change_max_layer M4

@@ -6,6 +6,8 @@ import collections
 import re
 import sys
 
+import numpy
+
 STANDARD_CELL = re.compile(r"^\w+_ASAP7_75t_(R|L|SL)$")
 NOT_COUNTED = re.compile(r"^(TAPCELL|FILLER|DECAP)")
 # Points of the placement area, along every row
@@ -89,16 +91,18 @@ def read_def(path):
 
 
 def read_spares(path):
+    """Spare cells by name: master, x, y, group, and the change that used it or None."""
     entries = {}
     lines = read_text(path).splitlines()
-    if not lines or lines[0].split() != ["name", "master", "x", "y", "group"]:
-        raise CheckError(f"{path} does not start with the line: name master x y group")
+    if not lines or lines[0].split() != ["name", "master", "x", "y", "group", "change"]:
+        raise CheckError(f"{path} does not start with the line: name master x y group change")
     for number, line in enumerate(lines[1:], 2):
         fields = line.split()
-        if len(fields) != 5:
+        if len(fields) != 6:
             raise CheckError(f"{path}:{number}: cannot read the line")
         try:
-            entries[fields[0]] = (fields[1], float(fields[2]), float(fields[3]), int(fields[4]))
+            entries[fields[0]] = (fields[1], float(fields[2]), float(fields[3]), int(fields[4]),
+                                  None if fields[5] == "-" else fields[5])
         except ValueError as error:
             raise CheckError(f"{path}:{number}: cannot read the line") from error
     if not entries:
@@ -215,6 +219,19 @@ def main():
                  f"{len(groups)} groups of {len(labels)} cells and their ties"
                  + (f"; incomplete: {', '.join(incomplete[:4])}" if incomplete else ""))
 
+    # Spares that a change used are judged as logic, and only the others as spares
+    used = {name for name, entry in (listed or {}).items() if entry[4] is not None}
+    unknown = sorted(used - set(spares))
+    report.check(not unknown, "used spares in the layout",
+                 f"{len(used)} used by changes" + (f", {len(unknown)} not in the layout, such as {unknown[0]}"
+                                                   if unknown else ""))
+    for name in used & set(spares):
+        master, centre, group = spares.pop(name)
+        members = groups[group]
+        members.pop(name[len(f"{prefix}{group}_"):], None)
+        if not members:
+            groups.pop(group)
+
     # Ties and the clock
     pin_net = {}
     for net_name, pins in nets.items():
@@ -257,6 +274,27 @@ def main():
                  f"farthest point of the placement area ({worst_point[0]:.1f}, {worst_point[1]:.1f}) um is "
                  f"{worst:.1f} um from a group centre along x plus y, limit {reach:.1f} um "
                  f"({len(samples)} points every {SAMPLE_STEP} um along the rows)")
+
+    # Reach of each cell type, from the unused spares of that type alone
+    points = numpy.array(samples)
+    by_master = collections.defaultdict(list)
+    for master, centre, group in spares.values():
+        if master != tie:
+            by_master[master].append(centre)
+    type_reach = {}
+    for master, centres_of_type in sorted(by_master.items()):
+        distances = numpy.full(len(points), numpy.inf)
+        for cx, cy in centres_of_type:
+            distances = numpy.minimum(distances, numpy.abs(points[:, 0] - cx) + numpy.abs(points[:, 1] - cy))
+        farthest = int(numpy.argmax(distances))
+        type_reach[master] = (float(distances[farthest]), tuple(points[farthest]))
+    short = {master: value for master, value in type_reach.items() if value[0] > reach}
+    worst_type = max(type_reach, key=lambda master: type_reach[master][0])
+    report.check(not short, "reach of each cell type",
+                 f"{len(type_reach)} types, farthest {worst_type} at {type_reach[worst_type][0]:.1f} um from "
+                 f"({type_reach[worst_type][1][0]:.1f}, {type_reach[worst_type][1][1]:.1f}) um"
+                 + (f"; over {reach:.1f} um: " + ", ".join(f"{master} {value[0]:.1f} um" for master, value in
+                                                          sorted(short.items())) if short else ""))
 
     # Share
     standard = sum(1 for name, item in components.items() if STANDARD_CELL.match(item["master"])
