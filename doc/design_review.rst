@@ -403,3 +403,127 @@ r5 was built, with cases worked on r4's reports and on r5's trial placements.
        pin, so the chain drives only the top's cells.
      - Runs r25 and r26, ``make edge-timing``: 304 of 304 groups within
        5 ps, lane 3's ``rst_n`` 3.1 ps.
+
+Review of the metal-only change (release 1.3)
+---------------------------------------------
+
+The plan for the ring rule of release 1.3, a test of its own, the one-term RTL
+change and a metal-only change of release 1.2's layouts at both levels, was
+reviewed before the change stage was run, with cases worked on run r26's
+build, the locked benches and the sign-off command's documentation. The
+review also rebuilt release 1.2's commit in a folder of its own at 4 threads.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 8 30 28
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - 38
+     - The plan had sign-off run the ring rule's benches on the netlists as
+       extra benches, but the command counts an extra bench in coverage and
+       mutants alone and runs it in neither its bench nor its gatesim check,
+       and no locked bench sends a frame with the bit set to the node it
+       addresses. A fault of the patch would then reach no netlist test.
+     - serious
+     - ``make ring-rule-final`` runs both benches on the routed netlists, and
+       ``make signoff`` runs it at both levels. The configurations keep the
+       benches as extra benches for coverage and mutants, and say so.
+     - Run e1 (fails on r26's netlists); run e2 (passes on the changed
+       netlists).
+   * - 39
+     - The spare group nearest the lane's node, group 18, stands at the
+       lane's west edge. Taking its NOR2 leaves the point (1.3, 127.6) um
+       26.3 um from the nearest unused NOR2, over the 25 um reach, while the
+       reach to group centres stays 22.3 um and the check would pass.
+     - moderate
+     - ``make check-spares`` also holds the reach of each cell type over the
+       unused spares. The lane's patch takes group 19, 21 um from the node,
+       whose NOR2 leaves every point within 22.7 um of another.
+     - Run e2, ``make check-spares``: NOR2 reach 22.7 um in the lane and
+       24.1 um in the top.
+   * - 40
+     - A patch that makes the spare NOR2x1 drive ``take``'s twenty loads
+       (about 22 fF with the longer wire) gives a rise transition of about
+       311 to 325 ps at SS, against the 320 ps limit.
+     - moderate
+     - Loads stay on their sized drivers: each patch puts the NOR2 and an
+       inverter ahead of the driver of the node's inverted ``take``, and the
+       specification (Metal-only changes) says so.
+     - Run e2, sign-off electrical passes at both levels.
+   * - 41
+     - In the top, the first cut took the inverted ``take`` net and the
+       accepted bit's net after its last buffer, and both already have wires
+       on M5 and M6. A changed net loses all its wires and is routed again on
+       M2 to M4, so the frozen layers would fail.
+     - serious
+     - The top's patch ORs the bit into the OR3's input ``_10145_`` (M1 to
+       M3) and takes the bit at ``net32510`` (M1 and M2), after its hold
+       buffers. The change script stops on a changed net with wires from V4
+       up.
+     - Run e2, frozen layers V4 and up unchanged at both levels; probe
+       ``change-layers``.
+   * - 42
+     - The requirements make an ECO a script on the frozen design's
+       database, with its RTL and scripts as they are and any RTL change as
+       a patch in ``eco/``, and give it a configuration, a frozen table and
+       targets of its own. The job changes ``rtl/`` in place.
+     - moderate
+     - Release 1.2's RTL and scripts stay in its commit, which make rebuilds
+       in ``build/release-1.2`` and holds to run r26's checksums. The RTL
+       change is also ``eco/ring_rule.rtl.patch``, and ``make
+       check-rtl-change`` shows that ``rtl/`` is release 1.2's RTL with that
+       patch and nothing else. The configurations now judge the change: a
+       frozen table from release 1.2's layout and goals of no cell added,
+       removed, resized or moved and five nets rerouted at each level.
+     - Run e2: ``check-rtl-change`` passes, frozen passes with
+       ``nets_rerouted`` 5 at each level.
+   * - 43
+     - The start of the change is proved by checksums of the rebuilt release
+       against run r26's, but r26 built commit ``c74730f`` and the release is
+       ``83281d4``, and every hashed file begins with the tools' version line,
+       so a tool update stops the stage. A clone without history cannot
+       extract the release.
+     - minor
+     - ``c74730f`` to ``83281d4`` changes no build input (documents, run
+       records, ``signoff/pending`` and the cell breakdown script). A tool
+       update stops the stage on purpose, since the start would no longer be
+       release 1.2's layout. The specification (Metal-only changes) says that
+       make needs the release commit in the clone.
+     - The review's rebuild of ``83281d4`` at 4 threads: the synthesis,
+       placement, tree, routing, final DEF, netlist and parasitics of both
+       levels and the lane's views equal r26's (8 threads) byte for byte.
+   * - 44
+     - Antenna on the rerouted nets: no diode can be added without changing
+       the base layers.
+     - none
+     - ASAP7 sets no antenna rule (no antenna data in the technology or cell
+       LEFs), and sign-off's antenna check is not applicable, so no diode is
+       needed. The change stage's ``check_antennas`` finds nothing to judge
+       and is no cover.
+     - Run e2: antenna not applicable at both levels.
+   * - 45
+     - Fill cells under ``base_layers``, which compares every instance,
+       fill included.
+     - none
+     - The change stage neither removes nor places fill.
+     - Run e2, frozen ``base_layers``: 0 changes at both levels.
+   * - 46
+     - The patched path in ``ring_clk`` at SS and FF, and in shift and
+       capture: a tap of the accepted bit before the top's hold buffers
+       would make a new short path into ``taken`` and ``read_hold``.
+     - minor
+     - Each patch names its tap, after the hold buffers in the top, and the
+       new paths are the old ones with two gates more.
+     - Run e2: sign-off slack in func and shift, flat timing in func, shift
+       and capture, ``reports/change_paths.txt``.
+   * - 47
+     - A spare input cut from its tie and joined to nothing passes ``make
+       check-spares``, which reads only the pins on a net.
+     - minor
+     - Sign-off's structure check fails an undriven input at each level, so
+       it stands in. Listed as a weakness of ``check_spares.py``.
+     - Run e2, structure passes at both levels.

@@ -1007,7 +1007,10 @@ Metal-only changes
 A late logic fix is made on a released layout without moving a cell. Make
 rebuilds the release from its own commit in ``build/release-1.2`` and stops
 unless its routed files equal those listed in
-``views/release-1.2/layout.sha256``. Each level then takes its patch files
+``views/release-1.2/layout.sha256``. The release is extracted from the clone's
+history, so a clone without commit ``83281d4`` cannot build it, and since
+every hashed file begins with the version line of the tool that wrote it, a
+tool update also stops the build. Each level then takes its patch files
 from ``eco/``, one change a file, in order. A patch names the spare cells it
 uses and, for every pin it moves, the net the pin leaves and the net it
 joins, so that a patch written for another layout stops at its first pin.

@@ -1,5 +1,6 @@
 Verification
-=====
+============
+
 Reference model and vectors
 ---------------------------
 
@@ -420,10 +421,24 @@ after the command on both levels.
        its group's ties and every spare flop's clock pin on a net of the
        design, the distance along x plus y from each point of the placement
        area (every 0.5 um along the rows, above the lanes in the top) to the
-       nearest group centre, and the spares' share of the other standard
-       cells (see the specification, Spare cells)
-     - a point more than 25 um from a group, a share under 1%, a list that
-       differs from the layout, an unreadable input or no spare cell at all
+       nearest group centre and to the nearest spare of each cell type, and
+       the spares' share of the other standard cells, the spares that a
+       change used counted as logic (see the specification, Spare cells)
+     - a point more than 25 um from a group or from a spare of some type, a
+       share under 1%, a list that differs from the layout, a used spare not
+       in the layout, an unreadable input or no spare cell at all
+   * - ``ring-rule-final``
+     - the ring rule's benches on the routed lane and on the routed cluster
+       with the routed lane in its four places (see Ring rule)
+     - ``BENCH FAIL``, or a run that does not end with ``BENCH PASS``
+   * - ``check-abstract``
+     - the lane's abstract against release 1.1's, pin block by pin block,
+       whatever their order
+     - a pin gone, new or changed, or another size, class or obstruction
+   * - ``check-rtl-change``
+     - release 1.2's RTL from its commit with the patches in ``eco/``
+       against ``rtl/``
+     - any difference
 
 The capture check runs the test program of the specification (Scan test) on
 the whole routed netlists. Every functional input and every output of the
