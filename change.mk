@@ -121,3 +121,15 @@ changed-cone: $(BASE_DIR)/layout.sha256 $(LANE_DIR)/synth.v $(CLUSTER_DIR)/synth
 	  --report $(LANE_DIR)/reports/changed_cone.txt
 	python3 scripts/changed_cone.py --old $(BASE_CLUSTER)/synth.v --new $(CLUSTER_DIR)/synth.v --scope $(CHANGED_SCOPE) \
 	  --report $(CLUSTER_DIR)/reports/changed_cone.txt
+
+# Pictures of each level's change: the cells around it and the changed nets' wires alone
+.PHONY: change-pictures
+change-pictures: $(LANE_DIR)/final.def $(CLUSTER_DIR)/final.def $(LANE_VIEWS)/xtc_lane.lef
+	PICTURE_DEF=$(LANE_DIR)/final.def PICTURE_LEFS= PICTURE_NETS=$(LANE_DIR)/reports/change_nets.txt \
+	  PICTURE_PNG=$(LANE_DIR)/change.png PICTURE_WIDTH=900 $(PICTURE:flow/picture.tcl=flow/change_picture.tcl) \
+	  > $(LANE_DIR)/change_picture.log 2>&1 || { tail -20 $(LANE_DIR)/change_picture.log; exit 1; }
+	PICTURE_DEF=$(CLUSTER_DIR)/final.def PICTURE_LEFS="views/rx_macro.lef $(LANE_VIEWS)/xtc_lane.lef" \
+	  PICTURE_NETS=$(CLUSTER_DIR)/reports/change_nets.txt PICTURE_PNG=$(CLUSTER_DIR)/change.png PICTURE_WIDTH=900 \
+	  $(PICTURE:flow/picture.tcl=flow/change_picture.tcl) \
+	  > $(CLUSTER_DIR)/change_picture.log 2>&1 || { tail -20 $(CLUSTER_DIR)/change_picture.log; exit 1; }
+	grep -h '^picture:' $(LANE_DIR)/change_picture.log $(CLUSTER_DIR)/change_picture.log

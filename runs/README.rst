@@ -486,3 +486,14 @@ from p3 on use that RTL, and coverage is part of CI from this point.
      - n/a
      - n/a
      - :doc:`e1-ring-rule-test`
+   * - e2
+     - 8df319c, on a copy of r26's build as the base
+     - lane, cluster
+     - metal-only change and sign-off: SIGNOFF PASS at both levels (30 and 31 checks); every own check passes; frozen: 0 cells added, removed, resized or moved, 5 nets rerouted, V4 and up unchanged
+     - lane +34.7, cluster +23.0
+     - 0
+     - lane +7.2, cluster +8.5 (FF)
+     - 0
+     - clean
+     - as r26; spares 1.26% and 1.61% left
+     - :doc:`e2-ring-rule-change`
