@@ -20,6 +20,7 @@ HANDOFF_FILES = $(addprefix $(HANDOFF_DIR)/, \
   $(foreach corner,$(HANDOFF_CORNERS),lib/xtc_cluster_$(corner).lib) \
   spef/xtc_cluster.spef spef/xtc_lane.spef \
   spares/xtc_cluster.spares.txt spares/xtc_lane.spares.txt \
+  lane/xtc_lane.gds lane/xtc_lane.lef $(foreach corner,$(HANDOFF_CORNERS),lane/xtc_lane_$(corner).lib) \
   $(addprefix rx_macro/,$(notdir $(RX_MACRO_VIEWS) $(RX_MACRO_MODELS))))
 
 .PHONY: handoff handoff-sdc handoff-timing
@@ -85,6 +86,15 @@ $(HANDOFF_DIR)/spares/%.spares.txt:
 	mkdir -p $(@D)
 	test $(dir $<)reports/spares.txt -nt $< || { echo "handoff: $(dir $<)reports/spares.txt is missing or older than $<"; exit 1; }
 	cp $(dir $<)reports/spares.txt $@
+
+# The lane's layout and views, as the cluster was built on them; the cluster's GDS holds the same layout
+$(HANDOFF_DIR)/lane/xtc_lane.gds: $(LANE_DIR)/final.gds
+$(HANDOFF_DIR)/lane/xtc_lane.lef: $(LANE_VIEWS)/xtc_lane.lef
+$(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_DIR)/lane/xtc_lane_$(corner).lib): $(HANDOFF_DIR)/lane/%: $(LANE_VIEWS)/%
+$(HANDOFF_DIR)/lane/xtc_lane.gds $(HANDOFF_DIR)/lane/xtc_lane.lef \
+  $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_DIR)/lane/xtc_lane_$(corner).lib):
+	mkdir -p $(@D)
+	cp $(firstword $^) $@
 
 # Receive macro's views and model, as the project wrote them
 $(addprefix $(HANDOFF_DIR)/rx_macro/,$(notdir $(RX_MACRO_VIEWS))): $(HANDOFF_DIR)/rx_macro/%: views/%
