@@ -133,3 +133,20 @@ change-pictures: $(LANE_DIR)/final.def $(CLUSTER_DIR)/final.def $(LANE_VIEWS)/xt
 	  $(PICTURE:flow/picture.tcl=flow/change_picture.tcl) \
 	  > $(CLUSTER_DIR)/change_picture.log 2>&1 || { tail -20 $(CLUSTER_DIR)/change_picture.log; exit 1; }
 	grep -h '^picture:' $(LANE_DIR)/change_picture.log $(CLUSTER_DIR)/change_picture.log
+
+# Masks that the change touched, from the XOR of each GDS layer against release 1.2's: M1 to M4 and
+# V1 to V3 may differ, nothing else
+CHANGE_MASKS = M1 V1 M2 V2 M3 V3 M4
+GDS_PYTHON ?= $(or $(PYTHON_EXE),python3)
+ifneq ($(LAYOUT_FROM),rtl)
+SIGNOFF_SCRIPTS += change-masks
+endif
+
+.PHONY: change-masks
+change-masks: $(LANE_DIR)/final.gds $(CLUSTER_DIR)/final.gds $(BASE_DIR)/layout.sha256
+	status=0; for level in xtc_lane xtc_cluster; do \
+	  $(GDS_PYTHON) scripts/gds_layer_diff.py --old $(BASE_DIR)/build/$$level/final.gds --new $(BUILD)/$$level/final.gds \
+	    --top $$level --allowed $(CHANGE_MASKS) --report $(BUILD)/$$level/reports/change_masks.txt \
+	    > $(BUILD)/$$level/change_masks.log 2>&1 || status=1; \
+	  tail -1 $(BUILD)/$$level/change_masks.log; \
+	done; test $$status -eq 0

@@ -358,6 +358,15 @@ if wanted change-layers; then
     LAYOUT_THREADS=4 $LAYOUT flow/change_route.tcl
 fi
 
+# Masks of the change: the lane's GDS against release 1.2's with M1 alone allowed to differ
+if wanted change-masks; then
+  folder=$work/change-masks
+  mkdir -p "$folder"
+  probe change-masks "$folder/check.log" '^GDS DIFF FAIL: xtc_lane differs on M2, V1, V2, M3, V3, M4, outside M1' -- \
+    "${PYTHON_EXE:-python3}" scripts/gds_layer_diff.py --old build/release-1.2/build/xtc_lane/final.gds \
+    --new "$lane/final.gds" --top xtc_lane --allowed M1 --report "$folder/masks.txt"
+fi
+
 # Receive macro views: smp_data[5] moved 10 nm east, off its M5 track
 if wanted check-views; then
   folder=$work/check-views
