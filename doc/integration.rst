@@ -8,18 +8,41 @@ the north edge. The chip places it, feeds its three supplies from bumps on
 M9, brings ``rx_refclk``, ``ring_clk`` and the test clock to its west edge, and
 takes the decisions from its north edge.
 
-The views below are built from the layouts of run r26, which give SIGNOFF
-PASS at both levels, by the ``make handoff`` of release 1.2. Release 1.2 keeps
-the pins, the outline, the supplies and the bumps of release 1.1 exactly.
-Every signal pin of both levels is placed from a pin plan written from
-release 1.1's abstracts, and sign-off's frozen check holds pins, their order,
-the outline and the ports against release 1.1's floorplan. On r26's layouts
-the frozen check passed at both levels, and the hand-off's cluster abstract,
-the lane's abstract and the bump map equal release 1.1's but for the
-abstracts' first line. A chip that took release 1.1's abstract therefore
-needs no new pin placement.
+The views below are built from the layouts of run r28 by the ``make
+handoff`` of release 1.3. Release 1.3 is release 1.2's layout with a change in
+the metal layers alone, at both levels, and it keeps the pins, the outline,
+the supplies and the bumps of releases 1.1 and 1.2 exactly. Sign-off's frozen
+check on r28's layouts found release 1.2's cells in their places, its pins,
+their order, the outline and the ports, and every wire and via from V4 up
+unchanged at both levels; release 1.2's own frozen check had found release
+1.1's pins (run r26). The hand-off's cluster abstract and the lane's abstract
+equal release 1.1's pin for pin (``scripts/compare_abstract.py``, in ``make
+handoff`` and ``make check-abstract``), and the bump map equals release
+1.1's. A chip that took release 1.1's abstract therefore needs no new pin
+placement.
 
-Two things change for the chip with release 1.2:
+What changes for the chip with release 1.3:
+
+- The register ring's rule for a frame whose accepted bit arrives set. No
+  node takes such a frame: it passes every node with the hop count less one,
+  the bit still set and the data unchanged, and no register is written or
+  read (specification, Register ring). The host's program sends its accesses
+  with the bit clear, as before. It can send a frame with the bit set to
+  check that the ring is unbroken or to time it, since the frame comes back
+  five ``ring_clk`` cycles after it enters and touches nothing. Releases up
+  to 1.2 acted on such a frame, so a program that sent one relied on
+  undefined behaviour and must be checked.
+- Both levels differ from release 1.2 on M2, M3 and M4 and the vias V1, V2
+  and V3 alone (``make change-masks``, run r28): two spare gates at each
+  level and five rerouted nets. Every base layer, M1, V4 and every layer
+  above are those of release 1.2, and so are the supplies and the bumps.
+- Two spares at each level are now logic, and ``spares/`` of the hand-off
+  names them in its last column. The lane's list holds 406 unused spares,
+  1.26% of its cells, and the top's 423, 1.61%.
+- The hand-off now also carries the lane's GDS, abstract and timing views
+  (``lane/``), which the cluster was built on.
+
+Two things changed for the chip with release 1.2 and still hold:
 
 - Both levels carry spare cells for a later metal-only fix, listed in
   ``spares/`` of the hand-off (specification, Spare cells). The spare flops
@@ -76,9 +99,15 @@ Nothing it builds is committed.
      - the finish step of each level
    * - ``spares/xtc_cluster.spares.txt``, ``spares/xtc_lane.spares.txt``
      - spare cells of the top and of one lane, one a line (name, cell, centre
-       in um, group), for logic fixes in the metal layers (see the
-       specification, Spare cells)
-     - the finish step of each level
+       in um, group, and the change that used it or ``-``), for logic fixes
+       in the metal layers (see the specification, Spare cells)
+     - the finish or change step of each level
+   * - ``lane/xtc_lane.gds``, ``lane/xtc_lane.lef``,
+       ``lane/xtc_lane_ss.lib``, ``lane/xtc_lane_tt.lib``,
+       ``lane/xtc_lane_ff.lib``
+     - the lane's layout, abstract and timing views, as the cluster was
+       built on them; the cluster's GDS holds the same lane layout
+     - ``flow/xtc_lane.stream.py``, ``flow/xtc_lane.views.tcl``
    * - ``sdc/xtc_cluster.func.sdc``, ``sdc/xtc_cluster.shift.sdc``,
        ``sdc/xtc_cluster.capture.sdc``
      - constraints of each mode, and of capture (shift with ``scan_en``
@@ -105,6 +134,7 @@ is defined in both files or takes the name of a library cell, when an instance
 is of neither a module nor a cell, and when the top connects a lane port that
 the lane does not have. The bump map fails when a bump's 16 um pad covers no
 M9 pin of its own net or a supply has no bump. The target also fails on a
+cluster abstract whose pins differ from release 1.1's, on a
 SPEF of the wrong design, on a file that the constraints source and that is
 missing, and when no flat timing report exists or one is older than either
 layout. Each check was seen to fail once on a bad input: a GDS with the lane

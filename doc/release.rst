@@ -1,6 +1,133 @@
 Releases
 ========
 
+Release 1.3
+-----------
+
+Release 1.3 defines the register ring's rule for a frame whose accepted bit
+arrives set, and makes it in the metal layers of release 1.2's layouts. It is
+the commit that adds this section. A node now takes a frame only when the bit arrives
+clear, and passes a frame whose bit arrives set exactly as a frame for
+another node, with no write and no read (specification, Register ring).
+Releases up to 1.2 acted on such a frame.
+
+What changed
+~~~~~~~~~~~~
+
+- ``take`` in ``rtl/common/xtc_ring_node.sv`` gains the term
+  ``!ring_in_data[7]``, the one RTL change after RTL freeze. Its reasons are
+  the new rule and a test of its own that failed on release 1.2's RTL and
+  netlists (run e1). ``eco/ring_rule.rtl.patch`` holds it against release
+  1.2, and ``make check-rtl-change`` shows that nothing else in ``rtl/``
+  changed.
+- Both levels are release 1.2's layouts with spare cells joined in the metal:
+  the lane's ``spare_19_nor`` and ``spare_19_inverter_0`` and the top's
+  ``spare_2_nor`` and ``spare_2_inverter_0`` OR the accepted bit into the
+  node's inverted ``take``. One change of the hardened lane serves all four
+  lanes.
+- Make rebuilds release 1.2 from its commit, holds it to run r26's
+  checksums and makes the change by script (specification, Spare cells,
+  Metal-only changes). ``make signoff-from-rtl`` builds both levels from the
+  new RTL through every stage instead.
+
+Masks
+~~~~~
+
+No cell is added, removed, moved or resized at either level, fill included.
+Sign-off's frozen check finds the cells, pins, pin order, outline and ports
+of release 1.2, and every wire and via from V4 up unchanged, with five nets
+rerouted at each level. The XOR of each GDS layer against release 1.2's
+(``make change-masks``) differs on these masks:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Masks changed
+     - Masks unchanged
+   * - lane
+     - V1, M2, V2, M3, V3, M4
+     - every other layer, M1 and the base layers among them
+   * - cluster
+     - V1, M2, V2, M3, V3, M4
+     - every other layer, M1 and the base layers among them
+
+The lane's change shows in the cluster's GDS in each of the four lanes.
+
+Runs behind it
+~~~~~~~~~~~~~~
+
+The layouts come from run r28, ``make signoff`` from a clean checkout of
+commit ``38e53c9`` into an empty build folder, 95 min on 8 cores: it rebuilt
+release 1.2 from its commit, equal to run r26's files, changed both levels in
+27 s and 34 s, and gave SIGNOFF PASS for the lane (28 checks) and the cluster
+(29), with every project check on the layouts passing. The release commit
+records r28's figures in ``runs/signoff.csv`` and changes no layout input. Run
+r29 judges r28's layouts with the release bars at the release commit. The
+records are ``runs/r28-release.rst`` for the release, ``runs/e1-ring-rule-test.rst``
+for the test on release 1.2, ``runs/e2-ring-rule-change.rst`` for the first
+change, on a copy of r26's build, and ``runs/f1-from-rtl.rst`` for the build
+from RTL.
+
+Figures
+~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Release 1.2 (r26)
+     - Release 1.3 (r28)
+   * - Ring rule's test
+     - fails, 6 errors (lane) and 40 (cluster), run e1
+     - passes on the RTL and both routed netlists
+   * - Cells added, removed, moved or resized against release 1.2
+     - n/a
+     - 0 at each level
+   * - Nets rerouted, layers changed
+     - n/a
+     - 5 at each level; V1 to V3 and M2 to M4
+   * - Spares used; spares left
+     - 0; 1.27% (lane), 1.62% (top)
+     - 2 at each level; 1.26% and 1.61%, every point within 22.3 and 22.5
+       um of a group and within 22.8 and 24.1 um of each type
+   * - Equivalence with the RTL
+     - release 1.2's RTL
+     - release 1.3's RTL, sign-off and own proofs at both levels
+   * - Sign-off setup at SS, cluster / lane
+     - +23.0 / +34.7 ps
+     - +23.0 / +34.7 ps
+   * - Sign-off hold at FF, cluster / lane
+     - +8.5 / +7.2 ps
+     - +8.5 / +7.2 ps
+   * - Flat func setup at SS
+     - +2.1 ps
+     - +2.1 ps, the same paths, which the change does not touch
+   * - Change stage, lane / top
+     - full build 74 min
+     - 27 s / 34 s, and 3 min for the lane's views
+   * - Power, cluster
+     - 324.88 mW
+     - 324.88 mW
+
+Open
+~~~~
+
+- ``signoff/pending`` keeps ``macro_bars`` (a ``tool:`` row, tried again on run
+  e2's layout) and ``top_cells`` (21,586 against 21,000), as in release 1.2,
+  and adds ``from_rtl``: the build from RTL (run f1) signs off the lane, and
+  the cluster fails sign-off's ``record`` check alone, because its figures
+  are those of a new layout.
+- Release 1.2's open items stand: flat func setup of +2.1 ps on the
+  falling-edge sample paths, the ``scan_en`` tree repaired for slew alone,
+  hold at FF close to its bound, and a direct join of chains between
+  clusters that loses one bit.
+- Rebuilding the release needs the clone's history and the same tool
+  versions (specification, Metal-only changes).
+- ``make check-spares`` reads only the spare pins that lie on a net;
+  sign-off's structure check stands in for a floating spare input (design
+  review row 47).
+
 Release 1.2
 -----------
 

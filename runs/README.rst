@@ -497,3 +497,25 @@ from p3 on use that RTL, and coverage is part of CI from this point.
      - clean
      - as r26; spares 1.26% and 1.61% left
      - :doc:`e2-ring-rule-change`
+   * - f1
+     - 8df319c, clean build folder build/from-rtl, layout at 4 threads
+     - lane, cluster
+     - make signoff-from-rtl: the new RTL through every layout stage with release 1.1's pins; lane SIGNOFF PASS, cluster SIGNOFF FAIL on record alone (figures of a new layout against the release's); every own check passes
+     - lane +28.5, cluster +30.5 (flat +20.0)
+     - 0
+     - lane +8.1, cluster +8.7 (FF)
+     - 0
+     - clean
+     - top 22,118 cells with spares
+     - :doc:`f1-from-rtl`
+   * - r28
+     - 38e53c9, clean checkout, empty build folder
+     - lane, cluster
+     - sign-off of release 1.3: release 1.2 rebuilt from 83281d4 equal to r26, metal-only change, SIGNOFF PASS at both levels (28 and 29 checks); every own check passes
+     - lane +34.7, cluster +23.0
+     - 0
+     - lane +7.2, cluster +8.5 (FF)
+     - 0
+     - clean
+     - as r26; spares 1.26% and 1.61% left
+     - :doc:`r28-release`
