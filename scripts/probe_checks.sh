@@ -5,6 +5,11 @@ cd "$(dirname "$0")/.."
 
 cluster=${PROBE_CLUSTER:-build/xtc_cluster}
 lane=${PROBE_LANE:-build/xtc_lane}
+# Placements for the floorplan probes: after a metal-only change, those of the release it started from
+lane_placed=${PROBE_LANE_PLACED:-$lane}
+cluster_placed=${PROBE_CLUSTER_PLACED:-$cluster}
+# The synthesis that the cell breakdown's stage dumps come from
+lane_synth=${PROBE_LANE_SYNTH:-$lane/synth.v}
 cells=${PROBE_CELLS:-build/cells}
 work=${PROBE_DIR:-build/probes}
 platform=${PLATFORM_DIR:-/opt/orfs/flow/platforms/asap7}
@@ -220,7 +225,7 @@ fi
 if wanted check-floorplan; then
   folder=$work/check-floorplan
   mkdir -p "$folder"
-  python3 - "$lane/placed.def" "$folder/placed.def" <<'EOF' || exit 1
+  python3 - "$lane_placed/placed.def" "$folder/placed.def" <<'EOF' || exit 1
 import re
 import sys
 
@@ -241,17 +246,17 @@ if count != 1:
     sys.exit("ring_clk has no placed shape")
 open(sys.argv[2], "w").write(text[:start] + pin + text[end:])
 EOF
-  changed "$lane/placed.def" "$folder/placed.def"
+  changed "$lane_placed/placed.def" "$folder/placed.def"
   probe check-floorplan "$folder/check.log" '^FAIL  pin sides: .*ring_clk on east' '^FLOORPLAN FAIL' -- \
     python3 scripts/check_floorplan.py --def "$folder/placed.def" --settings flow/xtc_lane.settings.tcl \
-    --floorplan-def "$lane/floorplan.def"
+    --floorplan-def "$lane_placed/floorplan.def"
 fi
 
 # Cluster floorplan: the receive macro flipped north to south
 if wanted check-cluster-floorplan; then
   folder=$work/check-cluster-floorplan
   mkdir -p "$folder"
-  python3 - "$cluster/placed.def" "$folder/placed.def" <<'EOF' || exit 1
+  python3 - "$cluster_placed/placed.def" "$folder/placed.def" <<'EOF' || exit 1
 import re
 import sys
 
@@ -263,12 +268,12 @@ if count != 1:
     sys.exit("no placed receive macro u_rx in " + sys.argv[1])
 open(sys.argv[2], "w").write(text)
 EOF
-  changed "$cluster/placed.def" "$folder/placed.def"
+  changed "$cluster_placed/placed.def" "$folder/placed.def"
   probe check-cluster-floorplan "$folder/check.log" '^FAIL  receive macro' '^floorplan check failed' -- \
     python3 scripts/check_cluster_floorplan.py --def "$folder/placed.def" \
     --lef views/rx_macro.lef "$lane/views/xtc_lane.lef" "$platform/lef/fakeregfile_64x64.lef" \
     "$platform"/lef/asap7sc7p5t_28_{R,L,SL}_1x_220121a.lef \
-    --settings flow/xtc_cluster.settings.tcl --chains "$cluster/reports/scan_chains.txt"
+    --settings flow/xtc_cluster.settings.tcl --chains "$cluster_placed/reports/scan_chains.txt"
 fi
 
 # Spare cells: the lane's northmost groups removed from the final layout and from its list
@@ -405,7 +410,7 @@ if wanted cell-breakdown; then
     stages+=(--stage "$stage=$cells/xtc_lane/$stage.txt")
   done
   probe cell-breakdown "$folder/check.log" '^cell breakdown: final: 1 instances match no rule' -- \
-    python3 scripts/cell_breakdown.py --level xtc_lane --synth "$lane/synth.v" "${stages[@]}" \
+    python3 scripts/cell_breakdown.py --level xtc_lane --synth "$lane_synth" "${stages[@]}" \
     --stage final="$folder/final.txt" --out "$folder/xtc_lane.txt"
 fi
 
