@@ -33,7 +33,7 @@ What changes for the chip with release 1.3:
   to 1.2 acted on such a frame, so a program that sent one relied on
   undefined behaviour and must be checked.
 - Both levels differ from release 1.2 on M2, M3 and M4 and the vias V1, V2
-  and V3 alone (``make change-masks``, run r28): two spare gates at each
+  and V3 alone (``make change-masks``, run r29): two spare gates at each
   level and five rerouted nets. Every base layer, M1, V4 and every layer
   above are those of release 1.2, and so are the supplies and the bumps.
 - Two spares at each level are now logic, and ``spares/`` of the hand-off
@@ -65,7 +65,8 @@ the layout first, and up-to-date layouts are only read. The abstract and the
 timing views are written by the router with three threads
 (``HANDOFF_THREADS``), one session a corner. The target ends by writing
 ``MANIFEST``, which lists every other file with its size and sha256. For
-release 1.2 it wrote 31 files, 185.4 MB, on run r26's layouts, for
+release 1.3 it wrote 36 files, 234.3 MB, on run r28's layouts (run r29), for
+release 1.2 31 files, 185.4 MB, on run r26's layouts, for
 release 1.1 29 files, 182.3 MB, on run r18's, and for
 release 1.0 29 files, 189.3 MB, on run r12's (run r13).
 Nothing it builds is committed.

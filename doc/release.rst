@@ -63,8 +63,13 @@ release 1.2 from its commit, equal to run r26's files, changed both levels in
 27 s and 34 s, and gave SIGNOFF PASS for the lane (28 checks) and the cluster
 (29), with every project check on the layouts passing. The release commit
 records r28's figures in ``runs/signoff.csv`` and changes no layout input. Run
-r29 judges r28's layouts with the release bars at the release commit. The
-records are ``runs/r28-release.rst`` for the release, ``runs/e1-ring-rule-test.rst``
+r29, ``make signoff SIGNOFF_FLAGS=--release SIGNOFF_RECORD=`` of the release
+commit in a copy of r28's build folder, rebuilt nothing and gave SIGNOFF PASS
+with the release bars, lane 30 checks and cluster 31 (lock and record
+included), with every own check passing again, ``make change-masks`` among
+them. ``make handoff cell-breakdown probe-checks`` followed in the same
+folder: 36 files, 234.3 MB, the same cells as release 1.2 at both levels, and
+18 probes failed as expected, 0 did not. The records are ``runs/r28-release.rst`` for the release, ``runs/e1-ring-rule-test.rst``
 for the test on release 1.2, ``runs/e2-ring-rule-change.rst`` for the first
 change, on a copy of r26's build, and ``runs/f1-from-rtl.rst`` for the build
 from RTL.

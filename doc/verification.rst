@@ -439,6 +439,11 @@ after the command on both levels.
      - release 1.2's RTL from its commit with the patches in ``eco/``
        against ``rtl/``
      - any difference
+   * - ``change-masks``
+     - the XOR of every GDS layer of both levels against release 1.2's,
+       over the whole hierarchy, after a metal-only change
+     - a difference on a layer other than M1 to M4 and V1 to V3, an
+       unreadable GDS or a missing top cell
 
 The capture check runs the test program of the specification (Scan test) on
 the whole routed netlists. Every functional input and every output of the
@@ -571,6 +576,25 @@ check runs.
      - ``FAIL  xtc_lane: reach: farthest point of the placement area (62.8,
        156.5) um is 41.3 um from a group centre along x plus y, limit 25.0
        um`` (run sp1, on the tree stage's layout in place of a final one)
+   * - ``check-spares``, used spares
+     - release 1.3's lane with its two used spares listed as unused
+     - ``FAIL  xtc_lane: spare inputs on their group's ties: 5 elsewhere,
+       such as spare_19_inverter_0/A on ring_rule_take`` (run r29's build)
+   * - ``check-abstract``
+     - the lane's abstract with the first shape of its VDD pin 1 nm shorter
+     - ``FAIL  PIN VDD differs`` (run r29's build)
+   * - ``check-rtl-change``
+     - release 1.2's RTL without the patch
+     - ``diff -r .../common/xtc_ring_node.sv rtl/common/xtc_ring_node.sv``
+       with the new ``take`` line (run r29's build)
+   * - the change stage's layer rule
+     - the top's first patch, cut at ``_10148_``, whose wires reach M6
+     - ``change: net _10148_ has wires on M5, above M4; cut the logic where
+       it lies lower`` (run r29's build)
+   * - ``change-masks``
+     - release 1.3's lane against release 1.2's with M1 alone allowed
+     - ``GDS DIFF FAIL: xtc_lane differs on M2, V1, V2, M3, V3, M4, outside
+       M1`` (run r29's build)
    * - ``scan-capture-lane-final``
      - the routed lane captured by release 1.1's program, falling edge then
        rising edge
@@ -578,6 +602,11 @@ check runs.
        loads the same bit as u_ring.u_node.status_copy[20]$_DFFE_PP_`` and
        ``... not observable, its captured bit is overwritten ...`` (run r20,
        on r18's lane)
+
+``make probe-checks`` on run r29's build (release 1.3's layouts) gave 18
+probes failed as expected and 0 that did not. After a metal-only change the
+floorplan probes read the release's placement (``build/release-1.2``), and
+the cell breakdown's probe the synthesis that its stage dumps come from.
 
 In run p5, on r10's layout, the insertion tables of both probes were r10's
 apart from the delayed pin, and the flat slacks moved by 0.1 ps at most

@@ -519,3 +519,14 @@ from p3 on use that RTL, and coverage is part of CI from this point.
      - clean
      - as r26; spares 1.26% and 1.61% left
      - :doc:`r28-release`
+   * - r29
+     - 17cd70b (release 1.3), on a copy of r28's build
+     - lane, cluster
+     - release bars: SIGNOFF PASS at both levels (30 and 31 checks, lock and record included); own checks pass again, change-masks among them; no layout stage rebuilt
+     - as r28
+     - 0
+     - as r28
+     - 0
+     - clean
+     - as r28
+     - :doc:`r28-release`

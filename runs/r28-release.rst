@@ -100,4 +100,18 @@ falling-edge sample paths, which the change does not touch.
 
 ``make change-masks`` is not in this commit's ``make signoff``. It ran on run
 e2's identical files and found both levels changed on V1, M2, V2, M3, V3 and
-M4 alone; run r29 runs it at the release commit.
+M4 alone.
+
+Run r29 is ``make signoff SIGNOFF_FLAGS=--release SIGNOFF_RECORD=`` of the
+release commit ``17cd70b`` in a copy of r28's build folder, where every
+layout stage and release 1.2's build found their inputs unchanged: SIGNOFF
+PASS with the release bars, lane 30 checks and cluster 31 (lock and record
+included), and every own check passes again, ``make change-masks`` among
+them (``GDS DIFF PASS: xtc_lane differs on M2, V1, V2, M3, V3, M4``, and the
+same for ``xtc_cluster``), rc 0 in 54 min. ``make handoff`` then wrote 36
+files, 234.3 MB: the cluster's abstract equals release 1.1's pin for pin,
+the bump map equals release 1.2's byte for byte, and the lane's GDS,
+abstract and views are new in ``lane/``. ``make cell-breakdown`` finds the
+same cells as release 1.2 at both levels (top 21,586 beside 425 spares, two
+of them now logic; lane 26,554 beside 408), and ``make probe-checks`` 18
+probes failed as expected, 0 did not.

@@ -31,7 +31,8 @@ the four-state reset check, the ring rule's benches on the RTL and both
 routed netlists, SLVT share, the per-bar drop at the receive macro, the spare
 cells, the lane's abstract, the RTL change and the equivalence of both routed
 netlists with the new RTL. Run r29 judged r28's layouts with the release bars
-at the release commit. Releases 1.2 (commit `83281d4`, run r26), 1.1
+at the release commit: SIGNOFF PASS, lane 30 and cluster 31 checks, and every
+own check passes again. Releases 1.2 (commit `83281d4`, run r26), 1.1
 (`86f1341`, run r18) and 1.0 (`661ca3b`, run r12) stay recorded as they were.
 
 `signoff/pending` holds two rows. `macro_bars` is a `tool:` row: the sign-off
@@ -49,8 +50,9 @@ figure.
 ## Release 1.3 targets against run r28
 
 Run r28 is `make signoff` of commit `38e53c9` from a clean checkout into
-an empty build folder (`runs/r28-release.rst`), followed by `make handoff
-cell-breakdown probe-checks`. Run e1 (`runs/e1-ring-rule-test.rst`) is the
+an empty build folder (`runs/r28-release.rst`). Run r29 judged its layouts
+with the release bars at the release commit in a copy of its build folder,
+where `make handoff cell-breakdown probe-checks` followed. Run e1 (`runs/e1-ring-rule-test.rst`) is the
 test on release 1.2, and run e2 (`runs/e2-ring-rule-change.rst`) the first
 change on a copy of r26's build.
 
@@ -58,7 +60,7 @@ change on a copy of r26's build.
 |---|---|---|---|
 | Cells added, removed, moved or resized against release 1.2, each level | n/a | 0: frozen `base_layers` passes at both levels | met |
 | Pins, pin order, outline, ports | release 1.1's | unchanged: frozen passes at both levels; lane abstract equal to 1.1's pin for pin | met |
-| Layers with any changed wire or via | n/a | none from V4 up (frozen `layers`); the GDS differs on V1, M2, V2, M3, V3, M4 alone (`make change-masks`, run e2's identical files) | met |
+| Layers with any changed wire or via | n/a | none from V4 up (frozen `layers`); the GDS differs on V1, M2, V2, M3, V3, M4 alone (`make change-masks`, run r29) | met |
 | Nets rerouted (frozen `nets_rerouted`) | n/a | 5 at each level, the patch's nets and no other | met |
 | Spares used; spares left | 0; lane 1.27%, top 1.62% | 2 at each level; lane 1.26%, top 1.61%, every point within 22.3 / 22.5 um of a group and 22.8 / 24.1 um of each type | met |
 | Test of the new rule | n/a | fails on 1.2's RTL and r26's netlists (run e1); passes on 1.3's RTL and both routed netlists | met |
