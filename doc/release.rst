@@ -6,7 +6,8 @@ Release 1.3
 
 Release 1.3 defines the register ring's rule for a frame whose accepted bit
 arrives set, and makes it in the metal layers of release 1.2's layouts. It is
-the commit that adds this section. A node now takes a frame only when the bit arrives
+commit ``17cd70b``; the commits after it change only the probes' inputs, run
+records and documents. A node now takes a frame only when the bit arrives
 clear, and passes a frame whose bit arrives set exactly as a frame for
 another node, with no write and no read (specification, Register ring).
 Releases up to 1.2 acted on such a frame.

@@ -16,8 +16,8 @@ The routed cluster (run r26, release 1.2's layout, which release 1.3 keeps
 but for the wires of its change): the receive macro on the south edge, the
 four lanes over it, and the top's logic and 11 memories in the north strip.
 
-The design is **signed off** at release 1.3 (`doc/release.rst`), commit that
-records run r28 (named in `doc/release.rst`). Release 1.3 defines the register ring's rule for a frame
+The design is **signed off** at release 1.3 (`doc/release.rst`), commit
+`17cd70b`. Release 1.3 defines the register ring's rule for a frame
 whose accepted bit arrives set: no node takes it, and it passes every node
 untouched (specification, Register ring). The rule is made in the metal
 layers of release 1.2's layouts with spare cells at both levels. Its layouts
