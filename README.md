@@ -23,8 +23,8 @@ untouched (specification, Register ring). The rule is made in the metal
 layers of release 1.2's layouts with spare cells at both levels. Its layouts
 come from run r28, `make signoff` from a clean checkout of commit
 `38e53c9` into an empty build folder, which rebuilt release 1.2 from its
-commit, equal to run r26's, and changed it: SIGNOFF PASS for the lane (30
-checks) and the cluster (31 checks), and every project check on the layouts
+commit, equal to run r26's, and changed it: SIGNOFF PASS for the lane (28
+checks) and the cluster (29 checks), and every project check on the layouts
 passes: flat timing in func, shift and capture at SS, TT and FF, the lanes'
 edge timing, clock insertion, scan shift and capture on the routed netlists,
 the four-state reset check, the ring rule's benches on the RTL and both
@@ -35,7 +35,8 @@ at the release commit: SIGNOFF PASS, lane 30 and cluster 31 checks, and every
 own check passes again. Releases 1.2 (commit `83281d4`, run r26), 1.1
 (`86f1341`, run r18) and 1.0 (`661ca3b`, run r12) stay recorded as they were.
 
-`signoff/pending` holds two rows. `macro_bars` is a `tool:` row: the sign-off
+`signoff/pending` holds three rows, two on sign-off's checks and `from_rtl`,
+the project's own on the build from RTL (see Open). `macro_bars` is a `tool:` row: the sign-off
 command draws the receive macro's current at one node (the VSS figure is that
 node, 11.3 mV at `u_rx`), so it cannot show the drop with each slice of the
 macro drawing its own share. It was tried again with the command as it
@@ -195,7 +196,7 @@ FLAT_RUN=NAME` writes the macro interface and port budget tables,
 ## Open
 
 `signoff/pending` holds the two sign-off rows above and `from_rtl`, the
-project's own row for the build from RTL: run f1 signs off the lane, and the
+project's own row for the build from RTL (`make signoff-from-rtl`): run f1 signs off the lane, and the
 cluster fails sign-off's `record` check alone, since a new layout's wire
 length and excepted endpoints differ from the release's recorded figures by
 more than 2%. Nothing else of release 1.3 is open. These are the known
