@@ -22,8 +22,8 @@ The 425 spare cells and ties of the top account for that area, which the
 release run records anew. Every own check passed but the two equivalence
 scripts on the routed netlists, which stopped before the proof on the spare
 buffers' and inverters' open outputs. Commit 2f7e778 passes over such cells,
-and both proofs then passed on r21's netlists (lane and cluster, eqcheck exit
-0). The placed lane's equivalence, which CI runs, passed with the spares.
+and both proofs then passed on r21's netlists (lane and cluster, the
+equivalence check's exit 0). The placed lane's equivalence, which CI runs, passed with the spares.
 
 .. list-table::
    :header-rows: 1
