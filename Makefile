@@ -203,6 +203,17 @@ ring-rule:
 	  grep -E '^BENCH (PASS|FAIL)' $(RING_RULE_DIR)/$$level.log | tail -1 | sed "s/^/$$level: /"; \
 	done; test $$status -eq 0
 
+# AMP written while full-rate words flow, on the lane's RTL: every word's decisions and error signs
+# use one AMP (specification, Symbols and arithmetic)
+AMP_WRITE_DIR = $(CHECKS_DIR)/amp_write
+.PHONY: amp-write amp-write-final
+
+amp-write:
+	mkdir -p $(AMP_WRITE_DIR)
+	$(SIMULATE) tb/amp_write/xtc_lane_amp_write.f xtc_lane_amp_write_tb > $(AMP_WRITE_DIR)/lane.log 2>&1 \
+	  && tail -1 $(AMP_WRITE_DIR)/lane.log | grep -q '^BENCH PASS' || { tail -12 $(AMP_WRITE_DIR)/lane.log; exit 1; }
+	tail -3 $(AMP_WRITE_DIR)/lane.log
+
 slvt-share: $(LANE_DIR)/placed.def $(CLUSTER_DIR)/placed.def
 	python3 scripts/slvt_share.py --level xtc_lane=$(LANE_DIR)/placed.def --level xtc_cluster=$(CLUSTER_DIR)/placed.def
 
@@ -245,6 +256,15 @@ ring-rule-final: $(CLUSTER_FINAL_V) $(LANE_FINAL_V)
 	    || { tail -12 $(RING_RULE_DIR)/$${level}_final.log; status=1; }; \
 	  grep -E '^BENCH (PASS|FAIL)' $(RING_RULE_DIR)/$${level}_final.log | tail -1 | sed "s/^/$$level final: /"; \
 	done; test $$status -eq 0
+
+# The AMP bench on the routed lane
+amp-write-final: $(LANE_FINAL_V)
+	mkdir -p $(AMP_WRITE_DIR)
+	python3 tb/xcheck/netlist_files.py --sources tb/amp_write/xtc_lane_amp_write_bench.f \
+	  --netlist $(LANE_FINAL_V) --out $(AMP_WRITE_DIR)/lane_final.f
+	$(SIMULATE_NETLIST) $(AMP_WRITE_DIR)/lane_final.f xtc_lane_amp_write_tb > $(AMP_WRITE_DIR)/lane_final.log 2>&1 \
+	  && tail -1 $(AMP_WRITE_DIR)/lane_final.log | grep -q '^BENCH PASS' || { tail -12 $(AMP_WRITE_DIR)/lane_final.log; exit 1; }
+	tail -3 $(AMP_WRITE_DIR)/lane_final.log
 
 # Four-state reset check of the routed cluster and lanes on the kit's cell models
 xcheck-final: $(CLUSTER_FINAL_V) $(LANE_FINAL_V)
@@ -498,7 +518,7 @@ SIGNOFF_FLAGS ?=
 SIGNOFF_RECORD ?= --record
 SIGNOFF_SCRIPTS = check-floorplan check-cluster-floorplan scan-shift-lane-final scan-shift-cluster-final \
   scan-capture-lane-final scan-capture-cluster-final xcheck xcheck-final flat-timing edge-timing clock-insertion \
-  slvt-share-final vdda-bars check-spares check-abstract ring-rule ring-rule-final check-rtl-change
+  slvt-share-final vdda-bars check-spares check-abstract ring-rule ring-rule-final amp-write amp-write-final check-rtl-change
 signoff: $(LANE_DIR)/final.gds $(LANE_DIR)/views/xtc_lane.lef $(CLUSTER_DIR)/final.gds $(LANE_DIR)/synth.v \
   $(CLUSTER_DIR)/synth.v $(SIGNOFF_CONFIGS)/xtc_lane.toml $(SIGNOFF_CONFIGS)/xtc_cluster.toml
 	status=0; \

@@ -54,6 +54,7 @@ step lane_equivalence make equiv-lane
 step lane_scan_shift make scan-shift-lane
 step reset_xcheck make xcheck
 step ring_rule make ring-rule
+step amp_write make amp-write
 step lane_early signoff_step "$logs/lane_early.out" signoff/xtc_lane.toml --early build/xtc_lane/placed.def
 step cluster_synthesis make synth-cluster SYNTH_THREADS=4
 step cluster_early signoff_step "$logs/cluster_early.out" signoff/xtc_cluster.toml --early build/xtc_cluster/synth.v

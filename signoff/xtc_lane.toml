@@ -25,6 +25,13 @@ files = ["tb/ring_rule/xtc_lane_ring_rule_tb.sv"]
 timescale = "1ns/1ps"
 plusargs = ["+test=ring_rule"]
 
+# AMP written while full-rate words flow: every word is sliced with one AMP
+[[extra_bench]]
+top = "xtc_lane_amp_write_tb"
+files = ["tb/amp_write/xtc_lane_amp_write_tb.sv"]
+timescale = "1ns/1ps"
+plusargs = ["+test=amp_write"]
+
 [[inserted]]
 hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
