@@ -27,6 +27,7 @@ module lane_cancel #(
   logic [191:0] sample_e2;
   logic         word_valid_e3;
   logic         word_valid_e4;
+  logic [7:0]   amp_word;
   logic [9:0]   amp_triple;
 
   logic signed [13:0] partial_first [24];
@@ -54,9 +55,12 @@ module lane_cancel #(
     end
   end
 
+  // AMP and its triple are taken at the same edge, so that a word's decisions and error
+  // signs all use one AMP while the register changes.
   always_ff @(posedge clk) begin
     sample_e1 <= sample_data;
     sample_e2 <= sample_e1;
+    amp_word <= amp;
     amp_triple <= 10'd3 * 10'(amp);
   end
 
@@ -101,8 +105,8 @@ module lane_cancel #(
     // slicer on |y| folded by sign: |y| >= 4A reads as floor(|y| / 4) >= A
     assign negative = sum[k][13];
     assign magnitude = sum[k][12:0] ^ {13{negative}};
-    assign above_4 = magnitude[12:2] >= 11'(amp);
-    assign above_8 = magnitude[12:3] >= 10'(amp);
+    assign above_4 = magnitude[12:2] >= 11'(amp_word);
+    assign above_8 = magnitude[12:3] >= 10'(amp_word);
     assign above_12 = magnitude[12:2] >= 11'(amp_triple);
     assign error_next[k] = !(negative ^ (above_8 ? above_12 : above_4));
 
