@@ -14,10 +14,14 @@ case $level in
   xtc_lane)
     blackboxes=()
     clocks="['clk', 'ring_clk']"
+    constants="{scan_en: 0}"
     ;;
   xtc_cluster)
     blackboxes=(xtc_lane)
     clocks="['rx_refclk', 'ring_clk', 'scan_clk']"
+    # The scan enables come from a register behind scan_en, which may power up set, so the scan
+    # muxes are compared in functional operation, with test_mode low as well.
+    constants="{scan_en: 0, test_mode: 0}"
     ;;
   *)
     echo "unknown level $level" >&2
@@ -152,7 +156,7 @@ cp -r "$level_dir/stages" "$work/in/stages"
   echo "coarse_cells: true"
   echo "clock: $clocks"
   echo "control_rule: off"
-  echo "constants: {scan_en: 0}"
+  echo "constants: $constants"
   echo "hints: ['in/stages']"
   echo "threads: $threads"
   echo "budget_wall_s: 1800"
