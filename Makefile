@@ -4,26 +4,12 @@ FLOW_HOME ?= /opt/orfs/flow
 PLATFORM_DIR ?= $(FLOW_HOME)/platforms/asap7
 export PLATFORM_DIR
 
-# Both levels come from release 1.2's routed layouts by a metal-only change (LAYOUT_FROM=release-1.2),
-# or from the RTL through every layout stage (LAYOUT_FROM=rtl), each in its own build folder.
-LAYOUT_FROM ?= release-1.2
 BUILD ?= build
 LANE_DIR = $(BUILD)/xtc_lane
 CLUSTER_DIR = $(BUILD)/xtc_cluster
 LANE_VIEWS = $(LANE_DIR)/views
-
-# Release 1.2 rebuilt from its own commit, the start of metal-only changes (change.mk)
-BASE_COMMIT = 83281d4
-BASE_DIR = build/release-1.2
-ifeq ($(LAYOUT_FROM),rtl)
 LANE_PLACED = $(LANE_DIR)
 CLUSTER_PLACED = $(CLUSTER_DIR)
-SIGNOFF_CONFIGS = $(BUILD)/configs
-else
-LANE_PLACED = $(BASE_DIR)/build/xtc_lane
-CLUSTER_PLACED = $(BASE_DIR)/build/xtc_cluster
-SIGNOFF_CONFIGS = signoff
-endif
 
 design_files = $(shell python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' $(1))
 LANE_RTL := $(call design_files,designs/xtc_lane.json)
@@ -309,13 +295,11 @@ $(LANE_DIR)/routed.odb: $(LANE_DIR)/cts.odb $(LANE_DIR)/route.digest
 $(LANE_DIR)/finish.digest: $(LANE_LAYOUT_TCL) flow/xtc_lane.finish.tcl flow/spares_report.tcl FORCE
 	$(write_digest)
 
-ifeq ($(LAYOUT_FROM),rtl)
 $(LANE_DIR)/final.def: $(LANE_DIR)/routed.odb $(LANE_DIR)/finish.digest
 	$(LANE_STAGE_ENV) $(LAYOUT) flow/xtc_lane.finish.tcl > $(LANE_DIR)/finish.log 2>&1 \
 	  || { tail -20 $(LANE_DIR)/finish.log; exit 1; }
 	cat $(LANE_DIR)/reports/final_slack.txt
 	grep '^router markers' $(LANE_DIR)/finish.log
-endif
 
 $(LANE_DIR)/final.odb $(LANE_DIR)/final.v $(LANE_DIR)/final.spef: $(LANE_DIR)/final.def
 
@@ -363,7 +347,7 @@ scan-capture-lane-final: $(LANE_FINAL_V)
 # Whole sign-off of the lane, from a rebuilt layout, and the project's own checks on it
 .PHONY: signoff-lane
 signoff-lane: $(LANE_DIR)/final.gds $(LANE_DIR)/views/xtc_lane.lef
-	signoff run $(SIGNOFF_CONFIGS)/xtc_lane.toml --out $(BUILD)/signoff/xtc_lane
+	signoff run signoff/xtc_lane.toml --out $(BUILD)/signoff/xtc_lane
 	$(MAKE) -k scan-shift-lane-final scan-capture-lane-final
 	python3 scripts/slvt_share.py --level xtc_lane=$(LANE_DIR)/final.def
 
@@ -418,13 +402,11 @@ $(CLUSTER_DIR)/eco.odb: $(CLUSTER_DIR)/routed.odb $(CLUSTER_DIR)/eco.digest
 $(CLUSTER_DIR)/finish.digest: $(CLUSTER_LAYOUT_TCL) flow/xtc_cluster.finish.tcl flow/spares_report.tcl FORCE
 	$(write_digest)
 
-ifeq ($(LAYOUT_FROM),rtl)
 $(CLUSTER_DIR)/final.def: $(CLUSTER_DIR)/eco.odb $(CLUSTER_DIR)/finish.digest
 	$(CLUSTER_STAGE_ENV) $(LAYOUT) flow/xtc_cluster.finish.tcl > $(CLUSTER_DIR)/finish.log 2>&1 \
 	  || { tail -20 $(CLUSTER_DIR)/finish.log; exit 1; }
 	cat $(CLUSTER_DIR)/reports/final_slack.txt
 	grep '^router markers' $(CLUSTER_DIR)/finish.log
-endif
 
 $(CLUSTER_DIR)/final.odb $(CLUSTER_DIR)/final.v $(CLUSTER_DIR)/final.spef: $(CLUSTER_DIR)/final.def
 
@@ -464,7 +446,7 @@ clock-insertion: $(CLUSTER_DIR)/final.def $(LANE_DIR)/final.def
 
 # Whole sign-off of the cluster, after the lane's own, and the project's checks across the levels
 signoff-cluster: $(CLUSTER_DIR)/final.gds $(LANE_VIEWS)/xtc_lane.lef
-	signoff run $(SIGNOFF_CONFIGS)/xtc_cluster.toml --out $(BUILD)/signoff/xtc_cluster
+	signoff run signoff/xtc_cluster.toml --out $(BUILD)/signoff/xtc_cluster
 	$(MAKE) -k flat-timing edge-timing clock-insertion scan-shift-cluster-final scan-capture-cluster-final xcheck-final
 
 # Feed points of the bumps on the M9 straps, for the [power] sources of the cluster's sign-off
@@ -518,12 +500,12 @@ SIGNOFF_FLAGS ?=
 SIGNOFF_RECORD ?= --record
 SIGNOFF_SCRIPTS = check-floorplan check-cluster-floorplan scan-shift-lane-final scan-shift-cluster-final \
   scan-capture-lane-final scan-capture-cluster-final xcheck xcheck-final flat-timing edge-timing clock-insertion \
-  slvt-share-final vdda-bars check-spares check-abstract ring-rule ring-rule-final amp-write amp-write-final check-rtl-change
+  slvt-share-final vdda-bars check-spares check-abstract ring-rule ring-rule-final amp-write amp-write-final
 signoff: $(LANE_DIR)/final.gds $(LANE_DIR)/views/xtc_lane.lef $(CLUSTER_DIR)/final.gds $(LANE_DIR)/synth.v \
-  $(CLUSTER_DIR)/synth.v $(SIGNOFF_CONFIGS)/xtc_lane.toml $(SIGNOFF_CONFIGS)/xtc_cluster.toml
+  $(CLUSTER_DIR)/synth.v
 	status=0; \
-	signoff run $(SIGNOFF_CONFIGS)/xtc_lane.toml $(SIGNOFF_FLAGS) $(SIGNOFF_RECORD) --out $(BUILD)/signoff/xtc_lane || status=1; \
-	signoff run $(SIGNOFF_CONFIGS)/xtc_cluster.toml $(SIGNOFF_FLAGS) $(SIGNOFF_RECORD) --out $(BUILD)/signoff/xtc_cluster || status=1; \
+	signoff run signoff/xtc_lane.toml $(SIGNOFF_FLAGS) $(SIGNOFF_RECORD) --out $(BUILD)/signoff/xtc_lane || status=1; \
+	signoff run signoff/xtc_cluster.toml $(SIGNOFF_FLAGS) $(SIGNOFF_RECORD) --out $(BUILD)/signoff/xtc_cluster || status=1; \
 	for check in $(SIGNOFF_SCRIPTS); do $(MAKE) $$check || { echo "FAILED: $$check"; status=1; }; done; \
 	test $$status -eq 0
 
@@ -536,9 +518,6 @@ probe-checks:
 	  PROBE_LANE_SYNTH=$(LANE_CELL_SYNTH) \
 	  PROBE_CELLS=$(CELLS_DIR) FLAT_THREADS=$(FLAT_THREADS) $(PROBE_EQUIV_ENV) \
 	  scripts/probe_checks.sh
-
-# Metal-only changes on release 1.2's layouts
-include change.mk
 
 # Flat timing tables, hand-off views and the cell count by kind
 include timing.mk

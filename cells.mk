@@ -6,20 +6,11 @@ CELLS_DIR ?= $(BUILD)/cells
 LANE_CELL_STAGES = floorplan placed cts routed final
 CLUSTER_CELL_STAGES = floorplan placed cts routed eco final
 
-# Stage databases of each level as NAME=FILE, in flow order. After a metal-only change they are the
-# base's stages and then the changed layout.
-ifeq ($(LAYOUT_FROM),rtl)
+# Stage databases of each level as NAME=FILE, in flow order
 LANE_CELL_DBS = $(foreach stage,$(LANE_CELL_STAGES),$(stage)=$(LANE_DIR)/$(stage).odb)
 CLUSTER_CELL_DBS = $(foreach stage,$(CLUSTER_CELL_STAGES),$(stage)=$(CLUSTER_DIR)/$(stage).odb)
 LANE_CELL_SYNTH = $(LANE_DIR)/synth.v
 CLUSTER_CELL_SYNTH = $(CLUSTER_DIR)/synth.v
-else
-LANE_CELL_DBS = $(foreach stage,$(LANE_CELL_STAGES),$(stage)=$(BASE_LANE)/$(stage).odb) change=$(LANE_DIR)/final.odb
-CLUSTER_CELL_DBS = $(foreach stage,$(CLUSTER_CELL_STAGES),$(stage)=$(BASE_CLUSTER)/$(stage).odb) \
-  change=$(CLUSTER_DIR)/final.odb
-LANE_CELL_SYNTH = $(BASE_LANE)/synth.v
-CLUSTER_CELL_SYNTH = $(BASE_CLUSTER)/synth.v
-endif
 
 # Dump of each stage database of a level, then its tables: $(call cell_breakdown,LEVEL,SYNTH,DBS)
 define cell_breakdown

@@ -49,7 +49,7 @@ lane_pid=$!
 step model_tests make test-model
 step macro_views make check-views
 step lane_place make place-lane SYNTH_THREADS=4
-step lane_floorplan_check make check-floorplan LAYOUT_FROM=rtl
+step lane_floorplan_check make check-floorplan
 step lane_equivalence make equiv-lane
 step lane_scan_shift make scan-shift-lane
 step reset_xcheck make xcheck

@@ -5,7 +5,7 @@ cd "$(dirname "$0")/.."
 
 cluster=${PROBE_CLUSTER:-build/xtc_cluster}
 lane=${PROBE_LANE:-build/xtc_lane}
-# Placements for the floorplan probes: after a metal-only change, those of the release it started from
+# Placements for the floorplan probes
 lane_placed=${PROBE_LANE_PLACED:-$lane}
 cluster_placed=${PROBE_CLUSTER_PLACED:-$cluster}
 # The synthesis that the cell breakdown's stage dumps come from
@@ -308,19 +308,6 @@ EOF
     "$platform/lef/fakeregfile_64x64.lef"
 fi
 
-# Spare cells: the spares that the lane's change used listed as unused, so that their inputs are off their ties
-if wanted check-spares-used; then
-  folder=$work/check-spares-used
-  mkdir -p "$folder"
-  awk 'NR == 1 || $6 == "-" { print; next } { $6 = "-"; print }' "$lane/reports/spares.txt" > "$folder/spares.txt"
-  changed "$lane/reports/spares.txt" "$folder/spares.txt"
-  probe check-spares-used "$folder/check.log" '^FAIL  xtc_lane: spare inputs on their group' '^SPARES FAIL' -- \
-    python3 scripts/check_spares.py --level xtc_lane --def "$lane/final.def" --spares "$folder/spares.txt" \
-    --settings flow/xtc_lane.settings.tcl \
-    --lef "$platform"/lef/asap7_tech_1x_201209.lef "$platform"/lef/asap7sc7p5t_28_{R,L,SL}_1x_220121a.lef \
-    "$platform/lef/fakeregfile_64x64.lef"
-fi
-
 # Lane abstract: the first shape of its VDD pin 1 nm shorter
 if wanted check-abstract; then
   folder=$work/check-abstract
@@ -338,38 +325,6 @@ EOF
   changed "$lane/views/xtc_lane.lef" "$folder/xtc_lane.lef"
   probe check-abstract "$folder/check.log" '^FAIL  PIN VDD differs' '^ABSTRACT FAIL' -- \
     python3 scripts/compare_abstract.py --old views/release-1.1/xtc_lane.lef --new "$folder/xtc_lane.lef"
-fi
-
-# RTL change: release 1.2's RTL without its patch, which must differ from rtl/ in the ring node
-if wanted check-rtl-change; then
-  folder=$work/check-rtl-change
-  mkdir -p "$folder"
-  probe check-rtl-change "$folder/check.log" '^diff -r .*common/xtc_ring_node.sv' \
-    '^> +assign take = address_byte && frame_addressed && !ring_in_data\[7\]' -- \
-    make check-rtl-change RTL_PATCHES= BUILD="$folder"
-fi
-
-# Metal-only change: the top's first patch cut at _10148_, whose wires reach M6
-if wanted change-layers; then
-  folder=$work/change-layers
-  mkdir -p "$folder/reports"
-  sed -e 's/_20658_ Y ring_rule_refuse -from _10145_/_20661_ Y ring_rule_refuse -from _10148_/' \
-    -e 's/spare_2_inverter_0 Y _10145_/spare_2_inverter_0 Y _10148_/' eco/xtc_cluster.ring_rule.tcl > "$folder/patch.tcl"
-  changed eco/xtc_cluster.ring_rule.tcl "$folder/patch.tcl"
-  probe change-layers "$folder/change.log" '^Error: .*change: net _10148_ has wires on M[56], above M4' -- \
-    env PLATFORM_DIR="$platform" CHANGE_SETTINGS=flow/xtc_cluster.settings.tcl \
-    CHANGE_LEFS="views/rx_macro.lef $lane/views/xtc_lane.lef" CHANGE_BASE_DEF=build/release-1.2/build/xtc_cluster/final.def \
-    CHANGE_PATCH="$folder/patch.tcl" CHANGE_NAME=ring_rule RESULTS_DIR="$folder" REPORTS_DIR="$folder/reports" \
-    LAYOUT_THREADS=4 $LAYOUT flow/change_route.tcl
-fi
-
-# Masks of the change: the lane's GDS against release 1.2's with M1 alone allowed to differ
-if wanted change-masks; then
-  folder=$work/change-masks
-  mkdir -p "$folder"
-  probe change-masks "$folder/check.log" '^GDS DIFF FAIL: xtc_lane differs on M2, V1, V2, M3, V3, M4, outside M1' -- \
-    "${PYTHON_EXE:-python3}" scripts/gds_layer_diff.py --old build/release-1.2/build/xtc_lane/final.gds \
-    --new "$lane/final.gds" --top xtc_lane --allowed M1 --report "$folder/masks.txt"
 fi
 
 # Receive macro views: smp_data[5] moved 10 nm east, off its M5 track

@@ -114,32 +114,8 @@ from = ["u_ring.u_node.status_hold"]
 to = ["u_ring.u_node.status_copy"]
 reason = "held status, copied on the ring side only after the synchronized snapshot acknowledge toggles"
 
-# Release 1.2's routed layout, whose cells, pins, outline and ports the metal-only change keeps, and
-# its wires from V4 up. Its pins, outline and ports are those of release 1.1 (run r26).
+# Pins, their order along each edge, outline and ports of release 1.1
 [frozen]
-start = "build/release-1.2/build/xtc_lane/final.def"
-keep = ["base_layers", "pins", "pin_order", "outline", "ports"]
-layers = ["V4", "M5", "V5", "M6", "V6", "M7", "V7", "M8", "V8", "M9", "V9", "Pad"]
-reason = "release 1.3 is release 1.2's layout changed in M1 to M4 and V1 to V3 alone, with spare cells"
-
-# The change's own targets: no cell added, removed, resized or moved, and no net rerouted but the
-# patch's (eco/xtc_lane.ring_rule.tcl)
-[[goal]]
-figure = "cells_added"
-max = 0
-
-[[goal]]
-figure = "cells_removed"
-max = 0
-
-[[goal]]
-figure = "cells_resized"
-max = 0
-
-[[goal]]
-figure = "cells_moved"
-max = 0
-
-[[goal]]
-figure = "nets_rerouted"
-max = 5
+start = "views/release-1.1/xtc_lane.floorplan.def"
+keep = ["pins", "pin_order", "outline", "ports"]
+reason = "the layout keeps release 1.1's pins, their order along each edge, outline and ports"

@@ -1,4 +1,6 @@
-# Metal-only changes on release 1.2's routed layouts (LAYOUT_FROM=release-1.2, the default)
+# Release 1.3's metal-only change on release 1.2's routed layouts, kept for reference. The Makefile
+# no longer includes this file. It ran as change.mk at commit 17cd70b, with the patches in eco/,
+# flow/change_route.tcl and flow/*.change.tcl, which also stay.
 #
 # Release 1.2 is rebuilt from its own commit, with that commit's Makefile and scripts, in
 # $(BASE_DIR), and its routed files must equal those of run r26 (views/release-1.2/layout.sha256).
