@@ -166,7 +166,7 @@ scan-shift-lane: $(LANE_DIR)/placed.v
 # The lanes' own netlist stands in for their black boxes, so all 20 chains shift from the cluster's ports.
 scan-shift-cluster: $(CLUSTER_DIR)/placed.def $(LANE_DIR)/placed.v
 	python3 scripts/scan_shift.py --spares $(SPARE_PREFIX) --netlist $(CLUSTER_DIR)/placed.v --block $(LANE_DIR)/placed.v \
-	  --chains $(CLUSTER_DIR)/reports/scan_chains.txt --clock scan_clk --simulate "$(SIMULATE)" \
+	  --chains $(CLUSTER_DIR)/reports/scan_chains.txt --clock scan_clk --enable-register --simulate "$(SIMULATE)" \
 	  --work $(CHECKS_DIR)/scan_cluster
 
 xcheck:
@@ -214,17 +214,18 @@ LANE_CHAINS ?= $(LANE_DIR)/reports/scan_chains_ordered.txt
 # Shift through all 20 chains of the routed cluster, with the routed lane in each of its four places
 scan-shift-cluster-final: $(CLUSTER_FINAL_V) $(LANE_FINAL_V)
 	python3 scripts/scan_shift.py --spares $(SPARE_PREFIX) --netlist $(CLUSTER_FINAL_V) --block $(LANE_FINAL_V) \
-	  --chains $(CLUSTER_CHAINS) --block-chains xtc_lane=$(LANE_CHAINS) --clock scan_clk \
+	  --chains $(CLUSTER_CHAINS) --block-chains xtc_lane=$(LANE_CHAINS) --clock scan_clk --enable-register \
 	  --simulate "$(SIMULATE)" --work $(CHECKS_DIR)/scan_cluster_final
 
-# Load, one capture pulse and unload through every chain, as the test program runs them: scan_en
-# changes after falling edges, so a capture pulse is a rising edge and then a falling edge.
+# Load, one capture pulse and unload through every chain, as the test program runs them. A capture
+# pulse is a rising edge and then a falling edge. The lane's scan_en changes after falling edges,
+# and the cluster's after rising edges, since its register passes it on at the falling edge.
 CAPTURE_PROGRAM ?= rise-fall
 
 scan-capture-cluster-final: $(CLUSTER_FINAL_V) $(LANE_FINAL_V)
 	python3 scripts/scan_shift.py --spares $(SPARE_PREFIX) --netlist $(CLUSTER_FINAL_V) --block $(LANE_FINAL_V) \
 	  --chains $(CLUSTER_CHAINS) --block-chains xtc_lane=$(LANE_CHAINS) --clock scan_clk \
-	  --hold rst_n=1 --hold ring_rst_n=1 --hold rx_refclk=0 --hold ring_clk=0 --capture $(CAPTURE_PROGRAM) \
+	  --hold rst_n=1 --hold ring_rst_n=1 --hold rx_refclk=0 --hold ring_clk=0 --capture $(CAPTURE_PROGRAM) --enable-register \
 	  --macro-liberty $(MEMORY_LIB) --macro-liberty views/rx_macro_ss.lib \
 	  --simulate "$(SIMULATE)" --work $(CHECKS_DIR)/capture_cluster_final
 
@@ -264,7 +265,7 @@ xcheck-final: $(CLUSTER_FINAL_V) $(LANE_FINAL_V)
 LAYOUT_THREADS ?= 8
 LANE_STAGE_ENV = $(LANE_ENV) LAYOUT_THREADS=$(LAYOUT_THREADS)
 LANE_LAYOUT_TCL = flow/xtc_lane.settings.tcl flow/xtc_lane.scenes.tcl flow/xtc_lane.insertion.tcl \
-  flow/xtc_lane.reports.tcl constraints/xtc_lane.func.sdc constraints/xtc_lane.shift.sdc tools/layout_hooks.tcl \
+  flow/xtc_lane.reports.tcl constraints/xtc_lane.func.sdc constraints/xtc_lane.capture.sdc tools/layout_hooks.tcl \
   flow/scan_hold.tcl
 
 .PHONY: cts-lane route-lane final-lane gds-lane views-lane scan-shift-lane-final scan-capture-lane-final
@@ -325,7 +326,7 @@ $(LANE_DIR)/views/xtc_lane.lef: $(LANE_DIR)/final.def $(LANE_DIR)/views.digest
 	  LANE_CORNER=$$corner $(LANE_STAGE_ENV) $(LAYOUT) flow/xtc_lane.views.tcl > $(LANE_DIR)/views/$$corner.log 2>&1 \
 	    || { tail -20 $(LANE_DIR)/views/$$corner.log; exit 1; }; \
 	  python3 flow/lane_view_resets.py --view $(LANE_DIR)/views/xtc_lane_$$corner.lib \
-	    --resets $(LANE_DIR)/views/xtc_lane_$$corner.resets.lib --pin rst_n --pin ring_rst_n \
+	    --resets $(LANE_DIR)/views/xtc_lane_$$corner.resets.lib --pin rst_n --pin ring_rst_n --keep scan_en \
 	    --out $(LANE_DIR)/views/xtc_lane_$$corner.lib || exit 1; \
 	done
 	python3 flow/cluster_lane_abstract.py --lef $(LANE_DIR)/views/xtc_lane.raw.lef \
@@ -358,7 +359,7 @@ test:
 # Cluster from the clock tree to the GDS, on the routed lane's views
 CLUSTER_STAGE_ENV = $(CLUSTER_ENV) LANE_VIEWS=$(LANE_VIEWS) LAYOUT_THREADS=$(LAYOUT_THREADS)
 CLUSTER_LAYOUT_TCL = flow/xtc_cluster.settings.tcl flow/xtc_cluster.scenes.tcl flow/xtc_cluster.insertion.tcl \
-  flow/xtc_lane.reports.tcl constraints/xtc_cluster.func.sdc constraints/xtc_cluster.shift.sdc \
+  flow/xtc_lane.reports.tcl constraints/xtc_cluster.func.sdc constraints/xtc_cluster.capture.sdc \
   views/rx_macro_ss.lib views/rx_macro_tt.lib views/rx_macro_ff.lib $(LANE_VIEWS)/xtc_lane.lef \
   $(LANE_VIEWS)/xtc_lane_ss.lib $(LANE_VIEWS)/xtc_lane_tt.lib $(LANE_VIEWS)/xtc_lane_ff.lib \
   $(LANE_VIEWS)/clock_ss.txt $(LANE_VIEWS)/clock_tt.txt $(LANE_VIEWS)/clock_ff.txt tools/layout_hooks.tcl \

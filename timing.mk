@@ -2,7 +2,7 @@
 # budgets, included by the top-level Makefile after the build folders and $(LAYOUT) are set
 
 FLAT_DIR ?= $(CLUSTER_DIR)/reports/flat
-FLAT_MODES ?= func shift
+FLAT_MODES ?= func shift capture
 FLAT_THREADS ?= 3
 # The run that made the layouts, named in every table
 FLAT_RUN ?= unnamed

@@ -1,6 +1,6 @@
 # xtc_cluster, scan test with scan_en switching (ps, fF)
-# Only the project's flat timing reads this mode. The layout and sign-off time shift with scan_en
-# held high, so the switch from shift to capture is timed here.
+# Every shift path is timed here as in shift, since the scan enables come from a register, and
+# scan_en itself, the functional paths and the switch between shift and capture with them.
 
 # Clocks
 create_clock -name scan_clk -period 5000 [get_ports scan_clk]
@@ -30,12 +30,12 @@ source /opt/signoff/sdc.tcl
 set scan_edge [at_mean_arrival scan_clk]
 
 # Scan enable
-# The test program changes scan_en at most 300 ps after a falling edge of scan_clk (the
-# specification, Scan test), so that a capture pulse is a rising edge followed by a falling edge.
-# The rising-edge registers and the clock gates take it half a period later, and the falling-edge
-# registers at the chain heads must not take it at the edge that launched it.
-set_input_delay -max 300 -clock_fall {*}$scan_edge [get_ports scan_en]
-set_input_delay -min 0 -clock_fall {*}$scan_edge [get_ports scan_en]
+# The test program changes scan_en at most 2.0 ns after a rising edge of scan_clk (the
+# specification, Scan test). Its register takes it at the falling edge that follows and passes it
+# to the scan enables and clock gates, which take it at the next rising edge, so a capture pulse
+# is a rising edge followed by a falling edge.
+set_input_delay -max 2000 {*}$scan_edge [get_ports scan_en]
+set_input_delay -min 0 {*}$scan_edge [get_ports scan_en]
 
 # Scan chains
 set_input_delay -max 2000 {*}$scan_edge [get_ports scan_in*]

@@ -14,8 +14,7 @@ set_clock_uncertainty -hold 8 [all_clocks]
 # Test controls
 # test_mode is 0 in functional operation, so both clock muxes pass the functional clocks and the synchronizers are in the path.
 set_case_analysis 0 [get_ports test_mode]
-# scan_en is 0 in functional operation. Left free, it would have to reach the scan enables of the
-# lanes' falling-edge sample registers within half a period of a clock edge at this port.
+# scan_en is 0 in functional operation, and test_mode holds the scan enable low behind its register.
 set_case_analysis 0 [get_ports scan_en]
 # scan_clk stands still in functional operation, because the muxes pass the functional clocks.
 set_case_analysis 0 [get_ports scan_clk]

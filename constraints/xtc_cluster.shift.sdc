@@ -9,7 +9,7 @@ set_clock_uncertainty -hold 8 [all_clocks]
 # Test controls
 # test_mode is 1 in shift, so the clock muxes select scan_clk and the reset synchronizers hold their outputs released.
 set_case_analysis 1 [get_ports test_mode]
-# scan_en is 1 in shift, so every register loads its scan input.
+# scan_en is 1 in shift. Its register passes it on to the scan enables, which are timed from there.
 set_case_analysis 1 [get_ports scan_en]
 # The functional clocks stand still in shift, because the muxes pass scan_clk in their place.
 set_case_analysis 0 [get_ports {rx_refclk ring_clk}]

@@ -55,6 +55,9 @@ def main():
     parser.add_argument("--view", required=True, help="the view as written")
     parser.add_argument("--resets", required=True, help="the view without latency at the first stages")
     parser.add_argument("--pin", action="append", required=True, help="reset pin whose checks are taken")
+    parser.add_argument("--keep", action="append", default=[],
+                        help="pin whose checks may differ too and stay as written, such as scan_en, which also "
+                             "reaches the first stages' scan enables")
     parser.add_argument("--out", required=True)
     args = parser.parse_args()
 
@@ -97,6 +100,8 @@ def main():
         pin, kind, _ = key
         if pin in args.pin and kind.startswith(CHECKS):
             taken.append(key)
+        elif pin in args.keep and kind.startswith(CHECKS):
+            continue
         elif kind not in ("min_clock_tree_path", "max_clock_tree_path"):
             strays.append(key)
     if strays:

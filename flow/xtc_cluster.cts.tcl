@@ -418,7 +418,7 @@ puts "$moved_registers falling-edge registers one clock level up"
 set clock_tree_built 1
 read_modes
 estimate_parasitics -placement
-puts "leaf trees built\n[report_insertion {func_ss shift_ss}]"
+puts "leaf trees built\n[report_insertion {func_ss capture_ss}]"
 
 # Global routes for the balance
 # Placement estimates put the strip's trees about 45 ps earlier than global routes do, which take
@@ -432,7 +432,7 @@ foreach {layers adjustment} $global_route_adjustments {
 global_route
 estimate_parasitics -global_routing
 global_route -start_incremental
-puts "on global routes\n[report_insertion {func_ss shift_ss}]"
+puts "on global routes\n[report_insertion {func_ss capture_ss}]"
 
 proc update_estimates {} {
   global_route -end_incremental
@@ -541,7 +541,7 @@ proc delay_root {net clock scene target} {
 # Each lane's clk pin buffer is brought to the arrival of its ring_clk pin in shift, before the
 # register clock's balance, which moves both pins of a lane together.
 proc lane_pin_arrival {lane pin} {
-  pin_arrival [get_pins [$lane getName]/$pin] scan_clk shift_ss
+  pin_arrival [get_pins [$lane getName]/$pin] scan_clk capture_ss
 }
 proc clk_pin_arrival {lane net} {
   lane_pin_arrival $lane clk
@@ -558,7 +558,7 @@ foreach lane $lanes net $lane_clk_pins mux $lane_shift_muxes {
     update_estimates
     incr count
   }
-  lassign [balance_branch $net scan_clk shift_ss [lane_pin_arrival $lane ring_clk] [list clk_pin_arrival $lane]] size delays
+  lassign [balance_branch $net scan_clk capture_ss [lane_pin_arrival $lane ring_clk] [list clk_pin_arrival $lane]] size delays
   puts [format "lane %s in shift: ring_clk pin %.1f ps from clk pin, now %.1f ps, clk pin buffer %s with %d delay cells, %d at the mux" \
     [$lane getName] $before [expr {[lane_pin_arrival $lane ring_clk] - [lane_pin_arrival $lane clk]}] $size $delays $count]
 }
@@ -619,8 +619,8 @@ dict for {name mean} $means {
 # covers them, and the means are only reported.
 proc top_shift_means {} {
   global strip_taps ring_taps
-  set clk [lmap tap $strip_taps { branch_mean [lindex $tap 0] scan_clk shift_ss }]
-  set ring [lmap tap $ring_taps { branch_mean [lindex $tap 0] scan_clk shift_ss }]
+  set clk [lmap tap $strip_taps { branch_mean [lindex $tap 0] scan_clk capture_ss }]
+  set ring [lmap tap $ring_taps { branch_mean [lindex $tap 0] scan_clk capture_ss }]
   list [expr {[tcl::mathop::+ {*}$clk] / [llength $clk]}] [expr {[tcl::mathop::+ {*}$ring] / [llength $ring]}]
 }
 lassign [top_shift_means] clk_mean ring_mean

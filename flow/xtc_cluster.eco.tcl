@@ -197,9 +197,9 @@ puts "eco: $clock_delay_cells clock delay cells for [dict size $units] capture c
 
 # Clock gates' scan enables
 # The tree builder copies the clock gates after the placement stage has split the scan enable nets,
-# so each copy hangs on its original's net wherever its leaves are. scan_en is a constant in both
-# modes and repair sees no slew on it: sign-off read 0.35 ns at SS against 0.32 ns at two copies
-# (run r8). Each gate's enable pin more than a short reach from its driver gets a buffer beside it.
+# so each copy hangs on its original's net wherever its leaves are, and sign-off read 0.35 ns of
+# slew at SS against 0.32 ns at two copies (run r8). Each gate's enable pin more than a short reach
+# from its driver gets a buffer beside it.
 set control_reach 30.0
 set enable_buffer BUFx4f_ASAP7_75t_R
 set enable_buffers 0

@@ -107,8 +107,8 @@ set control_reach 30.0
 set control_driver BUFx12f_ASAP7_75t_R
 
 # Scan enable fan-out
-# scan_en is a constant in both modes, so repair sees no slew on its nets, where sign-off found up
-# to 0.55 ns at SS on a BUFx3 with 39 enable pins (run r3). Each net that reaches scan enable pins
+# The scan enable is constant in func, the only mode that placement times, so repair sees no slew on
+# its nets, where sign-off found up to 0.55 ns at SS on a BUFx3 with 39 enable pins (run r3). Each net that reaches scan enable pins
 # with more loads than the limit gets its loads split, west to east, among new buffers at their
 # centres.
 set split_nets {}

@@ -13,15 +13,16 @@ set_dont_use $dont_use_cells
 set_thread_count $::env(LAYOUT_THREADS)
 set report_dir $::env(REPORTS_DIR)
 
-# Test controls
-# test_mode and scan_en are held by case analysis in both modes, so repair passes over their nets,
-# which reach the lanes' south edges, the clock muxes and every clock gate. Their loads are taken
-# in groups of nearby pins, each behind a buffer of its own.
+# Test mode
+# test_mode is held by case analysis in both modes, so repair passes over its net, which reaches
+# the lanes' south edges, the clock muxes, the synchronizers and the scan enable's gate. Its loads
+# are taken in groups of nearby pins, each behind a buffer of its own. The scan enable is timed in
+# capture and left to repair.
 set block [ord::get_db_block]
 set dbu [[[ord::get_db] getTech] getDbUnitsPerMicron]
 set test_group_size 6
 set test_buffer_cell BUFx4_ASAP7_75t_R
-foreach port {test_mode scan_en} {
+foreach port {test_mode} {
   set net [$block findNet $port]
   set loads [lmap iterm [$net getITerms] { expr {[$iterm isInputSignal] ? $iterm : [continue]} }]
   while {[llength $loads] == 1 && [string match BUF* [[[[lindex $loads 0] getInst] getMaster] getName]]} {

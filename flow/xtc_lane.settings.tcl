@@ -88,7 +88,9 @@ set spare_floor_masters {}
 
 # Timing from the clock tree on
 set timing_corners {SS FF}
-set timing_modes {func constraints/xtc_lane.func.sdc shift constraints/xtc_lane.shift.sdc}
+# The capture constraints hold every path of shift, and the scan enable's tree and the functional
+# paths in test as well, so they stand in for shift here.
+set timing_modes {func constraints/xtc_lane.func.sdc capture constraints/xtc_lane.capture.sdc}
 
 # Clock tree
 # The platform prices clock wires at 51 ohm/um, where the tree's M4 and M5 have about 20.

@@ -10,6 +10,9 @@ source flow/xtc_lane.insertion.tcl
 read_db $::env(RESULTS_DIR)/final.odb
 set clock_tree_built 1
 read_sdc constraints/xtc_lane.func.sdc
+# scan_en keeps its checks in the view, so that the cluster times it into the lane in test, where
+# its register drives it. In func test_mode holds it low at the cluster.
+unset_case_analysis [get_ports scan_en]
 source $platform/setRC.tcl
 read_spef $::env(RESULTS_DIR)/final.spef
 set views $::env(RESULTS_DIR)/views

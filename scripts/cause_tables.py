@@ -239,7 +239,7 @@ def cell(value, digits=1):
 
 
 def hold_tables(hops, chain_loads, netlist):
-    lines = ["1. Hold cells on the scan shift paths (shift_ff, min corner)", ""]
+    lines = ["1. Hold cells on the scan shift paths (capture_ff, min corner)", ""]
     with_holds = [row for row in hops if row["holds"]]
     for row in hops:
         row["class"] = classify_hop(row)
@@ -281,10 +281,10 @@ def hold_tables(hops, chain_loads, netlist):
                      f"{cell(min(ons) if ons else None):>8}{cell(median(ons)):>8}")
     lines.append("")
     lines.append("hops counts every SI pin of the class, w/hold those with a hold cell between launch and SI.")
-    lines.append("skew is the capture clock's late arrival less the launch clock's early one at shift_ff, as hold")
+    lines.append("skew is the capture clock's late arrival less the launch clock's early one at capture_ff, as hold")
     lines.append("reads it without credit; mean takes the mean of early and late at both; both are medians over")
     lines.append("the hops with hold cells. credit is the median of slack with credit less slack without.")
-    lines.append("off and on are the hold slacks at shift_ff without and with reconvergence credit, as the layout")
+    lines.append("off and on are the hold slacks at capture_ff without and with reconvergence credit, as the layout")
     lines.append("stands (hold cells in place): the smallest and the median. Times in ps.")
     lines.append("")
 

@@ -150,13 +150,13 @@ foreach inst [$block getInsts] {
 }
 puts "cause: [llength $hops] scan input pins traced"
 
-# Per hop: masters, clock paths and arrivals at shift_ff, then hold slack at shift_ff without credit
+# Per hop: masters, clock paths and arrivals at capture_ff, then hold slack at capture_ff without credit
 set hop_rows {}
 foreach hop $hops {
   lassign $hop capture launch chain side_loads
   set capture_name [plain [$capture getName]]
   set capture_path [clock_path $capture]
-  lassign [clock_arrival $capture shift_ff] capture_early capture_late
+  lassign [clock_arrival $capture capture_ff] capture_early capture_late
   if {[string match "port:*" $launch] || $launch in {unconnected undriven}} {
     set launch_name $launch
     set launch_master "-"
@@ -169,7 +169,7 @@ foreach hop $hops {
     set launch_master [[$launch_cell getMaster] getName]
     if {[string match SDF* $launch_master]} {
       set launch_path [clock_path $launch_cell]
-      lassign [clock_arrival $launch_cell shift_ff] launch_early launch_late
+      lassign [clock_arrival $launch_cell capture_ff] launch_early launch_late
       set from [get_pins "[plain [$launch_cell getName]]/CLK"]
     } else {
       set launch_path {}
@@ -180,7 +180,7 @@ foreach hop $hops {
   set to [get_pins $capture_name/SI]
   set slack_off "-"
   if {$from ne ""} {
-    set slack_off [min_slack $from $to shift_ff]
+    set slack_off [min_slack $from $to capture_ff]
   }
   lappend hop_rows [list $capture_name [[$capture getMaster] getName] $launch_name $launch_master \
     [join $chain ,] [join $launch_path ,] [join $capture_path ,] $launch_early $launch_late \
@@ -199,7 +199,7 @@ foreach row $hop_rows {
   set to [lindex $row end]
   set slack_on "-"
   if {$from ne ""} {
-    set slack_on [min_slack $from $to shift_ff]
+    set slack_on [min_slack $from $to capture_ff]
   }
   puts $out [join [concat [lrange $row 0 end-2] [list $slack_on]] \t]
 }

@@ -400,7 +400,7 @@ def main():
                         help="layouts named in the budget files")
     parser.add_argument("--lane-sdc", action="append", default=[], metavar="MODE=FILE",
                         help="the lane's constraints of a mode (default constraints/xtc_lane.MODE.sdc)")
-    parser.add_argument("--modes", nargs="+", default=["func", "shift"])
+    parser.add_argument("--modes", nargs="+", default=["func", "shift", "capture"])
     args = parser.parse_args()
     out = args.out or args.tables
     sdc = {mode: Path(f"constraints/xtc_lane.{mode}.sdc") for mode in set(args.modes) | {"func"}}

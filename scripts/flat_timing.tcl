@@ -303,33 +303,41 @@ foreach scene $scene_names {
 }
 
 # Scan enable
-# In capture scan_en switches, so its worst paths to the scan enables and clock gates are listed
-# apart, and those into the falling-edge registers once more. They count in the slack above like
-# any other path.
+# In capture scan_en switches. Its paths into its register, and from that register to the scan
+# enables and clock gates, are listed apart, and those into the falling-edge registers once more.
+# They count in the slack above like any other path.
 if {$mode eq "capture"} {
   set falling [all_registers -fall_clock [get_clocks scan_clk] -edge_triggered -data_pins]
   if {![llength $falling]} {
     give_up "no falling-edge register of scan_clk"
   }
-  lappend lines "" [format "%-10s %14s %14s %14s %14s" scene scan_en_setup scan_en_hold falling_setup falling_hold]
+  set enable_inputs [get_fanout -from [get_ports scan_en] -endpoints_only]
+  if {[llength $enable_inputs] != 1} {
+    give_up "scan_en reaches [llength $enable_inputs] register inputs, not its register alone"
+  }
+  set enable_register [get_cells -of_objects $enable_inputs]
+  set enable_clock [get_pins -of_objects $enable_register -filter "is_clock"]
+  lappend lines "" "scan enable register [get_full_name $enable_register]" \
+    [format "%-10s %12s %12s %14s %14s %14s %14s" scene port_setup port_hold enable_setup enable_hold \
+      falling_setup falling_hold]
   foreach scene $scene_names {
     set worst {}
-    foreach endpoints [list {} $falling] {
+    foreach {from endpoints what} [list [get_ports scan_en] {} "from scan_en" $enable_clock {} "from its register" \
+                                    $enable_clock $falling "from its register to a falling-edge register"] {
       foreach delay {max min} {
         set to [expr {[llength $endpoints] ? [list -to $endpoints] : {}}]
-        set paths [find_timing_paths -from [get_ports scan_en] {*}$to -path_delay $delay -scenes $scene \
-          -group_path_count 1]
+        set paths [find_timing_paths -from $from {*}$to -path_delay $delay -scenes $scene -group_path_count 1]
         if {![llength $paths]} {
-          give_up "no $delay path from scan_en[expr {[llength $endpoints] ? " to a falling-edge register" : ""}] in $scene"
+          give_up "no $delay path $what in $scene"
         }
         set slack [get_property [lindex $paths 0] slack]
         if {![string is double -strict $slack]} {
-          give_up "unparsed slack $slack from scan_en in $scene"
+          give_up "unparsed slack $slack $what in $scene"
         }
         lappend worst [format %.1f $slack]
       }
     }
-    lappend lines [format "%-10s %14s %14s %14s %14s" $scene {*}$worst]
+    lappend lines [format "%-10s %12s %12s %14s %14s %14s %14s" $scene {*}$worst]
   }
 }
 

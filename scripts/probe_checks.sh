@@ -381,6 +381,18 @@ if wanted scan-capture-lane-final; then
     --macro-liberty "$memory_lib" --simulate "$SIMULATE" --work "$folder"
 fi
 
+# Scan capture of the routed cluster with the scan enable changed at the start of each cycle, as for a
+# design without the register, so the register passes each change one cycle late
+if wanted scan-capture-cluster-final; then
+  folder=$work/scan-capture-cluster-final
+  mkdir -p "$folder"
+  probe scan-capture-cluster-final "$folder/check.log" '^FAIL  chain [0-9]+: ' -- \
+    python3 scripts/scan_shift.py --spares spare_ --netlist "$cluster/final.v" --block "$lane/final.v" \
+    --chains "$cluster/reports/scan_chains_ordered.txt" --block-chains xtc_lane="$lane/reports/scan_chains_ordered.txt" \
+    --clock scan_clk --hold rst_n=1 --hold ring_rst_n=1 --hold rx_refclk=0 --hold ring_clk=0 --capture rise-fall \
+    --macro-liberty "$memory_lib" --macro-liberty views/rx_macro_ss.lib --simulate "$SIMULATE" --work "$folder"
+fi
+
 # Equivalence of the routed lane: the AND2 before the lowest LMS coefficient bit that has one made an OR2
 # The check writes its work beside the netlist and refuses paths through links, so the folder is resolved.
 if wanted equiv-lane-final; then

@@ -493,8 +493,31 @@ class Design:
         self.black_boxes = set()
         self.physical = set()
         self.instance_paths = {}
+        self.extra_inputs = {}
         for module in modules.values():
             self.drivers[module.name] = self.find_drivers(module)
+
+    def enable_register(self, top):
+        """The top's one plain flop, whose D comes from scan_en through buffers alone."""
+        plain_flops = [instance for instance in top.instances
+                       if instance.cell in self.library and self.library[instance.cell].role == "flop"
+                       and not self.library[instance.cell].scan]
+        found = []
+        drivers = self.drivers[top.name]
+        for instance in plain_flops:
+            nets = instance.connections.get("D", [])
+            net = nets[0] if len(nets) == 1 else None
+            for _ in range(100):
+                driver = drivers.get(net)
+                if driver is None or driver[0] != "cell":
+                    break
+                cell = self.library.get(driver[1].cell)
+                if cell is None or cell.inputs != ["A"] or not driver[1].cell.startswith("BUF"):
+                    break
+                net = driver[1].connections["A"][0]
+            if drivers.get(net) == ("port", "scan_en"):
+                found.append(instance)
+        return found
 
     def pin_directions(self, instance):
         """The direction of each pin, or None for a black box."""
@@ -665,7 +688,7 @@ class Design:
                 raise CheckError(f"{instance.cell} {plain(instance.name)} lies on a shift path and has "
                                  "no model here")
             instances.add(id(instance))
-            for input_pin in cell.kept_inputs:
+            for input_pin in cell.kept_inputs | self.extra_inputs.get(id(instance), set()):
                 pending.extend(instance.connections.get(input_pin, []))
         return instances, inputs, wanted
 
@@ -741,7 +764,7 @@ def write_reduced(path, design, kept):
                 used_cells.add(cell)
                 for pin in cell.inputs:
                     bits = instance.connections.get(pin, [])
-                    if pin in cell.kept_inputs and bits:
+                    if (pin in cell.kept_inputs or pin in design.extra_inputs.get(id(instance), ())) and bits:
                         nets.update(bits)
                         pins.append(f".{pin}({verilog_name(bits[0])})")
                     else:
@@ -810,8 +833,17 @@ def shift_latency(elements):
     return int(time_now) + 1
 
 
-def write_bench(path, module, chains, clocks, held, cycles, pattern_file, scan_in, scan_out):
+# A design that takes scan_en into a falling-edge register (the cluster) passes it on at the first
+# falling edge, so each bench begins with one clock cycle that loads that register.
+WARM_UP = """    #1.25 scan_clock = 1'b1;
+    #2.5 scan_clock = 1'b0;
+    #1.25;
+"""
+
+
+def write_bench(path, module, chains, clocks, held, cycles, pattern_file, scan_in, scan_out, enable_register=False):
     count = len(chains)
+    warm_up = WARM_UP if enable_register else ""
     latencies = ", ".join(str(chain["latency"]) for chain in chains)
     inverts = "".join(str(int(chain["inverting"])) for chain in reversed(chains))
     connections = []
@@ -857,7 +889,7 @@ module scan_shift_tb;
       compared[chain] = 0;
       mismatches[chain] = 0;
     end
-    for (int cycle = 0; cycle <= CYCLES; cycle++) begin
+{warm_up}    for (int cycle = 0; cycle <= CYCLES; cycle++) begin
       for (int chain = 0; chain < CHAINS; chain++) begin
         int index;
         logic expected;
@@ -1051,9 +1083,24 @@ def write_whole(path, design, macro_pins, generator):
 
 
 def write_capture_bench(path, design, module, chains, clocks, held, program, cycles, load_cycles, pattern_file,
-                        generator):
+                        generator, enable_register=False):
     count = len(chains)
     first_level = "1'b1" if PROGRAMS[program][0] == "H" else "1'b0"
+    # With the register, scan_en for a cycle is driven after the first edge of the cycle before.
+    if enable_register:
+        if PROGRAMS[program] != ("H", "L"):
+            raise ValueError("a design with a scan enable register runs the rise-fall program alone")
+        warm_up = """    #1.25 scan_clock = 1'b1;
+    scan_enable = pattern[0][CHAINS];
+    #2.5 scan_clock = 1'b0;
+    #1.25;
+"""
+        early_enable = ""
+        late_enable = "      scan_enable = cycle + 1 < CYCLES ? pattern[cycle + 1][CHAINS] : 1'b1;\n"
+    else:
+        warm_up = ""
+        early_enable = "      scan_enable = pattern[cycle][CHAINS];\n"
+        late_enable = ""
     connections = []
     for port in module.port_order:
         direction = module.ports[port]
@@ -1102,7 +1149,7 @@ module scan_capture_tb;
 
   initial begin
     $readmemb("{pattern_file}", pattern);
-    for (int cycle = 0; cycle <= CYCLES; cycle++) begin
+{warm_up}    for (int cycle = 0; cycle <= CYCLES; cycle++) begin
       $write("out %0d ", cycle);
       for (int chain = 0; chain < CHAINS; chain++)
         $write("%b", scan_out_bits[PORT_BIT[chain]]);
@@ -1113,11 +1160,10 @@ module scan_capture_tb;
         report_state("capture");
       if (cycle == CYCLES)
         break;
-      scan_enable = pattern[cycle][CHAINS];
-      for (int chain = 0; chain < CHAINS; chain++)
+{early_enable}      for (int chain = 0; chain < CHAINS; chain++)
         scan_in_bits[PORT_BIT[chain]] = pattern[cycle][chain];
       #1.25 scan_clock = {first_level};
-      #2.5 scan_clock = ~{first_level};
+{late_enable}      #2.5 scan_clock = ~{first_level};
       #1.25;
     end
     $display("scan capture done");
@@ -1137,7 +1183,8 @@ def run_capture(args, design, top, chains, held, failures, started):
     exits = [flop["exit"] for plan in plans.values() for flop in plan if flop["exit"] is not None]
     cycles = max(exits)
     first, second = (EDGE_WORDS[edge] for edge in PROGRAMS[program])
-    print(f"INFO  capture program {program}: scan_en changes after {second} edges, capture = {first} edge "
+    changes = f"after {first} edges, taken at the {second} edge" if args.enable_register else f"after {second} edges"
+    print(f"INFO  capture program {program}: scan_en changes {changes}, capture = {first} edge "
           f"then {second} edge; {load_cycles} load cycles, 1 capture cycle, {cycles - load_cycles - 1} unload cycles")
 
     # Wanted bit of every flop, and the scan_in stream that loads it
@@ -1168,7 +1215,7 @@ def run_capture(args, design, top, chains, held, failures, started):
     print(f"INFO  whole netlist: {len(used)} cell types, stubs with random outputs: {', '.join(stubs) or 'none'}")
     bench_path = os.path.join(args.work, "scan_capture_tb.sv")
     write_capture_bench(bench_path, design, top, chains, set(args.clock), held, program, cycles, load_cycles,
-                        pattern_path, generator)
+                        pattern_path, generator, args.enable_register)
     file_list = os.path.join(args.work, "capture_files.f")
     with open(file_list, "w", encoding="utf-8") as handle:
         for path in (models_path, netlist_path, bench_path):
@@ -1335,6 +1382,10 @@ def main():
     parser.add_argument("--seed", type=int, default=1)
     parser.add_argument("--spares", metavar="PREFIX",
                         help="instance name prefix of spare cells, whose flops stay off the chains")
+    parser.add_argument("--enable-register", action="store_true",
+                        help="the design takes scan_en at a falling edge and passes it on, so the bench loads "
+                             "that register first and, in a capture, drives scan_en after the rising edge of the "
+                             "cycle before")
     parser.add_argument("--capture", choices=sorted(PROGRAMS),
                         help="load, capture and unload with this capture pulse in place of the shift alone")
     parser.add_argument("--macro-liberty", action="append", default=[],
@@ -1405,8 +1456,16 @@ def run(args, started):
         chains.append({"bit": bit, "elements": elements, "flops": flops, "inverting": inverting,
                        "length": len(flops), "latency": shift_latency(elements)})
 
-    # Every flop and latch on exactly one chain
+    # Every flop and latch on exactly one chain, the scan enable register aside
     sequential = design.sequential(top)
+    if args.enable_register:
+        registers = design.enable_register(top)
+        if len(registers) != 1:
+            failures.append(f"{len(registers)} plain flops of {top_name} take scan_en through buffers alone, not one")
+        for register in registers:
+            design.extra_inputs[id(register)] = {"D"}
+            del sequential[plain(register.name)]
+            print(f"INFO  scan enable register {plain(register.name)} ({register.cell}), left off the chains")
     if args.spares:
         spares = [name for name in sequential if name.rsplit("/", 1)[-1].startswith(args.spares)]
         for name in spares:
@@ -1491,7 +1550,8 @@ def run(args, started):
     with open(pattern_path, "w", encoding="utf-8") as handle:
         handle.write("\n".join(rows) + "\n")
     bench_path = os.path.join(args.work, "scan_shift_tb.sv")
-    write_bench(bench_path, top, chains, set(args.clock), held, cycles, pattern_path, "scan_in", "scan_out")
+    write_bench(bench_path, top, chains, set(args.clock), held, cycles, pattern_path, "scan_in", "scan_out",
+                args.enable_register)
     file_list = os.path.join(args.work, "files.f")
     with open(file_list, "w", encoding="utf-8") as handle:
         for path in (models_path, netlist_path, bench_path):

@@ -62,6 +62,11 @@ modes = ["shift"]
 output_ns = [0.0, 2.0]
 
 [[timing.port]]
+name = "scan_en"                   # scan ports 2.0 ns: scan_en switches between shift and capture
+modes = ["capture"]
+input_ns = [0.0, 2.0]
+
+[[timing.port]]
 name = "*"
 driver = "BUFx2_ASAP7_75t_R"
 load_ff = 4.0

@@ -32,6 +32,8 @@ module xtc_cluster (
   logic [3:0]        sample_valid;
   logic              word_valid;
   logic              valid_mismatch;
+  logic              scan_en_held;
+  logic              scan_enable;
 
   logic [191:0]      dec_data;
   logic [3:0]        dec_valid;
@@ -127,6 +129,18 @@ module xtc_cluster (
     .rst_n_out (ring_rst_n_ring)
   );
 
+  // scan enable
+  // The test program changes scan_en up to 2.0 ns after a rising edge of scan_clk. It is taken at
+  // the falling edge that follows, so the scan enables of every register and clock gate have half
+  // a period to the next rising edge, and a capture pulse is still a rising edge and then a
+  // falling edge. This register stays off the chains, and test_mode holds the enable low in
+  // functional operation.
+  always_ff @(negedge clk) begin
+    scan_en_held <= scan_en;
+  end
+
+  assign scan_enable = test_mode && scan_en_held;
+
   // The samples are launched 355 ps after the rising edge, so their valids are taken on the falling edge.
   always_ff @(negedge clk) begin
     sample_valid <= smp_valid;
@@ -153,7 +167,7 @@ module xtc_cluster (
     .ring_in_valid  (ring_valid[0]),
     .ring_out_data  (ring_data[1]),
     .ring_out_valid (ring_valid[1]),
-    .scan_en        (scan_en),
+    .scan_en        (scan_enable),
     .test_mode      (test_mode),
     .scan_in        (scan_in[3:0]),
     .scan_out       (scan_out[3:0])
@@ -176,7 +190,7 @@ module xtc_cluster (
     .ring_in_valid  (ring_valid[1]),
     .ring_out_data  (ring_data[2]),
     .ring_out_valid (ring_valid[2]),
-    .scan_en        (scan_en),
+    .scan_en        (scan_enable),
     .test_mode      (test_mode),
     .scan_in        (scan_in[7:4]),
     .scan_out       (scan_out[7:4])
@@ -199,7 +213,7 @@ module xtc_cluster (
     .ring_in_valid  (ring_valid[2]),
     .ring_out_data  (ring_data[3]),
     .ring_out_valid (ring_valid[3]),
-    .scan_en        (scan_en),
+    .scan_en        (scan_enable),
     .test_mode      (test_mode),
     .scan_in        (scan_in[11:8]),
     .scan_out       (scan_out[11:8])
@@ -222,7 +236,7 @@ module xtc_cluster (
     .ring_in_valid  (ring_valid[3]),
     .ring_out_data  (ring_data[4]),
     .ring_out_valid (ring_valid[4]),
-    .scan_en        (scan_en),
+    .scan_en        (scan_enable),
     .test_mode      (test_mode),
     .scan_in        (scan_in[15:12]),
     .scan_out       (scan_out[15:12])
@@ -246,7 +260,7 @@ module xtc_cluster (
     .clk                (clk),
     .rst_n_clk          (rst_n_clk),
     .ring_rst_n_clk     (ring_rst_n_clk),
-    .scan_en            (scan_en),
+    .scan_en            (scan_enable),
     .valid_mismatch     (valid_mismatch),
     .copy_enable        (copy_enable),
     .copy_words         (copy_words),
@@ -295,7 +309,7 @@ module xtc_cluster (
   top_xsearch u_xsearch (
     .clk             (clk),
     .rst_n           (rst_n_clk),
-    .scan_en         (scan_en),
+    .scan_en         (scan_enable),
     .word_valid      (word_valid),
     .word_pointer    (word_pointer),
     .fill_count      (fill_count),
