@@ -358,6 +358,10 @@ Where requests meet
    * - Search settings written while a search runs
      - They take effect at the next start. The running sweep keeps its own
        copies.
+   * - Write to AMP, LMS_CTRL, an enable or XBAR_SEL while words flow
+     - Which word in flight first uses the new value is free, but each word
+       uses one value. Its decisions and error signs use one AMP, and its LMS
+       update one step and one freeze.
    * - Frame for a ``clk`` register while that domain is in reset
      - Not accepted. ID and SCRATCH are still accepted.
    * - Frame for a ``clk`` register while the node's write crossing is busy
@@ -369,8 +373,9 @@ Where requests meet
    * - Two frames back to back
      - Both are handled. After a ``clk``-domain write, every frame for a
        ``clk``-domain register is refused until the write has crossed and a
-       later snapshot has completed, about 8 to 10 ``ring_clk`` cycles, and
-       must be sent again. A read that is taken always shows the write.
+       later snapshot has completed, about 8 to 10 ``ring_clk`` cycles after
+       the node samples the write's byte 3, and about twice that in test mode,
+       and must be sent again. A read that is taken always shows the write.
    * - Read of a ``clk`` register while the datapath changes it (a coefficient
        while its tap adapts, search status and peaks)
      - Every bit comes from one capture of the ``clk`` side, taken 12 to 36 ns

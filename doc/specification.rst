@@ -283,11 +283,15 @@ which stays within -24,576 to +24,576. At the end of a group the eight sums are
 offered in order of i to a list of four peaks kept in order of magnitude. A
 candidate enters above the first entry that is empty or has a strictly smaller
 magnitude, so of equal peaks the one found first stays ahead. The lowest entry
-drops out. When the last group is in, SEARCH_STATUS shows done. A sweep with
+drops out. The candidates of a group enter the list one a cycle, so a read
+during a group's end can show the list part way through. Done is set at the
+edge at which the last candidate enters. When the last group is in,
+SEARCH_STATUS shows done. A sweep with
 SEARCH_STEPS = 0, or whose group 0 lies outside the range, ends at once with
 done set and no peaks.
 
-Writing SEARCH_CTRL.start starts a sweep. A start while a sweep runs restarts
+Writing SEARCH_CTRL.start starts a sweep. A start clears done and every peak
+entry, and a cleared entry reads 0. A start while a sweep runs restarts
 it: the peaks are cleared, words of the old sweep still in the pipeline are
 discarded, and group 0 begins with the first valid word read after the start.
 
@@ -329,7 +333,7 @@ The four bits of ``smp_valid`` are equal in every cycle. The top forms the
 common valid as their AND, writes its copies and search row on it, and counts
 its words on it. A cycle in which the bits differ sets the sticky bit
 STATUS.valid_mismatch, and no lane gets a crosstalk window for that cycle.
-Crosstalk alignment is then not guaranteed until both resets have been applied,
+Crosstalk alignment is then not guaranteed until ``rst_n`` has been applied,
 because the lanes and the top have counted different words.
 
 ``top_pcs`` registers each lane's decision word to ``pcs_data[48L+47:48L]`` and
@@ -342,8 +346,8 @@ The ring runs on ``ring_clk`` and passes through the top node and then lanes 0
 to 3, one register stage a node, so a byte leaves a node one ``ring_clk``
 cycle after it enters and a frame crosses the cluster in five cycles. A frame is
 four bytes with ``ring_in_valid`` high in consecutive cycles. A cycle with
-valid low ends any frame, and a frame cut short that way is passed on and not
-acted on.
+valid low ends any frame. A frame cut short that way is passed on and applies
+no write. Its accepted bit and data bytes then carry no meaning.
 
 .. list-table:: Frame
    :header-rows: 1
@@ -359,7 +363,7 @@ acted on.
      - 1 write, 0 read
    * - 0
      - 3:0
-     - 0, passed unchanged
+     - 0. Nodes ignore them and pass them unchanged.
    * - 1
      - 7
      - accepted, set by the addressed node
@@ -378,9 +382,12 @@ the address byte passes, with one register stage. Every node passes the frame
 on with the hop count less one (modulo 8), so the host addresses the top with 0
 and lane L with L + 1. The addressed node sets the accepted bit when it takes
 the frame. A write is applied after byte 3. A read puts the register's value
-into bytes 2 and 3. A frame that nobody takes leaves with the bit clear, and the
-host sends it again. An addressed frame to an unmapped address is accepted,
-reads 0 and writes nothing. A node never clears an accepted bit that arrives
+into bytes 2 and 3. A frame that nobody takes leaves with the bit clear and
+with its data bytes unchanged, and the host sends it again. An addressed frame
+to an unmapped address is accepted, reads 0 and writes nothing. A write to a
+read-only register (ID, SEARCH_STATUS, PEAK_*, XS_STATUS, XS_PEAK_*) is taken
+and changes nothing. After one to a ``clk``-domain register the node refuses
+``clk``-domain frames as after any write. A node never clears an accepted bit that arrives
 set.
 
 A node takes a frame only when its accepted bit arrives clear. A frame whose
@@ -400,8 +407,10 @@ write and toggles an acknowledge. Reads of ``clk``-domain registers,
 configuration and status alike, are served from a snapshot. The ring side
 requests snapshots one after another, the ``clk`` side captures every readable
 register into holding registers and acknowledges, and the ring side copies the
-holding registers. At the nominal clocks a snapshot completes every 4 to 6
-``ring_clk`` cycles; in test mode, with one clock on both sides, every 7. Because
+holding registers. ``ring_clk`` runs at 250 MHz or slower. A snapshot
+completes every 4 to 6 ``ring_clk`` cycles whenever the ``ring_clk`` period is
+more than three ``clk`` periods, as at the nominal clocks. In test mode, with
+one clock on both sides, it completes every 7. Because
 a read always shows what the ``clk`` side holds, a reset of either domain
 cannot leave a stale copy behind.
 
@@ -469,10 +478,14 @@ taken is the one launched at the second rising edge of ``clk`` after ``rst_n``
 rises. In the cluster the lanes' reset passes the top's synchronizer first, so
 the first word taken is the one launched at the fourth rising edge. The first
 frame taken is the one whose byte 0 is sampled at the third rising edge of
+``ring_clk`` after ``ring_rst_n`` rises. A frame must not straddle the end of a
+ring reset, so ``ring_in_valid`` must be low at the second rising edge of
 ``ring_clk`` after ``ring_rst_n`` rises. On assertion, ``pcs_valid`` may still
 show words at the first four rising edges after ``rst_n`` falls, and shows none
-from the fifth on. Likewise ``ring_out_valid`` is low from the fourth rising edge
-of ``ring_clk`` after ``ring_rst_n`` falls.
+from the fifth on. In a lane alone, ``dec_valid`` and ``err_valid`` may still
+show words loaded at the first two rising edges of ``clk`` after ``rst_n``
+falls, and none from the third on. ``ring_out_valid`` is loaded low from the
+third rising edge of ``ring_clk`` after ``ring_rst_n`` falls.
 
 Each reset must be held low for at least 24 ns, that is 6 ``ring_clk`` cycles
 or 27 ``clk`` cycles. The longest path to clear is the other domain's
@@ -481,7 +494,9 @@ the release of a busy handshake (3 cycles). No port takes a transfer while the
 logic behind it is in reset. The first valid word in the cycle after a reset
 ends is taken, and so is the first frame if it is for ID, SCRATCH or an unmapped
 address. A frame for a ``clk``-domain register waits for the first snapshot
-after the reset, about five ``ring_clk`` cycles.
+after the reset, about five ``ring_clk`` cycles after the node leaves reset, so
+the first one taken has its address byte at about the eighth rising edge of
+``ring_clk`` after the reset rises.
 
 Macro interface
 ---------------
