@@ -105,7 +105,7 @@ $(addprefix $(HANDOFF_DIR)/rx_macro/,$(notdir $(RX_MACRO_MODELS))): $(HANDOFF_DI
 	mkdir -p $(@D)
 	cp $< $@
 
-# Constraints of both modes, and of capture, which only the flat timing reads
+# Constraints of the three modes: func, shift and capture
 # They source the sign-off command's SDC helper for at_mean_arrival, which the integration notes
 # name; the helper is not copied.
 handoff-sdc: constraints/xtc_cluster.func.sdc constraints/xtc_cluster.shift.sdc constraints/xtc_cluster.capture.sdc
