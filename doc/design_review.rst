@@ -373,8 +373,10 @@ r5 was built, with cases worked on r4's reports and on r5's trial placements.
        through a chain of slew buffers and missed the 500 ps budget by
        28.7 ps in flat capture timing.
      - moderate
-     - The test program changes ``scan_en`` within 300 ps of the falling
-       edge. A tree timed in the flow is left open.
+     - Release 1.2 had the test program change ``scan_en`` within 300 ps of
+       the falling edge. Release 1.4 takes ``scan_en`` into a falling-edge
+       register and times the enable in the flow and in sign-off (rows 48 to
+       55).
      - Flat timing in capture, run r23: ``scan_en`` setup +222.2 ps at SS,
        hold +97.3 ps at FF.
    * - 36
@@ -527,3 +529,96 @@ review also rebuilt release 1.2's commit in a folder of its own at 4 threads.
      - Sign-off's structure check fails an undriven input at each level, so
        it stands in. Listed as a weakness of ``check_spares.py``.
      - Run e2, structure passes at both levels.
+
+Review of the scan enable register and the AMP repair (release 1.4)
+-------------------------------------------------------------------
+
+The plan for release 1.4, a falling-edge register behind ``scan_en`` with a
+capture mode at both levels, and ``amp`` registered beside its triple in the
+lane, was reviewed before the release build, with cases worked edge by edge on
+the trial layouts of run r30, reduced netlists and the sign-off command's
+early run. The capture sequence at both levels, the clock gates, the port and
+enable budgets at SS and FF, functional operation, power-up, several capture
+pulses, the chip's 64 clusters and the AMP arithmetic held. These did not:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 8 30 28
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - 48
+     - The locked limits give ``scan_clk`` its 5.0 ns period in shift alone,
+       so in the mode named capture, which the locked ``scan_en`` entry names,
+       ``scan_clk`` falls to the ``*`` entry's 0.888 ns, and sign-off's sdc
+       check fails ``period/capture`` at both levels. A project entry after
+       ``*`` can only tighten it.
+     - serious
+     - None in the project, whose limits are the locked ones. The item stands
+       in ``signoff/pending`` for the cluster, at the early run too. The lane's
+       sign-off keeps func and shift, and its capture timing is judged through
+       its views in the cluster's sign-off and by flat timing.
+     - Run r30: the cluster's sdc check fails on ``period/capture`` alone.
+   * - 49
+     - Equivalence with ``scan_en`` held at 0 alone: the register may power
+       up set, so with ``test_mode`` free every scan mux can pass its scan
+       input, and a reduced netlist is not equivalent.
+     - serious
+     - The cluster's own proof holds ``test_mode`` at 0 as well, and
+       sign-off's ``[[inserted]]`` holds the scan flops' SE pins at 0.
+     - Run r30: both routed netlists equivalent to the RTL; sign-off equiv
+       and rtl pass.
+   * - 50
+     - The scan checks tie the register's D to X in the shift cone and count
+       it as a flop on no chain, so every chain of the cluster shifts X.
+     - serious
+     - ``scan_shift.py --enable-register`` keeps the register's D, leaves it
+       off the chain count, loads it in a first cycle and drives ``scan_en``
+       after the rising edge in a capture. A probe runs the capture without
+       it.
+     - Run r30: shift and capture through all 20 chains of the placed and
+       routed cluster, 23,255 flops controllable and observable.
+   * - 51
+     - The specification and integration notes still describe release 1.2's
+       program (300 ps after a falling edge, two modes), say nothing of the
+       register's state when ``test_mode`` rises, and send a used spare
+       gate's SE to ``scan_en``.
+     - serious
+     - Specification (Clocks, Scan and clock gating, Scan test, Spare cells)
+       and integration notes rewritten: 2.0 ns after the rising edge, one
+       cycle with ``scan_en`` high before the first load, a spare gate's SE
+       on the other gates' test enable.
+     - Documents of release 1.4.
+   * - 52
+     - The flat capture table reports paths from the ``scan_en`` port, which
+       now reach only the register, in every column.
+     - minor
+     - The table lists the port to the register, the register to every
+       enable, and the register to the falling-edge registers apart.
+     - Run r30, flat timing in capture.
+   * - 53
+     - ``make cause-tables`` reads the ``shift_ff`` scene, which the layout no
+       longer defines.
+     - minor
+     - It reads ``capture_ff``.
+     - Not run on release 1.4's layouts.
+   * - 54
+     - The route stage groups the ``scan_en`` port's net, which feeds the
+       register alone, behind a buffer, while the enable's own net is not
+       grouped.
+     - minor
+     - The stage groups ``test_mode`` alone. The enable is timed in capture
+       and left to repair.
+     - The release build's route stage.
+   * - 55
+     - A lane's ``scan_en`` budget (1.0 ns after the falling edge) is never
+       held against the top's arrival, since the port budget tables cover
+       func and shift.
+     - minor
+     - ``make flat-timing-tables`` times capture too and writes the lane's
+       budgets in that mode.
+     - Run r30, ``make flat-timing-tables``.
+

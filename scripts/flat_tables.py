@@ -58,13 +58,14 @@ def corner_of(scene):
 
 # Lane constraints
 
-DELAY = re.compile(r"^set_(input|output)_delay(?:\s+-(max|min))?\s+(-?\d+(?:\.\d+)?)\s+\{\*\}\$(\w+)\s+"
+DELAY = re.compile(r"^set_(input|output)_delay(?:\s+-(max|min))?\s+(-?\d+(?:\.\d+)?)(\s+-clock_fall)?\s+\{\*\}\$(\w+)\s+"
                    r"\[get_ports\s+(?:\{([^}]*)\}|(\S+?))\]\s*$")
 EDGE = re.compile(r"^set\s+(\w+)\s+\[at_mean_arrival\s+(\w+)\]\s*$")
 
 
 def read_lane_budgets(path):
-    """Port budgets of a lane SDC as (direction, side, value, clock, patterns), in file order."""
+    """Port budgets of a lane SDC as (direction, side, value, clock, fall, patterns), in file order. fall marks
+    a budget that counts from the falling edge."""
     if not path.is_file():
         raise TableError(f"{path} is missing")
     edges = {}
@@ -79,23 +80,23 @@ def read_lane_budgets(path):
         if not re.match(r"^set_(input|output)_delay\b", line):
             continue
         match = DELAY.match(line)
-        if not match or match.group(4) not in edges:
+        if not match or match.group(5) not in edges:
             raise TableError(f"{path}:{number_}: unparsed budget {line!r}")
-        direction, side, value, edge, braced, bare = match.groups()
+        direction, side, value, fall, edge, braced, bare = match.groups()
         patterns = (braced or bare).split()
         for one_side in ([side] if side else ["max", "min"]):
-            rules.append((direction, one_side, float(value), edges[edge], patterns))
+            rules.append((direction, one_side, float(value), edges[edge], bool(fall), patterns))
     if not rules:
         raise TableError(f"{path} sets no port budget")
     return rules
 
 
 def lane_budget(rules, port, direction):
-    """{side: (value, clock)} for a port; a later rule replaces an earlier one, as in SDC."""
+    """{side: (value, clock, fall)} for a port; a later rule replaces an earlier one, as in SDC."""
     found = {}
-    for rule_direction, side, value, clock, patterns in rules:
+    for rule_direction, side, value, clock, fall, patterns in rules:
         if rule_direction == direction and any(fnmatch.fnmatchcase(port, pattern) for pattern in patterns):
-            found[side] = (value, clock)
+            found[side] = (value, clock, fall)
     return found
 
 
@@ -202,8 +203,9 @@ def collect(mode, tables, rules, func_rules):
         group["unloaded"] = group.get("unloaded", True) and entry["source"] == "unloaded"
         budget = lane_budget(rules, port, entry["direction"])
         if budget:
-            group["lane"] = {side: value for side, (value, _) in budget.items()}
+            group["lane"] = {side: value for side, (value, _, _) in budget.items()}
             group["clock"] = next(iter(budget.values()))[1]
+            group["fall"] = next(iter(budget.values()))[2]
         clock = group["clock"]
         if clock is None:
             if entry["arrival"] or entry["required"]:
@@ -215,8 +217,10 @@ def collect(mode, tables, rules, func_rules):
         corner = corner_of(scene)
         if (scene, lane, pin, clock) not in pins or (scene, lane, clock) not in registers:
             raise TableError(f"no arrival of {clock} at {lane}/{pin} or its registers in {scene}")
-        mean = port_budgets(entry, clock, periods[clock], registers[(scene, lane, clock)])
-        at_pin = port_budgets(entry, clock, periods[clock], pins[(scene, lane, pin, clock)])
+        # A budget from the falling edge counts half a period after the rising edge's arrival.
+        half = periods[clock] / 2 if group.get("fall") else 0.0
+        mean = port_budgets(entry, clock, periods[clock], registers[(scene, lane, clock)] + half)
+        at_pin = port_budgets(entry, clock, periods[clock], pins[(scene, lane, pin, clock)] + half)
         for side, value in mean.items():
             if corner in (SETUP_CORNERS if side == "max" else HOLD_CORNERS):
                 group["flat"][side] = worse(side, group["flat"].get(side), (value, lane, corner))
@@ -272,7 +276,9 @@ def write_budgets(out, mode, groups, run, sources):
                 for side in ("max", "min"):
                     entry = group["sdc"].get((lane, port, side))
                     if entry:
-                        lines.append(f"{command} -{side} {entry[0]:.1f} -clock {group['clock']} [get_ports {target}]")
+                        edge = " -clock_fall" if group.get("fall") else ""
+                        lines.append(f"{command} -{side} {entry[0]:.1f} -clock {group['clock']}{edge} "
+                                     f"[get_ports {target}]")
                         written = True
             if not written:
                 untimed.append(name)
