@@ -196,11 +196,23 @@ tapcell -distance $tap_distance -tapcell_master $tap_cell -endcap_master $tap_ce
 # Placement blockages
 # Top cells stay in the strip. Global placement sees the channels and the margins beside the lanes
 # closed, and the placement stage opens them to the buffers of repair and, later, of the clock tree.
-foreach channel $channels {
-  create_blockage -region $channel
+# The lanes end inside a row, and a blockage that ended with them left that row's channel ends
+# open to the strip's logic, so the blockages reach the top of that row.
+set blockage_top $lanes_top
+foreach row [$block getRows] {
+  set row_box [$row getBBox]
+  set row_bottom [expr {double([$row_box yMin]) / $dbu}]
+  set row_top [expr {double([$row_box yMax]) / $dbu}]
+  if {$row_bottom < $lanes_top && $row_top > $blockage_top} {
+    set blockage_top $row_top
+  }
 }
-create_blockage -region [list 0 $lane_y [lindex $lane_boxes 0 0] $lanes_top]
-create_blockage -region [list [lindex $lane_boxes end 2] $lane_y $die_width $lanes_top]
+puts [format "blockages: up to %.3f um, the lanes end at %.3f um" $blockage_top $lanes_top]
+foreach channel $channels {
+  create_blockage -region [lreplace $channel 3 3 $blockage_top]
+}
+create_blockage -region [list 0 $lane_y [lindex $lane_boxes 0 0] $blockage_top]
+create_blockage -region [list [lindex $lane_boxes end 2] $lane_y $die_width $blockage_top]
 
 # Power grid
 source flow/xtc_cluster.pdn.tcl
