@@ -161,8 +161,10 @@ set clock_tap_sizes {
   BUFx6f_ASAP7_75t_SL BUFx4_ASAP7_75t_SL BUFx3_ASAP7_75t_SL BUFx2_ASAP7_75t_SL
 }
 set clock_delay_cell BUFx2_ASAP7_75t_SL
-# How far the ring's strip taps may stay ahead of its lane branches in func, in ps
-set ring_tap_allowance 60
+# How far the ring's strip taps may stay ahead of its lane branches in func, in ps. The top's ring
+# registers spread about 35 ps below their taps' mean, and the taps ended up to 15 ps under their
+# target after repair, so 60 ps let the ring's skew reach 103.5 ps (run r31).
+set ring_tap_allowance 40
 # Mux in front of each lane's ring_clk pin, which takes the lane's clk branch in shift
 set shift_mux_cell AO22x2_ASAP7_75t_SL
 set shift_inverter_cell INVx2_ASAP7_75t_SL
