@@ -604,7 +604,8 @@ pulses, the chip's 64 clusters and the AMP arithmetic held. These did not:
        longer defines.
      - minor
      - It reads ``capture_ff``.
-     - Not run on release 1.4's layouts.
+     - Run r32, ``make cause-tables``: 2,964 SI pins traced, 4 hold cells on
+       shift paths, none feeding functional loads.
    * - 54
      - The route stage groups the ``scan_en`` port's net, which feeds the
        register alone, behind a buffer, while the enable's own net is not
@@ -612,7 +613,8 @@ pulses, the chip's 64 clusters and the AMP arithmetic held. These did not:
      - minor
      - The stage groups ``test_mode`` alone. The enable is timed in capture
        and left to repair.
-     - The release build's route stage.
+     - Run r32: flat capture timing, the register to every enable +896.4 ps
+       at SS and +163.4 ps of hold at FF.
    * - 55
      - A lane's ``scan_en`` budget (1.0 ns after the falling edge) is never
        held against the top's arrival, since the port budget tables cover
@@ -620,5 +622,8 @@ pulses, the chip's 64 clusters and the AMP arithmetic held. These did not:
      - minor
      - ``make flat-timing-tables`` times capture too and writes the lane's
        budgets in that mode.
-     - Run r30, ``make flat-timing-tables``.
+     - Run r32, ``make flat-timing-tables``: the top brings the enable to the
+       lanes' pins at most 980.9 ps after the falling edge (lane 3, SS)
+       against the lane's 1.0 ns, and at least 310.3 ps after it at FF
+       against 0.
 

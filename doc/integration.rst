@@ -8,52 +8,39 @@ the north edge. The chip places it, feeds its three supplies from bumps on
 M9, brings ``rx_refclk``, ``ring_clk`` and the test clock to its west edge, and
 takes the decisions from its north edge.
 
-The views below are built from the layouts of run r28 by the ``make
-handoff`` of release 1.3. Release 1.3 is release 1.2's layout with a change in
-the metal layers alone, at both levels, and it keeps the pins, the outline,
-the supplies and the bumps of releases 1.1 and 1.2 exactly. Sign-off's frozen
-check on r28's layouts found release 1.2's cells in their places, its pins,
-their order, the outline and the ports, and every wire and via from V4 up
-unchanged at both levels; release 1.2's own frozen check had found release
-1.1's pins (run r26). The hand-off's cluster abstract and the lane's abstract
-equal release 1.1's pin for pin (``scripts/compare_abstract.py``, in ``make
-handoff`` and ``make check-abstract``), and the bump map equals release
-1.1's. A chip that took release 1.1's abstract therefore needs no new pin
-placement.
+The views below are built from the layouts of run r32 by the ``make
+handoff`` of release 1.4. Both levels are built from the RTL through every
+layout stage, with the pins, their order along each edge, the outline and the
+ports of release 1.1, which sign-off's frozen check holds at both levels. The
+hand-off's cluster abstract and the lane's abstract equal release 1.1's pin
+for pin (``scripts/compare_abstract.py``, in ``make handoff`` and ``make
+check-abstract``), and the bump map equals release 1.1's. A chip that took
+release 1.1's abstract therefore needs no new pin placement. Every cell
+inside the cluster is new against release 1.3, whose layouts were release
+1.2's with a metal-only change.
 
-What changes for the chip with release 1.3:
+What changes for the chip with release 1.4:
 
-- The register ring's rule for a frame whose accepted bit arrives set. No
-  node takes such a frame: it passes every node with the hop count less one,
-  the bit still set and the data unchanged, and no register is written or
-  read (specification, Register ring). The host's program sends its accesses
-  with the bit clear, as before. It can send a frame with the bit set to
-  check that the ring is unbroken or to time it, since the frame comes back
-  five ``ring_clk`` cycles after it enters and touches nothing. Releases up
-  to 1.2 acted on such a frame, so a program that sent one relied on
-  undefined behaviour and must be checked.
-- Both levels differ from release 1.2 on M2, M3 and M4 and the vias V1, V2
-  and V3 alone (``make change-masks``, run r29): two spare gates at each
-  level and five rerouted nets. Every base layer, M1, V4 and every layer
-  above are those of release 1.2, and so are the supplies and the bumps.
-- Two spares at each level are now logic, and ``spares/`` of the hand-off
-  names them in its last column. The lane's list holds 406 unused spares,
-  1.26% of its cells, and the top's 423, 1.61%.
-- The hand-off now also carries the lane's GDS, abstract and timing views
-  (``lane/``), which the cluster was built on.
+- The test program changes ``scan_en`` at most 2.0 ns after a rising edge of
+  ``scan_clk`` instead of within 300 ps of a falling edge, and gives one
+  ``scan_clk`` cycle with ``scan_en`` high before the first load after
+  ``test_mode`` rises (see Modes and test ports). The cluster takes
+  ``scan_en`` into a register at the falling edge. In cycles the program is
+  unchanged, so patterns serve with their ``scan_en`` changes moved half a
+  cycle earlier.
+- The constraints have a third mode, capture, which the cluster's sign-off
+  and layout read, and the lane's timing views carry checks on ``scan_en``.
+- A word in flight when AMP is written is sliced, and its error signs formed,
+  with one AMP (specification, Symbols and arithmetic; interface, Where
+  requests meet). Before, the word decided at the edge after a write took the
+  error signs of its symbols decided -3 or +3 from the old AMP.
+- Both levels again carry spare cells, none of them used (``spares/`` of the
+  hand-off): the lane 408, 1.26% of its cells, and the top 425, 1.60%.
 
-Two things changed for the chip with release 1.2 and still hold:
-
-- Both levels carry spare cells for a later metal-only fix, listed in
-  ``spares/`` of the hand-off (specification, Spare cells). The spare flops
-  hang on the ``clk`` tree, the other spares draw leakage alone, and none is
-  on a scan chain.
-- The test program changes ``scan_en`` after falling edges of ``scan_clk``
-  instead of rising edges, so a capture pulse is a rising edge followed by a
-  falling edge (see Modes and test ports).
-
-Release 1.1 moved 209 signal pins along their edges against release 1.0 (runs
-r12 and r18), and release 1.1's LEF is the one to take.
+The register ring's rule of release 1.3 for a frame whose accepted bit
+arrives set still holds: no node takes such a frame, and it passes every node
+with the hop count less one, the bit still set and the data unchanged
+(specification, Register ring).
 
 Hand-off views
 --------------
@@ -65,10 +52,7 @@ the layout first, and up-to-date layouts are only read. The abstract and the
 timing views are written by the router with three threads
 (``HANDOFF_THREADS``), one session a corner. The target ends by writing
 ``MANIFEST``, which lists every other file with its size and sha256. For
-release 1.3 it wrote 36 files, 234.3 MB, on run r28's layouts (run r29), for
-release 1.2 31 files, 185.4 MB, on run r26's layouts, for
-release 1.1 29 files, 182.3 MB, on run r18's, and for
-release 1.0 29 files, 189.3 MB, on run r12's (run r13).
+release 1.4 it wrote 36 files, 233.1 MB, on run r32's layouts.
 Nothing it builds is committed.
 
 .. list-table::
@@ -102,7 +86,7 @@ Nothing it builds is committed.
      - spare cells of the top and of one lane, one a line (name, cell, centre
        in um, group, and the change that used it or ``-``), for logic fixes
        in the metal layers (see the specification, Spare cells)
-     - the finish or change step of each level
+     - the finish step of each level
    * - ``lane/xtc_lane.gds``, ``lane/xtc_lane.lef``,
        ``lane/xtc_lane_ss.lib``, ``lane/xtc_lane_tt.lib``,
        ``lane/xtc_lane_ff.lib``
@@ -111,8 +95,8 @@ Nothing it builds is committed.
      - ``flow/xtc_lane.stream.py``, ``flow/xtc_lane.views.tcl``
    * - ``sdc/xtc_cluster.func.sdc``, ``sdc/xtc_cluster.shift.sdc``,
        ``sdc/xtc_cluster.capture.sdc``
-     - constraints of each mode, and of capture (shift with ``scan_en``
-       switching), which only the flat timing reads
+     - constraints of each mode: func, shift and capture (shift with
+       ``scan_en`` switching)
      - ``constraints/``
    * - ``rx_macro/``
      - the receive macro's LEF, Liberty at SS, TT and FF, and simulation model
@@ -147,8 +131,9 @@ Outline and pins
 
 The cluster is 290.712 x 243.984 um with its origin at the south-west corner.
 Every signal pin is on M4 (west and east edges) or M5 (north edge). The
-positions below are read from the abstract of run r18, which release 1.2's
-equals but for its first line (run r26), and the LEF gives each pin exactly.
+positions below are read from the abstract of run r18, which release 1.4's
+equals pin for pin (``make handoff`` on run r32's layouts), and the LEF gives
+each pin exactly.
 
 .. list-table::
    :header-rows: 1
@@ -227,14 +212,14 @@ The table gives the insertion that the cluster presents behind each clock,
 counted from ``u_rx/clk_out`` for ``clk`` and from the port for the others,
 to every register and memory clock pin in the top and inside the lanes. A
 pin's insertion is the middle of its early and late arrival with sign-off's
-5% derates. SS and FF come from the flat report of run r18
-(``build/xtc_cluster/reports/clock_insertion_func.txt``, both levels' netlists and
-parasitics). TT and ``scan_clk`` come from the top's own report of run r18
-(``final_insertion.txt``), where each lane counts with its mean insertion
-from its timing view. Figures for ``clk`` rest on the macro's own view of its
-arc and of the drive at ``clk_out``, so they are estimates.
+5% derates. SS and FF for ``clk`` and ``ring_clk`` come from the flat report
+of run r32 (``build/xtc_cluster/reports/clock_insertion_func.txt``, both
+levels' netlists and parasitics). TT and ``scan_clk`` come from the top's own
+report of run r32 (``final_insertion.txt``), where each lane counts with its
+mean insertion from its timing view. Figures for ``clk`` rest on the macro's
+own view of its arc and of the drive at ``clk_out``, so they are estimates.
 
-.. list-table:: Insertion of run r18 (ps)
+.. list-table:: Insertion of run r32 (ps)
    :header-rows: 1
 
    * - Clock
@@ -245,79 +230,73 @@ arc and of the drive at ``clk_out``, so they are estimates.
      - Spread
    * - ``clk`` (estimate)
      - SS
-     - 372.3
-     - 413.6
-     - 432.3
-     - 60.0
+     - 377.4
+     - 424.9
+     - 441.9
+     - 64.5
    * - ``clk`` (estimate)
      - TT
-     - 286.5
-     - 306.4
-     - 325.3
-     - 38.8
+     - 289.0
+     - 311.6
+     - 336.1
+     - 47.2
    * - ``clk`` (estimate)
      - FF
-     - 235.4
-     - 251.9
-     - 262.8
-     - 27.4
+     - 236.0
+     - 255.6
+     - 274.4
+     - 38.3
    * - ``ring_clk``
      - SS
-     - 395.6
-     - 444.4
-     - 463.6
-     - 68.0
+     - 417.6
+     - 453.9
+     - 470.3
+     - 52.7
    * - ``ring_clk``
      - TT
-     - 309.8
-     - 313.7
-     - 351.4
-     - 41.6
+     - 326.6
+     - 330.6
+     - 355.1
+     - 28.6
    * - ``ring_clk``
      - FF
-     - 251.7
-     - 273.3
-     - 283.2
-     - 31.4
-   * - ``scan_clk`` (shift)
+     - 265.3
+     - 276.5
+     - 284.7
+     - 19.5
+   * - ``scan_clk`` (test)
      - SS
-     - 448.5
-     - 470.9
-     - 510.3
-     - 61.8
-   * - ``scan_clk`` (shift)
+     - 453.7
+     - 479.7
+     - 537.0
+     - 83.3
+   * - ``scan_clk`` (test)
      - TT
-     - 347.3
-     - 364.1
-     - 399.2
-     - 51.9
-   * - ``scan_clk`` (shift)
+     - 351.7
+     - 370.9
+     - 418.9
+     - 67.2
+   * - ``scan_clk`` (test)
      - FF
-     - 289.1
-     - 307.5
-     - 341.4
-     - 52.3
+     - 293.7
+     - 313.3
+     - 356.3
+     - 62.6
 
 The timing views carry the same trees as the minimum and maximum clock tree
 path of each clock port. Note that the minimum at ``rx_refclk`` (10.6 ps) is
 the macro's own ``refclk`` pin and not a register, so a chip that balances its
 tree to the cluster takes the maximum, or the figures above.
 
-The table is release 1.1's. Release 1.2's trees (run r26, the same flat
-report) reach their sinks at these times: ``clk`` 374.5 to 434.0 ps at SS
-(spread 59.5 ps) and 232.2 to 275.1 ps at FF (43.0 ps), ``ring_clk`` 393.3
-to 475.7 ps at SS (82.3 ps) and 249.7 to 288.0 ps at FF (38.3 ps). Its TT and
-``scan_clk`` rows were not written out again.
-
 Modes and test ports
 --------------------
 
-The cluster has two modes. In func ``test_mode`` and ``scan_en`` are held at
-0, ``scan_clk`` stands still, and ``clk`` and ``ring_clk`` run
-asynchronously to each other. In shift ``test_mode`` is 1, ``scan_en`` is 1
-while the chains shift and 0 for each capture pulse, ``scan_clk`` (5.0 ns) is
-the only clock that runs, ``rx_refclk`` and ``ring_clk`` are held low, and both
-resets are held high. The specification's Scan test section gives the test
+The cluster has three modes. In func ``test_mode`` and ``scan_en`` are held
+at 0, ``scan_clk`` stands still, and ``clk`` and ``ring_clk`` run
+asynchronously to each other. In test ``test_mode`` is 1, ``scan_clk``
+(5.0 ns) is the only clock that runs, ``rx_refclk`` and ``ring_clk`` are held
+low, and both resets are held high. Shift holds ``scan_en`` at 1, and capture
+lets it switch: 1 while the chains shift and 0 for each capture pulse. The specification's Scan test section gives the test
 program in full.
 
 The scan ports keep their func budgets (100 ps in, 444 ps out on ``clk``), but
@@ -327,25 +306,24 @@ timed in the chip's shift mode, and in func the chip must treat the paths from
 one cluster's ``scan_out`` to another's ``scan_in`` as false, since ``scan_en``
 is low there and no flop takes its scan input.
 
-From release 1.2 the chip's test program changes ``scan_en`` only after
-falling edges of ``scan_clk``, at most 300 ps after one, counted from the mean
-clock arrival of that edge. A capture pulse is a rising edge followed by a
-falling edge, and the unload starts at the next rising edge. Release 1.1's
-program changed ``scan_en`` after rising edges and captured on a falling edge
-then a rising edge. The last falling-edge flop of every chain headed by
-falling-edge flops then shared its bit with the next flop and lost its
-captured bit in the unload (the specification, Scan test), so patterns made
-for that program must be made again. The layouts and the chain orders stay as
-they are. With the new program a load of a lane chain takes as many cycles as
-the chain has flops, 1268 at most, where the old program's loads were one
-cycle shorter on chains headed by falling-edge flops. Both modes hold
-``scan_en`` constant, so the flat timing times it in a third set of
-constraints, ``sdc/xtc_cluster.capture.sdc``. On r26's layouts, with the
-300 ps budget, it has +171.1 ps of setup at SS and +100.7 ps of hold at FF.
-On r18's layouts, with 500 ps, it had
-+158.5 ps of setup at SS into the rising-edge registers and +70.2 ps of hold
-at FF into the falling-edge registers (run r20), so the program needs no
-minimum delay after the falling edge.
+The chip's test program changes ``scan_en`` at most 2.0 ns after a rising
+edge of ``scan_clk``, counted from the mean clock arrival of that edge, as
+``scan_in`` is. The cluster takes it into a register at the next falling edge
+and drives every scan enable from there, so a capture pulse is a rising edge
+followed by a falling edge, and so is every load and unload cycle. After
+``test_mode`` rises the register still holds 0 from functional operation, so
+the program gives one ``scan_clk`` cycle with ``scan_en`` high before the
+first load. In cycles the program is release 1.2's and 1.3's, with
+``scan_en`` low for the cycle of the capture pulse. Only the edge that its
+changes follow moves, from the falling edge to the rising edge half a cycle
+before, so patterns made for those releases serve with their ``scan_en``
+changes moved half a cycle earlier. A load of a lane chain takes as many
+cycles as the chain has flops, 1268 at most. The capture constraints,
+``sdc/xtc_cluster.capture.sdc``, time ``scan_en`` to its register and the
+register to every enable, in the layout's repair and in sign-off.
+On r32's layouts ``scan_en`` reaches its register with +189.5 ps of setup at
+SS, and the register reaches every enable with +896.4 ps of setup at SS and
++163.4 ps of hold at FF, the falling-edge registers' included (flat timing).
 
 The same rule applies where the chip joins chains. Every chain ends on a
 rising-edge flop, and lane chains and chain 18 of the top start with
@@ -395,7 +373,7 @@ Port budgets
 port from the cluster's flat timing, in each mode and corner, and writes a
 budget SDC per lane and mode (``build/xtc_cluster/reports/flat/budgets/``) and
 the table below, which sets each port group against the lane's own
-constraints. The copy here is from run r26's layouts, timed with the
+constraints, in func, shift and capture. The copy here is from run r32's layouts, timed with the
 reference registers that the top's own timing takes (see Reading the constraints).
 
 .. include:: generated/port_budgets.rst
@@ -404,7 +382,7 @@ Macro interface
 ---------------
 
 Every ``smp_data`` and ``smp_valid`` capture's worst setup and hold slack per
-mode and corner, from the same flat sessions of run r26. In shift ``rx_refclk``
+mode and corner, from the same flat sessions of run r32. In shift and capture ``rx_refclk``
 is held low, so the macro launches nothing and no transfer across the
 interface is timed (the specification, Macro interface). Every capture meets
 setup and hold at SS, TT and FF in func.
@@ -438,32 +416,28 @@ cluster was closed and signed off with the lanes as blocks, where the mean
 covers the top's registers alone. From run v1 on, the project's flat timing
 therefore reads a copy of the constraints that names the registers which a
 load with the lanes' views picks (``scripts/flat_references.tcl``). On
-release 1.2's layouts (run r26) these are
-``u_history.g_copy[7].previous_word[3]`` for ``clk`` and
-``u_ring.u_node.hold_address[2]`` for ``ring_clk`` in func, and
-``u_history.g_copy[7].previous_word[17]`` for ``scan_clk`` in shift and
-capture; on r18's they were ``u_ring.u_node.status_hold[151]``,
-``u_ring.u_node.read_hold[11]`` and ``u_xsearch.u_core.sums[4][13]``. An
+release 1.4's layouts (run r32) these are the spare flop ``spare_24_flop``
+for ``clk`` and ``u_ring.u_node.status_copy[54]`` for ``ring_clk`` in func,
+and ``u_ring.search_base[4]`` for ``scan_clk`` in shift and capture. An
 integrator who times the cluster flat should name the same registers. The
-reports in ``timing/`` of release 1.2 are made this way; those of release 1.1
-were made before this change, on the mean over every register.
+reports in ``timing/`` are made this way.
 
 What was not checked
 --------------------
 
-- The cluster's tightest setup paths are a memory's reads into the history's
-  aligned words, +23.0 ps at SS in sign-off, and in flat timing the
-  falling-edge sample registers' half-cycle paths into the crosstalk search,
-  +2.1 ps (run r26). Hold at FF has +8.5 ps in sign-off and +10.2 ps in flat
-  timing.
+- The cluster's tightest setup path is a memory's read into the history's
+  aligned words, +38.8 ps at SS in sign-off, and flat func timing has
+  +14.9 ps at SS (run r32). Hold at FF has +9.8 ps in sign-off and +10.5 ps
+  in flat timing.
 - The reports in ``timing/`` are those of the release's ``make signoff``, made
   with the constraints of the release commit, which ``sdc/`` holds too.
-- ``scan_en`` is timed only in the capture constraints, by the flat timing,
-  from the falling edge of ``scan_clk`` since release 1.2. The sign-off
-  command and the layout's repair see it held high in shift.
+- Sign-off's sdc check fails the capture mode, because the locked limits
+  give ``scan_clk`` its 5.0 ns period in shift alone and bind it at 0.888 ns
+  in any other mode. Capture is timed at 5.0 ns, as the test program runs it,
+  and every other check of the mode passes (``signoff/pending``).
 - The drop at the receive macro rests on its abstract. Sign-off draws its
   current at one node, and the per-bar figures (VDDA 1.74%, VSS 1.67% from
-  the macro's current alone, runs r12, r18 and r26) come from the project's own resistor
+  the macro's current alone, runs r12, r18, r26 and r32) come from the project's own resistor
   model of the straps over the macro.
 - Every path through a memory rests on its typical-only view, and every
   sample capture and every ``clk`` arc on the receive macro's own views, so
@@ -595,12 +569,18 @@ second model. The lane's derates stay in both models, and the clock ports have
 no driving cell. The specification (Timing across the levels) gives the
 reasons.
 
+``scan_en`` keeps its checks in the views, against the ``clk`` and
+``ring_clk`` pins, so that the cluster times the enable from its register into
+each lane in shift and capture. In func ``test_mode`` holds the enable low at
+the cluster, and the checks are not used. The view session's merge keeps
+``scan_en``'s checks as written, since the enable also reaches the reset
+synchronizers' first stages.
+
 ``make edge-timing`` times the routed cluster once with these views and once
 flat and sets the worst slack of every lane, port, check and pair of clocks
 side by side. On r18's layouts the views of release 1.1 read the reset paths
 up to 205 ps, the ring inputs up to 43 ps and the other inputs 8 to 16 ps
 better than flat timing, and the new views agree with it within 1.2 ps at SS
-and FF (run v1). Release 1.2's cluster is laid out on the new views. On its
-layouts (run r26) every one of 304 groups agrees within 3.1 ps at SS and FF,
-the worst being the reset into lane 3, after the timing ECO gave each lane's
-``rst_n`` a buffer of its own at the pin (run r25).
+and FF (run v1). On release 1.4's layouts (run r32) every one of 304 groups
+agrees within 1.9 ps at SS and FF, the worst being the reset into lane 3,
+which the timing ECO gives a buffer of its own at each lane's pin.

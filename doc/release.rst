@@ -1,6 +1,89 @@
 Releases
 ========
 
+Release 1.4
+-----------
+
+Release 1.4 mends two faults of release 1.3 and is built from the RTL through
+every layout stage at both levels.
+
+What changed
+~~~~~~~~~~~~
+
+- An AMP write no longer mixes two amplitudes in one word. ``amp_triple``
+  followed ``amp`` one edge late, so the word decided at the edge after a
+  write compared its sum with the new A for its decision and with the old 3A
+  for the error sign of a symbol decided -3 or +3. ``amp`` is now registered
+  beside its triple (``amp_word``), so a write reaches the decisions one word
+  later and each word uses one A. A bench of its own (``tb/amp_write/``)
+  failed on release 1.3's RTL with 58 errors (run a1) and passes now. No
+  other configuration value is registered apart from its register while both
+  serve the same word.
+- ``scan_en`` has the scan ports' 2.0 ns. The top takes it into a register on
+  the falling edge and drives every scan enable from there, so the test
+  program changes ``scan_en`` at most 2.0 ns after a rising edge of
+  ``scan_clk`` instead of within 300 ps of a falling edge. The enable's
+  distribution is timed in the layout of both levels and in the cluster's
+  sign-off, in a capture mode, setup at SS and hold at FF (specification,
+  Scan test; integration notes, Modes and test ports).
+- Both levels are built from the RTL again, with release 1.1's pins, their
+  order, outline and ports (sign-off's frozen check). Release 1.3's
+  metal-only change stage (``eco/release-1.3.mk``, the patches in ``eco/``,
+  ``flow/change_route.tcl`` and ``flow/*.change.tcl``) stays in the tree,
+  outside the build and CI, and runs at commit ``17cd70b``.
+
+Runs behind it
+~~~~~~~~~~~~~~
+
+The layouts come from run r32, ``make signoff`` of commit ``b9e0d93`` from a
+clean checkout into an empty build folder, 42 min on 8 cores: SIGNOFF PASS for
+the lane (28 checks) and SIGNOFF OPEN for the cluster, whose ``sdc`` check
+fails the capture mode's ``scan_clk`` period against the locked limits and
+whose 28 other checks pass, with every project check on the layouts passing.
+Release 1.4 is therefore not signed off. Run r31, the same from ``ed9d260``,
+failed two own checks, the cluster's floorplan check (three logic cells in
+the row where the lanes end) and clock insertion (``ring_clk`` skew 103.5 ps),
+which ``175ce55`` and ``b9e0d93`` mend. The records are
+``runs/r32-release.rst``, ``runs/r31-release-candidate.rst``,
+``runs/r30-scan-enable-trial.rst`` for the trial build and
+``runs/a1-amp-write-test.rst`` for the AMP bench on release 1.3's RTL.
+
+Figures
+~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Release 1.3 (r28)
+     - Release 1.4 (r32)
+   * - Sign-off setup at SS, cluster / lane
+     - +23.0 / +34.7 ps
+     - +38.8 / +40.2 ps
+   * - Sign-off hold at FF, cluster / lane
+     - +8.5 / +7.2 ps
+     - +9.8 / +8.4 ps
+   * - Flat func setup / hold
+     - +2.1 / +10.2 ps
+     - +14.9 / +10.5 ps
+   * - ``scan_en``
+     - 300 ps after a falling edge, +171.1 ps (flat)
+     - 2.0 ns after a rising edge, +189.5 ps to its register, +896.4 ps
+       on to every enable, +163.4 ps of hold at FF (flat)
+   * - Skew, ``clk`` / ``ring_clk``
+     - 59.5 / 82.4 ps
+     - 64.5 / 52.7 ps
+   * - Power, cluster / lane
+     - 324.88 / 42.30 mW
+     - 325.26 / 42.37 mW
+   * - Top's standard cells beside 425 spares
+     - 21,586
+     - 21,822
+   * - SLVT, lane / top / cluster
+     - 10.9 / 18.5 / 12.2%
+     - 11.0 / 21.1 / 12.7%
+
+
 Release 1.3
 -----------
 

@@ -53,10 +53,11 @@ Levels and clocks
    * - ``scan_clk``
      - port ``scan_clk``, through both clock muxes
      - 5.0 ns
-     - shift
+     - shift, capture
 
 The modes are ``func`` (``test_mode`` = 0) and ``shift`` (``test_mode`` = 1,
-``scan_en`` = 1). Both clock muxes in the top select ``scan_clk`` whenever
+``scan_en`` = 1), and ``capture``, which is shift with ``scan_en`` switching
+(see Scan test). Both clock muxes in the top select ``scan_clk`` whenever
 ``test_mode`` is 1, whatever ``scan_en`` is, and the reset synchronizers then
 hold their outputs released.
 
@@ -811,7 +812,7 @@ delay cells in front of the SI pin alone, after the flop's output forks to its
 functional loads. The order used is written to
 ``reports/scan_chains_ordered.txt`` of each level. Clock gates (``ICGx1`` behind ``xtc_clock_gate``) take ``scan_en`` as
 test enable. They gate the LMS accumulators, the search units and the
-configuration banks. ``scan_en`` changes while ``scan_clk`` is low, when the
+configuration banks. The scan enable changes while ``scan_clk`` is low, when the
 gate's latch is open, so the rising edge of a capture pulse is gated by the
 functional enable and the first rising edge of the unload passes again.
 
@@ -849,7 +850,7 @@ Each mode's constraints follow from this:
    * - ``scan_en``
      - held low
      - high while shifting and low for each capture pulse, changing at most
-       300 ps after a falling edge of ``scan_clk``
+       2.0 ns after a rising edge of ``scan_clk``
    * - ``rx_refclk``, ``ring_clk``
      - clocks
      - held low
@@ -859,46 +860,43 @@ constant 1 at each capture, and their outputs are held released by
 ``test_mode``. Both reset ports are therefore constants in the shift
 constraints and carry no path there.
 
-The layout and the sign-off command time shift with ``scan_en`` held high, so
-the switch to capture and back is timed by the project's flat timing in a
-third set of constraints, capture (``constraints/xtc_cluster.capture.sdc``).
-It is shift with ``scan_en`` free and budgeted, so every path into a scan
-enable, a clock gate's test enable and a functional D input is timed at the
-5.0 ns ``scan_clk``.
+The top takes ``scan_en`` into one register on the falling edge of its
+``clk``, which is ``scan_clk`` in test, and drives every scan enable from that
+register ANDed with ``test_mode``: its own flops' and clock gates' and the four
+lanes' ``scan_en`` pins. This register is the one flop of the design that no
+chain passes through, spares aside. The test program changes ``scan_en`` at most
+2.0 ns after a rising edge of ``scan_clk``, counted like the other scan
+budgets from the mean clock arrival. The register takes the change at the
+falling edge that follows, the rising-edge registers and the clock gates take
+it at the next rising edge, half a period later, and the falling-edge registers
+at the falling edge after that. A capture pulse is therefore a rising edge
+followed by a falling edge, and so is every load and unload cycle.
+The register holds what it last took, 0 after functional operation, so after
+``test_mode`` rises the program gives one ``scan_clk`` cycle with ``scan_en``
+high before the first load cycle. That cycle's rising edge captures, and the
+load that follows replaces what it took.
 
-The test program changes ``scan_en`` only after falling edges of
-``scan_clk``, at most 300 ps after one, counted like the other scan budgets
-from the mean clock arrival (here of the falling edge). A capture pulse is
-then a rising edge for the rising-edge registers followed by a falling edge
-for the falling-edge registers, and the unload starts at the next rising
-edge. Take a lane chain that starts with the sample capture registers F1 to
-F34 and goes on with R1 to R1233 on the rising edge. In every load cycle R1
-takes F34's bit at the rising edge and F34 takes F33's at the falling edge,
-so after 1267 cycles each flop holds a bit of its own. At the capture the
-rising-edge registers load their D inputs from the loaded state, and then the
-falling-edge registers load theirs. In the first unload cycle R1 takes F34's
-captured bit before the falling edge loads F34 again. Every register is
-therefore both controllable and observable.
+Take a lane chain that starts with the sample capture registers F1 to F34 and
+goes on with R1 to R1233 on the rising edge. In every load cycle R1 takes F34's
+bit at the rising edge and F34 takes F33's at the falling edge, so after 1267
+cycles each flop holds a bit of its own. The program lowers ``scan_en`` after
+the rising edge of the last load cycle. At the capture pulse the rising-edge
+registers load their D inputs from the loaded state, and then the falling-edge
+registers load theirs. The program raises ``scan_en`` after the capture
+pulse's rising edge, and in the first unload cycle R1 takes F34's captured bit
+before the falling edge loads F34 again. Every register is therefore both
+controllable and observable.
 
-The rising-edge registers and the clock gates take the change half a period
-later, through a ``scan_en`` buffer tree of 1.6 to 1.8 ns at SS. A 500 ps
-budget left +158.5 ps of setup at SS on r18's layouts (run r20) but -28.7 ps
-on r22's, whose tree runs through a chain of slew buffers along the strip, so
-the program changes ``scan_en`` within 300 ps of the edge (run r26:
-+171.1 ps of setup at SS).
-The falling-edge registers must still shift at the falling edge that
-launches the change. The buffer tree keeps them in hold by +70.2 ps at FF
-with the change at the edge itself (run r20), so the program needs no
-minimum delay after the edge.
-
-Release 1.1's program changed ``scan_en`` after rising edges, so its capture
-pulse was a falling edge followed by a rising edge. The last falling-edge flop
-and the first rising-edge flop of a chain then took the same bit in every
-load cycle, and the falling-edge flop's captured bit was overwritten at the
-first falling edge of the unload before the rising-edge flop took it. That
-left one sample capture register in each chain headed by falling-edge flops
-neither controllable nor observable, 4 in the lane and 17 in the cluster on
-r18's netlists (run r20). The layouts need no change for the new program.
+The capture constraints (``constraints/xtc_cluster.capture.sdc``) are the
+shift constraints with ``scan_en`` free and budgeted at 0 to 2.0 ns after the
+rising edge, so every path into a scan enable, a clock gate's test enable and
+a functional D input is timed at the 5.0 ns ``scan_clk``, beside every shift
+path. The layout of both levels is timed in func and capture, and sign-off
+times the cluster in func, shift and capture. A lane's ``scan_en`` pin gets 0
+to 1.0 ns after the falling edge in its own capture constraints, the top's
+share of the half period, and the lane's timing views keep the checks of
+``scan_en``, so the top's timing follows the enable into each lane. In func
+``test_mode`` holds every scan enable low whatever ``scan_en`` does.
 
 In func ``scan_en`` is low and no flop takes its scan input. We still time the
 scan ports like the other ``clk`` ports, so that no path of the cluster is left
@@ -1003,7 +1001,7 @@ stitch and the floorplan checks pass over spare flops, so they are on no
 chain. The spare clock gate has ``CLK``, ``ENA`` and ``SE`` tied low and
 ``GCLK`` open, and the clock tree stage leaves it out of its gate copies. A
 fix that uses it joins its ``CLK`` to a ``clk`` leaf net, its ``SE`` to
-``scan_en``, its ``ENA`` to the enable together with the domain's reset term
+the other gates' test enable, its ``ENA`` to the enable together with the domain's reset term
 as at every other gate, and its ``GCLK`` to the registers it gates.
 
 The finish stage of each level writes ``reports/spares.txt``, one line a
@@ -1019,7 +1017,9 @@ where the groups are sparse, at the edges.
 Metal-only changes
 ~~~~~~~~~~~~~~~~~~
 
-A late logic fix is made on a released layout without moving a cell. Make
+A late logic fix is made on a released layout without moving a cell. Release
+1.3's change is made this way, by ``eco/release-1.3.mk``, which the present
+build leaves out and which runs at commit ``17cd70b``. There make
 rebuilds the release from its own commit in ``build/release-1.2`` and stops
 unless its routed files equal those listed in
 ``views/release-1.2/layout.sha256``. The release is extracted from the clone's
@@ -1051,6 +1051,6 @@ Sign-off holds a change to this: its ``[frozen]`` table starts from the
 release's final layout and keeps the cells in place (``base_layers``), the
 pins, their order, the outline and the ports, and every wire and via from V4
 up. ``files.synth`` is the new RTL's synthesis, so ``equiv`` and ``rtl``
-compare the changed layout with the new RTL. ``make signoff-from-rtl`` builds
-both levels from the RTL through every stage instead, with release 1.1's
-pins, in ``build/from-rtl``, as the start of the next build on all layers.
+compare the changed layout with the new RTL. A change that adds registers,
+such as release 1.4's, needs a build from the RTL through every stage, which
+keeps release 1.1's pins, their order, the outline and the ports.

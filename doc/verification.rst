@@ -323,6 +323,33 @@ Verilator:
      - the frame with the bit set comes back with it cleared (lane), a normal
        read never accepted (cluster)
 
+AMP write
+---------
+
+A word in flight when AMP is written must be sliced, and its error signs
+formed, with one AMP (specification, Symbols and arithmetic, and the
+interface's Where requests meet). The locked benches write AMP only before
+traffic. ``tb/amp_write/xtc_lane_amp_write_tb.sv`` holds ``rx_valid`` high
+with random samples and every tap off, and writes AMP 98 times over the ring:
+12 and 67 both ways, 0, 1, 128 and 255, then 80 random values, half of them as
+close together as the node accepts them and half after random pauses. With
+every tap off y = 4x, so each word's decisions and error signs follow from
+its samples and A alone. The bench checks every bit of ``dec_data`` and
+``err_sign`` of every word against the arithmetic with one A, the old value
+for words decided before a write's window, the new one after it, and either
+within it (8 ``clk`` edges from the ring edge that samples byte 3), but never
+back to the old one. It also reads AMP back at the end.
+
+``make amp-write`` runs it on the RTL and is a CI step, ``make
+amp-write-final`` on the routed lane with the kit's cell models, in ``make
+signoff``, and the lane's sign-off configuration lists it as an extra bench.
+On the RTL of 636ea99, where ``amp_triple`` followed ``amp`` one edge late, it
+failed with 58 errors in the simulator and 60 in Verilator, the first a write
+from 67 to 12 in which a symbol with y = -188, decided -3, took its error sign
+from 3 x 67. With ``amp`` registered beside its triple it passes, and the
+lane's mutants (29 of 30, control 19 of 20) and coverage (99.8% of lines,
+98.4% of branches) hold with it.
+
 Checks on the layout
 --------------------
 
@@ -341,12 +368,16 @@ after the command on both levels.
      - a pattern shifted through every chain of the routed netlists, the
        lane's four chains and the cluster's 20 (the routed lane netlist stands
        in each lane's place), against the chain order that the clock tree
-       stage wrote (``reports/scan_chains_ordered.txt``)
-     - any mismatch, a flop on no chain, a chain that differs from that order
+       stage wrote (``reports/scan_chains_ordered.txt``); in the cluster one
+       first cycle loads the scan enable register, which stays off the count
+     - any mismatch, a flop on no chain, a chain that differs from that order,
+       a cluster without exactly one plain flop taking ``scan_en``
    * - ``scan-capture-lane-final``, ``scan-capture-cluster-final``
      - a random pattern loaded through every chain of the routed netlists,
        one capture pulse with ``scan_en`` low in the test program's edge
-       order (``CAPTURE_PROGRAM``, rising then falling), and the unload, on
+       order (``CAPTURE_PROGRAM``, rising then falling), ``scan_en`` changed
+       after falling edges at the lane and after rising edges at the cluster,
+       and the unload, on
        the whole netlists with the macros' outputs and the functional inputs
        at random constants (see below)
      - a register whose loaded bit is not its own or not the pattern's, a
@@ -362,14 +393,15 @@ after the command on both levels.
    * - ``flat-timing``
      - both levels' routed netlists and parasitics as one design, func, shift
        and capture (shift with ``scan_en`` switching, see the specification,
-       Scan test) at SS, TT and FF, sample capture paths and ``scan_en``'s
-       worst paths reported apart, those into the falling-edge registers
-       once more, and the port budgets counted from the registers that a load
-       with the lanes' views picks
+       Scan test) at SS, TT and FF, sample capture paths reported apart, and
+       in capture the paths from ``scan_en`` to its register, from the
+       register to every enable and from it to the falling-edge registers,
+       with the port budgets counted from the registers that a load with the
+       lanes' views picks
      - negative setup slack at SS or hold slack at any corner, no sample
-       capture path in func, no path from ``scan_en`` in capture, or none
-       into a falling-edge register, a reference register that the design
-       does not have
+       capture path in func, ``scan_en`` reaching other than one register, a
+       missing path of the three in capture, a reference register that the
+       design does not have
    * - ``edge-timing``
      - the routed cluster in func at SS and FF, once with the lanes' timing
        views and once flat, both on the same reference registers, with the
@@ -380,7 +412,9 @@ after the command on both levels.
    * - ``flat-timing-tables``
      - the same sessions, with every ``smp_data`` and ``smp_valid`` capture's
        worst setup and hold per mode and corner, and each lane's port budgets
-       from the flat paths set against the lane's own
+       from the flat paths set against the lane's own in func, shift and
+       capture, a budget after the falling edge (the lanes' ``scan_en``)
+       counted half a period after the rising edge
      - a missing capture group in func, an unparsed budget
    * - ``clock-insertion``
      - in func, insertion from ``u_rx/clk_out`` (``clk``) and from the port
@@ -394,7 +428,8 @@ after the command on both levels.
        unparsed arrival
    * - ``equiv-lane-final``, ``equiv-cluster-final``
      - the routed netlists of both levels proved equal to their RTL by the
-       equivalence tool, with ``scan_en`` at 0; the tree builder's clock gate
+       equivalence tool, with ``scan_en`` at 0, and in the cluster, whose scan
+       enables come from a register, ``test_mode`` at 0 too; the tree builder's clock gate
        copies are checked by structure and folded into their original first
      - any answer but equivalent, a gate copy whose clock or enables differ
        from its original's
@@ -435,15 +470,9 @@ after the command on both levels.
      - the lane's abstract against release 1.1's, pin block by pin block,
        whatever their order
      - a pin gone, new or changed, or another size, class or obstruction
-   * - ``check-rtl-change``
-     - release 1.2's RTL from its commit with the patches in ``eco/``
-       against ``rtl/``
-     - any difference
-   * - ``change-masks``
-     - the XOR of every GDS layer of both levels against release 1.2's,
-       over the whole hierarchy, after a metal-only change
-     - a difference on a layer other than M1 to M4 and V1 to V3, an
-       unreadable GDS or a missing top cell
+   * - ``amp-write-final``
+     - the AMP bench on the routed lane (see AMP write)
+     - ``BENCH FAIL``, or a run that does not end with ``BENCH PASS``
 
 The capture check runs the test program of the specification (Scan test) on
 the whole routed netlists. Every functional input and every output of the
@@ -451,6 +480,9 @@ memories and the receive macro is held at a random constant, both resets are
 held high and ``test_mode`` is 1, so every captured bit is known. Each shift
 cycle drives ``scan_in`` and ``scan_en``, then gives the two edges in the
 program's order, and ``scan_out`` is sampled at the start of the next cycle.
+The cluster's run begins with one cycle that loads the scan enable register
+and drives ``scan_en`` for each cycle after the rising edge of the cycle
+before, which the register passes on at the falling edge.
 From the traced chain, with the edge and inversion of every flop and buffer,
 the check works out which ``scan_in`` bit each flop holds after the load and
 in which unload cycle each captured bit reaches ``scan_out``. Flops that hold
@@ -499,10 +531,16 @@ file that named a register the top does not have. The view
 session's merge (``flow/lane_view_resets.py``) failed when given the same
 model twice (``no check of rst_n, ring_rst_n differs``) and when given
 release 1.1's view as the second model (612 groups other than the reset
-checks differ). ``vdda-bars`` failed on r10's own layout (the macro's VSS bars at
+checks differ), and it stopped on ``scan_en``'s checks, which the view
+without latency at the reset synchronizers' first stages changes too, until
+they were kept as written (run r30). ``vdda-bars`` failed on r10's own layout (the macro's VSS bars at
 6.49%, trial t1) and on a copy of the bump map with three of the four VDDA
 bumps taken out, which left slices 1 to 3 with no fed strap. The capture
-check failed with release 1.1's program (run r20, and its probe below). The
+check failed with release 1.1's program (run r20, and its probe below), and
+the cluster's shift check failed on every chain without the scan enable
+register's first cycle, with ``FAIL  1 flops or latches are on no chain, such
+as scan_en_held$_DFF_N_`` (run r30). The AMP bench failed on release 1.3's RTL
+(run a1). The
 rest were probed in run p5 on copies of run r10's routed build, and again in
 run p6 on copies of run r12's. ``make probe-checks``
 (``scripts/probe_checks.sh``) writes each bad input under ``build/probes/``,
@@ -576,25 +614,9 @@ check runs.
      - ``FAIL  xtc_lane: reach: farthest point of the placement area (62.8,
        156.5) um is 41.3 um from a group centre along x plus y, limit 25.0
        um`` (run sp1, on the tree stage's layout in place of a final one)
-   * - ``check-spares``, used spares
-     - release 1.3's lane with its two used spares listed as unused
-     - ``FAIL  xtc_lane: spare inputs on their group's ties: 5 elsewhere,
-       such as spare_19_inverter_0/A on ring_rule_take`` (run r29's build)
    * - ``check-abstract``
      - the lane's abstract with the first shape of its VDD pin 1 nm shorter
-     - ``FAIL  PIN VDD differs`` (run r29's build)
-   * - ``check-rtl-change``
-     - release 1.2's RTL without the patch
-     - ``diff -r .../common/xtc_ring_node.sv rtl/common/xtc_ring_node.sv``
-       with the new ``take`` line (run r29's build)
-   * - the change stage's layer rule
-     - the top's first patch, cut at ``_10148_``, whose wires reach M6
-     - ``change: net _10148_ has wires on M5, above M4; cut the logic where
-       it lies lower`` (run r29's build)
-   * - ``change-masks``
-     - release 1.3's lane against release 1.2's with M1 alone allowed
-     - ``GDS DIFF FAIL: xtc_lane differs on M2, V1, V2, M3, V3, M4, outside
-       M1`` (run r29's build)
+     - ``FAIL  PIN VDD differs`` (run r32's build)
    * - ``scan-capture-lane-final``
      - the routed lane captured by release 1.1's program, falling edge then
        rising edge
@@ -602,11 +624,15 @@ check runs.
        loads the same bit as u_ring.u_node.status_copy[20]$_DFFE_PP_`` and
        ``... not observable, its captured bit is overwritten ...`` (run r20,
        on r18's lane)
+   * - ``scan-capture-cluster-final``
+     - the routed cluster captured with ``scan_en`` driven at the start of
+       each cycle, as for a design without the scan enable register, which
+       then passes every change one cycle late
+     - ``FAIL  chain 0: 1269 flops (35 on the falling edge), 0 not
+       controllable, 630 not observable`` (run r32's build)
 
-``make probe-checks`` on run r29's build (release 1.3's layouts) gave 18
-probes failed as expected and 0 that did not. After a metal-only change the
-floorplan probes read the release's placement (``build/release-1.2``), and
-the cell breakdown's probe the synthesis that its stage dumps come from.
+``make probe-checks`` on run r32's build (release 1.4's layouts) gave
+15 probes failed as expected and 0 that did not.
 
 In run p5, on r10's layout, the insertion tables of both probes were r10's
 apart from the delayed pin, and the flat slacks moved by 0.1 ps at most

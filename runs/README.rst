@@ -530,3 +530,47 @@ from p3 on use that RTL, and coverage is part of CI from this point.
      - clean
      - as r28
      - :doc:`r28-release`
+   * - a1
+     - RTL of 636ea99 (release 1.3) and of 813e0a8, bench of b2d13dd
+     - lane
+     - AMP bench on the RTL: fails on release 1.3 (58 errors in the simulator, 60 in Verilator), passes with amp registered beside its triple
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - :doc:`a1-amp-write-test`
+   * - r30
+     - 636ea99 with the changes of 813e0a8 to 59cf858, in a clone
+     - lane, cluster
+     - trial build from the RTL and sign-off: lane SIGNOFF PASS; cluster FAIL on record (a new layout) with sdc open on period/capture; three faults of the checks and views mended
+     - lane +40.2, cluster +40.8 (flat +13.1)
+     - 0
+     - lane +8.4, cluster +7.7 (FF)
+     - 0
+     - clean
+     - top 13,275 cells at synthesis
+     - :doc:`r30-scan-enable-trial`
+   * - r31
+     - ed9d260, clean checkout, empty build folder
+     - lane, cluster
+     - make signoff: lane SIGNOFF PASS, cluster SIGNOFF OPEN (sdc period/capture); own checks fail on the strip (3 logic cells in the lanes' last row) and on ring_clk skew (103.5 ps)
+     - lane +40.2, cluster +40.8 (flat +10.8)
+     - 0
+     - lane +8.4, cluster +8.2 (FF)
+     - 0
+     - clean
+     - top 21,619 cells beside 425 spares
+     - :doc:`r31-release-candidate`
+   * - r32
+     - b9e0d93, clean checkout, empty build folder
+     - lane, cluster
+     - make signoff of release 1.4: lane SIGNOFF PASS (28 checks), cluster SIGNOFF OPEN (28 checks pass, sdc open on period/capture); every own check passes
+     - lane +40.2, cluster +38.8 (flat +14.9)
+     - 0
+     - lane +8.4, cluster +9.8 (FF)
+     - 0
+     - clean
+     - top 21,822 cells beside 425 spares
+     - :doc:`r32-release`
