@@ -26,8 +26,7 @@ What changes for the chip with release 1.4:
   ``scan_clk`` cycle with ``scan_en`` high before the first load after
   ``test_mode`` rises (see Modes and test ports). The cluster takes
   ``scan_en`` into a register at the falling edge. In cycles the program is
-  unchanged, so patterns serve with their ``scan_en`` changes moved half a
-  cycle earlier.
+  unchanged, but the patterns must be made again from the new chain orders.
 - The constraints have a third mode, capture, which the cluster's sign-off
   and layout read, and the lane's timing views carry checks on ``scan_en``.
 - A word in flight when AMP is written is sliced, and its error signs formed,
@@ -296,8 +295,8 @@ at 0, ``scan_clk`` stands still, and ``clk`` and ``ring_clk`` run
 asynchronously to each other. In test ``test_mode`` is 1, ``scan_clk``
 (5.0 ns) is the only clock that runs, ``rx_refclk`` and ``ring_clk`` are held
 low, and both resets are held high. Shift holds ``scan_en`` at 1, and capture
-lets it switch: 1 while the chains shift and 0 for each capture pulse. The specification's Scan test section gives the test
-program in full.
+lets it switch: 1 while the chains shift and 0 for each capture pulse. The
+specification's Scan test section gives the test program in full.
 
 The scan ports keep their func budgets (100 ps in, 444 ps out on ``clk``), but
 these do not add up across clusters: a ``scan_out`` joined to another cluster's
@@ -316,21 +315,21 @@ the program gives one ``scan_clk`` cycle with ``scan_en`` high before the
 first load. In cycles the program is release 1.2's and 1.3's, with
 ``scan_en`` low for the cycle of the capture pulse. Only the edge that its
 changes follow moves, from the falling edge to the rising edge half a cycle
-before, so patterns made for those releases serve with their ``scan_en``
-changes moved half a cycle earlier. A load of a lane chain takes as many
-cycles as the chain has flops, 1268 at most. The capture constraints,
+before. The patterns themselves must be made again from release 1.4's chain
+orders, since the new layout orders each chain anew along its clock trees. A load of a lane chain takes as many
+cycles as the chain has flops, 1270 at most. The capture constraints,
 ``sdc/xtc_cluster.capture.sdc``, time ``scan_en`` to its register and the
 register to every enable, in the layout's repair and in sign-off.
 On r32's layouts ``scan_en`` reaches its register with +189.5 ps of setup at
 SS, and the register reaches every enable with +896.4 ps of setup at SS and
 +163.4 ps of hold at FF, the falling-edge registers' included (flat timing).
 
-The same rule applies where the chip joins chains. Every chain ends on a
-rising-edge flop, and lane chains and chain 18 of the top start with
+Where the chip joins chains, the edges of the flops at the join matter.
+Every chain ends on a rising-edge flop, and lane chains and chain 18 of the
+top start with
 falling-edge flops. Joined straight from a ``scan_out`` to such a ``scan_in``,
 the two flops at the join take the same bit in every shift cycle, and the
-first one's captured bit is lost in the unload, as in release 1.1 inside the
-cluster. A joined chain therefore needs a rising-edge flop, or a latch that is
+first one's captured bit is lost in the unload. A joined chain therefore needs a rising-edge flop, or a latch that is
 open while ``scan_clk`` is low, between the two clusters, or each chain keeps
 its own tester pins. No joined chain was simulated here.
 
@@ -342,17 +341,17 @@ its own tester pins. No joined chain was simulated here.
      - Flops a chain
    * - lane L's four chains
      - ``scan_in[4L+3:4L]`` to ``scan_out[4L+3:4L]``
-     - 1267 or 1268
+     - 1269 or 1270
    * - the top's four chains
      - ``scan_in[19:16]`` to ``scan_out[19:16]``
      - 734 or 735
 
-A load therefore takes 1268 shift cycles. Each flop inverts the data that it
-passes on, so patterns need the chain orders (``reports/scan_chains_ordered.txt``
-of each level), which are not part of the hand-off views. From release 1.1 the
-chains keep their flops, ports and lengths but are ordered along the clock
-trees (see the specification, Scan and clock gating), so patterns made for
-release 1.0's order do not apply.
+A load therefore takes 1270 shift cycles (run r32). Each flop inverts the
+data that it passes on, so patterns need the chain orders
+(``reports/scan_chains_ordered.txt`` of each level), which are not part of the
+hand-off views. The chains are ordered along the clock trees of each layout
+(see the specification, Scan and clock gating), so patterns are made for one
+release's layouts.
 
 Resets
 ------

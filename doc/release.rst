@@ -5,7 +5,8 @@ Release 1.4
 -----------
 
 Release 1.4 mends two faults of release 1.3 and is built from the RTL through
-every layout stage at both levels.
+every layout stage at both levels. It is commit ``3f32c86``; the commits after
+it change only documents, run records and the tools' README.
 
 What changed
 ~~~~~~~~~~~~
@@ -40,7 +41,15 @@ clean checkout into an empty build folder, 42 min on 8 cores: SIGNOFF PASS for
 the lane (28 checks) and SIGNOFF OPEN for the cluster, whose ``sdc`` check
 fails the capture mode's ``scan_clk`` period against the locked limits and
 whose 28 other checks pass, with every project check on the layouts passing.
-Release 1.4 is therefore not signed off. Run r31, the same from ``ed9d260``,
+Release 1.4 is therefore not signed off. Run r33, ``make signoff
+SIGNOFF_FLAGS=--release SIGNOFF_RECORD=`` of the release commit in a copy of
+r32's build folder, rebuilt nothing and gave SIGNOFF PASS with the release
+bars for the lane (30 checks, lock and record included) and SIGNOFF FAIL for
+the cluster on the same ``sdc`` item alone (30 checks passed), with every own
+check passing again. ``make handoff flat-timing-tables cell-breakdown
+cause-tables probe-checks`` ran in r32's folder at the code of ``b9e0d93``:
+36 files, 233.1 MB, the cluster's abstract equal to release 1.1's pin for pin,
+and 15 probes failed as expected, 0 did not. Run r31, the same from ``ed9d260``,
 failed two own checks, the cluster's floorplan check (three logic cells in
 the row where the lanes end) and clock insertion (``ring_clk`` skew 103.5 ps),
 which ``175ce55`` and ``b9e0d93`` mend. The records are

@@ -574,3 +574,14 @@ from p3 on use that RTL, and coverage is part of CI from this point.
      - clean
      - top 21,822 cells beside 425 spares
      - :doc:`r32-release`
+   * - r33
+     - 3f32c86 (release 1.4), on a copy of r32's build
+     - lane, cluster
+     - release bars: lane SIGNOFF PASS (30 checks, lock and record included); cluster SIGNOFF FAIL on sdc period/capture alone (30 checks passed); own checks pass again; no layout stage rebuilt
+     - as r32
+     - 0
+     - as r32
+     - 0
+     - clean
+     - as r32
+     - :doc:`r32-release`

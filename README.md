@@ -16,7 +16,7 @@ The routed cluster of release 1.4 (run r32): the receive macro on the south
 edge, the four lanes over it, and the top's logic and 11 memories in the north
 strip.
 
-Release 1.4 (`doc/release.rst`) is **not signed off**:
+Release 1.4 (`doc/release.rst`), commit `3f32c86`, is **not signed off**:
 the lane gives SIGNOFF PASS, and the cluster SIGNOFF OPEN, because sign-off's
 sdc check fails the new capture mode on the period of `scan_clk` that the
 locked limits give it (see Open). Every other check of both levels and every
@@ -34,7 +34,11 @@ insertion, scan shift and capture on the routed netlists, the four-state
 reset check, the ring rule's and the AMP write's benches on the RTL and the
 routed netlists, SLVT share, the per-bar drop at the receive macro, the spare
 cells, the lane's abstract and the equivalence of both routed netlists with
-the RTL. Releases 1.3 (commit `17cd70b`, run r28), 1.2 (`83281d4`,
+the RTL. Run r33 judged r32's layouts with the release bars at the release
+commit `3f32c86`, where nothing may stay open: SIGNOFF PASS for the lane (30
+checks, lock and record included), SIGNOFF FAIL for the cluster on that one
+`sdc` item (30 checks passed), and every project check passes again.
+Releases 1.3 (commit `17cd70b`, run r28), 1.2 (`83281d4`,
 run r26), 1.1 (`86f1341`, run r18) and 1.0 (`661ca3b`, run r12) stay
 recorded as they were.
 
