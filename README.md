@@ -213,6 +213,10 @@ weaknesses:
   alone, and test mode rests on the scan shift and capture simulations.
 - The scan enable register is the one flop that no chain passes through, so
   its own output is neither controlled nor observed by the chains.
+- The top brings `scan_en` to the lanes' pins at most 980.9 ps after the
+  falling edge (lane 3, SS, run r32), 19.1 ps inside the lane's own budget of
+  1.0 ns. The top's layout times the whole path through the lanes' views and
+  does not hold its own share to that budget (design review row 55).
 - The drop from the bumps depends on where the legalizer puts the memories'
   clock buffers on rail ends (run i1). The grid now feeds those ends, and
   sign-off's VSS figure is the receive macro's single node (1.61%, r32).
