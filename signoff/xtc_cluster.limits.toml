@@ -27,8 +27,8 @@ uncertainty_ns = [0.008, 0.027]
 
 [[timing.clock]]
 name = "scan_clk"
-modes = ["shift"]
-period_ns = 5.0                    # 200 MHz shift from the test pin
+modes = ["shift", "capture"]
+period_ns = 5.0                    # 200 MHz from the test pin, which shifts and gives the capture pulses
 uncertainty_ns = [0.008, 0.027]
 
 [[timing.clock]]
