@@ -557,11 +557,12 @@ pulses, the chip's 64 clusters and the AMP arithmetic held. These did not:
        check fails ``period/capture`` at both levels. A project entry after
        ``*`` can only tighten it.
      - serious
-     - None in the project, whose limits are the locked ones. The item stands
-       in ``signoff/pending`` for the cluster, at the early run too. The lane's
+     - The locked limits now give ``scan_clk`` 5.0 ns in shift and capture,
+       and ``signoff/xtc_cluster.limits.toml`` is that file. The lane's
        sign-off keeps func and shift, and its capture timing is judged through
        its views in the cluster's sign-off and by flat timing.
      - Run r30: the cluster's sdc check fails on ``period/capture`` alone.
+       Run r34, with the new limits: it passes, 34 of 34 items.
    * - 49
      - Equivalence with ``scan_en`` held at 0 alone: the register may power
        up set, so with ``test_mode`` free every scan mux can pass its scan

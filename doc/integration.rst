@@ -9,7 +9,8 @@ M9, brings ``rx_refclk``, ``ring_clk`` and the test clock to its west edge, and
 takes the decisions from its north edge.
 
 The views below are built from the layouts of run r32 by the ``make
-handoff`` of release 1.4. Both levels are built from the RTL through every
+handoff`` of release 1.4, whose layouts give SIGNOFF PASS at both levels with
+the release bars (run r34). Both levels are built from the RTL through every
 layout stage, with the pins, their order along each edge, the outline and the
 ports of release 1.1, which sign-off's frozen check holds at both levels. The
 hand-off's cluster abstract and the lane's abstract equal release 1.1's pin
@@ -430,10 +431,6 @@ What was not checked
   in flat timing.
 - The reports in ``timing/`` are those of the release's ``make signoff``, made
   with the constraints of the release commit, which ``sdc/`` holds too.
-- Sign-off's sdc check fails the capture mode, because the locked limits
-  give ``scan_clk`` its 5.0 ns period in shift alone and bind it at 0.888 ns
-  in any other mode. Capture is timed at 5.0 ns, as the test program runs it,
-  and every other check of the mode passes (``signoff/pending``).
 - The drop at the receive macro rests on its abstract. Sign-off draws its
   current at one node, and the per-bar figures (VDDA 1.74%, VSS 1.67% from
   the macro's current alone, runs r12, r18, r26 and r32) come from the project's own resistor

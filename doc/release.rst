@@ -5,8 +5,9 @@ Release 1.4
 -----------
 
 Release 1.4 mends two faults of release 1.3 and is built from the RTL through
-every layout stage at both levels. It is commit ``3f32c86``; the commits after
-it change only documents, run records and the tools' README.
+every layout stage at both levels. It is commit ``d26b780`` and is signed off:
+both levels give SIGNOFF PASS with the release bars (run r34). The commits
+after it change only documents and run records.
 
 What changed
 ~~~~~~~~~~~~
@@ -39,21 +40,27 @@ Runs behind it
 The layouts come from run r32, ``make signoff`` of commit ``b9e0d93`` from a
 clean checkout into an empty build folder, 42 min on 8 cores: SIGNOFF PASS for
 the lane (28 checks) and SIGNOFF OPEN for the cluster, whose ``sdc`` check
-fails the capture mode's ``scan_clk`` period against the locked limits and
-whose 28 other checks pass, with every project check on the layouts passing.
-Release 1.4 is therefore not signed off. Run r33, ``make signoff
-SIGNOFF_FLAGS=--release SIGNOFF_RECORD=`` of the release commit in a copy of
-r32's build folder, rebuilt nothing and gave SIGNOFF PASS with the release
-bars for the lane (30 checks, lock and record included) and SIGNOFF FAIL for
-the cluster on the same ``sdc`` item alone (30 checks passed), with every own
-check passing again. ``make handoff flat-timing-tables cell-breakdown
-cause-tables probe-checks`` ran in r32's folder at the code of ``b9e0d93``:
-36 files, 233.1 MB, the cluster's abstract equal to release 1.1's pin for pin,
-and 15 probes failed as expected, 0 did not. Run r31, the same from ``ed9d260``,
+failed the capture mode's ``scan_clk`` period and whose 28 other checks
+passed, with every project check on the layouts passing. The locked limits
+then gave ``scan_clk`` its 5.0 ns in shift alone, so in capture it fell to
+the ``*`` entry's 0.888 ns. Run r33, ``make signoff SIGNOFF_FLAGS=--release
+SIGNOFF_RECORD=`` of commit ``3f32c86`` in a copy of r32's build folder,
+rebuilt nothing and gave SIGNOFF PASS for the lane (30 checks) and SIGNOFF
+FAIL for the cluster on that item alone. The locked limits now name shift
+and capture for ``scan_clk``; commit ``d26b780`` copies them and drops the
+item's two rows from ``signoff/pending``, and changes nothing that the build
+reads besides. Run r34, the same command of ``d26b780`` in a copy of r33's
+folder, rebuilt no layout stage and gave SIGNOFF PASS for the lane (30
+checks) and the cluster (31 checks, ``sdc`` 34 of 34 items, lock and record
+included at both levels), with every own check passing again. ``make
+handoff`` at ``d26b780`` wrote 36 files, 233.1 MB, the cluster's abstract
+equal to release 1.1's pin for pin. ``make flat-timing-tables
+cell-breakdown cause-tables probe-checks`` ran in r32's folder at the code of
+``b9e0d93``: 15 probes failed as expected, 0 did not. Run r31, the same from ``ed9d260``,
 failed two own checks, the cluster's floorplan check (three logic cells in
 the row where the lanes end) and clock insertion (``ring_clk`` skew 103.5 ps),
 which ``175ce55`` and ``b9e0d93`` mend. The records are
-``runs/r32-release.rst``, ``runs/r31-release-candidate.rst``,
+``runs/r34-release-signoff.rst``, ``runs/r32-release.rst``, ``runs/r31-release-candidate.rst``,
 ``runs/r30-scan-enable-trial.rst`` for the trial build and
 ``runs/a1-amp-write-test.rst`` for the AMP bench on release 1.3's RTL.
 
@@ -66,6 +73,9 @@ Figures
    * - Figure
      - Release 1.3 (r28)
      - Release 1.4 (r32)
+   * - Sign-off with the release bars, lane / cluster
+     - SIGNOFF PASS / SIGNOFF PASS (r29)
+     - SIGNOFF PASS / SIGNOFF PASS (r34)
    * - Sign-off setup at SS, cluster / lane
      - +23.0 / +34.7 ps
      - +38.8 / +40.2 ps
@@ -91,6 +101,15 @@ Figures
    * - SLVT, lane / top / cluster
      - 10.9 / 18.5 / 12.2%
      - 11.0 / 21.1 / 12.7%
+
+Open items
+~~~~~~~~~~
+
+- ``signoff/pending`` keeps the ``macro_bars`` ``tool:`` row, tried again with
+  sign-off 1.6d on runs r30, r32 and r34 (still 80.0 mW on the one instance;
+  ``make vdda-bars`` stands in, VDDA 1.74%, VSS 1.67%), and ``top_cells``
+  (21,822 against 21,000). Sign-off fails on neither.
+- The known weaknesses are listed in the README, Open.
 
 
 Release 1.3

@@ -7,8 +7,10 @@ row says otherwise. Area is standard-cell area without memories. The sign-off
 command's own figures are kept in ``signoff.csv``, written by its ``--record``
 option.
 
-RTL freeze is declared at commit ``ce73e95``, the last to change ``rtl/``. Runs
-from p3 on use that RTL, and coverage is part of CI from this point.
+RTL freeze is declared at commit ``ce73e95``. Runs from p3 on use that RTL,
+and coverage is part of CI from this point. The RTL changes after it are
+release 1.3's ring rule (``77fd515``, from run e2 on) and
+release 1.4's two repairs (``813e0a8`` and ``59cf858``, from run r30 on).
 
 .. list-table::
    :header-rows: 1
@@ -575,7 +577,7 @@ from p3 on use that RTL, and coverage is part of CI from this point.
      - top 21,822 cells beside 425 spares
      - :doc:`r32-release`
    * - r33
-     - 3f32c86 (release 1.4), on a copy of r32's build
+     - 3f32c86, on a copy of r32's build
      - lane, cluster
      - release bars: lane SIGNOFF PASS (30 checks, lock and record included); cluster SIGNOFF FAIL on sdc period/capture alone (30 checks passed); own checks pass again; no layout stage rebuilt
      - as r32
@@ -585,3 +587,14 @@ from p3 on use that RTL, and coverage is part of CI from this point.
      - clean
      - as r32
      - :doc:`r32-release`
+   * - r34
+     - d26b780 (release 1.4), on a copy of r33's build
+     - lane, cluster
+     - release bars with the locked limits that give scan_clk 5.0 ns in capture: SIGNOFF PASS lane (30 checks) and cluster (31 checks, sdc period/capture passes); own checks pass again; no layout stage rebuilt
+     - as r32
+     - 0
+     - as r32
+     - 0
+     - clean
+     - as r32
+     - :doc:`r34-release-signoff`

@@ -86,10 +86,14 @@ beside 425 spares (r28: 21,586), 817 of them hold cells, and the lane 26,597
 beside 408, 475 of them hold cells, 11 on SI pins. ``make cause-tables``: 4
 hold cells on the top's 2,964 shift hops, none feeding functional loads.
 
-Run r33 is ``make signoff SIGNOFF_FLAGS=--release SIGNOFF_RECORD=`` of the
-release commit ``3f32c86`` in a copy of r32's build folder, where every layout
+Run r33 is ``make signoff SIGNOFF_FLAGS=--release SIGNOFF_RECORD=`` of
+commit ``3f32c86`` in a copy of r32's build folder, where every layout
 stage found its inputs unchanged. The release bars leave nothing open, so the
 lane gives SIGNOFF PASS (30 checks, lock and record included) and the cluster
 SIGNOFF FAIL on ``sdc`` ``period/capture`` alone, its 30 other checks passing,
 ``lock`` and ``record`` among them. Every own check passes again; the two
 routed-netlist proofs were up to date from r32 and did not run again.
+
+Run r34 (``r34-release-signoff.rst``) judged the same layouts again with the
+locked limits that give ``scan_clk`` 5.0 ns in capture, and both levels gave
+SIGNOFF PASS.

@@ -16,68 +16,31 @@ The routed cluster of release 1.4 (run r32): the receive macro on the south
 edge, the four lanes over it, and the top's logic and 11 memories in the north
 strip.
 
-Release 1.4 (`doc/release.rst`), commit `3f32c86`, is **not signed off**:
-the lane gives SIGNOFF PASS, and the cluster SIGNOFF OPEN, because sign-off's
-sdc check fails the new capture mode on the period of `scan_clk` that the
-locked limits give it (see Open). Every other check of both levels and every
-project check on the layouts passes. Release 1.4 mends two faults of release
-1.3. An AMP write no longer mixes two amplitudes in one word, since `amp` is
-registered beside its triple, and `scan_en` has the scan ports' 2.0 ns: the
-top takes it into a falling-edge register, and the enable's distribution is
-timed in the layout and in sign-off. Both levels are built from the RTL
-through every layout stage. The layouts come from run r32, `make signoff` of
-commit `b9e0d93` from a clean checkout into an empty build folder:
-SIGNOFF PASS for the lane (28 checks), SIGNOFF OPEN for the cluster (28
-checks passed, `sdc` open), and every project check passes: flat timing in
-func, shift and capture at SS, TT and FF, the lanes' edge timing, clock
-insertion, scan shift and capture on the routed netlists, the four-state
-reset check, the ring rule's and the AMP write's benches on the RTL and the
-routed netlists, SLVT share, the per-bar drop at the receive macro, the spare
-cells, the lane's abstract and the equivalence of both routed netlists with
-the RTL. Run r33 judged r32's layouts with the release bars at the release
-commit `3f32c86`, where nothing may stay open: SIGNOFF PASS for the lane (30
-checks, lock and record included), SIGNOFF FAIL for the cluster on that one
-`sdc` item (30 checks passed), and every project check passes again.
-Releases 1.3 (commit `17cd70b`, run r28), 1.2 (`83281d4`,
-run r26), 1.1 (`86f1341`, run r18) and 1.0 (`661ca3b`, run r12) stay
-recorded as they were.
+Release 1.4 (`doc/release.rst`), commit `d26b780`, is **signed off**: both
+levels give SIGNOFF PASS with the release bars, lock and record included (run
+r34: the lane 30 checks, the cluster 31). Both levels are built from the RTL
+through every layout stage with release 1.1's pins, their order, outline and
+ports. The layouts come from run r32, `make signoff` of commit `b9e0d93` from
+a clean checkout into an empty build folder, and every project check on them
+passes in r32 and again in r34: flat timing in func, shift and capture at SS,
+TT and FF, the lanes' edge timing, clock insertion, scan shift and capture on
+the routed netlists, the four-state reset check, the ring rule's and the AMP
+write's benches on the RTL and the routed netlists, SLVT share, the per-bar
+drop at the receive macro, the spare cells, the lane's abstract and the
+equivalence of both routed netlists with the RTL. The records are
+`runs/r34-release-signoff.rst` and `runs/r32-release.rst`.
 
-`signoff/pending` holds four rows. `xtc_cluster:sdc:period/capture`, and
-its twin for the early run, is the capture mode's failing item: the locked
-limits give `scan_clk` its 5.0 ns period in shift alone, so in a mode named
-capture, which the locked `scan_en` entry names, `scan_clk` falls to the `*`
-entry's 0.888 ns. The specification gives scan shift at 200 MHz from the test
-pin and captures run on that clock, so the capture constraints keep 5.0 ns
-and the item stays open until the locked limits name capture for `scan_clk`.
+`signoff/pending` holds two rows, and sign-off fails on neither.
 `macro_bars` is a `tool:` row: the sign-off command draws the receive macro's
 current at one node (the VSS figure is that node, 11.3 mV at `u_rx`), so
 it cannot show the drop with each slice of the macro drawing its own share.
-It was tried again with the command as it stands (1.6d) on runs r30 and r32
-and still sets the macro's 80.0 mW on the one instance. The project's `make
-vdda-bars` stands in: a resistor model of the straps over the macro, in which
-VDDA reads 1.74% and VSS 1.67% from the macro's current alone
-against 2.0% (run r32). `top_cells` records that the top's routed cells miss
-the 21,000 aimed at in release 1.1 (21,822 in r32); its reason gives
-what limits the figure.
-
-## Release 1.4 targets against run r32
-
-Run r32 is `make signoff` of commit `b9e0d93` from a clean checkout into
-an empty build folder (`runs/r32-release.rst`). Run a1 (`runs/a1-amp-write-test.rst`)
-is the AMP bench on release 1.3's RTL, run r30 (`runs/r30-scan-enable-trial.rst`)
-the trial build, and run r31 (`runs/r31-release-candidate.rst`) the first clean
-build, which failed two own checks that r32 passes.
-
-| Target | Release 1.3 (r28) | r32 | Status |
-|---|---|---|---|
-| One AMP for each word's decisions and error signs | the word after an AMP write took its ±3 error signs from the old 3A | the AMP bench fails on release 1.3's RTL (58 errors, run a1) and passes on the RTL and the routed lane | met |
-| No other configuration value registered apart from its register for one word | not looked for | LMS step and freeze, tap delays and enables, crossbar selects, copy delays and search settings read for it; none found | met |
-| `scan_en` input budget, capture mode | 300 ps after a falling edge, timed by flat timing alone | 0 to 2.0 ns after a rising edge at the mean clock arrival; sign-off's port check passes it, and it reaches its register with +189.5 ps of setup at SS in flat timing | met |
-| `scan_en` distribution timed in the flow and by sign-off, setup at SS, hold at FF | repaired for slew alone | timed in the layout's capture mode at both levels and in the cluster's sign-off; register to every enable +896.4 ps setup at SS, +163.4 ps hold at FF (flat) | met |
-| Sign-off's capture mode | none | every check passes but `sdc` `period/capture`, which the locked limits decide (`signoff/pending`) | not met (limit) |
-| Sign-off, lane / cluster | SIGNOFF PASS / SIGNOFF PASS | SIGNOFF PASS (28 checks) / SIGNOFF OPEN (28 checks passed, `sdc` open) | cluster open |
-| Project checks on the layouts | all pass | all pass | met |
-| Build from RTL | release 1.2's layout with a metal-only change | both levels from the RTL through every stage, release 1.1's pins (frozen) | met |
+It was tried again with the command as it stands (1.6d) on runs r30, r32 and
+r34 and still sets the macro's 80.0 mW on the one instance. The project's
+`make vdda-bars` stands in: a resistor model of the straps over the macro, in
+which VDDA reads 1.74% and VSS 1.67% from the macro's current alone against
+2.0% (run r32). `top_cells` records that the top's routed cells miss the
+21,000 aimed at in release 1.1 (21,822 in r32); its reason gives what limits
+the figure.
 
 RTL freeze is declared at commit `ce73e95`. The RTL changes since then are
 release 1.3's ring rule (commit `77fd515`) and release 1.4's AMP repair
@@ -86,18 +49,22 @@ that failed before it (runs e1 and a1, and design review row 35). Coverage is
 part of CI. The lane outline is fixed at 64.368 x 157.680 um (10,149.6 um2)
 and the cluster's die at 290.712 x 243.984 um (70,929.1 um2).
 
-## Specification targets against release 1.4
+## Targets and results
 
-Figures come from the runs named in the last column (records in `runs/`); r32
-is the `make signoff` of commit `b9e0d93` described above. Runs p3 and
-p4 used the RTL of commit `ce73e95` and the flow of `58692f7`. Figures at the
-receive macro rest on its abstract and views, and paths through a memory on
-its typical-only view, so they are estimates.
+Figures come from the runs named in the last column (records in `runs/`): r32
+is the `make signoff` of commit `b9e0d93` that made the layouts, r34 the
+release bars on them at the release commit, and a1 the AMP bench on release
+1.3's RTL. Runs p3 and p4 used the RTL of commit `ce73e95` and the flow of
+`58692f7`. Figures at the receive macro rest on its abstract and views, and
+paths through a memory on its typical-only view, so they are estimates.
 
 | Target (specification) | Limit | Result | Status | Run |
 |---|---|---|---|---|
-| Lane sign-off | SIGNOFF PASS | SIGNOFF PASS, 28 checks | met | r32 |
-| Cluster sign-off | SIGNOFF PASS | SIGNOFF OPEN: 28 checks pass, `sdc` fails the capture mode's `scan_clk` period against the locked limits (`signoff/pending`) | not met (limit) | r32 |
+| Lane sign-off | SIGNOFF PASS | SIGNOFF PASS, 30 checks with the release bars | met | r34 |
+| Cluster sign-off | SIGNOFF PASS | SIGNOFF PASS, 31 checks with the release bars, func, shift and capture | met | r34 |
+| Pins, pin order, outline, ports | those of release 1.1 | unchanged at both levels (sign-off's frozen check); both abstracts equal release 1.1's pin for pin | met | r34 |
+| One AMP for each word's decisions and error signs | specification, Symbols and arithmetic | the AMP bench passes on the RTL and the routed lane, and fails on release 1.3's RTL (58 errors, run a1); no other configuration value is registered apart from its register for one word | met | r32 |
+| `scan_en` in capture | 0 to 2.0 ns after a rising edge of `scan_clk` | to its register +189.5 ps of setup at SS; the register to every enable +896.4 ps setup at SS and +163.4 ps hold at FF (flat); timed in the layout's and sign-off's capture mode | met | r32 |
 | Main clock, lane, routed | 0.888 ns at SS and FF | setup +40.2 ps, hold +8.4 ps in sign-off, func and shift | met | r32 |
 | Main clock, cluster, routed | 0.888 ns at SS and FF | setup +38.8 ps, hold +9.8 ps in sign-off; shift and capture +196.3 / +9.8 ps | met | r32 |
 | Flat timing across the levels | no negative slack at SS, TT and FF | func: setup +14.9 ps, hold +10.5 ps; shift and capture: +173.3 / +10.5 ps; sample capture +64.7 / +54.9 ps; `scan_en` to its register +189.5 ps, the register to every enable +896.4 / +163.4 ps | met | r32 |
@@ -105,7 +72,7 @@ its typical-only view, so they are estimates.
 | Top's hold cells | at most 2,500 (release 1.1) | 817 | met | r32 |
 | Top's shift-path hold cells that also feed logic | 0 (release 1.1) | 0 of 4 | met | r32 |
 | Lane's hold cells on SI pins | at most 300 (release 1.1) | 11 | met | r32 |
-| Power in sign-off | none; release 1.1: lower than release 1.0 | cluster 325.26 mW (r28: 324.88), lane 42.37 mW (r28: 42.30) | recorded | r32 |
+| Power in sign-off | none | cluster 325.26 mW, lane 42.37 mW | recorded | r32 |
 | Insertion, clk, cluster | 595 ps; 452 ps at the sample capture registers | 377.4 to 441.9 ps at SS | met | r32 |
 | Skew across lanes and top | 100 ps | clk 64.5 ps, ring_clk 52.7 ps | met | r32 |
 | Insertion, ring_clk | 595 ps | 417.6 to 470.3 ps | met | r32 |
@@ -127,7 +94,7 @@ its typical-only view, so they are estimates.
 | Reserved M6 over the lanes | a third of the tracks | 32.9% of the height in 18 bands | met | r32 |
 | Scan chains | full scan, every chain shifts | lane 4 chains, cluster 20, ordered along the clock trees, all shift on the routed netlists; with the test program's rising-then-falling capture all 5,079 lane and 23,255 cluster registers on the chains are controllable and observable; the scan enable register is the one flop off them | met | r32 |
 | No unknown control output after reset | four-state | none unknown on the RTL and the routed netlists | met | r32 |
-| Port budgets (PCS 400 ps, ring 1.8/2.0 ns, scan 2.0 ns) | as stated | sign-off's port checks pass in func, shift and capture, `scan_en` included at 2.0 ns in capture; the capture mode's `scan_clk` period fails the locked limits (see above) | met; sign-off item open | r32 |
+| Port budgets (PCS 400 ps, ring 1.8/2.0 ns, scan 2.0 ns) | as stated | sign-off's port checks pass in func, shift and capture, `scan_en` included at 2.0 ns in capture | met | r34 |
 
 ## Layout of the repository
 
@@ -186,9 +153,9 @@ writes the pin plans from release 1.1's abstracts in `views/release-1.1`.
 
 Release 1.3's metal-only change on release 1.2's layouts
 (`eco/release-1.3.mk`, the patches in `eco/`, `flow/change_route.tcl` and
-`flow/*.change.tcl`) is no longer part of the build or CI. It runs at commit
-`17cd70b`, where `make signoff` rebuilt release 1.2 from commit `83281d4` and
-changed it.
+`flow/*.change.tcl`) stands outside the build and CI. It runs at commit
+`17cd70b`, where `make signoff` rebuilds release 1.2 from commit `83281d4` and
+changes it.
 
 After `make signoff`, `make handoff` builds the views for chip integration into
 `build/handoff/` (see `doc/integration.rst`), `make flat-timing-tables
@@ -198,10 +165,9 @@ FLAT_RUN=NAME` writes the macro interface and port budget tables,
 
 ## Open
 
-`signoff/pending` holds the capture mode's `sdc` item (for the whole run and
-the early run), `macro_bars` and `top_cells` (see above). The capture mode's
-item is the only reason the cluster is not signed off. These are the known
-weaknesses:
+Both levels are signed off (run r34). `signoff/pending` holds `macro_bars`
+and `top_cells` (see above), on which sign-off does not fail. These are the
+known weaknesses:
 
 - The top's cell count misses release 1.1's 21,000 (21,822 beside
   425 spares, run r32).
@@ -218,7 +184,7 @@ weaknesses:
   1.0 ns. The top's layout times the whole path through the lanes' views and
   does not hold its own share to that budget (design review row 55).
 - The drop from the bumps depends on where the legalizer puts the memories'
-  clock buffers on rail ends (run i1). The grid now feeds those ends, and
+  clock buffers on rail ends (run i1). The grid feeds those ends, and
   sign-off's VSS figure is the receive macro's single node (1.61%, r32).
 - A chip that joins a cluster's `scan_out` straight to a `scan_in` headed by
   falling-edge flops loses one register's bit at the join (see
