@@ -196,3 +196,6 @@ known weaknesses:
   review row 47).
 - The per-bar model at the receive macro leaves out the digital current on
   VSS (see the specification, Power).
+- The GDS streams follow the dates of their inputs, not their content, so in
+  a fresh checkout they run again; in run r34 both files equalled r32's but
+  for their date stamps.
